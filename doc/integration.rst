@@ -1,0 +1,239 @@
+==============================
+Blantyre-L1D integration notes
+==============================
+
+``l1d`` is hardened as one flat block with its pins on all four edges: the
+core's request port on the west, load data toward the register files on the
+east, the AXI4 master on the south, and APB, scan, clocks and resets on the
+north. These notes give what the chip needs to place, connect, time and
+program it. The port protocols are in "Blantyre-L1D interface".
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Pin
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 850 MHz
+     - 100 MHz
+     - Middle of the north edge. Drives every register but the APB domain.
+   * - ``pclk``
+     - 100 MHz
+     - 100 MHz
+     - Asynchronous to ``clk`` in ``func``. Drives the APB domain and scan
+       chain 15.
+
+The block's port budgets count from the mean arrival of its own clock at its
+port registers, so the chip times a path to or from the block with the
+insertion delay that the Liberty model carries. The two clocks need no phase
+relation. ``clk`` must keep running while either reset is asserted, and while
+software programs the configuration registers or reads STATUS and the
+counters, because those accesses cross into the ``clk`` domain.
+
+Resets and their order
+======================
+
+Both resets are active low, asserted asynchronously and released through
+synchronisers inside the block. They may be asserted in any order and each may
+be asserted alone.
+
+#. At power-up, assert ``rst_n`` and ``presetn`` and start both clocks.
+#. Hold ``presetn`` for at least one ``pclk`` period and ``rst_n`` for at
+   least one ``clk`` period, with the clocks running.
+#. Release them in any order. The block raises ``req_ready`` and completes APB
+   accesses a few cycles after each release.
+
+``rst_n`` alone empties the cache and loses its dirty data, and keeps the APB
+registers. ``presetn`` alone returns the registers to their defaults and lets
+the cache run on. The table of "Blantyre-L1D interface", section Resets, has
+the details.
+
+The AXI fabric port must be reset together with ``rst_n``. The block drops
+its AXI valid and ready outputs as soon as ``rst_n`` asserts and forgets every
+transaction in flight, so a fabric that kept them would later return R or B
+beats with IDs that the block no longer knows.
+
+Port budgets, drive and load
+============================
+
+Each budget is the part of the clock period left outside the block, counted
+from the mean clock arrival at the port registers. Every port has a buffer
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 28
+
+   * - Edge
+     - Ports
+     - Clock
+     - Outside
+     - Assumed at the pin
+   * - West
+     - ``req_*`` inputs
+     - ``clk``
+     - 530 ps
+     - driven by ``BUFx4_ASAP7_75t_R``
+   * - West
+     - ``req_ready``
+     - ``clk``
+     - 470 ps
+     - 4 fF load
+   * - East
+     - ``rsp_*``
+     - ``clk``
+     - 470 ps
+     - 4 fF load
+   * - South
+     - ``axi_*`` inputs and outputs
+     - ``clk``
+     - 640 ps
+     - as above
+   * - North
+     - ``apb_*`` inputs and outputs
+     - ``pclk``
+     - 5 ns
+     - as above
+   * - North
+     - ``scan_*``
+     - chain's clock
+     - half the period
+     - as above
+   * - North
+     - ``rst_n``, ``presetn``
+     - async
+     - none
+     - as above
+
+The outside budget covers the chip's wire and the far register's own timing.
+A load above 4 fF or a driver weaker than ``BUFx4_ASAP7_75t_R`` must be
+buffered at the chip level next to the pin. Hold is met inside the block with
+zero outside delay.
+
+Power
+=====
+
+The block has one supply, ``VDD`` with ``VSS``, on M9 pins over its own
+M8 and M9 grid, and the chip grid connects to these pins. Signals inside use
+M1 to M7 and the grid takes M8 and M9, so the chip should route no signal
+over the block. The static drop inside the block stays within 3% of
+the supply, counted from its M9 pins at the workload's power, so the chip grid
+above them must meet its own share on top of it. The power run's figure and
+the measured drop are in the run records.
+
+Hand-off views
+==============
+
+The Makefile builds every view from the final routed database of a clean
+checkout. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - Full layout with the macros' and cells' layouts merged, for chip DRC
+       and LVS.
+   * - LEF
+     - Abstract with the signal pins, the M9 supply pins and the obstructions
+       of the routed block.
+   * - Liberty
+     - Timing model of the block at SS 0.63 V 100 C with the late derates
+       (1.113 on cells, 1.166 on macros) and at FF 0.77 V 0 C with the early
+       ones, from the extracted parasitics. Figures that rest on the macros'
+       typical-only view are estimates.
+   * - Netlist
+     - Verilog of the final netlist, with scan flops and chains.
+   * - SPEF
+     - Parasitics extracted from the final layout.
+   * - SDC
+     - The block's constraints by mode (``func`` and ``shift``), which give
+       the budgets above.
+
+Scan
+====
+
+The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and chain
+15 on ``pclk``, so no chain crosses a domain. The chip's test controller
+drives ``scan_mode`` to 1 in every test mode and ``scan_en`` to 1 while
+shifting, with both clocks at 10 ns. ``scan_mode`` bypasses the block's reset
+synchronisers, so ``rst_n`` and ``presetn`` act directly in test. ``scan_en``
+holds the miss-path clock gates open. In use both are held at 0. The netlist
+view gives the order and length of each chain.
+
+Programming
+===========
+
+After ``presetn`` the miss path is always awake (policy 0), every way is
+enabled and the thresholds are IDLE_THRESHOLD = 16 and BREAK_EVEN = 8. Every
+configuration write completes only when the core side uses the new value, so
+software needs no delay after it.
+
+Enable a sleep policy
+---------------------
+
+#. Write IDLE_THRESHOLD (time-based policy) or BREAK_EVEN (double-checked
+   policy) first, so that the policy starts with the right value.
+#. Write CTRL.POLICY with 1 or 2. A write of 3 is refused with
+   ``apb_pslverr``.
+#. To measure the setting, read SLEEP_EVENTS, SLEEP_CYCLES and SHORT_SLEEPS
+   before and after a stretch of the workload and take the differences modulo
+   2^32. When SHORT_SLEEPS is a large share of SLEEP_EVENTS, the miss path
+   often sleeps for less than the break-even time and the threshold should
+   rise.
+
+The policies follow "Cache Controller Design With Run-time Power Gating",
+section 4 (Dynamic Sleeping Control Policy), applied to clock gates. A wake
+adds no latency, so any setting is safe for performance.
+
+Disable a way
+-------------
+
+#. Read WAY_DISABLE and write it back with the way's bit set. A value with
+   all four bits set is refused with ``apb_pslverr``.
+#. Poll STATUS until WALK reads 0. The walk writes back every dirty line of
+   the way and invalidates it, after the misses in flight have finished.
+#. The way is now empty and stays unused while its bit is set. Clearing the
+   bit makes it usable again.
+
+Write back the whole cache
+--------------------------
+
+The block has no snoop port and no flush command, so software keeps memory
+coherent with the other cores. A walk is the only way to push dirty lines out.
+To write back everything, disable ways 0, 1 and 2 and wait for WALK to clear,
+then enable them, disable way 3 and wait again, and finally enable way 3.
+Stores issued during the sequence may leave new dirty lines in the enabled
+ways.
+
+Errors
+------
+
+STATUS bits 8 to 11 are sticky and cleared only by ``rst_n``. STORE_DROPPED,
+UNCORRECTABLE and AXI_WRITE_ERROR mean that data was lost and that the software
+using it must be told. AXI_READ_ERROR alone means that loads received
+``rsp_err``. The error counters give how often. A read of STATUS or a counter
+while ``rst_n`` is asserted returns 0 with ``apb_pslverr``.
+
+Fabric assumptions
+==================
+
+* The fabric is reset with ``rst_n`` (see `Resets and their order`_).
+* It accepts up to eight outstanding reads (IDs 0 to 7) and eight outstanding
+  writes (IDs 0 to 7), may interleave R beats of different IDs, and may return
+  B responses in any order.
+* It returns the four beats of a read burst in order, with ``axi_rlast`` on
+  the fourth.
+* It accepts W beats before their AW.
+* It needs no exclusive access, and the block marks every access write-back
+  cacheable (``axcache`` 4'b1111), data, secure and unprivileged.
+* The block holds a read of a line until the B response of that line's
+  write-back, so the fabric need not order reads after writes.
