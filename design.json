@@ -15,8 +15,22 @@
     "top": "l1d_tb",
     "files": ["tb/l1d_fault_pkg.sv", "tb/l1d_tb.sv"],
     "inc": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=store_buffer",
+      "+test=miss",
+      "+test=errors",
+      "+test=way_disable",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=sleep",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/l1d_ref.py",

@@ -16,8 +16,8 @@ module fakeram7_128x64 (
     string path;
     path = $sformatf("%m");
     macro_index = 0;
-    for (int i = 0; i + 5 <= path.len(); i++)
-      if (path.substr(i, i + 4) == "u_tag1")
+    for (int i = 0; i + 6 <= path.len(); i++)
+      if (path.substr(i, i + 5) == "u_tag1")
         macro_index = 1;
   end
 
