@@ -22,6 +22,10 @@ package l1d_pkg;
   localparam logic [1:0] POLICY_TIME = 2'd1;
   localparam logic [1:0] POLICY_DOUBLE = 2'd2;
 
+  // register reset values
+  localparam logic [15:0] IDLE_THRESHOLD_RESET = 16'h0010;
+  localparam logic [15:0] BREAK_EVEN_RESET = 16'h0008;
+
   // event pulses from the core, one bit each, also the counter order
   localparam int EV_LOAD_HIT = 0;
   localparam int EV_LOAD_MISS = 1;
