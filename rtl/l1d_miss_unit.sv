@@ -1,0 +1,827 @@
+// Miss entries with their fill, eviction and way-disable walk engines, on the gated miss-path clock.
+// An entry is taken at S3 by a miss and holds its victim way until its last waiting load has
+// replayed. If the set has no way left, the entry claims one later through a probe. The eviction
+// engine writes dirty victims back through the line buffer, the fill engine writes each refilled line
+// into the macros while it owns them, and the walk probes every line of a newly disabled way.
+module l1d_miss_unit
+  import l1d_pkg::*;
+  import l1d_core_pkg::*;
+#(
+  parameter int SB_ENTRIES = 6,
+  localparam int SB_INDEX_W = $clog2(SB_ENTRIES)
+) (
+  input  logic                    clk,
+  input  logic                    gated_clk,
+  input  logic                    rst_n,
+
+  input  logic [WAYS-1:0]         way_disable,
+
+  // S3 results
+  input  logic                    s3_allocate,
+  input  logic                    s3_allocate_refill,
+  input  logic                    s3_way_pending,
+  input  logic [WAYS-1:0]         s3_enabled,
+  input  logic                    s3_claim_done,
+  input  logic                    s3_claim,
+  input  logic [MISS_W-1:0]       s3_claim_index,
+  input  logic                    s3_join,
+  input  logic [MISS_W-1:0]       s3_join_index,
+  input  logic [LINE_W-1:0]       s3_line,
+  input  logic [1:0]              s3_victim,
+  input  logic                    s3_victim_valid,
+  input  logic [TAG_W-1:0]        s3_victim_tag,
+  input  logic                    s3_load,
+  input  logic                    s3_store,
+  input  logic [ID_W-1:0]         s3_id,
+  input  logic [5:0]              s3_offset,
+  input  logic [2:0]              s3_size,
+  input  logic [SB_ENTRIES-1:0]   s3_older,
+  input  logic                    s3_replay_done,
+  input  logic [MISS_W-1:0]       s3_replay_miss,
+  input  logic [SLOT_W-1:0]       s3_replay_slot,
+
+  // entries as seen by the pipeline and the store buffer
+  output logic [MISS_ENTRIES-1:0] miss_valid,
+  output logic [MISS_ENTRIES-1:0] miss_claimed,
+  output logic [MISS_ENTRIES-1:0] miss_joinable,
+  output logic [LINE_W-1:0]       miss_line [MISS_ENTRIES],
+  output logic [1:0]              miss_way [MISS_ENTRIES],
+  output logic [6:0]              miss_set [MISS_ENTRIES],
+  output logic [2:0]              miss_free_slots [MISS_ENTRIES],
+  output logic [1:0]              miss_loads_waiting [MISS_ENTRIES],
+  output logic [3:0]              miss_free_count,
+  output logic [MISS_W-1:0]       miss_alloc_index,
+
+  // store buffer
+  input  logic                    sb_alloc_valid,
+  input  logic [SB_INDEX_W-1:0]   sb_alloc_index,
+  output logic [6:0]              query_set [2],
+  output logic [1:0]              query_way [2],
+  input  logic [1:0]              query_pending,
+  output logic                    take_valid,
+  output logic [MISS_W-1:0]       take_miss,
+  output logic                    take_half,
+  output logic [1:0]              take_way,
+  output logic [ROW_W-1:0]        take_row,
+  output logic                    drop_valid,
+  output logic [MISS_W-1:0]       drop_miss,
+  output logic                    drain_wanted,
+
+  // replays
+  output logic                    replay_valid,
+  output logic [MISS_W-1:0]       replay_miss,
+  output logic [SLOT_W-1:0]       replay_slot,
+  output logic [ADDR_W-1:0]       replay_addr,
+  output logic [2:0]              replay_size,
+  output logic [ID_W-1:0]         replay_id,
+  output logic [SB_ENTRIES-1:0]   replay_older,
+  output logic                    replay_error,
+  input  logic                    replay_grant,
+
+  // walk probes
+  output logic                    probe_valid,
+  output logic                    probe_claim,
+  output logic [MISS_W-1:0]       probe_miss,
+  output logic [WAYS-1:0]         probe_enabled,
+  output logic [6:0]              probe_set,
+  output logic [1:0]              probe_way,
+  input  logic                    probe_line_valid,
+  input  logic                    probe_grant,
+
+  // eviction reads of the data macros
+  output logic                    evict_read,
+  output logic [1:0]              evict_way,
+  output logic [7:0]              evict_address,
+  input  logic                    evict_grant,
+  input  logic [ROW_W-1:0]        data_row [WAYS],
+  output logic [6:0]              state_set,
+  output logic [1:0]              state_way,
+  input  logic                    state_dirty,
+  output logic                    evict_clean,
+
+  // fill
+  output logic                    fill_request,
+  output logic [6:0]              fill_set,
+  input  logic                    fill_engage,
+  input  logic                    fill_quiet,
+  output logic                    fill_own,
+  output logic                    fill_tag_read,
+  output logic                    fill_tag_write,
+  output logic                    fill_tag_macro,
+  output logic [63:0]             fill_tag_data,
+  input  logic [63:0]             tag_row [2],
+  output logic                    fill_data_write,
+  output logic [1:0]              fill_way,
+  output logic                    fill_half,
+  output logic [ROW_W-1:0]        fill_data,
+  output logic                    fill_done,
+  output logic                    fill_dirty,
+
+  // line buffer
+  output logic                    buffer_write,
+  output logic [5:0]              buffer_write_address,
+  output logic [BEAT_W-1:0]       buffer_write_data,
+  output logic                    buffer_read,
+  output logic [5:0]              buffer_read_address,
+  input  logic [BEAT_W-1:0]       buffer_read_data,
+
+  // AXI master
+  output logic                    read_request,
+  output logic [MISS_W-1:0]       read_id,
+  output logic [LINE_W-1:0]       read_line,
+  input  logic                    read_taken,
+  output logic                    beat_taken,
+  input  logic                    beat_valid,
+  input  logic [MISS_W-1:0]       beat_id,
+  input  logic [BEAT_W-1:0]       beat_data,
+  input  logic                    beat_error,
+  output logic                    write_push,
+  output logic [MISS_W-1:0]       write_slot,
+  output logic [LINE_W-1:0]       write_line,
+  input  logic                    write_data_read,
+  input  logic [5:0]              write_data_address,
+  output logic                    write_data_grant,
+  input  logic                    response_valid,
+  input  logic [MISS_W-1:0]       response_id,
+  input  logic                    response_error,
+  input  logic                    axi_idle,
+
+  // status and events
+  output logic                    busy,
+  output logic                    walk_active,
+  output logic                    walk_request,
+  output logic                    event_refill,
+  output logic                    event_read_error,
+  output logic                    event_write_error,
+  output logic                    event_store_drop
+);
+
+  // ------------------------------------------------------------------
+  // entry state
+  // ------------------------------------------------------------------
+  logic [MISS_ENTRIES-1:0] valid;
+  logic [MISS_ENTRIES-1:0] refill;
+  logic [MISS_ENTRIES-1:0] need_evict;
+  logic [MISS_ENTRIES-1:0] writeback;
+  logic [MISS_ENTRIES-1:0] ar_pending;
+  logic [MISS_ENTRIES-1:0] read_failed;
+  logic [MISS_ENTRIES-1:0] filled;
+  logic [MISS_ENTRIES-1:0] way_pending;
+  logic [MISS_ENTRIES-1:0] claim_sent;
+  logic [WAYS-1:0]         enabled [MISS_ENTRIES];
+  logic [LINE_W-1:0]       line [MISS_ENTRIES];
+  logic [1:0]              way [MISS_ENTRIES];
+  logic [TAG_W-1:0]        victim_tag [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] wait_for [MISS_ENTRIES];
+  logic [2:0]              beats [MISS_ENTRIES];
+  logic [7:0]              stores [MISS_ENTRIES];
+
+  // load slots
+  logic [LOADS_PER_MISS-1:0] slot_valid [MISS_ENTRIES];
+  logic [LOADS_PER_MISS-1:0] slot_sent [MISS_ENTRIES];
+  logic [ID_W-1:0]           slot_id [MISS_ENTRIES][LOADS_PER_MISS];
+  logic [5:0]                slot_offset [MISS_ENTRIES][LOADS_PER_MISS];
+  logic [2:0]                slot_size [MISS_ENTRIES][LOADS_PER_MISS];
+  logic [SB_ENTRIES-1:0]     slot_older [MISS_ENTRIES][LOADS_PER_MISS];
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++) begin
+      miss_line[m] = line[m];
+      miss_way[m] = way[m];
+      miss_set[m] = line[m][6:0];
+      miss_joinable[m] = valid[m] && refill[m] && !filled[m];
+      miss_free_slots[m] = 3'(LOADS_PER_MISS) - (3'(slot_valid[m][0]) + 3'(slot_valid[m][1])
+                                                 + 3'(slot_valid[m][2]) + 3'(slot_valid[m][3]));
+      miss_loads_waiting[m] = '0;
+      for (int s = 0; s < LOADS_PER_MISS; s++)
+        if (slot_valid[m][s])
+          miss_loads_waiting[m][slot_offset[m][s][5]] = 1'b1;
+    end
+  end
+
+  assign miss_valid = valid;
+  assign miss_claimed = valid & ~way_pending;
+
+  // ------------------------------------------------------------------
+  // late way claims
+  // ------------------------------------------------------------------
+  // An entry taken while its set had no free way asks for a claim probe as soon as one of its
+  // enabled ways is no longer held by another entry.
+  logic              claim_pick;
+  logic [MISS_W-1:0] claim_entry;
+
+  always_comb begin
+    claim_pick = 1'b0;
+    claim_entry = '0;
+    for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
+      logic [WAYS-1:0] held_ways;
+      held_ways = '0;
+      for (int e = 0; e < MISS_ENTRIES; e++)
+        if (valid[e] && !way_pending[e] && line[e][6:0] == line[m][6:0])
+          held_ways[way[e]] = 1'b1;
+      if (valid[m] && way_pending[m] && !claim_sent[m] && (enabled[m] & ~held_ways) != '0) begin
+        claim_pick = 1'b1;
+        claim_entry = MISS_W'(m);
+      end
+    end
+  end
+
+  always_comb begin
+    miss_free_count = '0;
+    miss_alloc_index = '0;
+    for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
+      miss_free_count = miss_free_count + 4'(!valid[m] && !writeback[m]);
+      if (!valid[m] && !writeback[m])
+        miss_alloc_index = MISS_W'(m);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // replay choice: lowest entry, lowest slot
+  // ------------------------------------------------------------------
+  always_comb begin
+    replay_valid = 1'b0;
+    replay_miss = '0;
+    replay_slot = '0;
+    for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
+      for (int s = LOADS_PER_MISS - 1; s >= 0; s--) begin
+        if (valid[m] && filled[m] && slot_valid[m][s] && !slot_sent[m][s]) begin
+          replay_valid = 1'b1;
+          replay_miss = MISS_W'(m);
+          replay_slot = SLOT_W'(s);
+        end
+      end
+    end
+  end
+
+  assign replay_addr = {line[replay_miss], slot_offset[replay_miss][replay_slot]};
+  assign replay_size = slot_size[replay_miss][replay_slot];
+  assign replay_id = slot_id[replay_miss][replay_slot];
+  assign replay_older = slot_older[replay_miss][replay_slot];
+  assign replay_error = read_failed[replay_miss];
+
+  // ------------------------------------------------------------------
+  // eviction engine
+  // ------------------------------------------------------------------
+  typedef enum logic [3:0] {
+    EVICT_IDLE,
+    EVICT_CHECK,
+    EVICT_READ,
+    EVICT_WAIT,
+    EVICT_CAPTURE,
+    EVICT_BEAT_LOW,
+    EVICT_BEAT_HIGH,
+    EVICT_HOLD
+  } evict_state_t;
+
+  evict_state_t      evict_state;
+  logic [MISS_W-1:0] evict_entry;
+  logic              evict_half;
+  logic [ROW_W-1:0]  staging;
+  logic              evict_pick;
+  logic [MISS_W-1:0] evict_candidate;
+  logic              evict_finish_clean;
+  logic              second_wanted;
+  logic              second_sent;
+  logic [1:0]        second_pipe;
+  logic              second_capture;
+  logic              evict_done;
+
+  always_comb begin
+    evict_pick = 1'b0;
+    evict_candidate = '0;
+    for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
+      if (valid[m] && need_evict[m] && !(evict_state != EVICT_IDLE && evict_entry == MISS_W'(m))) begin
+        evict_pick = 1'b1;
+        evict_candidate = MISS_W'(m);
+      end
+    end
+  end
+
+  assign query_set[0] = line[evict_entry][6:0];
+  assign query_way[0] = way[evict_entry];
+  assign state_set = line[evict_entry][6:0];
+  assign state_way = way[evict_entry];
+
+  // the second row is read while the first one is still in the staging register
+  assign second_wanted = !second_sent && (evict_state == EVICT_CAPTURE || evict_state == EVICT_BEAT_LOW
+                                          || evict_state == EVICT_BEAT_HIGH || evict_state == EVICT_HOLD);
+  assign second_capture = second_pipe[1] && !evict_half
+                       && (evict_state == EVICT_BEAT_HIGH || evict_state == EVICT_HOLD);
+
+  assign evict_read = evict_state == EVICT_READ || second_wanted;
+  assign evict_way = way[evict_entry];
+  assign evict_address = {line[evict_entry][6:0], second_wanted};
+  assign evict_finish_clean = evict_state == EVICT_CHECK && !query_pending[0] && !state_dirty;
+  assign evict_done = evict_state == EVICT_BEAT_HIGH && evict_half;
+  assign evict_clean = evict_done || evict_finish_clean;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      evict_state <= EVICT_IDLE;
+      evict_entry <= '0;
+      evict_half <= 1'b0;
+      second_sent <= 1'b0;
+      second_pipe <= '0;
+    end else begin
+      second_pipe <= {second_pipe[0], second_wanted && evict_grant};
+      if (second_wanted && evict_grant)
+        second_sent <= 1'b1;
+      case (evict_state)
+        EVICT_IDLE: begin
+          second_sent <= 1'b0;
+          evict_half <= 1'b0;
+          if (evict_pick) begin
+            evict_entry <= evict_candidate;
+            evict_state <= EVICT_CHECK;
+          end
+        end
+        EVICT_CHECK: begin
+          if (!query_pending[0] && state_dirty) begin
+            evict_state <= EVICT_READ;
+          end else if (!query_pending[0]) begin
+            evict_entry <= evict_candidate;
+            if (!evict_pick)
+              evict_state <= EVICT_IDLE;
+          end
+        end
+        EVICT_READ: begin
+          if (evict_grant)
+            evict_state <= EVICT_WAIT;
+        end
+        EVICT_WAIT: evict_state <= EVICT_CAPTURE;
+        EVICT_CAPTURE: evict_state <= EVICT_BEAT_LOW;
+        EVICT_BEAT_LOW: evict_state <= EVICT_BEAT_HIGH;
+        // the next victim is checked right after the last beat of this one
+        EVICT_BEAT_HIGH: begin
+          if (evict_half) begin
+            evict_entry <= evict_candidate;
+            evict_half <= 1'b0;
+            second_sent <= 1'b0;
+            if (evict_pick)
+              evict_state <= EVICT_CHECK;
+            else
+              evict_state <= EVICT_IDLE;
+          end else if (second_capture)
+            evict_state <= EVICT_BEAT_LOW;
+          else
+            evict_state <= EVICT_HOLD;
+        end
+        EVICT_HOLD: begin
+          if (second_capture)
+            evict_state <= EVICT_BEAT_LOW;
+        end
+        default: evict_state <= EVICT_IDLE;
+      endcase
+      if (second_capture)
+        evict_half <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (evict_state == EVICT_CAPTURE || second_capture)
+      staging <= data_row[way[evict_entry]];
+  end
+
+  assign write_push = evict_done;
+  assign write_slot = evict_entry;
+  assign write_line = {victim_tag[evict_entry], line[evict_entry][6:0]};
+
+  // ------------------------------------------------------------------
+  // fill engine
+  // ------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    FILL_IDLE,
+    FILL_CHECK,
+    FILL_OWN
+  } fill_state_t;
+
+  fill_state_t       fill_state;
+  logic [MISS_W-1:0] fill_entry;
+  logic [2:0]        fill_step;
+  logic [BEAT_W-1:0] fill_low;
+  logic              fill_pick;
+  logic [MISS_W-1:0] fill_candidate;
+  logic              fill_fail;
+  logic              fill_last;
+
+  // the next line is picked during the last write of the current one, so fills run back to back
+  always_comb begin
+    fill_pick = 1'b0;
+    fill_candidate = '0;
+    for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
+      if (valid[m] && refill[m] && !filled[m] && beats[m] == 3'd4 && !need_evict[m] && !way_pending[m]
+          && !(fill_own && fill_entry == MISS_W'(m))) begin
+        fill_pick = 1'b1;
+        fill_candidate = MISS_W'(m);
+      end
+    end
+  end
+
+  // during the last write of a line the query looks at the next one
+  assign query_set[1] = fill_last ? line[fill_candidate][6:0] : line[fill_entry][6:0];
+  assign query_way[1] = fill_last ? way[fill_candidate] : way[fill_entry];
+  assign fill_fail = fill_state == FILL_CHECK && read_failed[fill_entry];
+
+  assign fill_request = fill_state == FILL_CHECK && !read_failed[fill_entry];
+  assign fill_own = fill_state == FILL_OWN;
+  assign fill_last = fill_own && fill_step == 3'd4;
+  assign fill_set = line[fill_entry][6:0];
+  assign fill_way = way[fill_entry];
+  assign fill_half = fill_step[2];
+  assign fill_tag_read = fill_own && fill_step == 3'd0;
+  assign fill_tag_write = fill_own && fill_step == 3'd2;
+  assign fill_tag_macro = way[fill_entry][1];
+  assign fill_tag_data = way[fill_entry][0]
+                       ? {tag_field(line[fill_entry][LINE_W-1:7]), tag_row[way[fill_entry][1]][31:0]}
+                       : {tag_row[way[fill_entry][1]][63:32], tag_field(line[fill_entry][LINE_W-1:7])};
+  assign fill_data_write = fill_own && (fill_step == 3'd2 || fill_step == 3'd4);
+  assign fill_data = {buffer_read_data, fill_low};
+  assign fill_done = fill_last;
+  assign fill_dirty = stores[fill_entry] != 8'd0;
+
+  assign take_valid = fill_data_write;
+  assign take_miss = fill_entry;
+  assign take_half = fill_half;
+  assign take_way = way[fill_entry];
+  assign take_row = fill_data;
+  assign drop_valid = fill_fail;
+  assign drop_miss = fill_entry;
+
+  assign drain_wanted = (evict_state == EVICT_CHECK && query_pending[0])
+                     || (fill_request && query_pending[1]);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      fill_state <= FILL_IDLE;
+      fill_entry <= '0;
+      fill_step <= '0;
+    end else begin
+      case (fill_state)
+        FILL_IDLE: begin
+          if (fill_pick) begin
+            fill_entry <= fill_candidate;
+            fill_state <= FILL_CHECK;
+          end
+        end
+        FILL_CHECK: begin
+          fill_step <= '0;
+          if (read_failed[fill_entry])
+            fill_state <= FILL_IDLE;
+          else if (!query_pending[1] && fill_engage)
+            fill_state <= FILL_OWN;
+        end
+        FILL_OWN: begin
+          fill_step <= fill_step + 3'd1;
+          if (fill_last) begin
+            fill_entry <= fill_candidate;
+            fill_step <= '0;
+            if (fill_pick && !read_failed[fill_candidate] && !query_pending[1] && fill_quiet)
+              fill_state <= FILL_OWN;
+            else if (fill_pick)
+              fill_state <= FILL_CHECK;
+            else
+              fill_state <= FILL_IDLE;
+          end
+        end
+        default: fill_state <= FILL_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (fill_own && (fill_step == 3'd1 || fill_step == 3'd3))
+      fill_low <= buffer_read_data;
+  end
+
+  // ------------------------------------------------------------------
+  // line buffer ports
+  // ------------------------------------------------------------------
+  logic fill_reading;
+
+  assign fill_reading = fill_own && fill_step <= 3'd3;
+  assign write_data_grant = !fill_reading;
+  assign buffer_read = fill_reading || write_data_read;
+  assign buffer_read_address = fill_reading ? {1'b0, fill_entry, fill_step[1:0]} : write_data_address;
+
+  always_comb begin
+    buffer_write = 1'b0;
+    buffer_write_address = {1'b0, beat_id, beats[beat_id][1:0]};
+    buffer_write_data = beat_data;
+    if (evict_state == EVICT_BEAT_LOW || evict_state == EVICT_BEAT_HIGH) begin
+      buffer_write = 1'b1;
+      buffer_write_address = {1'b1, evict_entry, evict_half, evict_state == EVICT_BEAT_HIGH};
+      buffer_write_data = evict_state == EVICT_BEAT_HIGH ? staging[255:128] : staging[127:0];
+    end else if (beat_valid) begin
+      buffer_write = 1'b1;
+    end
+  end
+
+  // an R beat waits in the AXI master while an eviction half is written
+  assign beat_taken = beat_valid && !(evict_state == EVICT_BEAT_LOW || evict_state == EVICT_BEAT_HIGH);
+
+  // ------------------------------------------------------------------
+  // refill requests
+  // ------------------------------------------------------------------
+  always_comb begin
+    read_request = 1'b0;
+    read_id = '0;
+    for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
+      if (valid[m] && ar_pending[m] && wait_for[m] == '0) begin
+        read_request = 1'b1;
+        read_id = MISS_W'(m);
+      end
+    end
+  end
+
+  assign read_line = line[read_id];
+
+  // ------------------------------------------------------------------
+  // way-disable walk
+  // ------------------------------------------------------------------
+  // The change of the mask is seen on the free-running clock, so a walk wakes a sleeping miss path.
+  logic [WAYS-1:0] previous_disable;
+  logic [WAYS-1:0] walk_ways;
+  logic [WAYS-1:0] walk_clear;
+  logic [WAYS-1:0] new_ways;
+
+  assign new_ways = way_disable & ~previous_disable;
+  assign walk_request = new_ways != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_disable <= way_disable;
+      walk_ways <= '0;
+    end else begin
+      previous_disable <= way_disable;
+      walk_ways <= (walk_ways | new_ways) & ~walk_clear;
+    end
+  end
+
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_WAIT,
+    WALK_RUN
+  } walk_state_t;
+
+  walk_state_t             walk_state;
+  logic [MISS_ENTRIES-1:0] walk_wait;
+  logic [1:0]              walk_window;
+  logic [WAYS-1:0]         walking;
+  logic [6:0]              walk_set;
+  logic [1:0]              walk_way;
+  logic                    walk_skip;
+  logic                    walk_step;
+  logic [MISS_ENTRIES-1:0] allocating;
+
+  assign allocating = s3_allocate ? MISS_ENTRIES'(1) << miss_alloc_index : '0;
+
+  // claim probes go ahead of walk probes
+  assign probe_claim = claim_pick;
+  assign probe_miss = claim_entry;
+  assign probe_enabled = enabled[claim_entry];
+  assign probe_set = claim_pick ? line[claim_entry][6:0] : walk_set;
+  assign probe_way = walk_way;
+  assign walk_skip = !walking[walk_way] || !way_disable[walk_way] || !probe_line_valid;
+  assign probe_valid = claim_pick || (walk_state == WALK_RUN && !walk_skip);
+  assign walk_step = walk_state == WALK_RUN && !claim_pick && (walk_skip || probe_grant);
+  assign walk_clear = (walk_step && walk_set == 7'd127 && walk_way == 2'd3) ? walking : '0;
+  assign walk_active = walk_ways != '0 || walk_state != WALK_IDLE;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      walk_state <= WALK_IDLE;
+      walk_wait <= '0;
+      walk_window <= '0;
+      walking <= '0;
+      walk_set <= '0;
+      walk_way <= '0;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (walk_ways != '0) begin
+            walk_wait <= valid | allocating;
+            walk_window <= 2'd3;
+            walking <= walk_ways;
+            walk_state <= WALK_WAIT;
+          end
+        end
+        // every miss entry taken before the change, or by a request admitted with the old mask,
+        // must retire before the walk passes its set
+        WALK_WAIT: begin
+          if (walk_window != 2'd0) begin
+            walk_window <= walk_window - 2'd1;
+            walk_wait <= (walk_wait & valid) | allocating;
+          end else begin
+            walk_wait <= walk_wait & valid;
+            if ((walk_wait & valid) == '0) begin
+              walk_set <= '0;
+              walk_way <= '0;
+              walk_state <= WALK_RUN;
+            end
+          end
+        end
+        WALK_RUN: begin
+          if (walk_step) begin
+            walk_way <= walk_way + 2'd1;
+            if (walk_way == 2'd3) begin
+              walk_set <= walk_set + 7'd1;
+              if (walk_set == 7'd127)
+                walk_state <= WALK_IDLE;
+            end
+          end
+        end
+        default: walk_state <= WALK_IDLE;
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // dropped stores, one count a cycle
+  // ------------------------------------------------------------------
+  logic              drop_pick;
+  logic [MISS_W-1:0] drop_entry;
+
+  always_comb begin
+    drop_pick = 1'b0;
+    drop_entry = '0;
+    for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
+      if (valid[m] && read_failed[m] && filled[m] && stores[m] != 8'd0) begin
+        drop_pick = 1'b1;
+        drop_entry = MISS_W'(m);
+      end
+    end
+  end
+
+  assign event_store_drop = drop_pick;
+  assign event_refill = fill_done;
+  assign event_read_error = fill_fail;
+  assign event_write_error = response_valid && response_error;
+
+  // ------------------------------------------------------------------
+  // entry updates
+  // ------------------------------------------------------------------
+  logic [MISS_ENTRIES-1:0] evict_finishing;
+  logic [MISS_ENTRIES-1:0] retire;
+  logic [SLOT_W-1:0]       join_slot;
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++) begin
+      evict_finishing[m] = (response_valid && response_id == MISS_W'(m))
+                        || (evict_finish_clean && evict_entry == MISS_W'(m));
+      retire[m] = valid[m] && !need_evict[m]
+               && (!refill[m] || (filled[m] && slot_valid[m] == '0 && stores[m] == 8'd0));
+    end
+  end
+
+  always_comb begin
+    join_slot = '0;
+    for (int s = LOADS_PER_MISS - 1; s >= 0; s--)
+      if (!slot_valid[s3_join_index][s])
+        join_slot = SLOT_W'(s);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      refill <= '0;
+      need_evict <= '0;
+      writeback <= '0;
+      ar_pending <= '0;
+      read_failed <= '0;
+      filled <= '0;
+      way_pending <= '0;
+      claim_sent <= '0;
+      for (int m = 0; m < MISS_ENTRIES; m++) begin
+        wait_for[m] <= '0;
+        beats[m] <= '0;
+        stores[m] <= '0;
+        slot_valid[m] <= '0;
+        slot_sent[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < MISS_ENTRIES; m++) begin
+        if (retire[m])
+          valid[m] <= 1'b0;
+
+        // write-backs that finish release the refills waiting for them
+        for (int e = 0; e < MISS_ENTRIES; e++)
+          if (evict_finishing[e])
+            wait_for[m][e] <= 1'b0;
+
+        if (response_valid && response_id == MISS_W'(m))
+          writeback[m] <= 1'b0;
+
+        if (read_taken && read_id == MISS_W'(m))
+          ar_pending[m] <= 1'b0;
+
+        if (beat_taken && beat_id == MISS_W'(m)) begin
+          beats[m] <= beats[m] + 3'd1;
+          if (beat_error)
+            read_failed[m] <= 1'b1;
+        end
+
+        // replays
+        if (replay_grant && replay_miss == MISS_W'(m))
+          slot_sent[m][replay_slot] <= 1'b1;
+        if (s3_replay_done && s3_replay_miss == MISS_W'(m)) begin
+          slot_valid[m][s3_replay_slot] <= 1'b0;
+          slot_sent[m][s3_replay_slot] <= 1'b0;
+        end
+
+      end
+
+      if (evict_finish_clean)
+        need_evict[evict_entry] <= 1'b0;
+      if (evict_done) begin
+        need_evict[evict_entry] <= 1'b0;
+        writeback[evict_entry] <= 1'b1;
+      end
+
+      if (fill_done) begin
+        filled[fill_entry] <= 1'b1;
+        stores[fill_entry] <= '0;
+      end
+      if (fill_fail)
+        filled[fill_entry] <= 1'b1;
+      if (drop_pick)
+        stores[drop_entry] <= stores[drop_entry] - 8'd1;
+
+      // late claim
+      if (probe_grant && claim_pick)
+        claim_sent[claim_entry] <= 1'b1;
+      if (s3_claim_done)
+        claim_sent[s3_claim_index] <= 1'b0;
+      if (s3_claim) begin
+        way_pending[s3_claim_index] <= 1'b0;
+        way[s3_claim_index] <= s3_victim;
+        victim_tag[s3_claim_index] <= s3_victim_tag;
+        need_evict[s3_claim_index] <= s3_victim_valid;
+      end
+
+      // new entry
+      if (s3_allocate) begin
+        valid[miss_alloc_index] <= 1'b1;
+        refill[miss_alloc_index] <= s3_allocate_refill;
+        way_pending[miss_alloc_index] <= s3_way_pending;
+        claim_sent[miss_alloc_index] <= 1'b0;
+        enabled[miss_alloc_index] <= s3_enabled;
+        need_evict[miss_alloc_index] <= s3_victim_valid && !s3_way_pending;
+        writeback[miss_alloc_index] <= 1'b0;
+        ar_pending[miss_alloc_index] <= s3_allocate_refill;
+        read_failed[miss_alloc_index] <= 1'b0;
+        filled[miss_alloc_index] <= 1'b0;
+        line[miss_alloc_index] <= s3_line;
+        way[miss_alloc_index] <= s3_victim;
+        victim_tag[miss_alloc_index] <= s3_victim_tag;
+        beats[miss_alloc_index] <= '0;
+        stores[miss_alloc_index] <= s3_allocate_refill && s3_store ? 8'd1 : 8'd0;
+        slot_valid[miss_alloc_index] <= s3_allocate_refill && s3_load ? LOADS_PER_MISS'(1) : '0;
+        slot_sent[miss_alloc_index] <= '0;
+        for (int e = 0; e < MISS_ENTRIES; e++)
+          wait_for[miss_alloc_index][e] <= s3_allocate_refill && ((valid[e] && need_evict[e]) || writeback[e])
+                                        && !evict_finishing[e] && {victim_tag[e], line[e][6:0]} == s3_line;
+      end
+
+      // joined request
+      if (s3_join) begin
+        if (s3_store)
+          stores[s3_join_index] <= stores[s3_join_index] + 8'd1;
+        if (s3_load)
+          slot_valid[s3_join_index][join_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_n && s3_allocate)
+      assert (!valid[miss_alloc_index]);
+    if (rst_n && s3_join && s3_load)
+      assert (!slot_valid[s3_join_index][join_slot]);
+  end
+
+  // slot contents need no reset
+  always_ff @(posedge gated_clk) begin
+    // a new store buffer entry is younger than every waiting load
+    if (sb_alloc_valid)
+      for (int m = 0; m < MISS_ENTRIES; m++)
+        for (int s = 0; s < LOADS_PER_MISS; s++)
+          slot_older[m][s][sb_alloc_index] <= 1'b0;
+    if (s3_allocate && s3_allocate_refill && s3_load) begin
+      slot_id[miss_alloc_index][0] <= s3_id;
+      slot_offset[miss_alloc_index][0] <= s3_offset;
+      slot_size[miss_alloc_index][0] <= s3_size;
+      slot_older[miss_alloc_index][0] <= s3_older;
+    end
+    if (s3_join && s3_load) begin
+      slot_id[s3_join_index][join_slot] <= s3_id;
+      slot_offset[s3_join_index][join_slot] <= s3_offset;
+      slot_size[s3_join_index][join_slot] <= s3_size;
+      slot_older[s3_join_index][join_slot] <= s3_older;
+    end
+  end
+
+  assign busy = valid != '0 || writeback != '0 || walk_active || !axi_idle
+             || evict_state != EVICT_IDLE || fill_state != FILL_IDLE;
+
+endmodule
