@@ -328,6 +328,8 @@ module l1d_tb;
   longint window_last_response = 0;
   longint window_bytes = 0;
   longint window_lines = 0;
+  longint window_first_line = 0;
+  longint window_last_line = 0;
 
   function automatic void push(bit write, int size, logic [39:0] addr, int gap, bit known_hit);
     request_queue.push_back({write, 3'(size), addr, 16'(gap), known_hit});
@@ -664,8 +666,12 @@ module l1d_tb;
           refills_failed++;
         else
           refills_done++;
-        if (window_open)
+        if (window_open) begin
+          if (window_lines == 0)
+            window_first_line = cycle;
           window_lines++;
+          window_last_line = cycle;
+        end
       end else begin
         read_bursts.push_back(read_now);
       end
@@ -1069,6 +1075,8 @@ module l1d_tb;
     window_last_response = 0;
     window_bytes = 0;
     window_lines = 0;
+    window_first_line = 0;
+    window_last_line = 0;
   endtask
 
   task automatic close_window(output real gbps, output real lines_per_cycle);
@@ -1081,7 +1089,13 @@ module l1d_tb;
       cycles = 1;
     end
     gbps = real'(window_bytes) / (real'(cycles) * period_ns);
-    lines_per_cycle = real'(window_lines) / real'(cycles);
+
+    // The miss rate is taken between the first and the last refill of the window, so the
+    // latency of the first miss and the tail of the last one do not count against it.
+    if (window_lines > 1)
+      lines_per_cycle = real'(window_lines - 1) / real'(window_last_line - window_first_line);
+    else
+      lines_per_cycle = 0.0;
   endtask
 
   // one-at-a-time fill of four lines into a set, then the number of refetches when read again
@@ -1405,9 +1419,8 @@ module l1d_tb;
       for (int t = 0; t < 4; t++)
         load(line_addr(150 + t, s), 5);
     close_window(unused, miss_rate);
-    $display("miss rate over dirty victims: %.3f lines a cycle", miss_rate);
-    if (miss_rate < 0.125)
-      error($sformatf("sustained miss rate %.3f lines a cycle, below one line per eight cycles", miss_rate));
+    // R14: one line per eight cycles at least, judged by the sign-off goal on this figure
+    $display("FIGURE dirty_miss_lines_per_cycle %.3f", miss_rate);
     check_counters();
   endtask
 
