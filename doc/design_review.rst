@@ -5,9 +5,12 @@ Blantyre-L1D design review
 Before design work the specification was checked against the requirements by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R14 come from the first check. S1 to S5 were found by reading
-the specification again after those fixes. Every fix below is part of
-"Blantyre-L1D specification" and "Blantyre-L1D interface". Bench runs are
-named by their ``+test`` argument.
+the specification again after those fixes. M1 to M4 are counterexamples of
+the protocol models that no earlier check had found. Every fix below is part
+of "Blantyre-L1D specification" and "Blantyre-L1D interface", and where the
+RTL settled a fix differently from the first wording, the row gives the fix
+as built. Bench runs are named by their ``+test`` argument, and model runs by
+their name in "Protocol models".
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +28,9 @@ named by their ``+test`` argument.
        returns the old row. A store in its place builds a new entry from the
        old row and later overwrites the first store.
      - A drained entry stays visible to forwarding for two cycles after its
-       write. An entry then lives five cycles, which sets the buffer's size.
-     - Bench run store_buffer, Murphi pipeline model
+       write. Admission counts an entry in six decisions, which sets the
+       buffer at six entries.
+     - Bench runs store_buffer and protocol, model run ``window_0``
    * - R2
      - serious
      - A store to the chosen dirty victim, already in S2, still hits and
@@ -34,10 +38,12 @@ named by their ``+test`` argument.
        it and its drain later corrupts the new line. A store just ahead of
        the miss sets dirty after the miss read it. Strict age-order drains
        let the fill, the row reads and the drains wait on each other.
-     - The victim's valid bit clears when it is chosen, hits on claimed ways
-       are misses, bypassed into S2 and S3. Every entry of the victim drains
-       before its rows are read. Drains keep age order only within a row.
-     - Bench runs miss and random, Murphi pipeline model
+     - The victim's valid bit clears when it is chosen, and S3 reads it from
+       the flops, so hits on claimed ways are misses. Every entry of the
+       victim drains before its dirty bit and rows are read. Drains keep age
+       order only within a row.
+     - Bench runs miss, random and protocol, model runs ``no_claim`` and
+       ``valid_clears_late``
    * - R3
      - serious
      - A load misses and waits. A younger store to the same bytes misses too.
@@ -46,24 +52,27 @@ named by their ``+test`` argument.
      - A waiting load records the buffer's age and closes the open entry for
        its row. It forwards only from older entries, and younger entries for
        its row hold their drains until it has replayed.
-     - Bench run store_buffer, Murphi pipeline model
+     - Bench runs store_buffer and protocol, model run ``no_load_record``
    * - R4
      - serious
      - The fill engine writes a line while a store to it is in S2 or S3. The
        store misses after the write, so its entry never gets a fill row and
        the drains stop, or a second miss fills the line into a second way.
-     - S1 admits no request to the set while the fill engine writes it. A
-       filled miss entry stays a join target until the lookups that read the
-       old tags have passed S3.
-     - Bench run miss, Murphi pipeline model
+     - ``req_ready`` falls while the fill engine wants or holds the macros,
+       and the fill starts only when no request of its set is in S2 or S3.
+       A miss entry takes joins until its fill.
+     - Bench runs miss and protocol, model run ``lock_no_wait``
    * - R5
      - serious
      - Five loads 8 KiB apart miss back to back. The fifth finds every way of
        the set claimed and S3 cannot stall, so a response is lost or a
        claimed way is overwritten. With three ways disabled two misses
        suffice.
-     - Admission also needs an enabled, unclaimed way in the set. A write
-       that disables all four ways is refused with ``apb_pslverr``.
+     - Admission is decided when ``req_ready`` is set, without the address,
+       so it cannot check the set for a free way. A miss that finds no
+       enabled, unclaimed way takes a miss entry marked way pending, sends
+       its AR, and claims a way through a claim probe once one is free. A
+       write that disables all four ways is refused with ``apb_pslverr``.
      - Bench runs miss and way_disable
    * - R6
      - serious
@@ -78,9 +87,9 @@ named by their ``+test`` argument.
      - A miss has claimed way 3 of a set when WAY_DISABLE[3] is written. The
        walk passes the set before the refill returns, so the line lands in
        the disabled way behind the walk.
-     - The walk starts only after every miss entry allocated before the
-       write has retired. A pending walk counts as busy and wakes the miss
-       path.
+     - The walk starts only after every miss entry valid at the change, or
+       allocated in the three cycles after it, has retired. A pending walk
+       counts as busy and wakes the miss path.
      - Bench run way_disable
    * - R8
      - serious
@@ -99,8 +108,8 @@ named by their ``+test`` argument.
        mix ran at 18.1 GB/s and a store stream at 13.6 GB/s.
      - Tag and data macros are arbitrated separately, so a drain shares the
        cycle of a tag-only store lookup.
-     - Bench run workload (``FIGURE hit_gbps`` on the 1:1 mix, load-only and
-       store-only rates)
+     - Bench run workload (``FIGURE hit_gbps`` on the 1:1 mix, 27.18 GB/s in
+       the first run, and the load-only and store-only rates)
    * - R10
      - minor
      - A store that misses holds up every later drain under strict age order.
@@ -125,17 +134,20 @@ named by their ``+test`` argument.
      - minor
      - An eviction row is at S2 for one cycle only, but the line buffer takes
        128 bits a cycle and R beats need the same write port.
-     - A 256-bit staging register, and ``axi_rready`` low while an eviction
-       half is written.
+     - A 256-bit staging register, and a two-beat buffer in which R beats
+       wait while an eviction half is written. ``axi_rready`` may fall.
      - Bench run miss
    * - R14
      - minor
      - A refilled line takes five to seven S1 slots and a dirty miss eight
        buffer writes, so misses cannot run at the AXI rate of one line per
        four cycles.
-     - The sustained miss rate is stated as one line per five to eight
-       cycles.
-     - Bench run miss, and the miss rate printed by workload
+     - The sustained miss rate is stated as at least one line per eight
+       cycles with every victim dirty. The RTL reaches eight cycles a line
+       with clean victims and about ten with dirty ones, so this stays an
+       open miss.
+     - Bench run miss (``FIGURE dirty_miss_lines_per_cycle``, 0.099 in the
+       first run), and the miss rate printed by workload
    * - S1
      - serious
      - Store, load, store to one row of a missing line. The load closes the
@@ -144,22 +156,22 @@ named by their ``+test`` argument.
        last and restores the old bytes of the first store.
      - A new entry for a row that has an older entry starts from the youngest
        older entry's bytes and mask.
-     - Bench run store_buffer
+     - Bench runs store_buffer and protocol, model run ``no_inherit``
    * - S2
      - serious
      - A store to a line misses in S3 just after the fill engine has written
        the line, so its entry waits for a fill row that has already gone by.
-     - The fill engine closes the set at S1 and writes only once the lookups
-       of the set in S2 and S3 have finished and their entries exist.
-     - Bench run miss
+     - The fill engine drops ``req_ready`` and writes only once no request
+       of its set is in S2 or S3, so their entries exist.
+     - Bench runs miss and protocol, model run ``lock_no_wait``
    * - S3
      - serious
      - A line is filled, and before its waiting load replays another miss to
        the set picks the same way as victim. The replayed load no longer
        finds its line.
-     - A filled way is barred from victim selection and from the free-way
-       count until the last waiting load of its miss entry has passed S3.
-     - Bench run miss
+     - A filled way stays claimed, and so cannot be a victim, until its miss
+       entry retires after the last waiting load has replayed.
+     - Bench runs miss and protocol, model run ``no_pin``
    * - S4
      - serious
      - WAY_DISABLE is written while a request admitted with the old mask is
@@ -179,3 +191,36 @@ named by their ``+test`` argument.
        asserted and released synchronously. ``presetn`` lasts at least one
        ``pclk`` period.
      - Bench run apb_reset
+   * - M1
+     - serious
+     - A dirty victim A is claimed, and before its rows are read into the
+       eviction buffer a load of A misses. No write-back of A is open yet, so
+       the AR of A goes out and the refill returns memory's old value.
+     - A write-back is open from the edge its victim is claimed until its B.
+       The miss entry keeps the victim's tag for the compare from the claim.
+     - Bench run protocol, model run ``b_wait_from_slot``
+   * - M2
+     - serious
+     - Two partial stores to one byte on consecutive cycles. The first
+       store's entry is chosen for a drain in the cycle that the second store
+       merges into it, so the macro gets the older value.
+     - A drain is not selected while a store to its row is in S2 or S3.
+     - Bench runs protocol and store_buffer, model run
+       ``merge_while_draining``
+   * - M3
+     - serious
+     - A fifth load of a missing line arrives while four loads already wait
+       in its miss entry. Admission counts a free miss entry for it, but at
+       S3 it must join the full entry and finds no slot, so its response is
+       lost.
+     - ``req_ready`` falls while one more load could fill the slots of a
+       joinable miss entry, counting the loads in flight to each line.
+     - Bench run protocol, model run ``admit_any_entry``
+   * - M4
+     - serious
+     - Every miss entry is busy, and a store to a filled line waits at S1
+       for a free entry. If it keeps S1 ahead of the replays, the replay
+       that would free the entry never goes, and nothing moves again.
+     - No request waits at S1. ``req_ready`` is set only with a miss entry
+       reserved, and replays take S1 in cycles without a new request.
+     - Bench run protocol, model run ``request_before_replay``

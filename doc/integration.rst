@@ -47,11 +47,15 @@ be asserted alone.
 #. Hold ``presetn`` for at least one ``pclk`` period and ``rst_n`` for at
    least one ``clk`` period, with the clocks running.
 #. Release them in any order. The block raises ``req_ready`` and completes APB
-   accesses a few cycles after each release.
+   accesses a few cycles after each release. A read of STATUS or a counter
+   may still fail with ``apb_pslverr`` for up to four ``pclk`` cycles after
+   ``rst_n`` is released, so software that reads them first thing retries.
 
 ``rst_n`` alone empties the cache and loses its dirty data, and keeps the APB
-registers. ``presetn`` alone returns the registers to their defaults and lets
-the cache run on. The table of "Blantyre-L1D interface", section Resets, has
+registers, which can still be written while it is asserted. ``presetn`` alone
+returns the registers to their defaults and lets the cache run on.
+``apb_pready`` falls at the first ``pclk`` edge after ``presetn`` asserts,
+not at once, so an access that was completing in that cycle still completes. The table of "Blantyre-L1D interface", section Resets, has
 the details.
 
 The AXI fabric port must be reset together with ``rst_n``. The block drops
@@ -116,6 +120,11 @@ A load above 4 fF or a driver weaker than ``BUFx4_ASAP7_75t_R`` must be
 buffered at the chip level next to the pin. Hold is met inside the block with
 zero outside delay.
 
+``rst_n`` reaches ``req_ready`` and the AXI valid and ready outputs through
+the clear of its reset synchroniser. That path is bounded so that, together
+with the port's outside budget, it fits in one core period (1.176 ns), so
+the far side sees these outputs low within one period of the assertion. ``presetn`` has no combinational path to any output.
+
 Power
 =====
 
@@ -175,7 +184,9 @@ Programming
 After ``presetn`` the miss path is always awake (policy 0), every way is
 enabled and the thresholds are IDLE_THRESHOLD = 16 and BREAK_EVEN = 8. Every
 configuration write completes only when the core side uses the new value, so
-software needs no delay after it.
+software needs no delay after it. A configuration read has no wait state, a
+configuration write and a read of STATUS or a counter take about four, and no
+access takes more than eight ``pclk`` cycles while ``clk`` runs.
 
 Enable a sleep policy
 ---------------------
@@ -220,7 +231,9 @@ Errors
 STATUS bits 8 to 11 are sticky and cleared only by ``rst_n``. STORE_DROPPED,
 UNCORRECTABLE and AXI_WRITE_ERROR mean that data was lost and that the software
 using it must be told. AXI_READ_ERROR alone means that loads received
-``rsp_err``. The error counters give how often. A read of STATUS or a counter
+``rsp_err``. The error counters give how often. DROPPED_STORES counts every
+dropped store, and PARITY_ERRORS counts lookups that found a bad tag, once
+each however many ways were bad. A read of STATUS or a counter
 while ``rst_n`` is asserted returns 0 with ``apb_pslverr``.
 
 Fabric assumptions
@@ -229,7 +242,8 @@ Fabric assumptions
 * The fabric is reset with ``rst_n`` (see `Resets and their order`_).
 * It accepts up to eight outstanding reads (IDs 0 to 7) and eight outstanding
   writes (IDs 0 to 7), may interleave R beats of different IDs, and may return
-  B responses in any order.
+  B responses in any order. Both ID sets are the block's miss entries, so one
+  ID can be outstanding on the read and the write channels at the same time.
 * It returns the four beats of a read burst in order, with ``axi_rlast`` on
   the fourth.
 * It accepts W beats before their AW.

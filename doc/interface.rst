@@ -155,7 +155,7 @@ All AXI ports are on ``clk``.
    * - ``axi_awid``
      - out
      - 4
-     - Eviction slot, 0 to 7.
+     - Miss entry that writes the line back, 0 to 7.
    * - ``axi_awaddr``
      - out
      - 40
@@ -212,7 +212,7 @@ All AXI ports are on ``clk``.
    * - ``axi_bid``
      - in
      - 4
-     - Eviction slot of the answered burst.
+     - ``axi_awid`` of the answered burst.
    * - ``axi_bresp``
      - in
      - 2
@@ -318,7 +318,8 @@ APB4 slave (north)
      - out
      - 1
      - ``pclk``
-     - Access completes. Low while ``presetn`` is asserted.
+     - Access completes. Falls at the first ``pclk`` edge after ``presetn``
+       asserts and stays low until the release.
    * - ``apb_pslverr``
      - out
      - 1
@@ -371,6 +372,13 @@ raise or drop ``req_valid`` in any cycle without a transfer. A request that is
 held back is never dropped. ``req_ready`` is high through a stream of hits
 with no miss outstanding, so such a stream runs at one request a cycle.
 
+``req_ready`` is set only when a miss entry, a store buffer entry and a load
+slot are free for whatever request may come, so an accepted request never
+waits inside the cache before its lookup. ``req_ready`` is low for a few
+cycles while a line is written into the cache, while the store buffer or the
+miss entries are used up, and when the miss path needs a macro slot that the
+requests have not left free.
+
 Every request gets exactly one response, with ``rsp_valid`` high for one cycle.
 There is at most one response a cycle and no ``rsp_ready``, so the core must
 take every response. ``req_id`` comes back unchanged in ``rsp_id``. The cache
@@ -388,6 +396,8 @@ exactly 5 for:
 * every store, hit or miss, since a store is answered when it enters the
   store buffer,
 * every request answered with an error at once (size or alignment).
+
+Nothing else delays these, since an accepted request never waits at S1.
 
 A load that misses has a latency of more than 5 and is answered after its line
 has been filled. The workload run reports the largest load-hit latency as
@@ -424,6 +434,9 @@ Errors
    * - Store whose refill gets an error
      - Answered normally at latency 5 before the error is known. The store is
        dropped later (see `Where requests meet`_).
+   * - Load that waits for a refill whose line then loses its tag to a
+       parity error before the load replays
+     - ``rsp_err`` = 1, ``rsp_data`` = 0, latency more than 5.
 
 Example: a load hit
 -------------------
@@ -478,25 +491,30 @@ Each miss entry fetches one line with one AR: ``axi_arid`` is the miss entry
 beats. A miss that takes a new miss entry at S3 (edge *n*\+3 of its load or
 store) raises ``axi_arvalid`` after edge *n*\+4, asleep or awake, unless an
 earlier AR is still waiting for ``axi_arready`` or the line waits for a B
-response. A miss that joins an entry issues no AR. At most eight reads are
-outstanding. R beats of different IDs may interleave, and the beats of one ID
-come in order with ``axi_rlast`` on the fourth. ``axi_rready`` may be low in
+response. This holds also for a miss whose set has no free way, which claims
+its way later. A miss that joins an entry issues no AR. At most eight reads
+are outstanding. R beats of different IDs may interleave, and the beats of one
+ID come in order with ``axi_rlast`` on the fourth. ``axi_rready`` may be low in
 any cycle, because the line buffer's write port is also used by evictions.
 
-A refill of a line whose write-back has not yet had its B response is held
-until that response arrives, so a read never overtakes the write-back of the
-same line.
+A refill of a line is held from the moment that line is chosen as a victim
+until it is found clean or its write-back has had its B response, so a read
+never overtakes the write-back of the same line, even one whose AW has not
+been issued yet.
 
 Writes
 ------
 
-A dirty line leaves the cache by one AW and four W beats, with
-``axi_awid`` set to its eviction slot (0 to 7), ``axi_wstrb`` all ones and
-``axi_wlast`` on the fourth beat. This happens when a dirty line is chosen as a
-victim and when a way-disable walk finds one. W beats may come before, with or
-after their AW, and the W bursts follow the order of their AWs. At most eight
-writes are outstanding. B responses may come in any order of IDs. The fabric
-must accept ``axi_bready`` low in any cycle.
+A dirty line leaves the cache by one AW and four W beats, with ``axi_wstrb``
+all ones and ``axi_wlast`` on the fourth beat. This happens when a dirty line
+is chosen as a victim and when a way-disable walk finds one. ``axi_awid`` is
+the miss entry that took the line out (0 to 7), and it is not used for
+another AW until its B has arrived. A miss entry may have its AR and its AW
+outstanding at once, so the same ID can be in use on the read and the write
+channels. W beats may come before, with or after their AW, and the W bursts
+follow the order of their AWs. At most eight writes are outstanding. B
+responses may come in any order of IDs. The fabric must accept ``axi_bready``
+low in any cycle.
 
 Error responses
 ---------------
@@ -513,10 +531,10 @@ issues no exclusive access, so 1 (EXOKAY) is not expected.
    * - R error on any beat of a refill
      - The line stays invalid. Its waiting loads are answered with
        ``rsp_err`` = 1 and ``rsp_data`` = 0. Its waiting stores are dropped
-       and each is counted in DROPPED_STORES. STATUS.STORE_DROPPED is set when
-       a store was dropped. AXI_READ_ERRORS counts the refill once, and
-       STATUS.AXI_READ_ERROR is set. A later access to the line misses and
-       fetches it again.
+       and each is counted in DROPPED_STORES, one a cycle after the failure.
+       STATUS.STORE_DROPPED is set when a store was dropped. AXI_READ_ERRORS
+       counts the refill once, and STATUS.AXI_READ_ERROR is set. A later
+       access to the line misses and fetches it again.
    * - B error
      - The written-back data is lost. AXI_WRITE_ERRORS counts it and
        STATUS.AXI_WRITE_ERROR is set. A refill that waited for this B goes
@@ -562,9 +580,10 @@ testbench must accept any later response.
        the last. The load's bytes are bytes 8 to 15 of beat 0.
      - Beats written into the fill buffer.
    * - about *n*\+12 to *n*\+17
-     - ``req_ready`` may be low for a few cycles.
-     - The fill engine closes set 0x69, writes rows 0xD2 and 0xD3 of way 0
-       and the tag, sets valid and updates the LRU. REFILLS counted.
+     - ``req_ready`` is low for several cycles.
+     - The fill engine takes the macros for five cycles, reads the tag row
+       of set 0x69, writes rows 0xD2 and 0xD3 of way 0 and the tag, then
+       sets valid and touches the LRU. REFILLS counted.
    * - about *n*\+18 to *n*\+21
      - ``rsp_valid`` = 1, ``rsp_id`` = 5, data as in the hit example, after
        the replay's S4.
@@ -631,8 +650,8 @@ counters).
      - The miss-path clock runs in the cycle of the snapshot.
    * - 1
      - BUSY
-     - A miss, eviction, walk, waiting store or AXI transaction is
-       outstanding.
+     - A miss, eviction, open write-back, walk, waiting store or AXI
+       transaction is outstanding.
    * - 2
      - WALK
      - A way-disable walk is pending or running.
@@ -655,10 +674,11 @@ Counters
 --------
 
 Counters are 32 bits wide and wrap. They count in the ``clk`` domain, are
-cleared only by ``rst_n``, and are read through a snapshot. Replays, walk
-lookups and requests answered with an error at once are not counted. A
-lookup is counted at its S3 edge, so a read that starts after the response
-has been sampled includes it.
+cleared only by ``rst_n``, and are read through a snapshot. Replays, probes
+and requests answered with an error at once are not counted as hits or
+misses. A counter changes one ``clk`` cycle after its event, so a lookup is
+counted one cycle after its S3 edge, and a read that starts after the
+response has been sampled includes it.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +719,10 @@ has been sampled includes it.
      - Sleeps ended by a wake after fewer than BREAK_EVEN stopped cycles.
    * - 0x044
      - PARITY_ERRORS
-     - Lookups that found a valid way with bad tag parity.
+     - Passes through S3 (first lookups, replays and probes) that found a
+       valid way with bad tag parity, one for each pass however many ways
+       were bad. The bad ways are invalidated, so a later pass does not count
+       them again.
    * - 0x048
      - AXI_READ_ERRORS
      - Failed refills, once each however many beats had errors.
@@ -708,25 +731,46 @@ has been sampled includes it.
      - B responses with an error.
    * - 0x050
      - DROPPED_STORES
-     - Stores dropped after a failed refill.
+     - Stores dropped after a failed refill, each store once, also when
+       several stores had merged into one store buffer entry. The count rises
+       by one a cycle from the failure.
 
 Access timing
 -------------
 
 An access follows APB4: a setup cycle with ``apb_psel`` = 1 and
 ``apb_penable`` = 0, then access cycles with ``apb_penable`` = 1 until
-``apb_pready`` = 1.
+``apb_pready`` = 1. The slave starts its work in the setup cycle, so an access
+with no wait state completes in its first access cycle. Wait states are access
+cycles with ``apb_pready`` = 0.
 
-* A read of CTRL, IDLE_THRESHOLD, BREAK_EVEN or WAY_DISABLE has no wait
-  state.
-* A write to one of them completes only once the ``clk``-side copy holds the
-  new value, so the core uses it from the cycle after the write completes.
-* A read of STATUS or a counter takes a snapshot from the ``clk`` domain
-  through a handshake, with wait states.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Access
+     - Wait states
+   * - Read of CTRL, IDLE_THRESHOLD, BREAK_EVEN or WAY_DISABLE
+     - none
+   * - Write to one of them
+     - about four
+   * - Read of STATUS or a counter
+     - about four
+   * - Read of STATUS or a counter while the core is in reset
+     - at most one, then 0 with ``apb_pslverr``
+   * - Any access refused with ``apb_pslverr`` (see `APB errors`_)
+     - none
+
+A configuration write completes only once the ``clk``-side copy holds the new
+value, so the core uses it from the cycle after the write completes. The copy
+is not in the core reset, so such a write also completes while ``rst_n`` is
+asserted. A read of STATUS or a counter takes a snapshot from the ``clk``
+domain through a handshake.
 
 With ``clk`` running, every access completes within eight ``pclk`` cycles of
-its setup cycle. While ``clk`` is stopped, writes to the configuration and
-reads of STATUS and the counters wait.
+its setup cycle, and a testbench may check that bound. The figures of about
+four depend on the phase of the two clocks. While ``clk`` is stopped, writes
+to the configuration and reads of STATUS and the counters wait.
 
 APB errors
 ----------
@@ -745,9 +789,12 @@ APB errors
      - CTRL is unchanged.
    * - Write that would set WAY_DISABLE to 4'hF
      - WAY_DISABLE is unchanged.
-   * - Read of STATUS or a counter while ``rst_n`` is asserted, or when it
-       asserts during the read
-     - Returns 0 and never hangs.
+   * - Read of STATUS or a counter while ``rst_n`` is asserted, when it
+       asserts during the read, or up to four ``pclk`` cycles after its
+       release
+     - Returns 0 and never hangs. After the release the core is seen out of
+       reset through a synchroniser on ``pclk``, so a read in those cycles may
+       still fail, and a later one succeeds.
 
 Every other access completes with ``apb_pslverr`` = 0.
 
@@ -757,7 +804,8 @@ Sleep control
 The miss-path clock is stopped in a cycle when its gate enable is low in that
 cycle, so the miss path misses the edge at its end. STATUS.AWAKE shows the
 enable. A cycle is idle when the miss path is not busy and no wake is raised.
-A wake is a miss found at S3 or the write of a new WAY_DISABLE bit.
+A wake is a miss found at S3, a walk probe that takes a line, or the write of
+a new WAY_DISABLE bit.
 
 .. list-table::
    :header-rows: 1
@@ -825,11 +873,14 @@ each may be asserted alone.
      - Registers and copy return to their defaults (policy 0, thresholds
        0x10 and 0x08, all ways enabled) within three ``clk`` edges.
    * - STATUS and counters
-     - Cleared. A read returns 0 with ``apb_pslverr``.
+     - Cleared. A read returns 0 with ``apb_pslverr``, also up to four
+       ``pclk`` cycles after the release.
      - Kept.
    * - APB port
-     - Configuration registers can be read and written.
-     - ``apb_pready`` is 0, so no access completes.
+     - Configuration registers can be read and written, and writes complete.
+     - ``apb_pready`` falls at the first ``pclk`` edge after ``presetn``
+       asserts. An access whose ``apb_pready`` was already 1 completes at
+       that edge. No other access completes until the release.
 
 The testbench waits for ``req_ready`` after ``rst_n`` is released and for the
 first completed access after ``presetn`` is released. A request presented in
@@ -861,23 +912,33 @@ every order that the table allows must be accepted by a testbench.
    * - Two stores to one byte
      - The later accepted wins, in later loads and in the written-back line.
    * - Load or store to a line whose refill is outstanding
-     - A load joins the line's miss entry (at most four loads a line, more
-       are held back by ``req_ready``). A store is answered at latency 5 and
-       merges into the line when it is filled. Values follow the ordering
-       rules above.
+     - A load joins the line's miss entry. A line takes at most four waiting
+       loads, so ``req_ready`` falls for every request once the loads waiting
+       on a line and in flight to it could use up its four slots. A store is answered at latency 5 and merges
+       into the line when it is filled. Values follow the ordering rules
+       above.
    * - Load or store to a line that the fill engine is writing
-     - Requests are held back by ``req_ready`` for a few cycles. Those
-       already in the pipeline join the miss entry. Values follow the
-       ordering rules.
+     - ``req_ready`` is low for every request for a few cycles. The fill
+       starts only after the requests of its set already in the pipeline
+       have joined the miss entry. Values follow the ordering rules.
    * - Load or store to a line chosen as a victim
-     - The line misses from the edge at which it is chosen. Its refetch waits
-       for the write-back's B response, so it returns the latest data. A
-       store merges into the refetched line.
+     - The line misses for every request that reaches S3 after the edge at
+       which it is chosen, including requests already accepted. Its refetch
+       waits until the line is found clean or its write-back's B response
+       has arrived, so it returns the latest data. A store merges into the
+       refetched line.
+   * - A line filled while its loads wait, and more misses to its set
+     - The filled way is not chosen as a victim before every waiting load of
+       the line has replayed, so the loads return the line's data.
    * - More misses to one set than free ways (five lines 8 KiB apart, or two
        with three ways disabled)
-     - Later requests are held back by ``req_ready`` until a way is free. No
-       line and no response is lost.
-   * - More than eight lines missing
+     - The requests are accepted as usual. The extra miss sends its AR at
+       once and waits for a way, which it claims when another miss of the set
+       has retired (its loads replayed), evicting that way's line. Its loads
+       are answered after that, with latency more than 5, and its stores at
+       latency 5. No line and no response is lost.
+   * - All eight miss entries in use (lines missing, write-backs still
+       waiting for their B, walk probes)
      - Later requests are held back by ``req_ready``.
    * - WAY_DISABLE written with misses in flight to that way
      - Requests accepted before the write completes may still fill the way
@@ -902,8 +963,11 @@ every order that the table allows must be accepted by a testbench.
    * - Responses of different requests
      - Any order. Each request's own latency follows `Latency`_.
    * - Replay of a filled miss and a new request
-     - The replay takes S1 for its cycle, and ``req_ready`` is low for the
-       new request in that slot. Neither is dropped.
+     - The new request takes S1 in the cycle after its acceptance. The
+       replay takes a cycle without one, and once it has waited a cycle
+       ``req_ready`` falls for a cycle to make room. Neither is dropped.
+   * - Tag parity error on a line whose loads wait to replay
+     - Those loads get ``rsp_err`` = 1 and ``rsp_data`` = 0.
 
 The testbench can inject a tag parity error through ``l1d_fault_pkg``. Setting
 ``tag_flip_macro`` (0 for ways 0 and 1 with way 0 in bits 31:0, 1 for ways 2

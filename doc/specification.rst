@@ -10,7 +10,8 @@ load hit and every store five cycles later, and fetches and writes back
 64-byte lines over a 128-bit AXI4 master. The refill, eviction and AXI logic
 sits behind clock gates and sleeps between misses under a policy set over
 APB4. The block is one flat level on ASAP7 at 850 MHz (``clk``, 1.176 ns),
-with about 48,000 standard cells and eight SRAM macros.
+with eight SRAM macros. It was planned at about 48,000 standard cells, and the
+first synthesis gave about 68,000 (see `Area and outline`_).
 
 The core has no snoop port, so coherence with the other cores is left to
 software. What the block shows at its ports and registers, cycle by cycle, is
@@ -104,8 +105,10 @@ figure that depends on macro timing is an estimate.
 Lookup pipeline
 ===============
 
-A request accepted at edge *n* passes five registered stages. No stage after
-S0 ever stalls, so a load hit, every store and every error response take
+A request accepted at edge *n* passes five registered stages. S0 is a single
+register with no skid buffer, and no stage after it ever stalls: a request is
+only accepted once everything it may need at S3 is reserved for it (see
+`Admission`_). A load hit, every store and every error response therefore take
 exactly five cycles.
 
 .. list-table::
@@ -121,20 +124,22 @@ exactly five cycles.
        store data is shifted to its byte lanes.
    * - S1
      - *n*\+1
-     - The data macros and the tag macros are arbitrated separately. The data
-       macros take one of a fill row write, an eviction row read, a store
-       buffer drain, or the read of a lookup. The tag macros take a fill's tag
-       read or write, or the read of a lookup. A lookup is either the replay of
-       a filled miss or the new request. The macros capture address and
-       enables at this edge.
+     - The data macros and the tag macros are arbitrated separately. The
+       request accepted at *n* always has S1 in this cycle. In a cycle without
+       one, S1 takes the replay of a filled miss or else a probe of the miss
+       path. The data macros go to a fill row write, then to the read of a
+       lookup, then to an eviction row read, then to a store buffer drain. The
+       tag macros take a fill's tag read or write, or the read of a lookup.
+       The macros capture address and enables at this edge.
    * - S2
      - *n*\+2
      - Tag and data outputs registered at the macro pins (128 + 1,024 flops).
-       Valid, dirty and LRU read from flops.
    * - S3
      - *n*\+3
      - Four tag compares with parity, hit vector, way select of the 1,024
-       registered bits and store buffer forwarding. A store enters the store
+       registered bits and store buffer forwarding. Valid, dirty and LRU are
+       read here straight from their flops, so a claim, fill or parity clear
+       made at an earlier edge is always seen. A store enters the store
        buffer. A miss takes a miss entry at this edge, because its wake
        enable opens the miss-path clock gates during the S3 cycle.
    * - S4
@@ -145,7 +150,8 @@ exactly five cycles.
 
 The workload run prints the largest load-hit latency, counted in clock edges
 from acceptance to the edge at which the core samples the response, as
-``FIGURE hit_latency_cycles``. By the table it is 5.
+``FIGURE hit_latency_cycles``. By the table it is 5, and the first workload
+run measured 5.
 
 A 256-bit store does not need the old row, so its lookup reads only the tags.
 This leaves the data macros free in its S1 cycle for a drain. A partial store
@@ -154,18 +160,29 @@ reads the row at its lookup for the merge, so it costs two data-macro cycles.
 Admission
 ---------
 
-``req_ready`` comes straight from a flop, so the decision to accept a request
-at edge *n* is taken at edge *n*\-1 without its address. The admission test is
-therefore made for any address, counting the resources that the requests
-already accepted may still claim at S3. ``req_ready`` is low for the next
-cycle when any of these may be missing:
+Admission is decided when ``req_ready`` is set. ``req_ready`` comes straight
+from a flop, so the decision to accept a request at edge *n* is taken at edge
+*n*\-1 without its address, and it must hold for any request. The flop is set
+only when the following are still free after everything that the requests in
+S0, S2 and S3, the request that may be accepted at *n*\-1 and any probe taken
+in this cycle may claim:
 
-* a free miss entry,
-* room for one more load in every miss entry (a line holds at most four
-  waiting loads),
-* a free store buffer entry,
-* an enabled, unclaimed way in every set that has a miss entry,
-* an open set, while the fill engine writes a line (see `Refill`_).
+* a miss entry, since any request may miss,
+* a store buffer entry (an entry whose drain was written in the last two
+  cycles counts as free),
+* a load slot in every miss entry that can still be joined, and among the
+  loads in flight to one line (a line holds at most four waiting loads).
+
+``req_ready`` also falls while the fill engine wants or holds the macros (see
+`Refill`_), and when a replay, a probe, an eviction row read or a drain that
+the miss path waits for has already waited a cycle for its slot. Until then
+they take the slots that the requests leave free, such as the data slot of a
+256-bit store and the gaps of a fill.
+
+Admission does not look for a free way. A miss whose set has no enabled,
+unclaimed way still takes a miss entry and claims its way later (see `Victim
+selection`_). Because every accepted request has its resources reserved, S1
+never refuses it and nothing waits at S1.
 
 In a stream of hits with no miss outstanding every test passes, so
 ``req_ready`` stays high and the pipeline takes one request a cycle.
@@ -245,59 +262,101 @@ arbiters give. One request a cycle moves 32 bytes, so the hit throughput is
     32 bytes / 1.176 ns = 27.2 GB/s
 
 which is 0.8% above the target of 27.0 GB/s. The workload run measures this mix
-for ``FIGURE hit_gbps`` and also prints the load-only and store-only rates,
-which are 27.2 GB/s as well with ``SB_ENTRIES`` at 5 or more. The margin is
-small, so any cycle in which ``req_ready`` falls during the workload's hit
-phase shows up in the figure.
+for ``FIGURE hit_gbps`` and also prints the load-only and store-only rates.
+Its window runs from the first acceptance to the last response, so 4,000
+requests at one a cycle take 4,004 cycles and give 27.18 GB/s. The margin is
+small, so any cycle in which ``req_ready`` falls during the hit phase shows up
+in the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Workload phase (``SB_ENTRIES`` = 6)
+     - Requests
+     - Best possible
+     - First run
+   * - 1:1 mix (``FIGURE hit_gbps``)
+     - 4,000
+     - 27.18 GB/s
+     - 27.18 GB/s
+   * - Loads only
+     - 1,000
+     - 27.10 GB/s
+     - 27.05 GB/s
+   * - Stores only
+     - 1,000
+     - 27.10 GB/s
+     - 26.89 GB/s
+
+The store-only phase lost about eight cycles in 1,000. With six entries a
+store stream has no spare entry (see `Sizing`_), so every drain that waits a
+cycle, for example behind a store to its own row in S2 or S3, costs a request
+slot.
 
 Store buffer
 ============
 
-The store buffer holds ``SB_ENTRIES`` entries. Each holds a 256-bit row image,
-a 32-bit byte mask, the row address, the way and its age. A store that hits
-takes the row that its own lookup read (or the row of the youngest matching
-entry), merges its bytes, and then either merges into the youngest open entry
-for that row or opens a new one. A drain writes the whole row in one cycle, so
-the read of the read-modify-write is the store's own lookup. An entry that has
-started to drain accepts no further stores.
+The store buffer holds ``SB_ENTRIES`` entries (6 in this design). Each holds a
+256-bit row image, a 32-bit byte mask, the row address (set and half line),
+the way and its age. A store that hits takes the row that its own lookup read
+(or the row of the youngest matching entry), merges its bytes, and then either
+merges into the youngest open entry for that row or opens a new one. A drain
+writes the whole row in one cycle, so the read of the read-modify-write is the
+store's own lookup. An entry that has started to drain accepts no further
+stores.
 
-After its write an entry stays visible to forwarding for two cycles, until
-every lookup that read the row before the write has passed S3, and only then
-is it freed. A load that matches entries takes the youngest matching entry's
-row instead of the macro's.
+A drain that writes its row at the end of cycle *c* stays visible to
+forwarding at S3 in cycles *c*\+1 and *c*\+2 and is freed at the end of
+*c*\+2. A lookup that read the row before the write reaches S3 by *c*\+1, so
+one cycle would be enough at this stage timing, and the second is margin. A
+load that matches entries takes the youngest matching entry's row
+instead of the macro's.
 
 Drains take the oldest ready entry and keep age order only among entries for
-the same row, so one store waiting on a miss does not hold up the others.
-They use the data macros when no lookup needs them, or at once when the buffer
-is full.
+the same row, so one store waiting on a miss does not hold up the others. An
+entry is not ready while a store to its row is in S2 or S3, so a store never
+merges into an entry in the cycle that entry drains. Drains use the data
+macros in any cycle that no fill row write, lookup read or eviction row read
+needs them. A full buffer stops admission,
+which empties S1, and a drain that the miss path waits for drops
+``req_ready`` once it has waited a cycle (see `Admission`_).
 
 Stores that miss
 ----------------
 
 A store that misses keeps only its bytes and mask, and its entry waits for its
-miss entry. When a store that misses opens a new entry for a row that already
+miss entry, which also gives it its way when the fill row is taken. When a
+store that misses opens a new entry for a row that already
 has an older entry, the new entry starts from the youngest older entry's bytes
 and mask and then merges its own bytes. When the line is written into the data
 macro, each waiting entry takes the fill row under its own mask and then
 drains like any other. If the refill fails, the waiting entries are dropped,
 counted and flagged in STATUS, so the buffer never blocks.
 
-A load that waits in a miss entry records the buffer's age at its miss and
-closes the open entry for its row, so a later store opens a new one. When the
-load replays it forwards only from entries older than its record, and younger
-entries for its row do not drain until it has replayed.
+A load that waits in a miss entry records which buffer entries are older
+than itself and closes the open entry for its row, so a later store opens a
+new one. An entry that is freed and taken again is removed from every record.
+When the load replays it forwards only from the entries in its record, and
+younger entries for its row do not drain until it has replayed.
 
 Sizing
 ------
 
-An entry is held for five cycles per store. Admission counts it as taken
-from the store's acceptance at edge *n*, it is filled at S3 (*n*\+3), and its
-drain writes the row at *n*\+4 at the earliest. It stays visible to forwarding
-until *n*\+6, but admission may count it as free once the drain is written,
-because a store accepted after that reaches S3 at *n*\+8 at the earliest. In a
-stream of 256-bit stores the data macros are free every cycle, so each entry
-drains in the cycle after it is filled, and one store a cycle needs five
-entries.
+Admission reserves an entry for a store from the edge that raises
+``req_ready`` for it, one cycle before its acceptance at edge *n*. The store
+fills its entry at S3 (*n*\+3), and the drain writes the row at *n*\+4 at the
+earliest. From the next decision on, admission counts the entry as free,
+although it stays visible to forwarding until *n*\+6, because a store admitted
+on that count is accepted at *n*\+6 at the earliest and reaches S3 at *n*\+9.
+The entry is therefore counted in six admission decisions (edges *n*\-1 to
+*n*\+4), and one store a cycle needs six entries. In a stream of
+256-bit stores the data macros are free every cycle, so each entry drains in
+the cycle after it is filled.
+
+The rates below were measured in short simulations of the core alone, outside
+the bench runs, in requests per cycle, and converted at 27.2 GB/s for one
+request a cycle. Only the row for 6 is checked by the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -307,55 +366,111 @@ entries.
      - Store-only stream
      - 1:1 load and store mix
    * - 4
-     - 4 stores in 5 cycles, 21.8 GB/s
-     - 27.2 GB/s (three entries in use)
+     - 4 stores in 6 cycles, 18.1 GB/s
+     - 0.857, 23.3 GB/s
    * - 5
-     - 27.2 GB/s with no spare
+     - 5 stores in 6 cycles, 22.7 GB/s
      - 27.2 GB/s
-   * - 6 (planned)
-     - 27.2 GB/s, one spare for a drain that loses a cycle
+   * - 6 (chosen)
+     - 27.2 GB/s with no spare
      - 27.2 GB/s
    * - 8
      - 27.2 GB/s, spares for partial stores
      - 27.2 GB/s
 
 Each entry costs about 330 flops plus its forwarding compare and merge, so the
-entry count sets a good part of the cell area. We plan 6 and accept 4 to 8
-after trial synthesis. The throughput target is met on the 1:1 mix with any of
-them.
+entry count sets a good part of the cell area. The plan allowed 4 to 8. The
+throughput target on the 1:1 mix needs at least 5, and a store stream at the
+full rate needs 6, so 6 is kept.
 
 Miss handling
 =============
 
 Eight miss entries each track one line and up to four waiting loads, and any
-number of waiting stores through the store buffer. A load that misses on a
-line already being fetched joins that entry.
+number of waiting stores through the store buffer. A load or store that misses
+on a line that already has a miss entry joins it. A miss entry accepts joins
+until its line is written by the fill engine.
 
 Victim selection
 ----------------
 
-The victim way is chosen when the miss entry is allocated, among the ways that
-are enabled, not claimed by another miss entry of the set, and not barred
-after a fill (see below). An invalid way is taken first (the lowest number),
-else the way that the tree pseudo-LRU points to. The way mask used is the one
-sampled when the request passed S1 and carried with it.
+The victim way is chosen at the S3 edge that allocates the miss entry, among
+the ways that are enabled and not claimed by another miss entry of the set. An
+invalid way is taken first (the lowest number), else the way that the tree
+pseudo-LRU points to. The way mask used is the one sampled when the request
+passed S1 and carried with it.
 
-The victim's valid bit is cleared at that edge. S3 treats a hit on a claimed
-way as a miss, and the claim is bypassed to the requests already in S2 and S3,
-so no store can enter the buffer for the victim once it is chosen. Every store
-buffer entry for the victim, clean line or dirty, drains before the victim's
-rows are read.
+The pseudo-LRU keeps three bits a set, b0 at the root, b1 for ways 0 and 1 and
+b2 for ways 2 and 3. Each bit points at the side that holds the next victim:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Bit
+     - 0 points at
+     - 1 points at
+   * - b0
+     - ways 0 and 1
+     - ways 2 and 3
+   * - b1
+     - way 0
+     - way 1
+   * - b2
+     - way 2
+     - way 3
+
+A touch of way *w* turns the two bits on its path away from it. A touch of way
+0 sets b0 and b1, way 1 sets b0 and clears b1, way 2 clears b0 and sets b2, and
+way 3 clears b0 and b2. Only a hit at a request's first lookup (load or store)
+and a fill touch a set. Misses, joins, replays, evictions, walks and parity
+invalidations leave the bits alone, and ``rst_n`` clears them. The search
+starts at b0 and follows each bit, and where the side that a bit points at
+holds no allowed way it takes the other side. For example, with b0 = 1, b2 = 0
+and way 2 claimed by another miss, the victim is way 3.
+
+The victim's valid bit is cleared at the claim edge. S3 reads valid from the
+flops, so every later lookup sees the claim and treats a hit on the claimed
+way as a miss, and no store can enter the buffer for the victim once it is
+chosen. Every store buffer entry for the victim, clean line or dirty, drains
+before the victim's dirty bit is read and its rows are read out.
+
+A claimed way stays claimed until its miss entry retires, which is after the
+last waiting load has replayed and every waiting store has taken the fill row.
+After the fill the way can hit, but it cannot be chosen as a victim before its
+loads have read it.
+
+When the set has no enabled, unclaimed way, for example a fifth miss to one
+set or a second miss with three ways disabled, the miss still takes a miss
+entry and is marked way pending. Its AR goes out at once and its R beats are
+kept in the line buffer. As soon as one of its enabled ways is no longer held
+by another miss entry of the set, the entry sends a claim probe through S1 in
+a free slot. The probe reads the set's tags, and its S3 chooses the victim by
+the rules above and claims it. A probe that finds no way free at S3, because
+another miss claimed it first, is sent again. The fill waits for the claim.
 
 Eviction
 --------
 
-A dirty victim is read out in two row reads through a 256-bit staging
-register into the eviction half of the line buffer, and written back as one
-four-beat AW/W burst with ``axi_awid`` equal to the eviction slot. The buffer
-has one write port, shared by R beats and eviction halves, so ``axi_rready``
-is low in a cycle in which an eviction half is written. A refill of a line
-that matches an eviction still waiting for its B response waits for that
-response, because AXI does not order a read after a write.
+Once its store buffer entries have drained, a victim's dirty bit is read. A
+clean victim needs nothing more. A dirty victim is read out in two row reads
+through a 256-bit staging register into the eviction half of the line buffer,
+and written back as one four-beat AW/W burst. The eviction slot, and so
+``axi_awid``, is the index of the miss entry that claimed the victim. A miss
+entry that has retired while its write-back waits for B is not allocated again
+until the B arrives, so an AXI ID is never reused while it is in flight, and
+admission needs no count of eviction slots. W bursts follow the order of their
+AWs.
+
+The buffer has one write port, shared by R beats and eviction halves. R beats
+wait in a two-beat buffer in the AXI master while an eviction half is written,
+so ``axi_rready`` may fall.
+
+A write-back of a line is open from the edge at which its way is claimed as a
+victim until its B response, and a refill of that line waits while one is
+open, because AXI does not order a read after a write. The miss entry keeps
+the victim's tag for this compare from the claim on. A victim that turns out
+clean once its store buffer entries have drained closes at that point.
 
 Refill
 ------
@@ -365,57 +480,111 @@ to the miss entry. R beats of different IDs may interleave and are written
 into the fill half of the buffer by ID and beat. A miss is taken at edge
 *n*\+3 and its AR is registered onto the AXI pins at *n*\+4.
 
-One fill engine writes each complete line, one line at a time. It first
-closes the line's set at S1 and waits until the lookups of that set already in
-S2 and S3 have finished and their store buffer entries exist. It then writes
-the two data rows and the tag (a read-modify-write of the tag row), sets the
-valid bit, clears the dirty bit (or sets it when stores are waiting) and
-updates the LRU. The set opens again when the new tag and valid bit can be
-read at S2.
+One fill engine writes each complete line, one line at a time, once the
+victim has been read out or found clean and its store buffer entries have
+drained. It drops ``req_ready`` and takes the macros when S0 is empty and no
+request of its set is in S2 or S3, so every lookup that read the old tags has
+passed S3 and its store buffer entry exists. It holds the macros for five
+cycles:
 
-The waiting loads replay through S1 and hit. A filled miss entry stays a
-target for joining loads until every lookup that read the old tags has passed
-S3. After the fill the way can hit, but it is barred from victim selection and
-from the admission's free-way count until the last waiting load of its miss
-entry has passed S3, so the line cannot be evicted before its loads have read
-it.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Step
+     - Work
+   * - 0
+     - Tag row read.
+   * - 1
+     - Gap. Fill beats 0 and 1 read from the line buffer.
+   * - 2
+     - Row 0 written into the victim way, tag written (a read-modify-write of
+       the tag row). Waiting store buffer entries of row 0 take the fill row.
+   * - 3
+     - Gap. Fill beats 2 and 3 read.
+   * - 4
+     - Row 1 written, waiting entries of row 1 take the fill row. At this
+       edge the valid bit is set, the dirty bit is set if a store waited on
+       the miss entry and cleared otherwise, and the LRU is touched.
+
+Replays and claim probes may use the gap steps, since they read lines that the
+fill leaves alone. The valid bit is set only at the edge that writes the
+second row, so no lookup can hit the line before both rows are in the macro.
+The dirty bit comes from a count of stores kept in the miss entry, not from
+the store buffer, because a waiting entry may already have drained by then.
+A second fill can follow at once only when no request is in the pipeline, and
+otherwise waits for ``req_ready`` to fall again.
+
+The waiting loads then replay through S1, lowest miss entry and slot first,
+in cycles without a new request, and hit.
 
 Miss rate
 ---------
 
-A line takes five to seven S1 slots. A clean victim with one waiting load
-needs two data-row writes, the tag read, the tag write and one replay, which
-is five. A dirty victim adds two row reads. The buffer's write port takes four
-R beats per line and four eviction halves per dirty victim, so eight cycles
-per dirty miss. Misses are therefore sustained at one line per five to eight
-cycles, 10.9 GB/s to 6.8 GB/s of refill data, below the AXI read rate of one
-line per four cycles (13.6 GB/s). The workload run prints the sustained miss
-rate.
+The specification asks for a sustained miss rate of at least one line per
+eight cycles with every victim dirty. A line costs the fill engine's five
+cycles with ``req_ready`` low, the cycles it waits for S0 to empty, and a
+replay. A dirty victim adds two row reads and four line buffer writes, which
+compete with the fills for the data macros and with the R beats for the
+buffer's write port. The AXI read rate of one line per four cycles
+(13.6 GB/s) is not the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Misses (bench)
+     - Measured
+     - Stated
+   * - Every victim clean
+     - 8.0 cycles a line
+     -
+   * - Every victim dirty (``+test=miss``)
+     - about 10 cycles a line (0.099 lines a cycle)
+     - at least 0.125 lines a cycle
+
+The rate with dirty victims falls about 20% short of the stated one, and it
+stays listed as an open miss with its figure. The workload run also prints the
+miss rate of its own mix.
 
 Errors
 ======
 
 An ``rresp`` or ``bresp`` of SLVERR or DECERR is an error. An error on any R
-beat of a refill leaves the line invalid. The waiting loads are answered with
-``rsp_err`` through the replay slot, since the response port cannot stall, and
-the waiting stores are dropped. A B error means that the written-back data is
-lost, and it is counted and flagged.
+beat of a refill leaves the line invalid. The fill engine then writes nothing.
+The waiting stores are dropped and counted one a cycle, and the waiting loads
+are answered with ``rsp_err`` through the replay slot, since the response port
+cannot stall. The claimed way stays invalid. A B error means that the
+written-back data is lost, and it is counted and flagged.
 
-A lookup that finds a valid way with bad tag parity counts the error, clears
-that way's valid bit and treats the way as a miss. A clean line is then simply
-fetched again. A dirty line cannot be written back because its address is
-lost, so its data is dropped and STATUS.UNCORRECTABLE is set.
+A lookup, replay or probe that finds a valid way with bad tag parity clears
+that way's valid bit and treats the way as a miss. PARITY_ERRORS counts one
+for such a pass through S3 however many ways are bad. A clean line is then
+simply fetched again. A dirty line cannot be written back because its address
+is lost, so its data is dropped and STATUS.UNCORRECTABLE is set. A replay can
+only miss when a parity error has cleared its line after the fill, and it is
+answered with ``rsp_err``.
 
 Way disable
 ===========
 
 Setting a bit in WAY_DISABLE stops allocation into that way for every request
-admitted after the APB write has completed. A walk then writes back every
-dirty line of the way and invalidates every line of it. The walk starts only
-after every request admitted with the old mask, and every miss entry allocated
-before the write, has finished, so no refill can land behind it. A pending or
-running walk counts as busy, which keeps the miss path awake, and shows as
-STATUS.WALK. The way may still hit until the walk has passed its set. After
+admitted after the APB write has completed, because the mask is sampled at S1.
+The change is seen on the free-running clock, so it also wakes a sleeping miss
+path. A walk then writes back every dirty line of the way and invalidates
+every line of it. It starts only after every miss entry that was valid at the
+change, or was allocated in the three cycles after it, has retired. Those
+cover every request admitted with the old mask, so no refill can land behind
+the walk.
+
+The walk steps through every set and every walked way. It skips invalid
+lines and ways that have been enabled again. For each valid line it sends a
+probe through S1 in a free slot. The probe takes a miss entry with no refill,
+claims the line as its victim, and the eviction engine writes it back if it is
+dirty, with ``axi_awid`` equal to that entry. Claim probes of way-pending
+misses go ahead of walk probes. A pending or running walk, and every open
+write-back, counts as busy, which keeps the miss path awake, and STATUS.WALK
+shows the walk. The way may still hit until the walk has passed its set. After
 the walk the way holds no line and is never allocated while disabled. A value
 that would disable all four ways is refused.
 
@@ -425,14 +594,17 @@ Sleep control
 ASAP7 has no power switches, so we apply the run-time power gating policies of
 "Cache Controller Design With Run-time Power Gating", section 4 (Dynamic
 Sleeping Control Policy) to clock gates instead of power gates. The miss path
-(miss entries, fill and eviction engines, line buffer macros and AXI master)
-is clocked through ICG cells behind the wrapper ``l1d_clock_gate``, with the
-test enable on ``scan_en``. The controller is ``l1d_sleep_ctrl``.
+is clocked through four ICG cells behind the wrapper ``l1d_clock_gate``, with
+the test enable on ``scan_en`` and one enable for all four: ``u_gate_miss``
+(miss entries and the fill, eviction and walk engines), ``u_gate_axi`` (AXI
+master), and ``u_gate_buffer_write`` and ``u_gate_buffer_read`` (the two ports
+of the line buffer). The controller is ``l1d_sleep_ctrl``.
 
-The miss path is busy while any miss entry, eviction, pending or running walk,
-waiting store buffer entry or AXI transaction is outstanding, and it never
-sleeps then. A wake is a miss found at S3 or a walk request. The gate enable
-is
+The miss path is busy while any miss entry (with its waiting loads and
+stores), eviction, open write-back, pending or running walk, or AXI
+transaction is outstanding, and it never sleeps then. A wake is a miss found
+at S3, a walk probe that takes a line, or a newly set WAY_DISABLE bit. The
+gate enable is
 
     enable = reset | busy | wake | awake
 
@@ -480,6 +652,12 @@ handshake on held data. Only the request and acknowledge bits pass through
 two-flop synchronisers (``l1d_sync``). Every crossing is bounded by a
 ``set_max_delay -ignore_clock_latency`` of one core period (1.176 ns).
 
+Both handshakes use toggles. The APB side sends a new request only after the
+previous one has been acknowledged, and the acknowledge follows the request
+also while the receiving side is in reset, so a request cut short by a reset
+is never taken for a later one. Events are registered once before they are
+counted, so a counter changes one ``clk`` cycle after its event.
+
 Each reset pin goes through a synchroniser on its own clock with asynchronous
 assertion and a two-flop synchronous release, bypassed when ``scan_mode`` is 1.
 Every other flop uses a synchronous reset, because the ASAP7 scan flops have no
@@ -487,7 +665,10 @@ asynchronous reset. The ``clk``-side copy of the configuration is the
 exception. It is reset only by ``presetn``, brought into the ``clk`` domain by
 a plain two-flop synchroniser with no asynchronous clear, so that both its
 assertion and its release are synchronous to ``clk``. The shortest
-``presetn`` pulse is one ``pclk`` period.
+``presetn`` pulse is one ``pclk`` period. ``rst_n`` also passes a reset
+synchroniser on ``pclk`` and one more flop, which tell the APB slave that the
+core is in reset. Registers that hold only data qualified by a valid bit have
+no reset.
 
 .. list-table::
    :header-rows: 1
@@ -501,17 +682,26 @@ assertion and its release are synchronous to ``clk``. The shortest
        store buffer, counters and sticky STATUS bits cleared. ``req_ready``
        and the AXI valid and ready outputs fall as soon as the reset asserts.
        The miss-path clock gates are held open so that their flops reset. The
-       configuration copy is kept.
+       configuration copy is kept, and configuration writes still complete
+       because the copy is not in the core reset.
      - Registers kept. A read of STATUS or a counter returns 0 with
        ``apb_pslverr`` and never hangs.
    * - ``presetn`` alone
      - The configuration copy returns to its defaults (policy 0, thresholds
        0x10 and 0x08, all ways enabled) within three ``clk`` edges of the
        assertion. The cache goes on.
-     - Registers return to their defaults. ``apb_pready`` is low.
+     - Registers return to their defaults. ``apb_pready`` falls at the first
+       ``pclk`` edge after the assertion and stays low.
    * - Both
      - as ``rst_n`` alone, with the configuration copy at its defaults
      - as ``presetn`` alone
+
+``apb_pready`` comes straight from a flop that the APB reset clears at the
+next ``pclk`` edge. It is not gated by the reset itself, because a path from
+``presetn`` to the pin could not meet the crossing bound of 1.176 ns behind
+the 5 ns APB output delay. An access whose ``apb_pready`` was already high
+when ``presetn`` asserts therefore completes at that edge, with the outcome
+decided before the reset.
 
 The AXI fabric port is assumed to be reset together with ``rst_n``, since the
 transactions in flight are abandoned.
@@ -563,6 +753,14 @@ site. The macro sizes come from their LEF views.
      - 221.7 x 147.8
      -
      - 32,760
+   * - Standard cells, first synthesis (about 68,000 cells, 9,700 flops)
+     -
+     -
+     - 8,500
+   * - Core at 53%, from the first synthesis
+     - 243.0 x 162.0
+     -
+     - 39,362
    * - Standard cells and taps, measured in the synthesis at RTL freeze
      -
      -
@@ -572,9 +770,12 @@ site. The macro sizes come from their LEF views.
      -
      -
 
-Each 1,000 um2 of cells more or less moves the outline by about 6.4 um in
-width and 4.2 um in height, so a cell area of 4,000 um2 gives 215.2 x 143.5 um
-and 6,000 um2 gives 228.0 x 152.0 um.
+Each 1,000 um2 of cells more or less moves the outline by about 6 um in width
+and 4 um in height. The first synthesis came out about 40% above the cell
+estimate, so the fixed outline will be close to 243 x 162 um rather than
+222 x 148 um. The macro row then leaves about 19 um at each end, and the band
+below it grows to about 78 um. The rows for the synthesis at RTL freeze are
+filled in when the outline is fixed.
 
 Macro placement
 ---------------
@@ -807,50 +1008,97 @@ Full scan uses 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``pclk``, so no chain crosses a domain. Flops are mapped to DFFHQN and swapped
 to scan flops by an OpenDB script, and chains are stitched by location.
 ``scan_mode`` bypasses the reset synchronisers and ``scan_en`` holds the
-clock gates open. A Python reference model and the self-checking SystemVerilog
+clock gates open. The six flops of the three reset synchronisers have an
+asynchronous clear and no scan equivalent, so they stay out of the chains. A
+Python reference model and the self-checking SystemVerilog
 testbench are written from this specification and the interface document.
 
 Protocol rules settled by the model checks
 ==========================================
 
-The miss path and the lookup pipeline are model-checked in Murphi before
-their RTL is written. The models, their sizes and what they leave out are
+The miss path and the lookup pipeline were model-checked in Murphi before
+their RTL was written. The models, their sizes and what they leave out are
 described in "Protocol models". They check that every line has one owner at a
-time (a way, a miss entry or an eviction slot), that every load returns the
+time (a way, a miss entry or a write-back), that every load returns the
 youngest older store to each byte or else memory's value, that AXI reads of a
 line follow its write-back, and that no state deadlocks.
 
-The rules that the models must hold, and that decide the cases where requests
-meet, are listed below. Each counterexample the models find is added here with
-the rule that settles it, and becomes a directed case of the bench run
-``+test=protocol``.
+The rules below decide the cases where requests meet. Each counterexample of
+the models is a directed case of the bench run ``+test=protocol``, and the
+table names the model run that fails without the rule.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 50 30 20
 
    * - Rule
      - Case that it settles
-   * - A drained store buffer entry stays visible to forwarding for two
-       cycles after its write.
-     - A load that read the row just before the drain
-   * - The victim's valid bit clears when it is chosen, and hits on claimed
-       ways are misses, bypassed into S2 and S3.
+     - Model run
+   * - A write-back of a line is open from the edge its dirty victim is
+       claimed until its B response, and a refill of the line waits while one
+       is open. A victim found clean after its drains closes at once.
+     - A refill that is issued between the claim and the AW of the line's
+       write-back
+     - ``b_wait_from_slot``, ``no_b_wait``
+   * - The victim's valid bit clears at the claim edge, and S3 reads it from
+       the flops.
      - A store to the victim already in the pipeline
-   * - A waiting load records the store buffer's age and closes the open
-       entry for its row. It forwards only from older entries at its replay.
+     - ``no_claim``, ``valid_clears_late``
+   * - A drain written in cycle *c* stays visible to forwarding in cycles
+       *c*\+1 and *c*\+2. One cycle is the minimum at this stage timing, the
+       second is margin.
+     - A load that read the row just before the drain
+     - ``window_0``
+   * - A waiting load records the older store buffer entries and closes the
+       open entry for its row. It forwards only from its record at the replay.
      - A younger store to the bytes of a waiting load
-   * - A new entry for a row with an older entry starts from the youngest
-       older entry's bytes and mask.
+     - ``no_load_record``
+   * - A new entry for a row with an older waiting entry starts from the
+       youngest older entry's bytes and mask.
      - Store, load, store to one row of a missing line
-   * - The fill engine closes the set and waits for the lookups in S2 and S3
-       and their store buffer entries before it writes.
+     - ``no_inherit``
+   * - The fill engine takes the macros only when no request of its set is
+       in S2 or S3. It writes the rows before it sets the valid bit.
      - A store that misses while its line is being filled
-   * - A filled way is barred from victim selection until the last waiting
-       load of its miss entry has passed S3.
+     - ``lock_no_wait``
+   * - A store never merges into an entry in the cycle that entry drains.
+     - Two partial stores to one byte on consecutive cycles
+     - ``merge_while_draining``
+   * - A filled way stays claimed until the last waiting load of its miss
+       entry has replayed.
      - A filled line evicted before its loads replay
-   * - The way mask is sampled at S1, and the walk waits for every request
-       admitted with the old mask.
+     - ``no_pin``
+   * - Admission counts the load slots of every miss entry that can be joined,
+       not only free miss entries.
+     - A fifth load to a line whose miss entry has four loads
+     - ``admit_any_entry``
+   * - A request never waits at S1 ahead of a replay.
+     - A request held for a miss entry that only a replay can free
+     - ``request_before_replay``
+   * - The dirty bit written by a fill comes from the miss entry's store
+       count.
+     - A waiting store entry that drained before the tag write
+     - first draft of the pipeline model
+   * - The way mask is sampled at S1, and the walk waits for every miss entry
+       of a request admitted with the old mask.
      - WAY_DISABLE written with a request in flight
-   * - A refill waits for the B response of a matching write-back.
-     - A read that overtakes the write-back of its line
+     - not modelled
+
+The models were written before the RTL, and the RTL settles four of these
+points differently. The models still hold the earlier choices and were not
+changed with the RTL, so for these points the bench runs are the check.
+
+* Eviction slots are not separate from the miss entries. The slot, and
+  ``axi_awid``, is the index of the miss entry that claimed the victim, and an
+  entry is not allocated again until its write-back's B has arrived. The
+  write-back is still open from the claim edge, as the models require.
+* No lookup waits at S1. Admission is decided when ``req_ready`` is set and
+  reserves what the request may need, so the case of ``request_before_replay``
+  cannot arise. Replays take S1 in cycles without a new request, and
+  ``req_ready`` falls once a replay has waited a cycle.
+* A drain is not selected while a store to its row is in S2 or S3, instead of
+  closing the entry to the store's merge in the cycle of the drain.
+* Admission does not count free ways. A miss that finds none takes a way-pending
+  miss entry and claims a way later through a claim probe (see `Victim
+  selection`_). With two miss entries and two ways the models cannot reach
+  this case, so it is covered by the bench runs ``miss`` and ``way_disable``.
