@@ -319,7 +319,7 @@ class MissEntry:
     number: int
     line: int
     index: int
-    way: int
+    way: int | None
     operations: list[Request] = field(default_factory=list)
     loads: int = 0
     store_entries: list[StoreEntry] = field(default_factory=list)
@@ -391,6 +391,10 @@ class L1dModel:
     def pending(self) -> list[int]:
         return [entry.line for entry in self.miss_entries]
 
+    # lines whose refill can be written now: a way is claimed, or the refill fails anyway
+    def refillable(self) -> list[int]:
+        return [entry.line for entry in self.miss_entries if entry.way is not None or entry.line in self.memory.read_errors]
+
     # fault injection
     def flip_tag_bits(self, index: int, way: int, mask: int) -> None:
         self.sets[index][way].tag_field ^= mask & 0xFFFFFFFF
@@ -420,6 +424,9 @@ class L1dModel:
         if hit_way is None:
             self._admit(request, index, entry)
 
+        # one count for the lookup, however many ways are bad
+        if bad_ways:
+            self._count("PARITY_ERRORS")
         for way in bad_ways:
             self._parity_error(index, way)
 
@@ -450,8 +457,6 @@ class L1dModel:
         if entry is None:
             if len(self.miss_entries) >= MISS_ENTRIES:
                 raise NotAdmitted("every miss entry is in use")
-            if self._eligible(index) == 0:
-                raise NotAdmitted(f"no enabled unclaimed way in set {index}")
         elif not request.write and entry.loads >= LOADS_PER_MISS:
             raise NotAdmitted("every load slot of the miss entry is in use")
 
@@ -470,23 +475,31 @@ class L1dModel:
     def _eligible(self, index: int) -> int:
         eligible = ~self.way_disable & 0xF
         for entry in self.miss_entries:
-            if entry.index == index:
+            if entry.index == index and entry.way is not None:
                 eligible &= ~(1 << entry.way)
         return eligible
 
     def _allocate(self, base: int, index: int) -> MissEntry:
-        ways = self.sets[index]
-        victim = choose_victim([way.valid for way in ways], self.plru[index], self._eligible(index))
-        if ways[victim].valid and ways[victim].dirty:
-            self._write_back(index, victim)
-        ways[victim].valid = False
-        ways[victim].dirty = False
-
         used = {entry.number for entry in self.miss_entries}
         number = min(set(range(MISS_ENTRIES)) - used)
-        entry = MissEntry(number, base, index, victim)
+        entry = MissEntry(number, base, index, None)
+        self._claim(entry)
         self.miss_entries.append(entry)
         return entry
+
+    # A miss whose set has no enabled, unclaimed way waits with its way pending and
+    # claims one later, when another entry of the set retires.
+    def _claim(self, entry: MissEntry) -> None:
+        eligible = self._eligible(entry.index)
+        if eligible == 0:
+            return
+        ways = self.sets[entry.index]
+        victim = choose_victim([way.valid for way in ways], self.plru[entry.index], eligible)
+        if ways[victim].valid and ways[victim].dirty:
+            self._write_back(entry.index, victim)
+        ways[victim].valid = False
+        ways[victim].dirty = False
+        entry.way = victim
 
     def _join(self, entry: MissEntry, request: Request, offset: int) -> None:
         entry.operations.append(request)
@@ -512,7 +525,6 @@ class L1dModel:
 
     def _parity_error(self, index: int, way: int) -> None:
         line = self.sets[index][way]
-        self._count("PARITY_ERRORS")
         if line.dirty:
             self.sticky |= STATUS_UNCORRECTABLE
         line.valid = False
@@ -522,6 +534,10 @@ class L1dModel:
     def refill(self, address: int) -> list[Response]:
         base = line_address(address)
         entry = next(item for item in self.miss_entries if item.line == base)
+        if entry.way is None and base not in self.memory.read_errors:
+            self._claim(entry)
+            if entry.way is None:
+                raise RuntimeError(f"refill of {base:#x} before a way of its set is free")
         self.miss_entries.remove(entry)
         responses = []
 
@@ -548,6 +564,11 @@ class L1dModel:
             line.valid = True
             self.plru[entry.index] = plru_touch(self.plru[entry.index], entry.way)
             self._count("REFILLS")
+
+        # entries waiting for a way claim one in allocation order
+        for waiting in self.miss_entries:
+            if waiting.way is None:
+                self._claim(waiting)
 
         self._try_walk()
         return responses

@@ -220,29 +220,38 @@ def test_port_refuses_requests_outside_the_field_ranges():
 
 
 # admission with outstanding misses
-def test_fifth_miss_to_one_set_is_held_back():
+def test_fifth_miss_to_one_set_waits_for_a_way():
     model = L1dModel(auto_refill=False)
-    for tag in range(4):
+    for tag in range(5):
         assert load(model, address(tag, 5), id=tag) is None
-    with pytest.raises(NotAdmitted):
-        load(model, address(4, 5))
-    assert counters(model, LOAD_MISSES=4)
+    assert counters(model, LOAD_MISSES=5)
+    assert model.refillable() == [address(tag, 5) for tag in range(4)]
+    with pytest.raises(RuntimeError):
+        model.refill(address(4, 5))
 
     responses = model.refill(address(2, 5))
     assert responses == [Response(2, model.memory.read(address(2, 5), 3), False, False)]
-    assert load(model, address(4, 5), id=4) is None
-    assert model.pending() == [address(0, 5), address(1, 5), address(3, 5), address(4, 5)]
+    assert address(4, 5) in model.refillable()
+    assert model.refill(address(4, 5)) == [Response(4, model.memory.read(address(4, 5), 3), False, False)]
+    assert model.find_line(address(4, 5)) is not None
+    assert model.pending() == [address(0, 5), address(1, 5), address(3, 5)]
 
 
-def test_three_disabled_ways_leave_one_miss_per_set():
+def test_three_disabled_ways_leave_one_line_per_set():
     model = L1dModel(auto_refill=False)
     assert model.apb_write(WAY_DISABLE, 0b1011) is False
     load(model, address(1, 6))
-    with pytest.raises(NotAdmitted):
-        load(model, address(2, 6))
+    load(model, address(2, 6))
     load(model, address(2, 7))
-    model.refill(address(1, 6))
-    assert model.find_line(address(1, 6)) == 2
+    assert address(2, 6) not in model.refillable()
+    assert len(model.refill(address(1, 6))) == 1
+
+    # the waiting miss claims way 2 as soon as the first one retires
+    assert model.find_line(address(1, 6)) is None
+    assert address(2, 6) in model.refillable()
+    model.refill(address(2, 6))
+    assert model.find_line(address(2, 6)) == 2
+    assert model.find_line(address(1, 6)) is None
 
 
 def test_miss_entry_and_load_slot_limits():
@@ -339,7 +348,7 @@ def test_random_traffic_matches_a_flat_memory():
                 response = model.request(request)
                 break
             except NotAdmitted:
-                settle(generator.choice(model.pending()))
+                settle(generator.choice(model.refillable()))
 
         if request.write:
             for byte in range(1 << size):
@@ -350,11 +359,12 @@ def test_random_traffic_matches_a_flat_memory():
             )
             if response is not None:
                 answered[number] = response
-        if generator.random() < 0.3 and model.pending():
-            settle(generator.choice(model.pending()))
+        if generator.random() < 0.3 and model.refillable():
+            settle(generator.choice(model.refillable()))
 
-    for line in model.pending():
-        settle(line)
+    while model.refillable():
+        settle(model.refillable()[0])
+    assert model.pending() == []
     assert answered.keys() == expected.keys()
     assert all(answered[number].data == value for number, value in expected.items())
     assert model.counter("WRITEBACKS") > 0
