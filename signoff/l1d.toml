@@ -17,3 +17,62 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l1d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l1d_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement, where scan_in and scan_out replace the RTL's unread inputs and tied outputs"
+
+# Scan shift: scan_mode routes the pin resets around their synchronisers.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "scan_mode bypasses the reset synchronisers, and the tester holds both resets inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_request", "snapshot_request", "config_ack", "snapshot_ack"]
+to = ["u_config.u_request_sync.first_stage", "u_counters.u_request_sync.first_stage", "u_apb.u_config_ack_sync.first_stage", "u_apb.u_snapshot_ack_sync.first_stage"]
+reason = "toggle handshakes on held data: configuration from pclk to clk, counter and STATUS snapshots from clk to pclk (registers named by the nets they drive in the flat netlist)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_config_reset_sync.first_stage"]
+reason = "the clk-side configuration copy is reset by presetn alone, with synchronous assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous assertion and release through two flops: u_core_reset_sync and u_core_reset_pclk_sync for rst_n, u_apb_reset_sync for presetn"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_policy", "held_idle_threshold", "held_break_even", "held_way_disable", "snapshot_select", "snapshot_data"]
+reason = "held while the request or acknowledge toggle crosses, and taken only when the synchronised toggle differs"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos",
+         "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos", "axi_wstrb"]
+reason = "every burst is a four-beat INCR line burst with full strobes and fixed cache, protection and QoS attributes"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word registers that ignore the protection bits, and a transfer starts on psel and is held by pready"
+
+# sustained miss rate with every victim dirty, one line per eight cycles (run test=miss)
+[[goal]]
+figure = "bench_dirty_miss_lines_per_cycle"
+min = 0.125

@@ -1,0 +1,125 @@
+# Blantyre-L1D build
+include flow/config.mk
+
+SHELL = /bin/bash
+OPENROAD = openroad -no_init -no_splash -exit
+OPENROAD_PYTHON = openroad -python -no_splash -exit
+STAGE = python3 flow/stage.py
+RESULTS = $(RESULTS_DIR)
+
+export RTL_FILES ?= $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
+
+LOAD = flow/load.tcl
+SDC = $(SDC_FUNC) $(SDC_SHIFT) constraints/l1d_common.sdc constraints/l1d_crossings.sdc
+KIT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS DRIVER_LIB_SLOW DRIVER_LIB_FAST \
+               DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS
+
+.PHONY: check-placed openroad-script all lib synth synth-units floorplan place-gp flow-checks place picture early check-floorplan ci ci-signoff ci-layout clean-flow
+
+all: place
+
+# Liberty, unpacked from the kit at run time
+lib:
+	@$(STAGE) lib --settings KIT_LIBS --outputs $(KIT_LIBS) -- \
+	  bash -c 'mkdir -p $(LIB_DIR) && for lib in $(KIT_LIBS); do \
+	    name=$$(basename $$lib); source=$(PLATFORM_DIR)/lib/NLDM/$$name; \
+	    if [ -f $$source.gz ]; then gunzip -c $$source.gz > $$lib; else cp $$source $$lib; fi; done'
+
+# synthesis
+SYNTH_SETTINGS = DESIGN_NAME RTL_FILES SYNTH_LIBS MACRO_LIBS SYNTH_CLOCK_PS SYNTH_DRIVER SYNTH_LOAD_FF SYNTH_TIEHI SYNTH_TIELO SYNTH_DONT_USE
+
+synth: lib
+	@SYNTH_UNITS=0 $(STAGE) synth --inputs flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS) --settings $(SYNTH_SETTINGS) \
+	  --outputs $(RESULTS)/1_synth.v -- yosys -c flow/synth.tcl
+
+synth-units: lib
+	@SYNTH_UNITS=1 $(STAGE) synth_units --inputs flow/synth.tcl $(RTL_FILES) $(SYNTH_LIBS) --settings $(SYNTH_SETTINGS) \
+	  --outputs $(REPORTS_DIR)/synth_units.txt -- yosys -c flow/synth.tcl
+
+# floorplan, macros, pins, scan flops, taps and power grid
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_WIDTH TAG_CLEARANCE MACRO_HALO \
+                     CHANNEL_DENSITY PIN_LAYER_EAST_WEST PIN_LAYER_NORTH_SOUTH SUPPLY_PIN_LAYER SCAN_CELLS
+
+floorplan: synth
+	@STAGE_INPUT=$(RESULTS)/1_synth.v $(STAGE) floorplan \
+	  --inputs flow/floorplan.py flow/pdn.tcl $(LOAD) $(RESULTS)/1_synth.v --settings $(FLOORPLAN_SETTINGS) \
+	  --outputs $(RESULTS)/2_floorplan.odb -- $(OPENROAD_PYTHON) flow/floorplan.py
+
+# global placement, then scan chains stitched by location
+PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_CELLS SCAN_ENABLE_BUFFER SDC_FUNC
+
+place-gp: floorplan
+	@STAGE_INPUT=$(RESULTS)/2_floorplan.odb $(STAGE) place_gp \
+	  --inputs flow/global_place.tcl flow/scan_stitch.py $(LOAD) $(SDC) $(RESULTS)/2_floorplan.odb --settings $(PLACE_SETTINGS) \
+	  --outputs $(RESULTS)/3_1_place_gp.odb -- bash -c '$(OPENROAD) flow/global_place.tcl && \
+	    STAGE_INPUT=$(RESULTS)/3_0_place_gp_unstitched.odb STAGE_OUTPUT=$(RESULTS)/3_1_place_gp.odb $(OPENROAD_PYTHON) flow/scan_stitch.py'
+
+# the checks that CI holds the placed database to
+flow-checks: flow-checks-func flow-checks-shift
+
+flow-checks-%: place-gp
+	@CHECK_MODE=$* STAGE_INPUT=$(RESULTS)/3_1_place_gp.odb $(STAGE) flow_checks_$* \
+	  --inputs flow/flow_checks.tcl $(LOAD) $(SDC) $(RESULTS)/3_1_place_gp.odb --settings $(KIT_SETTINGS) CHECK_MODE \
+	  --outputs $(REPORTS_DIR)/flow_checks_$*.txt -- $(OPENROAD) flow/flow_checks.tcl
+
+# electrical repair, timing repair and legal placement
+place: place-gp
+	@STAGE_INPUT=$(RESULTS)/3_1_place_gp.odb $(STAGE) place_resize \
+	  --inputs flow/resize.tcl $(LOAD) $(SDC) $(RESULTS)/3_1_place_gp.odb --settings $(PLACE_SETTINGS) \
+	  --outputs $(RESULTS)/3_2_place_resize.odb -- $(OPENROAD) flow/resize.tcl
+	@STAGE_INPUT=$(RESULTS)/3_2_place_resize.odb $(STAGE) place_timing \
+	  --inputs flow/repair_timing.tcl $(LOAD) $(SDC) $(RESULTS)/3_2_place_resize.odb --settings $(PLACE_SETTINGS) SETUP_MARGIN_PS REPAIR_TNS_PCT \
+	  --outputs $(RESULTS)/3_3_place_timing.odb -- $(OPENROAD) flow/repair_timing.tcl
+	@STAGE_INPUT=$(RESULTS)/3_3_place_timing.odb $(STAGE) place_detail \
+	  --inputs flow/detail_place.tcl $(LOAD) $(SDC) $(RESULTS)/3_3_place_timing.odb --settings $(PLACE_SETTINGS) \
+	  --outputs $(RESULTS)/3_place.odb -- $(OPENROAD) flow/detail_place.tcl
+
+# layout picture for the README
+picture: place
+	@STAGE_INPUT=$(RESULTS)/3_place.odb PICTURE_BOXES=$(REPORTS_DIR)/3_place_boxes.txt $(STAGE) picture \
+	  --inputs flow/picture.tcl flow/picture.py $(RESULTS)/3_place.odb --outputs $(REPORTS_DIR)/l1d_placed.png -- \
+	  bash -c '$(OPENROAD) flow/picture.tcl && \
+	    klayout -b -r flow/picture.py -rd boxes=$(REPORTS_DIR)/3_place_boxes.txt -rd image=$(REPORTS_DIR)/l1d_placed.png'
+
+# early sign-off and the floorplan targets on the placed database
+early: place-gp
+	signoff run signoff/l1d.toml -j 4 --early $(RESULTS)/3_1_place_gp.odb --out build/signoff_early
+
+check-floorplan: place-gp
+	python3 scripts/check_floorplan.py $(RESULTS)/3_1_place_gp.odb flow/config.mk
+
+check-placed: place
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk --legal
+
+# continuous integration: sources and bench, tests, then the flow through global placement
+ci:
+	$(MAKE) -j2 ci-signoff ci-layout
+
+ci-signoff:
+	signoff run signoff/l1d.toml -j 6 --only lock,design,bench,mutants --out build/signoff_ci
+
+ci-layout:
+	python3 -m pytest -q tests
+	$(MAKE) place-gp
+	$(MAKE) -j3 flow-checks early check-floorplan
+
+# any OpenROAD script with the flow's settings, for debugging a stage
+openroad-script:
+	$(OPENROAD) $(SCRIPT)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/stamps
+
+# protocol models, outside CI
+MODELS = $(wildcard model/murphi/*.m)
+
+.PHONY: model
+model:
+	@command -v rumur >/dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	@mkdir -p build/model
+	@for model in $(MODELS); do \
+	  name=$$(basename $$model .m); \
+	  rumur $$model --output build/model/$$name.c && \
+	  cc -std=c11 -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread && \
+	  timeout 300 build/model/$$name || exit 1; \
+	done

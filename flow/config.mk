@@ -1,0 +1,75 @@
+# Blantyre-L1D flow settings, by stage
+
+# design and kit
+export DESIGN_NAME = l1d
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR = build/flow
+export RESULTS_DIR = $(FLOW_DIR)/results
+export REPORTS_DIR = $(FLOW_DIR)/reports
+export LOG_DIR = $(FLOW_DIR)/logs
+export LIB_DIR = $(FLOW_DIR)/lib
+export THREADS = 4
+export MACROS = fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64
+
+# views
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LIB_GROUPS = AO_%_211120 INVBUF_%_220122 OA_%_211120 SEQ_%_220123 SIMPLE_%_211120
+liberty = $(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(1)_$(2),$(group)).lib)
+export SLOW_LIBS = $(call liberty,LVT,SS_nldm) $(call liberty,SLVT,SS_nldm)
+export FAST_LIBS = $(call liberty,LVT,FF_nldm) $(call liberty,SLVT,FF_nldm)
+export TYPICAL_LIBS = $(call liberty,LVT,TT_nldm) $(call liberty,SLVT,TT_nldm)
+export DRIVER_LIB_SLOW = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib
+export DRIVER_LIB_FAST = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib
+KIT_LIBS = $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(DRIVER_LIB_SLOW) $(DRIVER_LIB_FAST)
+
+# constraints
+export SDC_FUNC = constraints/l1d_func.sdc
+export SDC_SHIFT = constraints/l1d_shift.sdc
+
+# synthesis
+export SYNTH_LIBS = $(call liberty,LVT,SS_nldm)
+export SYNTH_CLOCK_PS = 1176
+export SYNTH_DRIVER = BUFx4_ASAP7_75t_L
+export SYNTH_LOAD_FF = 4
+export SYNTH_TIEHI = TIEHIx1_ASAP7_75t_L H
+export SYNTH_TIELO = TIELOx1_ASAP7_75t_L L
+# DFFHQx4 and DFFLQx4 have no scan twin; latches are never wanted
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# floorplan
+export SITE = asap7sc7p5t
+export CORE_UTILIZATION = 0.53
+export CORE_ASPECT = 1.5
+export CORE_MARGIN = 1.08
+export CHANNEL_WIDTH = 25.0
+export TAG_CLEARANCE = 10.0
+export MACRO_HALO = 1.0
+export CHANNEL_DENSITY = 60
+
+# pins
+export PIN_LAYER_EAST_WEST = M4
+export PIN_LAYER_NORTH_SOUTH = M5
+
+# power grid
+export SUPPLY_PIN_LAYER = M9
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_CELLS = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
+                    DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
+
+# placement
+export PLACE_DENSITY = 0.62
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+export SETUP_MARGIN_PS = 0
+export REPAIR_TNS_PCT = 5
+export SLVT_LIMIT_PCT = 32
