@@ -316,8 +316,10 @@ module l1d_tb;
   int reset_edges = 0;
 
   longint accepted_total = 0;
+  longint refused_cycles = 0;
   longint last_accept_cycle = 0;
   int last_load_latency = 0;
+  longint load_answers [$];
   int max_hit_latency = 0;
   int known_hit_loads = 0;
 
@@ -422,6 +424,7 @@ module l1d_tb;
       error($sformatf("%s data %064h, expected %064h", what, rsp_data, entry.data));
     if (!entry.write && !entry.expect_err) begin
       last_load_latency = latency;
+      load_answers.push_back(cycle);
       if (entry.known_hit) begin
         known_hit_loads++;
         if (latency > max_hit_latency)
@@ -492,6 +495,8 @@ module l1d_tb;
           clear_pending();
       end else begin
         reset_edges = 0;
+        if (req_valid && !req_ready)
+          refused_cycles++;
         if (req_valid && req_ready) begin
           accept_request();
           presenting = 1'b0;
@@ -569,6 +574,9 @@ module l1d_tb;
   int write_latency_max = 2;
   logic [33:0] slow_line = '1;
   int slow_latency = 0;
+  int line_latency [logic [33:0]];
+  longint last_beat_cycle [logic [33:0]];
+  logic [33:0] written_lines [$];
 
   // channel stability
   bit ar_waiting = 1'b0;
@@ -633,6 +641,8 @@ module l1d_tb;
       latency = rnd_range(read_latency_min, read_latency_max);
       if (line == slow_line)
         latency = slow_latency;
+      if (line_latency.exists(line))
+        latency = line_latency[line];
       burst.id = axi_arid;
       burst.line = line;
       burst.data = memory_line(line);
@@ -661,6 +671,7 @@ module l1d_tb;
       read_now.beat++;
       if (read_now.beat == 4) begin
         read_id_busy[read_now.id] = 1'b0;
+        last_beat_cycle[read_now.line] = cycle;
         reads_in_flight[read_now.line] = reads_in_flight[read_now.line] - 1;
         if (read_now.error_beat >= 0)
           refills_failed++;
@@ -721,6 +732,7 @@ module l1d_tb;
       writes_in_flight[address.line] = writes_in_flight.exists(address.line) ? writes_in_flight[address.line] + 1 : 1;
       writebacks_seen++;
       writes_of_line[address.line] = writes_of_line.exists(address.line) ? writes_of_line[address.line] + 1 : 1;
+      written_lines.push_back(address.line);
       writes_issued++;
       progress_cycle = cycle;
     end else if (aw_waiting && (!axi_awvalid || aw_held != {axi_awid, axi_awaddr, axi_awlen[1:0], axi_awburst, axi_awsize, axi_awlock})) begin
@@ -1326,6 +1338,166 @@ module l1d_tb;
       @(posedge clk);
   endtask
 
+  // tree pseudo-LRU as the specification states it: b0 at the root, b1 for ways 0 and 1, b2 for ways 2 and 3
+  logic [2:0] set_lru [128];
+  int set_tag [128][4];
+  bit set_dirty [128][4];
+  logic [33:0] expected_writes [$];
+  int next_tag = 400;
+
+  function automatic logic [2:0] plru_touch(logic [2:0] bits, int way);
+    if (way < 2) begin
+      bits[0] = 1'b1;
+      bits[1] = way == 0;
+    end else begin
+      bits[0] = 1'b0;
+      bits[2] = way == 2;
+    end
+    return bits;
+  endfunction
+
+  function automatic int plru_victim(logic [2:0] bits, logic [3:0] eligible);
+    bit right;
+    int way;
+    right = bits[0];
+    if (right && eligible[3:2] == 2'b00)
+      right = 1'b0;
+    else if (!right && eligible[1:0] == 2'b00)
+      right = 1'b1;
+    way = right ? (bits[2] ? 3 : 2) : (bits[1] ? 1 : 0);
+    if (!eligible[way])
+      way = way ^ 1;
+    return way;
+  endfunction
+
+  // a hit at the first lookup, as a load or a store
+  function automatic void touch(int set, int way, bit as_store);
+    logic [39:0] addr;
+    addr = line_addr(set_tag[set][way], set) + 40'(8 * rnd_range(0, 7));
+    if (as_store)
+      store(addr, 3, 0, 1'b1);
+    else
+      load(addr, 3, 0, 1'b1);
+    set_dirty[set][way] |= as_store;
+    set_lru[set] = plru_touch(set_lru[set], way);
+  endfunction
+
+  // a miss to a new line of a full set, whose victim is written back if dirty
+  function automatic int line_miss(int set, logic [3:0] eligible, bit as_store, int latency = -1);
+    int victim;
+    logic [39:0] addr;
+    victim = plru_victim(set_lru[set], eligible);
+    if (set_dirty[set][victim])
+      expected_writes.push_back(line_addr(set_tag[set][victim], set) >> 6);
+    addr = line_addr(next_tag, set);
+    set_tag[set][victim] = next_tag;
+    set_dirty[set][victim] = as_store;
+    next_tag++;
+    if (latency >= 0)
+      line_latency[addr[39:6]] = latency;
+    if (as_store)
+      store(addr + 40'(8 * rnd_range(0, 7)), 3);
+    else
+      load(addr + 40'(32 * rnd_range(0, 1)), 5);
+    return victim;
+  endfunction
+
+  // the write-backs seen against the victims expected, in any order
+  task automatic check_victims(string what);
+    int count [logic [33:0]];
+    wait_quiet(5);
+    foreach (expected_writes[i])
+      count[expected_writes[i]] = count.exists(expected_writes[i]) ? count[expected_writes[i]] + 1 : 1;
+    foreach (written_lines[i]) begin
+      if (count.exists(written_lines[i]) && count[written_lines[i]] > 0)
+        count[written_lines[i]]--;
+      else
+        error($sformatf("%s: line %010h of set %0d written back, not the pseudo-LRU victim", what,
+                        {written_lines[i], 6'd0}, written_lines[i][6:0]));
+    end
+    foreach (count[line])
+      if (count[line] > 0)
+        error($sformatf("%s: pseudo-LRU victim %010h of set %0d never written back", what, {line, 6'd0}, line[6:0]));
+    expected_writes.delete();
+    written_lines.delete();
+  endtask
+
+  // every set filled in way order with dirty lines, then touched by hits and missed, round after round
+  task automatic replacement_order();
+    int victim;
+    core_reset();
+    settle(8);
+    fabric_fast();
+    written_lines.delete();
+    expected_writes.delete();
+    for (int s = 0; s < 128; s++)
+      set_lru[s] = '0;
+    for (int w = 0; w < 4; w++) begin
+      for (int s = 0; s < 128; s++) begin
+        store(line_addr(next_tag, s) + 40'(8 * (s % 8)), 3);
+        set_tag[s][w] = next_tag;
+        set_dirty[s][w] = 1'b1;
+        set_lru[s] = plru_touch(set_lru[s], w);
+      end
+      next_tag++;
+      wait_quiet(5);
+    end
+    check_victims("filling empty ways");
+
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 128; s++)
+        for (int k = rnd_range(0, 3); k > 0; k--)
+          touch(s, rnd_range(0, 3), rnd() % 2 == 0);
+      for (int s = 0; s < 128; s++) begin
+        victim = line_miss(s, 4'hF, 1'b1);
+        set_lru[s] = plru_touch(set_lru[s], victim);
+      end
+      check_victims($sformatf("replacement round %0d", round));
+    end
+  endtask
+
+  // a second miss to a set skips the way that a first miss claimed, with the first in every miss entry
+  task automatic claimed_ways();
+    int first_touch [4] = '{2, 3, 0, 1};
+    int second_touch [4] = '{0, 0, 2, 2};
+    int set, blocker_set, first, second, victim;
+    blocker_set = 64;
+    for (int m = 0; m < 8; m++) begin
+      for (int f = 0; f < 4; f++) begin
+        set = 4 * m + f;
+        touch(set, first_touch[f], 1'b0);
+        touch(set, second_touch[f], 1'b0);
+        wait_quiet(5);
+
+        // slow load misses to other sets take the miss entries below m
+        for (int b = 0; b < m; b++) begin
+          victim = line_miss(blocker_set, 4'hF, 1'b0, 60);
+          set_lru[blocker_set] = plru_touch(set_lru[blocker_set], victim);
+          blocker_set = blocker_set == 127 ? 64 : blocker_set + 1;
+        end
+        first = line_miss(set, 4'hF, 1'b1, 150);
+        second = line_miss(set, 4'hF & ~(4'b1 << first), 1'b1, 2);
+        set_lru[set] = plru_touch(plru_touch(set_lru[set], second), first);
+        check_victims($sformatf("second miss with a way claimed by miss entry %0d", m));
+      end
+    end
+  endtask
+
+  // The fill engine leaves its gap steps to replays, so of two lines filled back to back the first
+  // replays inside the second fill, and their loads are answered at least two cycles apart.
+  task automatic replay_in_fill_gap();
+    fabric_fixed(6);
+    for (int i = 0; i < 8; i++) begin
+      load_answers.delete();
+      load(line_addr(next_tag, 100 + 2 * i), 5);
+      load(line_addr(next_tag, 101 + 2 * i), 5, i % 4);
+      next_tag++;
+      wait_quiet(5);
+      if (load_answers.size() != 2 || load_answers[1] - load_answers[0] < 2)
+        error("two misses filled back to back answered in adjacent cycles: a replay missed the fill gap");
+    end
+  endtask
+
   // misses, evictions and fills
   task automatic test_miss();
     real unused, miss_rate;
@@ -1421,6 +1593,11 @@ module l1d_tb;
     close_window(unused, miss_rate);
     // R14: one line per eight cycles at least, judged by the sign-off goal on this figure
     $display("FIGURE dirty_miss_lines_per_cycle %.3f", miss_rate);
+    check_counters();
+
+    replacement_order();
+    claimed_ways();
+    replay_in_fill_gap();
     check_counters();
   endtask
 
@@ -1522,6 +1699,64 @@ module l1d_tb;
     read_status(status);
     if (!status[STATUS_UNCORRECTABLE])
       error("STATUS.UNCORRECTABLE not set after losing a dirty line");
+    check_counters();
+
+    // a dirty line lost to a parity error in each other way, one core reset apart
+    for (int w = 1; w < 4; w++) begin
+      core_reset();
+      settle(8);
+      for (int t = 0; t <= w; t++) begin
+        load(line_addr(80 + t, 103 + w), 5);
+        wait_quiet(5);
+      end
+      line = line_addr(80 + w, 103 + w);
+      store(line + 40'd32, 5);
+      wait_quiet(60);
+      flip_tag_bits(w / 2, 103 + w, 64'h10 << (32 * (w % 2)));
+      shadow[line[39:6]] = memory_line(line[39:6]);
+      load(line + 40'd32, 5);
+      wait_quiet();
+      parity_expected++;
+      uncorrectable_expected = 1'b1;
+      check_counters();
+    end
+
+    // A failed refill drops only its own waiting stores. Three slow lines with a store in each
+    // half fill the store buffer for three miss entries, then a load to a failing line fails.
+    fabric_fast();
+    for (int i = 0; i < 3; i++) begin
+      line = line_addr(90, 20 + i);
+      line_latency[line[39:6]] = 150;
+      store(line + 40'd8, 3);
+      store(line + 40'd40, 3);
+    end
+    load(line_addr(read_error_tag(4), 23), 5);
+    wait_quiet(5);
+    for (int i = 0; i < 3; i++) begin
+      load(line_addr(90, 20 + i), 5, 0, 1'b1);
+      load(line_addr(90, 20 + i) + 40'd32, 5, 0, 1'b1);
+    end
+    wait_quiet(5);
+
+    // Two slow lines and a failing one with a store in each half. The failing line's set is then
+    // refilled through the miss entry just freed, and must not take the dropped bytes.
+    for (int i = 0; i < 2; i++) begin
+      line = line_addr(91, 24 + i);
+      line_latency[line[39:6]] = 150;
+      store(line + 40'd8, 3);
+      store(line + 40'd40, 3);
+    end
+    line = line_addr(read_error_tag(5), 26);
+    store(line + 40'd8, 3);
+    store(line + 40'd40, 3);
+    settle(40);
+    load(line_addr(92, 26) + 40'd32, 5);
+    load(line_addr(92, 26), 5);
+    wait_quiet(5);
+    for (int i = 0; i < 2; i++) begin
+      load(line_addr(91, 24 + i), 5, 0, 1'b1);
+      load(line_addr(91, 24 + i) + 40'd32, 5, 0, 1'b1);
+    end
     check_counters();
   endtask
 
@@ -1673,6 +1908,16 @@ module l1d_tb;
     read_status(value);
     if (value[11:8] != 0)
       error($sformatf("sticky STATUS bits %h survive a core reset", value[11:8]));
+
+    // scan_mode with scan_en low: the reset pins act directly, and the flops capture as in use
+    scan_mode = 1'b1;
+    core_reset();
+    random_traffic(200, 0, 4, 9, 50, 40, 0, 2);
+    wait_idle();
+    check_counters();
+    core_reset();
+    scan_mode = 1'b0;
+    settle(6);
   endtask
 
   // APB reset alone
@@ -1986,12 +2231,22 @@ module l1d_tb;
     wait_quiet(5);
   endtask
 
-  // collisions found by the protocol models
-  task automatic test_protocol();
-    logic [39:0] victim;
-    int waited;
+  // waits for the last R beat of a line, with a bound
+  task automatic wait_last_beat(logic [39:0] addr);
+    for (int i = 0; i < 500 && !last_beat_cycle.exists(addr[39:6]); i++)
+      @(posedge clk);
+    if (!last_beat_cycle.exists(addr[39:6]))
+      error($sformatf("no refill of line %010h", addr));
+  endtask
 
-    // a dirty victim counts as an open write-back from its claim, before its AW
+  // collisions found by the protocol models, one directed case each
+  task automatic test_protocol();
+    logic [39:0] victim, line;
+    int waited, delta, set;
+    longint refused_before;
+
+    // protocol_wb_open_from_claim (b_wait_from_slot): a dirty victim counts as an open write-back from
+    // its claim, before its AW, so its refetch one edge after the claiming miss waits for the B
     fabric_fast();
     fill_set_in_order(160, 115, 1'b1);
     victim = line_addr(160, 115);
@@ -2006,7 +2261,7 @@ module l1d_tb;
     if (!writes_of_line.exists(victim[39:6]))
       error("the least recently used dirty line was not the victim");
 
-    // a refetch two cycles after the victim's AW waits for its B
+    // protocol_b_wait (no_b_wait): a refetch two cycles after the victim's AW waits for its B
     fill_set_in_order(170, 116, 1'b1);
     victim = line_addr(170, 116);
     write_latency_min = 30;
@@ -2025,14 +2280,147 @@ module l1d_tb;
     write_latency_min = 1;
     write_latency_max = 3;
 
-    // a store to a clean victim in the cycle after the miss that claims it
-    fill_set_in_order(180, 117, 1'b0);
-    victim = line_addr(180, 117);
-    load(line_addr(184, 117), 5);
-    store(victim + 40'd16, 4);
+    // protocol_clean_victim_store (valid_clears_late): a store to a clean victim one to three edges
+    // after the miss that claims it must reach memory
+    for (int gap = 0; gap < 3; gap++) begin
+      fill_set_in_order(180 + 10 * gap, 117 + gap, 1'b0);
+      victim = line_addr(180 + 10 * gap, 117 + gap);
+      load(line_addr(184 + 10 * gap, 117 + gap), 5);
+      store(victim + 40'd16, 4, gap);
+      wait_idle();
+      load(victim + 40'd16, 4);
+      wait_idle();
+    end
+
+    // protocol_drain_visibility (window_0): a byte store, then a load of its row one to nine cycles
+    // later, so the load meets the drain in each cycle of its visibility window
+    fabric_fast();
+    warm(1, 60, 4);
+    for (int k = 0; k < 9; k++) begin
+      line = line_addr(1, 60 + k % 4) + 40'(32 * (k % 2));
+      store(line + 40'(k % 8), 0, 0, 1'b1);
+      load(line, 3, k, 1'b1);
+      load(line, 5, 0, 1'b1);
+      wait_quiet(5);
+    end
+
+    // protocol_merge_into_draining_entry (merge_while_draining): two stores to one byte on consecutive
+    // edges, or one to three edges apart, and the load ten cycles later sees the second
+    for (int gap = 0; gap < 4; gap++) begin
+      line = line_addr(1, 60 + gap) + 40'd3;
+      store(line, 0, 0, 1'b1);
+      store(line, 0, gap, 1'b1);
+      load(line - 40'd3, 3, 10, 1'b1);
+      wait_quiet(5);
+    end
+
+    // protocol_victim_store_hit (no_claim): a store to the dirty pseudo-LRU victim one to three edges
+    // after the miss that claims it, then both lines read back
+    for (int gap = 0; gap < 3; gap++) begin
+      set = 64 + gap;
+      fill_set_in_order(200 + 10 * gap, set, 1'b1);
+      victim = line_addr(200 + 10 * gap, set);
+      load(line_addr(204 + 10 * gap, set), 5);
+      store(victim, 5, gap);
+      wait_idle();
+      load(victim, 5);
+      load(line_addr(204 + 10 * gap, set), 5);
+      wait_idle();
+    end
+
+    // protocol_load_miss_then_store_miss (no_load_record): a load miss, then a store to the same bytes
+    // one to three edges later; the load returns memory
+    for (int gap = 0; gap < 3; gap++) begin
+      line = line_addr(230 + gap, 67 + gap) + 40'd8;
+      load(line, 3);
+      store(line, 3, gap);
+      wait_idle();
+      load(line, 3);
+      wait_idle();
+    end
+
+    // protocol_store_load_store_miss (no_inherit): to a missing line, a store to byte 0, a load two edges
+    // later and a store to byte 1 one or two edges after the load
+    for (int round = 0; round < 2; round++) begin
+      line = line_addr(235 + round, 70 + round);
+      store(line, 0);
+      load(line, 3, 1);
+      store(line + 40'd1, 0, round);
+      wait_idle();
+      load(line, 3);
+      wait_idle();
+    end
+
+    // protocol_store_during_fill (lock_no_wait): a store to a missing line accepted in each cycle from
+    // three before its last R beat to three after
+    fabric_fixed(8);
+    line = line_addr(240, 72);
+    load(line, 5);
     wait_idle();
-    load(victim + 40'd16, 4);
-    wait_idle();
+    delta = int'(last_beat_cycle[line[39:6]] - last_accept_cycle);
+    for (int d = -3; d <= 3; d++) begin
+      line = line_addr(241, 76 + d);
+      load(line + 40'd32, 5);
+      store(line + 40'(8 * (d + 3)), 3, delta + d - 1 < 0 ? 0 : delta + d - 1);
+      wait_idle();
+      load(line, 5);
+      load(line + 40'd32, 5);
+      wait_idle();
+    end
+
+    // protocol_evict_before_replay (no_pin): with ways 2 and 3 alone enabled, B fills way 3, a hit on A
+    // in way 2 turns the pseudo-LRU to B, and a miss to C follows before B's load has replayed
+    apb_write(REG_WAY_DISABLE, 32'h3);
+    wait_walk_done();
+    for (int k = 0; k < 7; k++) begin
+      set = 80 + k;
+      load(line_addr(250, set), 5);
+      wait_quiet(5);
+      line = line_addr(251, set);
+      load(line, 5);
+      load(line_addr(250, set) + 40'd32, 5, delta + k - 1, 1'b1);
+      load(line_addr(252, set), 5);
+      wait_idle();
+      load(line, 5);
+      load(line_addr(252, set), 5);
+      wait_idle();
+    end
+    apb_write(REG_WAY_DISABLE, 32'h0);
+    wait_walk_done();
+
+    // protocol_load_slots_full (admit_any_entry): six loads of one missing line on consecutive edges,
+    // then with an idle cycle after the fourth; a line holds four waiting loads, so req_ready must fall
+    fabric_fast();
+    for (int round = 0; round < 2; round++) begin
+      line = line_addr(260 + round, 87);
+      refused_before = refused_cycles;
+      for (int i = 0; i < 6; i++)
+        load(line + 40'(8 * i), 3, round == 1 && i == 4 ? 1 : 0);
+      wait_idle();
+      if (refused_cycles == refused_before)
+        error("six loads of one missing line taken without req_ready falling");
+    end
+
+    // protocol_replay_behind_held_request (request_before_replay): every miss entry busy, the first line
+    // filled and the others held back, then stores (or loads) to the first line on ten edges; they wait
+    // for a miss entry and must not hold back the replay that frees one
+    for (int round = 0; round < 2; round++) begin
+      fabric_fast();
+      for (int s = 0; s < 8; s++) begin
+        line = line_addr(270 + round, 90 + s);
+        line_latency[line[39:6]] = s == 0 ? 2 : 40;
+        load(line, 5);
+      end
+      line = line_addr(270 + round, 90);
+      wait_last_beat(line);
+      for (int i = 0; i < 10; i++) begin
+        if (round == 0)
+          store(line + 40'(4 * i), 2);
+        else
+          load(line + 40'(4 * i), 2);
+      end
+      wait_idle();
+    end
 
     // refetch of a line whose write-back still waits for B
     fabric_fast();
@@ -2046,7 +2434,7 @@ module l1d_tb;
       load(line_addr(80 + t, 110), 3);
     wait_idle();
 
-    // load, store, load, store to one missing line
+    // load, store, load, store to one missing line (no_load_record with a second store)
     fabric_random();
     for (int i = 0; i < 6; i++) begin
       load(line_addr(90 + i, 111 + i % 3) + 40'd16, 4);
