@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are at the slow
+corner with the specification's derates and uncertainty; before the clock
+tree the clocks are ideal and the parasitics are placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`place_first`
+     - ``cff4a51``, ``f79dab7``
+     - detailed placement, timing repair stopped
+     - -662.1
+     - -1,858
+     - -3.6 (ideal clocks)
+     - not run
+     - not run
+     - 24,207 um2 (62%)
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   flow_bringup
+   place_first
+   bench_first
