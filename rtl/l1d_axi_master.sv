@@ -22,7 +22,8 @@ module l1d_axi_master
   // write-backs queued once their four beats are in the buffer
   input  logic              write_push,
   input  logic [MISS_W-1:0] write_slot,
-  input  logic [LINE_W-1:0] write_line,
+  output logic [MISS_W-1:0] address_slot,
+  input  logic [LINE_W-1:0] address_line,
   output logic              write_data_read,
   output logic [5:0]        write_data_address,
   input  logic              write_data_grant,
@@ -162,20 +163,20 @@ module l1d_axi_master
     end
   end
 
-  // write-back queue, in AW order, which W follows
+  // Write-back queue of slots, in AW order, which W follows. The line address stays in the slot's
+  // miss entry until its B, so only the slot is queued.
   logic [MISS_W-1:0] queue_slot [MISS_ENTRIES];
-  logic [LINE_W-1:0] queue_line [MISS_ENTRIES];
   logic [MISS_W:0]   tail;
   logic [MISS_W:0]   aw_head;
   logic [MISS_W:0]   w_head;
   logic [1:0]        w_beat;
 
   always_ff @(posedge clk) begin
-    if (write_push) begin
+    if (write_push)
       queue_slot[tail[MISS_W-1:0]] <= write_slot;
-      queue_line[tail[MISS_W-1:0]] <= write_line;
-    end
   end
+
+  assign address_slot = queue_slot[aw_head[MISS_W-1:0]];
 
   // write address
   logic aw_valid_q;
@@ -195,8 +196,8 @@ module l1d_axi_master
       if (!aw_valid_q || axi_awready)
         aw_valid_q <= aw_head != tail;
       if (aw_load) begin
-        axi_awid <= 4'(queue_slot[aw_head[MISS_W-1:0]]);
-        axi_awaddr <= {queue_line[aw_head[MISS_W-1:0]], 6'b0};
+        axi_awid <= 4'(address_slot);
+        axi_awaddr <= {address_line, 6'b0};
         aw_head <= aw_head + 1'b1;
       end
     end

@@ -245,20 +245,22 @@ module l1d_core
   logic                    sb_s2_replay;
   logic [SB_ENTRIES-1:0]   sb_s2_older;
   logic [WAYS-1:0]         sb_full_hit;
-  logic [SB_INDEX_W-1:0]   sb_full_index [WAYS];
+  logic [SB_ENTRIES-1:0]   sb_full_select [WAYS];
   logic [MISS_ENTRIES-1:0] sb_wait_hit;
-  logic [SB_INDEX_W-1:0]   sb_wait_index [MISS_ENTRIES];
-  logic [SB_INDEX_W-1:0]   sb_read_index;
+  logic [SB_ENTRIES-1:0]   sb_wait_select [MISS_ENTRIES];
+  logic [SB_ENTRIES-1:0]   sb_read_select;
   logic [ROW_W-1:0]        sb_read_image;
   logic [ROW_BYTES-1:0]    sb_read_mask;
   logic                    sb_read_open;
+  logic                    sb_s1_store;
+  logic [6:0]              sb_s1_set;
+  logic                    sb_s1_half;
   logic                    sb_s2_store;
-  logic                    sb_s3_store;
   logic [6:0]              sb_s3_set;
   logic                    sb_s3_half;
   logic                    sb_commit_valid;
   logic                    sb_commit_new;
-  logic [SB_INDEX_W-1:0]   sb_commit_index;
+  logic [SB_ENTRIES-1:0]   sb_commit_select;
   logic                    sb_commit_full;
   logic [1:0]              sb_commit_way;
   logic [MISS_W-1:0]       sb_commit_miss;
@@ -267,7 +269,7 @@ module l1d_core
   logic [SB_INDEX_W-1:0]   sb_alloc_index;
   logic                    sb_alloc_valid;
   logic                    sb_close_valid;
-  logic [SB_INDEX_W-1:0]   sb_close_index;
+  logic [SB_ENTRIES-1:0]   sb_close_select;
   logic                    sb_drain_valid;
   logic [6:0]              sb_drain_set;
   logic                    sb_drain_half;
@@ -290,6 +292,7 @@ module l1d_core
 
   logic [MISS_ENTRIES-1:0] miss_valid;
   logic [MISS_ENTRIES-1:0] miss_claimed;
+  logic [MISS_ENTRIES-1:0] miss_pending;
   logic [MISS_ENTRIES-1:0] miss_joinable;
   logic [LINE_W-1:0]       miss_line [MISS_ENTRIES];
   logic [1:0]              miss_way [MISS_ENTRIES];
@@ -337,7 +340,9 @@ module l1d_core
   logic [WAYS-1:0]       probe_enabled;
   logic [6:0]            probe_set;
   logic [1:0]            probe_way;
-  logic                  probe_line_valid;
+  logic [6:0]            walk_set;
+  logic [1:0]            walk_way;
+  logic                  walk_line_valid;
   logic                  probe_grant;
   logic                  evict_read;
   logic [1:0]            evict_way;
@@ -399,20 +404,22 @@ module l1d_core
     .sb_s2_replay(sb_s2_replay),
     .sb_s2_older(sb_s2_older),
     .sb_full_hit(sb_full_hit),
-    .sb_full_index(sb_full_index),
+    .sb_full_select(sb_full_select),
     .sb_wait_hit(sb_wait_hit),
-    .sb_wait_index(sb_wait_index),
-    .sb_read_index(sb_read_index),
+    .sb_wait_select(sb_wait_select),
+    .sb_read_select(sb_read_select),
     .sb_read_image(sb_read_image),
     .sb_read_mask(sb_read_mask),
     .sb_read_open(sb_read_open),
+    .sb_s1_store(sb_s1_store),
+    .sb_s1_set(sb_s1_set),
+    .sb_s1_half(sb_s1_half),
     .sb_s2_store(sb_s2_store),
-    .sb_s3_store(sb_s3_store),
     .sb_s3_set(sb_s3_set),
     .sb_s3_half(sb_s3_half),
     .sb_commit_valid(sb_commit_valid),
     .sb_commit_new(sb_commit_new),
-    .sb_commit_index(sb_commit_index),
+    .sb_commit_select(sb_commit_select),
     .sb_commit_full(sb_commit_full),
     .sb_commit_way(sb_commit_way),
     .sb_commit_miss(sb_commit_miss),
@@ -420,7 +427,7 @@ module l1d_core
     .sb_commit_mask(sb_commit_mask),
     .sb_alloc_index(sb_alloc_index),
     .sb_close_valid(sb_close_valid),
-    .sb_close_index(sb_close_index),
+    .sb_close_select(sb_close_select),
     .sb_drain_valid(sb_drain_valid),
     .sb_drain_set(sb_drain_set),
     .sb_drain_half(sb_drain_half),
@@ -431,6 +438,7 @@ module l1d_core
     .sb_free_count(sb_free_count),
     .sb_free_soon_count(sb_free_soon_count),
     .miss_claimed(miss_claimed),
+    .miss_pending(miss_pending),
     .miss_joinable(miss_joinable),
     .miss_line(miss_line),
     .miss_way(miss_way),
@@ -475,8 +483,10 @@ module l1d_core
     .probe_enabled(probe_enabled),
     .probe_set(probe_set),
     .probe_way(probe_way),
-    .probe_line_valid(probe_line_valid),
     .probe_grant(probe_grant),
+    .walk_set(walk_set),
+    .walk_way(walk_way),
+    .walk_line_valid(walk_line_valid),
     .evict_read(evict_read),
     .evict_way(evict_way),
     .evict_address(evict_address),
@@ -523,20 +533,22 @@ module l1d_core
     .s2_replay(sb_s2_replay),
     .s2_older(sb_s2_older),
     .s3_full_hit(sb_full_hit),
-    .s3_full_index(sb_full_index),
+    .s3_full_select(sb_full_select),
     .s3_wait_hit(sb_wait_hit),
-    .s3_wait_index(sb_wait_index),
-    .read_index(sb_read_index),
+    .s3_wait_select(sb_wait_select),
+    .read_select(sb_read_select),
     .read_image(sb_read_image),
     .read_mask(sb_read_mask),
     .read_open(sb_read_open),
+    .s1_store(sb_s1_store),
+    .s1_set(sb_s1_set),
+    .s1_half(sb_s1_half),
     .s2_store(sb_s2_store),
-    .s3_store(sb_s3_store),
     .s3_set(sb_s3_set),
     .s3_half(sb_s3_half),
     .commit_valid(sb_commit_valid),
     .commit_new(sb_commit_new),
-    .commit_index(sb_commit_index),
+    .commit_select(sb_commit_select),
     .commit_full(sb_commit_full),
     .commit_way(sb_commit_way),
     .commit_miss(sb_commit_miss),
@@ -544,7 +556,7 @@ module l1d_core
     .commit_mask(sb_commit_mask),
     .alloc_index(sb_alloc_index),
     .close_valid(sb_close_valid),
-    .close_index(sb_close_index),
+    .close_select(sb_close_select),
     .miss_valid(miss_valid),
     .miss_claimed(miss_claimed),
     .miss_set(miss_set),
@@ -586,7 +598,8 @@ module l1d_core
   logic              beat_error;
   logic              write_push;
   logic [MISS_W-1:0] write_slot;
-  logic [LINE_W-1:0] write_line;
+  logic [MISS_W-1:0] address_slot;
+  logic [LINE_W-1:0] address_line;
   logic              write_data_read;
   logic [5:0]        write_data_address;
   logic              write_data_grant;
@@ -627,6 +640,7 @@ module l1d_core
     .s3_replay_slot(s3_replay_slot),
     .miss_valid(miss_valid),
     .miss_claimed(miss_claimed),
+    .miss_pending(miss_pending),
     .miss_joinable(miss_joinable),
     .miss_line(miss_line),
     .miss_way(miss_way),
@@ -663,8 +677,10 @@ module l1d_core
     .probe_enabled(probe_enabled),
     .probe_set(probe_set),
     .probe_way(probe_way),
-    .probe_line_valid(probe_line_valid),
     .probe_grant(probe_grant),
+    .walk_set(walk_set),
+    .walk_way(walk_way),
+    .walk_line_valid(walk_line_valid),
     .evict_read(evict_read),
     .evict_way(evict_way),
     .evict_address(evict_address),
@@ -707,7 +723,8 @@ module l1d_core
     .beat_error(beat_error),
     .write_push(write_push),
     .write_slot(write_slot),
-    .write_line(write_line),
+    .address_slot(address_slot),
+    .address_line(address_line),
     .write_data_read(write_data_read),
     .write_data_address(write_data_address),
     .write_data_grant(write_data_grant),
@@ -738,7 +755,8 @@ module l1d_core
     .beat_error(beat_error),
     .write_push(write_push),
     .write_slot(write_slot),
-    .write_line(write_line),
+    .address_slot(address_slot),
+    .address_line(address_line),
     .write_data_read(write_data_read),
     .write_data_address(write_data_address),
     .write_data_grant(write_data_grant),

@@ -1,8 +1,8 @@
 // Lookup pipeline: request capture, admission, macro arbitration, compare, way select and alignment.
 // req_ready is raised only while every resource that the next request may need at S3 is reserved,
 // so S1 takes each accepted request in the following cycle and gives the macros that the request
-// leaves free to fills, evictions, replays, probes and drains. S2 registers the macro outputs, S3
-// compares, forwards from the store buffer and decides hit or miss, S4 aligns load data.
+// leaves free to fills, evictions, replays, probes and drains. S2 registers the macro outputs and the
+// tag compares, S3 forms the hit, forwards from the store buffer and decides, S4 aligns load data.
 module l1d_lookup
   import l1d_pkg::*;
   import l1d_core_pkg::*;
@@ -53,20 +53,22 @@ module l1d_lookup
   output logic                    sb_s2_replay,
   output logic [SB_ENTRIES-1:0]   sb_s2_older,
   input  logic [WAYS-1:0]         sb_full_hit,
-  input  logic [SB_INDEX_W-1:0]   sb_full_index [WAYS],
+  input  logic [SB_ENTRIES-1:0]   sb_full_select [WAYS],
   input  logic [MISS_ENTRIES-1:0] sb_wait_hit,
-  input  logic [SB_INDEX_W-1:0]   sb_wait_index [MISS_ENTRIES],
-  output logic [SB_INDEX_W-1:0]   sb_read_index,
+  input  logic [SB_ENTRIES-1:0]   sb_wait_select [MISS_ENTRIES],
+  output logic [SB_ENTRIES-1:0]   sb_read_select,
   input  logic [ROW_W-1:0]        sb_read_image,
   input  logic [ROW_BYTES-1:0]    sb_read_mask,
   input  logic                    sb_read_open,
+  output logic                    sb_s1_store,
+  output logic [INDEX_W-1:0]      sb_s1_set,
+  output logic                    sb_s1_half,
   output logic                    sb_s2_store,
-  output logic                    sb_s3_store,
   output logic [INDEX_W-1:0]      sb_s3_set,
   output logic                    sb_s3_half,
   output logic                    sb_commit_valid,
   output logic                    sb_commit_new,
-  output logic [SB_INDEX_W-1:0]   sb_commit_index,
+  output logic [SB_ENTRIES-1:0]   sb_commit_select,
   output logic                    sb_commit_full,
   output logic [1:0]              sb_commit_way,
   output logic [MISS_W-1:0]       sb_commit_miss,
@@ -74,7 +76,7 @@ module l1d_lookup
   output logic [ROW_BYTES-1:0]    sb_commit_mask,
   input  logic [SB_INDEX_W-1:0]   sb_alloc_index,
   output logic                    sb_close_valid,
-  output logic [SB_INDEX_W-1:0]   sb_close_index,
+  output logic [SB_ENTRIES-1:0]   sb_close_select,
   input  logic                    sb_drain_valid,
   input  logic [INDEX_W-1:0]      sb_drain_set,
   input  logic                    sb_drain_half,
@@ -87,6 +89,7 @@ module l1d_lookup
 
   // miss entries as seen by admission and S3
   input  logic [MISS_ENTRIES-1:0] miss_claimed,
+  input  logic [MISS_ENTRIES-1:0] miss_pending,
   input  logic [MISS_ENTRIES-1:0] miss_joinable,
   input  logic [LINE_W-1:0]       miss_line [MISS_ENTRIES],
   input  logic [1:0]              miss_way [MISS_ENTRIES],
@@ -137,8 +140,10 @@ module l1d_lookup
   input  logic [WAYS-1:0]         probe_enabled,
   input  logic [INDEX_W-1:0]      probe_set,
   input  logic [1:0]              probe_way,
-  output logic                    probe_line_valid,
   output logic                    probe_grant,
+  input  logic [INDEX_W-1:0]      walk_set,
+  input  logic [1:0]              walk_way,
+  output logic                    walk_line_valid,
 
   // eviction row reads
   input  logic                    evict_read,
@@ -467,6 +472,9 @@ module l1d_lookup
   assign sb_s2_half = s2.addr[5];
   assign sb_s2_replay = s2.kind == OP_REPLAY;
   assign sb_s2_older = s2.older;
+  assign sb_s1_store = head_valid && head.write && !head_error;
+  assign sb_s1_set = head_set;
+  assign sb_s1_half = head.addr[5];
   assign sb_s2_store = s2_may_store;
 
   // S2 rows compared with the request ahead, for the store buffer bypass at S3
@@ -482,6 +490,23 @@ module l1d_lookup
     end
   end
 
+  // Miss entry lines and sets are compared at S2. An entry taken at this edge gets the line of the
+  // request in S3, so its compare is the one with S3.
+  logic [MISS_ENTRIES-1:0] line_match;
+  logic [MISS_ENTRIES-1:0] set_match;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MISS_ENTRIES; m++) begin
+      if (s3_allocate && miss_alloc_index == MISS_W'(m)) begin
+        line_match[m] <= s2.addr[ADDR_W-1:6] == s3.addr[ADDR_W-1:6];
+        set_match[m] <= s2.addr[12:6] == s3.addr[12:6];
+      end else begin
+        line_match[m] <= s2.addr[ADDR_W-1:6] == miss_line[m];
+        set_match[m] <= s2.addr[12:6] == miss_line[m][6:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s2_may_store) begin
       s3_wdata <= s2_wdata;
@@ -493,7 +518,6 @@ module l1d_lookup
   // S3: compare, select, forward and decide
   // ------------------------------------------------------------------
   logic [INDEX_W-1:0] s3_set;
-  logic [TAG_W-1:0]   s3_tag;
   logic [31:0]        field [WAYS];
   logic [WAYS-1:0]    tag_equal;
   logic [WAYS-1:0]    parity_ok;
@@ -506,7 +530,6 @@ module l1d_lookup
   logic               lookup;
 
   assign s3_set = s3.addr[12:6];
-  assign s3_tag = s3.addr[ADDR_W-1:13];
   assign lookup = s3.valid && !s3.error && s3.kind != OP_PROBE;
 
   assign field[0] = tag_row[0][31:0];
@@ -514,16 +537,35 @@ module l1d_lookup
   assign field[2] = tag_row[1][31:0];
   assign field[3] = tag_row[1][63:32];
 
-  // valid, dirty and LRU are read here from the flops, so a claim, fill or parity clear made at an
-  // earlier edge is always seen without a bypass
-  assign valid_now = line_valid[s3_set];
-  assign dirty_now = line_dirty[s3_set];
-  assign lru_now = line_lru[s3_set];
+  // Valid, dirty and LRU of the set are read at S2 and registered together with the updates made at
+  // the same edge, so S3 sees exactly the flops of its own cycle without a 128-way mux behind its
+  // compare. A claim, fill or parity clear made at an earlier edge is therefore always seen.
+  logic [INDEX_W-1:0] s2_set;
 
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      tag_equal[w] = field[w][TAG_W-1:0] == s3_tag;
-      parity_ok[w] = tag_parity_ok(field[w]);
+  assign s2_set = s2.addr[12:6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_now <= '0;
+      dirty_now <= '0;
+      lru_now <= '0;
+    end else begin
+      valid_now <= next_valid(line_valid[s2_set], s3_set == s2_set, fill_set == s2_set);
+      dirty_now <= next_dirty(line_dirty[s2_set], s3_set == s2_set, state_set == s2_set, fill_set == s2_set);
+      lru_now <= next_lru(line_lru[s2_set], s3_set == s2_set, fill_set == s2_set);
+    end
+  end
+
+  // The compare and the parity check run on the macro outputs in S2 and are registered with the
+  // row, which leaves S3 with a two-gate hit.
+  always_ff @(posedge clk) begin
+    if (tag_read_q) begin
+      for (int w = 0; w < WAYS; w++) begin
+        logic [31:0] read_field;
+        read_field = tag_read_data[w / 2][(w % 2) * 32 +: 32];
+        tag_equal[w] <= read_field[TAG_W-1:0] == s2.addr[ADDR_W-1:13];
+        parity_ok[w] <= tag_parity_ok(read_field);
+      end
     end
   end
 
@@ -533,18 +575,24 @@ module l1d_lookup
 
   // miss entries of this set and line
   logic [WAYS-1:0]   claimed;
+  logic              queued;
+  logic [MISS_ENTRIES-1:0] join_match;
   logic              join_found;
   logic [MISS_W-1:0] join_index;
   logic [1:0]        join_way;
 
   always_comb begin
     claimed = '0;
+    queued = 1'b0;
     join_found = 1'b0;
     join_index = '0;
     for (int m = 0; m < MISS_ENTRIES; m++) begin
-      if (miss_claimed[m] && miss_line[m][6:0] == s3_set)
+      if (miss_claimed[m] && set_match[m])
         claimed[miss_way[m]] = 1'b1;
-      if (miss_joinable[m] && miss_line[m] == s3.addr[ADDR_W-1:6]) begin
+      if (miss_pending[m] && set_match[m])
+        queued = 1'b1;
+      join_match[m] = miss_joinable[m] && line_match[m];
+      if (join_match[m]) begin
         join_found = 1'b1;
         join_index = MISS_W'(m);
       end
@@ -553,23 +601,25 @@ module l1d_lookup
 
   assign join_way = miss_way[join_index];
 
-  // a miss whose set has no way left takes its entry now and claims a way later
+  // A miss whose set has no way left takes its entry now and claims a way later. A request miss
+  // also waits when an older miss of the set is already waiting, so that one gets the next way.
   logic [1:0] victim;
   logic       victim_found;
 
   assign victim = victim_way(lru_now, valid_now & ~parity_bad, s3.enabled & ~claimed);
-  assign victim_found = (s3.enabled & ~claimed) != '0;
+  assign victim_found = (s3.enabled & ~claimed) != '0 && !(s3.kind == OP_REQUEST && queued);
 
-  // store buffer candidates, with the store committed one cycle ahead bypassed in
+  // store buffer candidates as one-hot entry selects, with the store committed one cycle ahead
+  // bypassed in
   logic                  last_commit_new;
   logic                  last_commit_full;
   logic [1:0]            last_commit_way;
   logic [MISS_W-1:0]     last_commit_miss;
-  logic [SB_INDEX_W-1:0] last_commit_index;
+  logic [SB_ENTRIES-1:0] last_commit_select;
   logic [WAYS-1:0]       full_hit;
-  logic [SB_INDEX_W-1:0] full_index [WAYS];
+  logic [SB_ENTRIES-1:0] full_select [WAYS];
   logic                  wait_hit;
-  logic [SB_INDEX_W-1:0] wait_index;
+  logic [SB_ENTRIES-1:0] wait_select;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -577,34 +627,38 @@ module l1d_lookup
       bypass = last_commit_new && last_commit_full && same_row_ahead && last_commit_way == 2'(w)
             && s3.kind != OP_REPLAY;
       full_hit[w] = sb_full_hit[w] || bypass;
-      full_index[w] = bypass ? last_commit_index : sb_full_index[w];
+      full_select[w] = bypass ? last_commit_select : sb_full_select[w];
     end
   end
 
   // waiting entries belong to a miss entry, the one this request joins
   always_comb begin
     logic bypass;
-    bypass = last_commit_new && !last_commit_full && same_row_ahead && last_commit_miss == join_index;
-    wait_hit = sb_wait_hit[join_index] || bypass;
-    wait_index = bypass ? last_commit_index : sb_wait_index[join_index];
+    bypass = last_commit_new && !last_commit_full && same_row_ahead && join_match[last_commit_miss];
+    wait_hit = bypass;
+    wait_select = '0;
+    for (int m = 0; m < MISS_ENTRIES; m++) begin
+      wait_hit = wait_hit | (join_match[m] && sb_wait_hit[m]);
+      wait_select = wait_select | (join_match[m] ? sb_wait_select[m] : '0);
+    end
+    if (bypass)
+      wait_select = last_commit_select;
   end
 
   // hit row: the youngest store buffer image of the row, else the macro row
   logic                  forward;
-  logic [SB_INDEX_W-1:0] forward_index;
+  logic [SB_ENTRIES-1:0] forward_select;
   logic [ROW_W-1:0]      macro_row;
   logic [ROW_W-1:0]      hit_row;
 
   always_comb begin
     forward = 1'b0;
-    forward_index = '0;
+    forward_select = '0;
     macro_row = '0;
     for (int w = 0; w < WAYS; w++) begin
-      if (hit_way[w]) begin
-        forward = full_hit[w];
-        forward_index = full_index[w];
-        macro_row = data_row[w];
-      end
+      forward = forward | (hit_way[w] && full_hit[w]);
+      forward_select = forward_select | (hit_way[w] ? full_select[w] : '0);
+      macro_row = macro_row | (hit_way[w] ? data_row[w] : '0);
     end
   end
 
@@ -612,7 +666,7 @@ module l1d_lookup
   logic store_miss;
 
   assign store_miss = lookup && s3.write && !hit;
-  assign sb_read_index = store_miss ? wait_index : forward_index;
+  assign sb_read_select = store_miss ? wait_select : forward_select;
   assign hit_row = forward ? sb_read_image : macro_row;
 
   // store merge
@@ -626,7 +680,7 @@ module l1d_lookup
     sb_commit_valid = lookup && s3.write;
     sb_commit_way = hit ? encode4(hit_way) : (join_found ? join_way : victim);
     sb_commit_miss = join_found ? join_index : miss_alloc_index;
-    sb_commit_index = sb_read_index;
+    sb_commit_select = sb_read_select;
     if (hit) begin
       sb_commit_full = 1'b1;
       sb_commit_new = !(forward && sb_read_open);
@@ -640,13 +694,12 @@ module l1d_lookup
     end
   end
 
-  assign sb_s3_store = s3_may_store;
   assign sb_s3_set = s3_set;
   assign sb_s3_half = s3.addr[5];
 
   // a load that waits closes the open waiting entry of its row
   assign sb_close_valid = lookup && !s3.write && !hit && s3.kind == OP_REQUEST && join_found && wait_hit;
-  assign sb_close_index = wait_index;
+  assign sb_close_select = wait_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -654,13 +707,13 @@ module l1d_lookup
       last_commit_full <= 1'b0;
       last_commit_way <= '0;
       last_commit_miss <= '0;
-      last_commit_index <= '0;
+      last_commit_select <= '0;
     end else begin
       last_commit_new <= sb_commit_valid && sb_commit_new;
       last_commit_full <= sb_commit_full;
       last_commit_way <= sb_commit_way;
       last_commit_miss <= sb_commit_miss;
-      last_commit_index <= sb_commit_new ? sb_alloc_index : sb_commit_index;
+      last_commit_select <= sb_commit_new ? SB_ENTRIES'(1) << sb_alloc_index : sb_commit_select;
     end
   end
 
@@ -714,6 +767,7 @@ module l1d_lookup
   logic [WAYS-1:0] dirty_mark;
   logic [WAYS-1:0] evict_mark;
   logic [WAYS-1:0] fill_mark;
+  logic            lru_touch;
 
   assign touch_way = encode4(hit_way);
   assign valid_clear = parity_bad
@@ -721,6 +775,27 @@ module l1d_lookup
   assign dirty_mark = (sb_commit_valid && hit) ? hit_way : '0;
   assign evict_mark = evict_clean ? WAYS'(1) << state_way : '0;
   assign fill_mark = fill_done ? WAYS'(1) << fill_way : '0;
+  assign lru_touch = lookup && s3.kind == OP_REQUEST && hit;
+
+  // next state of one set, shared by the flops and the S3 read
+  function automatic logic [WAYS-1:0] next_valid(input logic [WAYS-1:0] row, input logic s3_match,
+                                                 input logic fill_match);
+    return (row & ~(s3_match ? valid_clear : '0)) | (fill_match ? fill_mark : '0);
+  endfunction
+
+  function automatic logic [WAYS-1:0] next_dirty(input logic [WAYS-1:0] row, input logic s3_match,
+                                                 input logic state_match, input logic fill_match);
+    return (row & ~(s3_match ? parity_bad : '0) & ~(state_match ? evict_mark : '0) & ~(fill_match ? fill_mark : '0))
+         | (s3_match ? dirty_mark : '0) | (fill_match && fill_dirty ? fill_mark : '0);
+  endfunction
+
+  function automatic logic [2:0] next_lru(input logic [2:0] row, input logic s3_match, input logic fill_match);
+    if (fill_match && fill_done)
+      return plru_touch(row, fill_way);
+    if (s3_match && lru_touch)
+      return plru_touch(row, touch_way);
+    return row;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -731,26 +806,19 @@ module l1d_lookup
       end
     end else begin
       for (int s = 0; s < SETS; s++) begin
-        line_valid[s] <= (line_valid[s] & ~(s3_set == INDEX_W'(s) ? valid_clear : '0))
-                       | (fill_set == INDEX_W'(s) ? fill_mark : '0);
-        line_dirty[s] <= (line_dirty[s] & ~(s3_set == INDEX_W'(s) ? parity_bad : '0)
-                                         & ~(state_set == INDEX_W'(s) ? evict_mark : '0)
-                                         & ~(fill_set == INDEX_W'(s) ? fill_mark : '0))
-                       | (s3_set == INDEX_W'(s) ? dirty_mark : '0)
-                       | (fill_set == INDEX_W'(s) && fill_dirty ? fill_mark : '0);
-        if (s3_set == INDEX_W'(s) && lookup && s3.kind == OP_REQUEST && hit)
-          line_lru[s] <= plru_touch(lru_now, touch_way);
-        if (fill_done && fill_set == INDEX_W'(s))
-          line_lru[s] <= plru_touch(line_lru[s], fill_way);
+        line_valid[s] <= next_valid(line_valid[s], s3_set == INDEX_W'(s), fill_set == INDEX_W'(s));
+        line_dirty[s] <= next_dirty(line_dirty[s], s3_set == INDEX_W'(s), state_set == INDEX_W'(s),
+                                    fill_set == INDEX_W'(s));
+        line_lru[s] <= next_lru(line_lru[s], s3_set == INDEX_W'(s), fill_set == INDEX_W'(s));
       end
     end
   end
 
-  logic [WAYS-1:0] probe_row;
+  logic [WAYS-1:0] walk_row;
   logic [WAYS-1:0] state_row;
 
-  assign probe_row = line_valid[probe_set];
-  assign probe_line_valid = probe_row[probe_way];
+  assign walk_row = line_valid[walk_set];
+  assign walk_line_valid = walk_row[walk_way];
   assign state_row = line_dirty[state_set];
   assign state_dirty = state_row[state_way];
 
@@ -818,54 +886,76 @@ module l1d_lookup
   // ------------------------------------------------------------------
   // req_ready for the next cycle
   // ------------------------------------------------------------------
-  // Accepted requests must reach S3 without waiting, so ready falls whenever the miss path needs a
-  // slot, and it keeps a store buffer entry, a miss entry and a load slot for every request that may
-  // still arrive, the one accepted at this edge included.
-  logic [2:0] known_store;
-  logic [2:0] known_allocate;
+  // Ready keeps a store buffer entry, a miss entry and a load slot for every request that may still
+  // claim one at S3: the ones in S1 and S2, the one in S3 unless it hits, the one taken at this edge
+  // and the next one. The S3 hit and the pins of the one taken now come late, so every count is
+  // compared ahead for each of their outcomes and they only select.
+  logic               candidate_load;
+  logic [INDEX_W-1:0] candidate_set;
+  logic               s3_load_miss;
+  logic               s3_takes_entry;
+
+  assign candidate_load = accept && !req_write;
+  assign candidate_set = req_addr[12:6];
+  assign s3_load_miss = s3.valid && !s3.error && s3.kind == OP_REQUEST && !s3.write && !hit;
+  assign s3_takes_entry = s3_may_allocate && !(s3.kind == OP_REQUEST && hit);
+
+  // store buffer entries and miss entries
+  logic [2:0] early_store;
+  logic [2:0] early_allocate;
+  logic [1:0] store_low_by;
+  logic [2:0] miss_low_by;
   logic       store_low;
   logic       miss_low;
 
-  assign known_store = 3'(s2_may_store) + 3'(s3_may_store)
-                     + 3'(head_valid && head.write);
-  assign known_allocate = 3'(s2_may_allocate) + 3'(s3_may_allocate)
-                        + 3'(head_valid) + 3'(probe_go && !probe_claim);
-  assign store_low = sb_free_soon_count < 4'(known_store) + 4'(ready_q) + 4'd1;
-  assign miss_low = miss_free_count < 4'(known_allocate) + 4'(ready_q) + 4'd1;
-
-  // loads of one line in flight, with the slots its miss entry already holds
-  logic [2:0]        known_load;
-  logic [LINE_W-1:0] known_line [3];
-  logic              slots_low;
-
-  assign known_load[0] = s3.valid && !s3.error && s3.kind == OP_REQUEST && !s3.write;
-  assign known_load[1] = s2.valid && !s2.error && s2.kind == OP_REQUEST && !s2.write;
-  assign known_load[2] = head_valid && !head.write;
-  assign known_line[0] = s3.addr[ADDR_W-1:6];
-  assign known_line[1] = s2.addr[ADDR_W-1:6];
-  assign known_line[2] = head_line;
+  assign early_store = 3'(s2_may_store) + 3'(s3_may_store) + 3'(head_valid && head.write);
+  assign early_allocate = 3'(s2_may_allocate) + 3'(head_valid) + 3'(probe_go && !probe_claim);
 
   always_comb begin
-    slots_low = 1'b0;
+    for (int k = 0; k < 2; k++)
+      store_low_by[k] = sb_free_soon_count < 4'(early_store) + 4'(k + 1);
+    for (int k = 0; k < 3; k++)
+      miss_low_by[k] = miss_free_count < 4'(early_allocate) + 4'(k + 1);
+  end
+
+  assign store_low = store_low_by[accept && req_write];
+  assign miss_low = miss_low_by[2'(accept) + 2'(s3_takes_entry)];
+
+  // load slots: each line holds four waiting loads, counted per joinable entry and for a line that
+  // the load in S3 opens now
+  logic              s2_load;
+  logic              head_load;
+  logic [LINE_W-1:0] s2_line;
+  logic              entry_full_early;
+  logic              entry_full_late;
+  logic              new_line_full;
+  logic              slots_low;
+
+  assign s2_load = s2.valid && !s2.error && s2.kind == OP_REQUEST && !s2.write;
+  assign head_load = head_valid && !head.write && !head_error;
+  assign s2_line = s2.addr[ADDR_W-1:6];
+
+  always_comb begin
+    entry_full_early = 1'b0;
+    entry_full_late = 1'b0;
     for (int m = 0; m < MISS_ENTRIES; m++) begin
-      logic [3:0] waiting;
-      waiting = 4'(LOADS_PER_MISS) - 4'(miss_free_slots[m]);
-      for (int k = 0; k < 3; k++)
-        if (known_load[k] && known_line[k] == miss_line[m])
-          waiting = waiting + 4'd1;
-      if (miss_joinable[m] && waiting + 4'(ready_q) >= 4'(LOADS_PER_MISS))
-        slots_low = 1'b1;
-    end
-    for (int k = 0; k < 3; k++) begin
-      logic [2:0] same;
-      same = '0;
-      for (int j = 0; j < 3; j++)
-        if (known_load[j] && known_line[j] == known_line[k])
-          same = same + 3'd1;
-      if (known_load[k] && 4'(same) + 4'(ready_q) >= 4'(LOADS_PER_MISS))
-        slots_low = 1'b1;
+      logic [3:0] count;
+      logic       candidate_joins;
+      count = 4'(LOADS_PER_MISS) - 4'(miss_free_slots[m]) + 4'd1
+            + 4'(s2_load && s2_line == miss_line[m])
+            + 4'(head_load && head_line == miss_line[m]);
+      candidate_joins = candidate_load && candidate_set == miss_line[m][6:0];
+      if (miss_joinable[m] && (count > 4'(LOADS_PER_MISS) || (count == 4'(LOADS_PER_MISS) && candidate_joins)))
+        entry_full_early = 1'b1;
+      if (join_match[m] && (count >= 4'(LOADS_PER_MISS) || (count == 4'(LOADS_PER_MISS - 1) && candidate_joins)))
+        entry_full_late = 1'b1;
     end
   end
+
+  // five loads to one line need S3, S2, S1 and the candidate all on it, with the one in S3 missing
+  assign new_line_full = s2_load && head_load && candidate_load && s2_line == s3.addr[ADDR_W-1:6]
+                      && head_line == s3.addr[ADDR_W-1:6] && candidate_set == s3_set;
+  assign slots_low = entry_full_early || (s3_load_miss && (entry_full_late || new_line_full));
 
   // Replays, probes and eviction reads first try the cycles that requests leave free, mostly the
   // gaps of a fill. Ready falls only for one that has already waited a cycle.

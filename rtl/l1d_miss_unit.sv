@@ -43,6 +43,7 @@ module l1d_miss_unit
   // entries as seen by the pipeline and the store buffer
   output logic [MISS_ENTRIES-1:0] miss_valid,
   output logic [MISS_ENTRIES-1:0] miss_claimed,
+  output logic [MISS_ENTRIES-1:0] miss_pending,
   output logic [MISS_ENTRIES-1:0] miss_joinable,
   output logic [LINE_W-1:0]       miss_line [MISS_ENTRIES],
   output logic [1:0]              miss_way [MISS_ENTRIES],
@@ -85,8 +86,10 @@ module l1d_miss_unit
   output logic [WAYS-1:0]         probe_enabled,
   output logic [6:0]              probe_set,
   output logic [1:0]              probe_way,
-  input  logic                    probe_line_valid,
   input  logic                    probe_grant,
+  output logic [6:0]              walk_set,
+  output logic [1:0]              walk_way,
+  input  logic                    walk_line_valid,
 
   // eviction reads of the data macros
   output logic                    evict_read,
@@ -137,7 +140,8 @@ module l1d_miss_unit
   input  logic                    beat_error,
   output logic                    write_push,
   output logic [MISS_W-1:0]       write_slot,
-  output logic [LINE_W-1:0]       write_line,
+  input  logic [MISS_W-1:0]       address_slot,
+  output logic [LINE_W-1:0]       address_line,
   input  logic                    write_data_read,
   input  logic [5:0]              write_data_address,
   output logic                    write_data_grant,
@@ -201,25 +205,44 @@ module l1d_miss_unit
 
   assign miss_valid = valid;
   assign miss_claimed = valid & ~way_pending;
+  assign miss_pending = valid & way_pending & ~read_failed;
 
   // ------------------------------------------------------------------
   // late way claims
   // ------------------------------------------------------------------
   // An entry taken while its set had no free way asks for a claim probe as soon as one of its
-  // enabled ways is no longer held by another entry.
-  logic              claim_pick;
-  logic [MISS_W-1:0] claim_entry;
+  // enabled ways is no longer held by another entry. The oldest such entry of a set goes first, and
+  // S3 makes new misses of the set wait behind it, so a freed way cannot be taken from it for ever.
+  // An entry whose refill has failed claims nothing.
+  logic [MISS_ENTRIES-1:0] allocated_before [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] same_set [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] claim_wanted;
+  logic                    claim_pick;
+  logic [MISS_W-1:0]       claim_entry;
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++)
+      for (int e = 0; e < MISS_ENTRIES; e++)
+        same_set[m][e] = line[e][6:0] == line[m][6:0];
+  end
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++) begin
+      logic [WAYS-1:0] held_ways;
+      held_ways = '0;
+      for (int e = 0; e < MISS_ENTRIES; e++)
+        if (valid[e] && !way_pending[e] && same_set[m][e])
+          held_ways[way[e]] = 1'b1;
+      claim_wanted[m] = valid[m] && way_pending[m] && !read_failed[m] && (enabled[m] & ~held_ways) != '0;
+    end
+  end
 
   always_comb begin
     claim_pick = 1'b0;
     claim_entry = '0;
     for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
-      logic [WAYS-1:0] held_ways;
-      held_ways = '0;
-      for (int e = 0; e < MISS_ENTRIES; e++)
-        if (valid[e] && !way_pending[e] && line[e][6:0] == line[m][6:0])
-          held_ways[way[e]] = 1'b1;
-      if (valid[m] && way_pending[m] && !claim_sent[m] && (enabled[m] & ~held_ways) != '0) begin
+      if (claim_wanted[m] && !claim_sent[m] && !(probe_grant && probe_claim && probe_miss == MISS_W'(m))
+          && (claim_wanted & same_set[m] & allocated_before[m]) == '0) begin
         claim_pick = 1'b1;
         claim_entry = MISS_W'(m);
       end
@@ -239,26 +262,45 @@ module l1d_miss_unit
   // ------------------------------------------------------------------
   // replay choice: lowest entry, lowest slot
   // ------------------------------------------------------------------
+  // The choice is registered, so S1 sees only flops. The slot granted in this cycle is left out of
+  // the next choice, and an older-entry record is cleared of the store buffer entry taken now.
+  logic              replay_pick;
+  logic [MISS_W-1:0] replay_pick_miss;
+  logic [SLOT_W-1:0] replay_pick_slot;
+
   always_comb begin
-    replay_valid = 1'b0;
-    replay_miss = '0;
-    replay_slot = '0;
+    replay_pick = 1'b0;
+    replay_pick_miss = '0;
+    replay_pick_slot = '0;
     for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
       for (int s = LOADS_PER_MISS - 1; s >= 0; s--) begin
-        if (valid[m] && filled[m] && slot_valid[m][s] && !slot_sent[m][s]) begin
-          replay_valid = 1'b1;
-          replay_miss = MISS_W'(m);
-          replay_slot = SLOT_W'(s);
+        if (valid[m] && filled[m] && slot_valid[m][s] && !slot_sent[m][s]
+            && !(replay_grant && replay_miss == MISS_W'(m) && replay_slot == SLOT_W'(s))) begin
+          replay_pick = 1'b1;
+          replay_pick_miss = MISS_W'(m);
+          replay_pick_slot = SLOT_W'(s);
         end
       end
     end
   end
 
-  assign replay_addr = {line[replay_miss], slot_offset[replay_miss][replay_slot]};
-  assign replay_size = slot_size[replay_miss][replay_slot];
-  assign replay_id = slot_id[replay_miss][replay_slot];
-  assign replay_older = slot_older[replay_miss][replay_slot];
-  assign replay_error = read_failed[replay_miss];
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      replay_valid <= 1'b0;
+    else
+      replay_valid <= replay_pick;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    replay_miss <= replay_pick_miss;
+    replay_slot <= replay_pick_slot;
+    replay_addr <= {line[replay_pick_miss], slot_offset[replay_pick_miss][replay_pick_slot]};
+    replay_size <= slot_size[replay_pick_miss][replay_pick_slot];
+    replay_id <= slot_id[replay_pick_miss][replay_pick_slot];
+    replay_older <= slot_older[replay_pick_miss][replay_pick_slot]
+                  & ~(sb_alloc_valid ? SB_ENTRIES'(1) << sb_alloc_index : '0);
+    replay_error <= read_failed[replay_pick_miss];
+  end
 
   // ------------------------------------------------------------------
   // eviction engine
@@ -287,21 +329,32 @@ module l1d_miss_unit
   logic              second_capture;
   logic              evict_done;
 
+  // oldest victim first, so a busy low entry cannot keep a high one waiting
+  logic [MISS_ENTRIES-1:0] evict_wanted;
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++)
+      evict_wanted[m] = valid[m] && need_evict[m] && !(evict_state != EVICT_IDLE && evict_entry == MISS_W'(m));
+  end
+
   always_comb begin
     evict_pick = 1'b0;
     evict_candidate = '0;
     for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
-      if (valid[m] && need_evict[m] && !(evict_state != EVICT_IDLE && evict_entry == MISS_W'(m))) begin
+      if (evict_wanted[m] && (evict_wanted & allocated_before[m]) == '0) begin
         evict_pick = 1'b1;
         evict_candidate = MISS_W'(m);
       end
     end
   end
 
-  assign query_set[0] = line[evict_entry][6:0];
-  assign query_way[0] = way[evict_entry];
-  assign state_set = line[evict_entry][6:0];
-  assign state_way = way[evict_entry];
+  // the victim's set and way are kept next to the entry number, so the macro address needs no mux
+  logic [6:0] evict_set;
+
+  assign query_set[0] = evict_set;
+  assign query_way[0] = evict_way;
+  assign state_set = evict_set;
+  assign state_way = evict_way;
 
   // the second row is read while the first one is still in the staging register
   assign second_wanted = !second_sent && (evict_state == EVICT_CAPTURE || evict_state == EVICT_BEAT_LOW
@@ -310,11 +363,11 @@ module l1d_miss_unit
                        && (evict_state == EVICT_BEAT_HIGH || evict_state == EVICT_HOLD);
 
   assign evict_read = evict_state == EVICT_READ || second_wanted;
-  assign evict_way = way[evict_entry];
-  assign evict_address = {line[evict_entry][6:0], second_wanted};
+  assign evict_address = {evict_set, second_wanted};
   assign evict_finish_clean = evict_state == EVICT_CHECK && !query_pending[0] && !state_dirty;
   assign evict_done = evict_state == EVICT_BEAT_HIGH && evict_half;
-  assign evict_clean = evict_done || evict_finish_clean;
+  // only a written-back victim has a dirty bit to clear
+  assign evict_clean = evict_done;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -333,6 +386,8 @@ module l1d_miss_unit
           evict_half <= 1'b0;
           if (evict_pick) begin
             evict_entry <= evict_candidate;
+            evict_set <= line[evict_candidate][6:0];
+            evict_way <= way[evict_candidate];
             evict_state <= EVICT_CHECK;
           end
         end
@@ -341,6 +396,8 @@ module l1d_miss_unit
             evict_state <= EVICT_READ;
           end else if (!query_pending[0]) begin
             evict_entry <= evict_candidate;
+            evict_set <= line[evict_candidate][6:0];
+            evict_way <= way[evict_candidate];
             if (!evict_pick)
               evict_state <= EVICT_IDLE;
           end
@@ -356,6 +413,8 @@ module l1d_miss_unit
         EVICT_BEAT_HIGH: begin
           if (evict_half) begin
             evict_entry <= evict_candidate;
+            evict_set <= line[evict_candidate][6:0];
+            evict_way <= way[evict_candidate];
             evict_half <= 1'b0;
             second_sent <= 1'b0;
             if (evict_pick)
@@ -380,12 +439,12 @@ module l1d_miss_unit
 
   always_ff @(posedge gated_clk) begin
     if (evict_state == EVICT_CAPTURE || second_capture)
-      staging <= data_row[way[evict_entry]];
+      staging <= data_row[evict_way];
   end
 
   assign write_push = evict_done;
   assign write_slot = evict_entry;
-  assign write_line = {victim_tag[evict_entry], line[evict_entry][6:0]};
+  assign address_line = {victim_tag[address_slot], line[address_slot][6:0]};
 
   // ------------------------------------------------------------------
   // fill engine
@@ -404,14 +463,24 @@ module l1d_miss_unit
   logic [MISS_W-1:0] fill_candidate;
   logic              fill_fail;
   logic              fill_last;
+  logic [31:0]       fill_field;
 
-  // the next line is picked during the last write of the current one, so fills run back to back
+  // The next line is picked during the last write of the current one, so fills run back to back.
+  // The oldest complete line goes first.
+  logic [MISS_ENTRIES-1:0] fill_wanted;
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++)
+      fill_wanted[m] = valid[m] && refill[m] && !filled[m] && beats[m] == 3'd4 && !need_evict[m]
+                    && (!way_pending[m] || (read_failed[m] && !claim_sent[m] && !(probe_valid && probe_claim && probe_miss == MISS_W'(m))))
+                    && !(fill_own && fill_entry == MISS_W'(m));
+  end
+
   always_comb begin
     fill_pick = 1'b0;
     fill_candidate = '0;
     for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
-      if (valid[m] && refill[m] && !filled[m] && beats[m] == 3'd4 && !need_evict[m] && !way_pending[m]
-          && !(fill_own && fill_entry == MISS_W'(m))) begin
+      if (fill_wanted[m] && (fill_wanted & allocated_before[m]) == '0) begin
         fill_pick = 1'b1;
         fill_candidate = MISS_W'(m);
       end
@@ -426,15 +495,12 @@ module l1d_miss_unit
   assign fill_request = fill_state == FILL_CHECK && !read_failed[fill_entry];
   assign fill_own = fill_state == FILL_OWN;
   assign fill_last = fill_own && fill_step == 3'd4;
-  assign fill_set = line[fill_entry][6:0];
-  assign fill_way = way[fill_entry];
   assign fill_half = fill_step[2];
   assign fill_tag_read = fill_own && fill_step == 3'd0;
   assign fill_tag_write = fill_own && fill_step == 3'd2;
-  assign fill_tag_macro = way[fill_entry][1];
-  assign fill_tag_data = way[fill_entry][0]
-                       ? {tag_field(line[fill_entry][LINE_W-1:7]), tag_row[way[fill_entry][1]][31:0]}
-                       : {tag_row[way[fill_entry][1]][63:32], tag_field(line[fill_entry][LINE_W-1:7])};
+  assign fill_tag_macro = fill_way[1];
+  assign fill_tag_data = fill_way[0] ? {fill_field, tag_row[fill_way[1]][31:0]}
+                                     : {tag_row[fill_way[1]][63:32], fill_field};
   assign fill_data_write = fill_own && (fill_step == 3'd2 || fill_step == 3'd4);
   assign fill_data = {buffer_read_data, fill_low};
   assign fill_done = fill_last;
@@ -443,7 +509,7 @@ module l1d_miss_unit
   assign take_valid = fill_data_write;
   assign take_miss = fill_entry;
   assign take_half = fill_half;
-  assign take_way = way[fill_entry];
+  assign take_way = fill_way;
   assign take_row = fill_data;
   assign drop_valid = fill_fail;
   assign drop_miss = fill_entry;
@@ -461,6 +527,9 @@ module l1d_miss_unit
         FILL_IDLE: begin
           if (fill_pick) begin
             fill_entry <= fill_candidate;
+            fill_set <= line[fill_candidate][6:0];
+            fill_way <= way[fill_candidate];
+            fill_field <= tag_field(line[fill_candidate][LINE_W-1:7]);
             fill_state <= FILL_CHECK;
           end
         end
@@ -475,6 +544,9 @@ module l1d_miss_unit
           fill_step <= fill_step + 3'd1;
           if (fill_last) begin
             fill_entry <= fill_candidate;
+            fill_set <= line[fill_candidate][6:0];
+            fill_way <= way[fill_candidate];
+            fill_field <= tag_field(line[fill_candidate][LINE_W-1:7]);
             fill_step <= '0;
             if (fill_pick && !read_failed[fill_candidate] && !query_pending[1] && fill_quiet)
               fill_state <= FILL_OWN;
@@ -554,7 +626,7 @@ module l1d_miss_unit
       walk_ways <= '0;
     end else begin
       previous_disable <= way_disable;
-      walk_ways <= (walk_ways | new_ways) & ~walk_clear;
+      walk_ways <= (walk_ways | new_ways) & ~(walk_clear & ~new_ways);
     end
   end
 
@@ -568,8 +640,6 @@ module l1d_miss_unit
   logic [MISS_ENTRIES-1:0] walk_wait;
   logic [1:0]              walk_window;
   logic [WAYS-1:0]         walking;
-  logic [6:0]              walk_set;
-  logic [1:0]              walk_way;
   logic                    walk_skip;
   logic                    walk_step;
   logic [MISS_ENTRIES-1:0] allocating;
@@ -577,14 +647,30 @@ module l1d_miss_unit
   assign allocating = s3_allocate ? MISS_ENTRIES'(1) << miss_alloc_index : '0;
 
   // claim probes go ahead of walk probes
-  assign probe_claim = claim_pick;
-  assign probe_miss = claim_entry;
-  assign probe_enabled = enabled[claim_entry];
-  assign probe_set = claim_pick ? line[claim_entry][6:0] : walk_set;
-  assign probe_way = walk_way;
-  assign walk_skip = !walking[walk_way] || !way_disable[walk_way] || !probe_line_valid;
-  assign probe_valid = claim_pick || (walk_state == WALK_RUN && !walk_skip);
-  assign walk_step = walk_state == WALK_RUN && !claim_pick && (walk_skip || probe_grant);
+  // The probe offered to S1 is registered like the replay. A claim probe goes ahead of a walk probe,
+  // and the walk keeps its position until its own probe is taken.
+  logic walk_granted;
+  logic walk_wanted;
+
+  assign walk_skip = !walking[walk_way] || !way_disable[walk_way] || !walk_line_valid;
+  assign walk_granted = probe_grant && !probe_claim;
+  assign walk_wanted = walk_state == WALK_RUN && !walk_skip && !walk_granted && new_ways == '0;
+  assign walk_step = walk_state == WALK_RUN && (walk_granted || (walk_skip && !(probe_valid && !probe_claim)));
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      probe_valid <= 1'b0;
+    else
+      probe_valid <= claim_pick || walk_wanted;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    probe_claim <= claim_pick;
+    probe_miss <= claim_entry;
+    probe_enabled <= enabled[claim_entry];
+    probe_set <= claim_pick ? line[claim_entry][6:0] : walk_set;
+    probe_way <= walk_way;
+  end
   assign walk_clear = (walk_step && walk_set == 7'd127 && walk_way == 2'd3) ? walking : '0;
   assign walk_active = walk_ways != '0 || walk_state != WALK_IDLE;
 
@@ -597,42 +683,43 @@ module l1d_miss_unit
       walk_set <= '0;
       walk_way <= '0;
     end else begin
-      case (walk_state)
-        WALK_IDLE: begin
-          if (walk_ways != '0) begin
-            walk_wait <= valid | allocating;
-            walk_window <= 2'd3;
-            walking <= walk_ways;
-            walk_state <= WALK_WAIT;
-          end
-        end
-        // every miss entry taken before the change, or by a request admitted with the old mask,
-        // must retire before the walk passes its set
-        WALK_WAIT: begin
-          if (walk_window != 2'd0) begin
-            walk_window <= walk_window - 2'd1;
-            walk_wait <= (walk_wait & valid) | allocating;
-          end else begin
-            walk_wait <= walk_wait & valid;
-            if ((walk_wait & valid) == '0) begin
-              walk_set <= '0;
-              walk_way <= '0;
-              walk_state <= WALK_RUN;
+      // A bit set while a walk is pending or running restarts it from set 0, because the way may have
+      // been enabled again in between and taken lines behind the walk.
+      if (new_ways != '0 || (walk_state == WALK_IDLE && walk_ways != '0)) begin
+        walk_wait <= valid | allocating;
+        walk_window <= 2'd3;
+        walking <= walk_ways | new_ways;
+        walk_state <= WALK_WAIT;
+      end else begin
+        case (walk_state)
+          // every miss entry taken before the change, or by a request admitted with the old mask,
+          // must retire before the walk passes its set
+          WALK_WAIT: begin
+            if (walk_window != 2'd0) begin
+              walk_window <= walk_window - 2'd1;
+              walk_wait <= (walk_wait & valid) | allocating;
+            end else begin
+              walk_wait <= walk_wait & valid;
+              if ((walk_wait & valid) == '0) begin
+                walk_set <= '0;
+                walk_way <= '0;
+                walk_state <= WALK_RUN;
+              end
             end
           end
-        end
-        WALK_RUN: begin
-          if (walk_step) begin
-            walk_way <= walk_way + 2'd1;
-            if (walk_way == 2'd3) begin
-              walk_set <= walk_set + 7'd1;
-              if (walk_set == 7'd127)
-                walk_state <= WALK_IDLE;
+          WALK_RUN: begin
+            if (walk_step) begin
+              walk_way <= walk_way + 2'd1;
+              if (walk_way == 2'd3) begin
+                walk_set <= walk_set + 7'd1;
+                if (walk_set == 7'd127)
+                  walk_state <= WALK_IDLE;
+              end
             end
           end
-        end
-        default: walk_state <= WALK_IDLE;
-      endcase
+          default: walk_state <= WALK_IDLE;
+        endcase
+      end
     end
   end
 
@@ -748,8 +835,8 @@ module l1d_miss_unit
         stores[drop_entry] <= stores[drop_entry] - 8'd1;
 
       // late claim
-      if (probe_grant && claim_pick)
-        claim_sent[claim_entry] <= 1'b1;
+      if (probe_grant && probe_claim)
+        claim_sent[probe_miss] <= 1'b1;
       if (s3_claim_done)
         claim_sent[s3_claim_index] <= 1'b0;
       if (s3_claim) begin
@@ -757,6 +844,14 @@ module l1d_miss_unit
         way[s3_claim_index] <= s3_victim;
         victim_tag[s3_claim_index] <= s3_victim_tag;
         need_evict[s3_claim_index] <= s3_victim_valid;
+      end
+
+      // allocated_before[m][e]: entry e was taken before entry m
+      if (s3_allocate) begin
+        for (int m = 0; m < MISS_ENTRIES; m++)
+          allocated_before[m][miss_alloc_index] <= 1'b0;
+        for (int e = 0; e < MISS_ENTRIES; e++)
+          allocated_before[miss_alloc_index][e] <= valid[e] && !retire[e];
       end
 
       // new entry
@@ -785,7 +880,7 @@ module l1d_miss_unit
 
       // joined request
       if (s3_join) begin
-        if (s3_store)
+        if (s3_store && stores[s3_join_index] != 8'hff)
           stores[s3_join_index] <= stores[s3_join_index] + 8'd1;
         if (s3_load)
           slot_valid[s3_join_index][join_slot] <= 1'b1;

@@ -20,26 +20,28 @@ module l1d_store_buffer
   input  logic                    s2_replay,
   input  logic [SB_ENTRIES-1:0]   s2_older,
   output logic [WAYS-1:0]         s3_full_hit,
-  output logic [SB_INDEX_W-1:0]   s3_full_index [WAYS],
+  output logic [SB_ENTRIES-1:0]   s3_full_select [WAYS],
   output logic [MISS_ENTRIES-1:0] s3_wait_hit,
-  output logic [SB_INDEX_W-1:0]   s3_wait_index [MISS_ENTRIES],
+  output logic [SB_ENTRIES-1:0]   s3_wait_select [MISS_ENTRIES],
 
   // entry read at S3
-  input  logic [SB_INDEX_W-1:0]   read_index,
+  input  logic [SB_ENTRIES-1:0]   read_select,
   output logic [ROW_W-1:0]        read_image,
   output logic [ROW_BYTES-1:0]    read_mask,
   output logic                    read_open,
 
-  // stores in S2 and S3 block drains of their row
+  // stores in S2 and S3 block drains of their row, seen one stage ahead
+  input  logic                    s1_store,
+  input  logic [6:0]              s1_set,
+  input  logic                    s1_half,
   input  logic                    s2_store,
-  input  logic                    s3_store,
   input  logic [6:0]              s3_set,
   input  logic                    s3_half,
 
   // store commit from S3
   input  logic                    commit_valid,
   input  logic                    commit_new,
-  input  logic [SB_INDEX_W-1:0]   commit_index,
+  input  logic [SB_ENTRIES-1:0]   commit_select,
   input  logic                    commit_full,
   input  logic [1:0]              commit_way,
   input  logic [MISS_W-1:0]       commit_miss,
@@ -49,7 +51,7 @@ module l1d_store_buffer
 
   // a load miss closes the open waiting entry of its row
   input  logic                    close_valid,
-  input  logic [SB_INDEX_W-1:0]   close_index,
+  input  logic [SB_ENTRIES-1:0]   close_select,
 
   // miss entries with loads still to replay hold younger entries of their row
   input  logic [MISS_ENTRIES-1:0] miss_valid,
@@ -107,6 +109,16 @@ module l1d_store_buffer
   assign entry_valid = valid;
   assign alloc_valid = commit_valid & commit_new;
 
+  // The row and mask of a commit are written one edge after the entry state, so the S3 merge ends
+  // in a plain register. Until then the readers take the pending row as a seventh source.
+  logic                  pending_valid;
+  logic [SB_ENTRIES-1:0] pending_select;
+  logic [ROW_W-1:0]      pending_image;
+  logic [ROW_BYTES-1:0]  pending_mask;
+  logic [SB_ENTRIES-1:0] settled;
+
+  assign settled = pending_valid ? ~pending_select : '1;
+
   // free entries, counting those already written by a drain, which are free within two cycles
   always_comb begin
     free_count = '0;
@@ -124,14 +136,18 @@ module l1d_store_buffer
         alloc_index = SB_INDEX_W'(e);
   end
 
+  logic [SB_ENTRIES-1:0] alloc_select;
+
+  assign alloc_select = SB_ENTRIES'(1) << alloc_index;
+
   // forwarding candidates at S2: the youngest row image of each way, and the youngest waiting
   // entry of each miss entry, since a waiting line has no way yet
   logic [SB_ENTRIES-1:0]   full_candidate [WAYS];
   logic [SB_ENTRIES-1:0]   wait_candidate [MISS_ENTRIES];
   logic [WAYS-1:0]         full_found;
   logic [MISS_ENTRIES-1:0] wait_found;
-  logic [SB_INDEX_W-1:0]   full_youngest [WAYS];
-  logic [SB_INDEX_W-1:0]   wait_youngest [MISS_ENTRIES];
+  logic [SB_ENTRIES-1:0]   full_youngest [WAYS];
+  logic [SB_ENTRIES-1:0]   wait_youngest [MISS_ENTRIES];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++)
@@ -143,20 +159,17 @@ module l1d_store_buffer
         wait_candidate[m][e] = valid[e] && !full[e] && miss[e] == MISS_W'(m) && half[e] == s2_half;
   end
 
+  // the youngest candidate is the one with no younger candidate, so the selects are one-hot
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       full_found[w] = |full_candidate[w];
-      full_youngest[w] = '0;
       for (int e = 0; e < SB_ENTRIES; e++)
-        if (full_candidate[w][e] && (full_candidate[w] & older[e]) == '0)
-          full_youngest[w] = SB_INDEX_W'(e);
+        full_youngest[w][e] = full_candidate[w][e] && (full_candidate[w] & older[e]) == '0;
     end
     for (int m = 0; m < MISS_ENTRIES; m++) begin
       wait_found[m] = |wait_candidate[m];
-      wait_youngest[m] = '0;
       for (int e = 0; e < SB_ENTRIES; e++)
-        if (wait_candidate[m][e] && (wait_candidate[m] & older[e]) == '0)
-          wait_youngest[m] = SB_INDEX_W'(e);
+        wait_youngest[m][e] = wait_candidate[m][e] && (wait_candidate[m] & older[e]) == '0;
     end
   end
 
@@ -165,25 +178,35 @@ module l1d_store_buffer
       s3_full_hit <= '0;
       s3_wait_hit <= '0;
       for (int w = 0; w < WAYS; w++)
-        s3_full_index[w] <= '0;
+        s3_full_select[w] <= '0;
       for (int m = 0; m < MISS_ENTRIES; m++)
-        s3_wait_index[m] <= '0;
+        s3_wait_select[m] <= '0;
     end else if (s2_valid) begin
       s3_full_hit <= full_found;
       s3_wait_hit <= wait_found;
       for (int w = 0; w < WAYS; w++)
-        s3_full_index[w] <= full_youngest[w];
+        s3_full_select[w] <= full_youngest[w];
       for (int m = 0; m < MISS_ENTRIES; m++)
-        s3_wait_index[m] <= wait_youngest[m];
+        s3_wait_select[m] <= wait_youngest[m];
     end
   end
 
   // entry read at S3
-  assign read_image = image[read_index];
-  assign read_mask = mask[read_index];
-  assign read_open = open[read_index];
+  always_comb begin
+    logic pending_read;
+    pending_read = |(read_select & ~settled);
+    read_image = pending_read ? pending_image : '0;
+    read_mask = pending_read ? pending_mask : '0;
+    read_open = 1'b0;
+    for (int e = 0; e < SB_ENTRIES; e++) begin
+      read_image = read_image | (read_select[e] && settled[e] ? image[e] : '0);
+      read_mask = read_mask | (read_select[e] && settled[e] ? mask[e] : '0);
+      read_open = read_open | (read_select[e] && open[e]);
+    end
+  end
 
-  // replay hold: released once the miss entry has no load left to replay in this half
+  // Replay hold: released once the miss entry has no load left to replay in this half. The drain
+  // choice looks at the registered hold, which falls one cycle after the last replay.
   logic [SB_ENTRIES-1:0] blocked;
   logic                  new_hold;
   logic [MISS_W-1:0]     new_hold_miss;
@@ -223,23 +246,54 @@ module l1d_store_buffer
   logic [SB_ENTRIES-1:0] same_row [SB_ENTRIES];
   logic [SB_ENTRIES-1:0] ready;
   logic [SB_ENTRIES-1:0] oldest;
-  logic [SB_INDEX_W-1:0] drain_index;
+
+  // The drain choice starts from flops. Row equality between entries, and a store of an entry's row
+  // in S2 or S3, are compared a cycle early against the row and way each entry will hold.
+  logic [6:0]            next_set [SB_ENTRIES];
+  logic [SB_ENTRIES-1:0] next_half;
+  logic [1:0]            next_way [SB_ENTRIES];
+  logic [SB_ENTRIES-1:0] row_equal [SB_ENTRIES];
+  logic [SB_ENTRIES-1:0] store_conflict;
+
+  always_comb begin
+    for (int e = 0; e < SB_ENTRIES; e++) begin
+      logic allocated;
+      logic taken;
+      allocated = commit_valid && commit_new && alloc_select[e];
+      taken = take_valid && valid[e] && !full[e] && miss[e] == take_miss && half[e] == take_half;
+      next_set[e] = allocated ? s3_set : set[e];
+      next_half[e] = allocated ? s3_half : half[e];
+      next_way[e] = allocated ? commit_way : (taken ? take_way : way[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < SB_ENTRIES; e++)
+      for (int j = 0; j < SB_ENTRIES; j++)
+        row_equal[e][j] <= next_set[e] == next_set[j] && next_half[e] == next_half[j] && next_way[e] == next_way[j];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_conflict <= '0;
+    end else begin
+      for (int e = 0; e < SB_ENTRIES; e++)
+        store_conflict[e] <= (s1_store && next_set[e] == s1_set && next_half[e] == s1_half)
+                          || (s2_store && next_set[e] == s2_set && next_half[e] == s2_half);
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < SB_ENTRIES; e++)
       for (int j = 0; j < SB_ENTRIES; j++)
-        same_row[e][j] = valid[j] && full[j] && drained[j] == 2'd0
-                      && set[j] == set[e] && half[j] == half[e] && way[j] == way[e];
+        same_row[e][j] = row_equal[e][j] && valid[j] && full[j] && drained[j] == 2'd0;
   end
 
   always_comb begin
     for (int e = 0; e < SB_ENTRIES; e++) begin
-      logic store_conflict;
       logic older_pending;
-      store_conflict = (s2_store && set[e] == s2_set && half[e] == s2_half)
-                     || (s3_store && set[e] == s3_set && half[e] == s3_half);
       older_pending = |(same_row[e] & older_than[e]);
-      ready[e] = valid[e] && full[e] && drained[e] == 2'd0 && !blocked[e] && !store_conflict && !older_pending;
+      ready[e] = valid[e] && full[e] && drained[e] == 2'd0 && !hold[e] && !store_conflict[e] && !older_pending;
     end
   end
 
@@ -248,18 +302,21 @@ module l1d_store_buffer
       oldest[e] = ready[e] && (ready & older_than[e]) == '0;
   end
 
+  // the oldest ready entry is unique, so it selects the drain row directly
   always_comb begin
-    drain_index = '0;
-    for (int e = SB_ENTRIES - 1; e >= 0; e--)
-      if (oldest[e])
-        drain_index = SB_INDEX_W'(e);
+    drain_set = '0;
+    drain_half = 1'b0;
+    drain_way = '0;
+    drain_image = |(oldest & ~settled) ? pending_image : '0;
+    for (int e = 0; e < SB_ENTRIES; e++) begin
+      drain_set = drain_set | (oldest[e] ? set[e] : '0);
+      drain_half = drain_half | (oldest[e] && half[e]);
+      drain_way = drain_way | (oldest[e] ? way[e] : '0);
+      drain_image = drain_image | (oldest[e] && settled[e] ? image[e] : '0);
+    end
   end
 
   assign drain_valid = |ready;
-  assign drain_set = set[drain_index];
-  assign drain_half = half[drain_index];
-  assign drain_way = way[drain_index];
-  assign drain_image = image[drain_index];
 
   // rows still to be written for a line about to be read out or replaced
   always_comb begin
@@ -272,14 +329,34 @@ module l1d_store_buffer
   end
 
   // entry updates
-  logic [SB_INDEX_W-1:0] write_index;
+  logic [SB_ENTRIES-1:0] write_select;
 
+  // A take comes at least three cycles after the fill engine found no request of its set in S2 or
+  // S3, so it never meets a pending row of its entry.
   always_ff @(posedge clk) begin
     if (rst_n && commit_valid && commit_new)
       assert (!valid[alloc_index]);
+    if (rst_n && take_valid)
+      for (int e = 0; e < SB_ENTRIES; e++)
+        assert (settled[e] || !(valid[e] && !full[e] && miss[e] == take_miss && half[e] == take_half));
   end
 
-  assign write_index = commit_new ? alloc_index : commit_index;
+  assign write_select = commit_new ? alloc_select : commit_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pending_valid <= 1'b0;
+    else
+      pending_valid <= commit_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      pending_select <= write_select;
+      pending_image <= commit_image;
+      pending_mask <= commit_mask;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,7 +382,7 @@ module l1d_store_buffer
         hold[e] <= blocked[e];
 
         // drain write, then two cycles of visibility
-        if (drain_grant && drain_index == SB_INDEX_W'(e)) begin
+        if (drain_grant && oldest[e]) begin
           drained[e] <= 2'd1;
           open[e] <= 1'b0;
         end else if (drained[e] == 2'd1) begin
@@ -315,36 +392,35 @@ module l1d_store_buffer
           valid[e] <= 1'b0;
         end
 
-        if (close_valid && close_index == SB_INDEX_W'(e))
+        if (close_valid && close_select[e])
           open[e] <= 1'b0;
 
-        // fill row under the entry's own bytes
+        // fill row under the entry's own bytes, else a pending commit row
         if (take_valid && valid[e] && !full[e] && miss[e] == take_miss && half[e] == take_half) begin
           full[e] <= 1'b1;
           way[e] <= take_way;
           image[e] <= (image[e] & expand_mask(mask[e])) | (take_row & ~expand_mask(mask[e]));
+        end else if (!settled[e]) begin
+          image[e] <= pending_image;
+          mask[e] <= pending_mask;
         end
 
         if (drop_valid && valid[e] && !full[e] && miss[e] == drop_miss)
           valid[e] <= 1'b0;
 
-        // store commit
-        if (commit_valid && write_index == SB_INDEX_W'(e)) begin
-          image[e] <= commit_image;
-          mask[e] <= commit_mask;
-          if (commit_new) begin
-            valid[e] <= 1'b1;
-            full[e] <= commit_full;
-            open[e] <= 1'b1;
-            drained[e] <= 2'd0;
-            hold[e] <= new_hold;
-            hold_miss[e] <= new_hold_miss;
-            miss[e] <= commit_miss;
-            set[e] <= s3_set;
-            half[e] <= s3_half;
-            way[e] <= commit_way;
-            older[e] <= '0;
-          end
+        // new entry of a store commit
+        if (commit_valid && commit_new && alloc_select[e]) begin
+          valid[e] <= 1'b1;
+          full[e] <= commit_full;
+          open[e] <= 1'b1;
+          drained[e] <= 2'd0;
+          hold[e] <= new_hold;
+          hold_miss[e] <= new_hold_miss;
+          miss[e] <= commit_miss;
+          set[e] <= s3_set;
+          half[e] <= s3_half;
+          way[e] <= commit_way;
+          older[e] <= '0;
         end
 
         // every live entry is older than a new one
