@@ -6,11 +6,16 @@ Before design work the specification was checked against the requirements by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R14 come from the first check. S1 to S5 were found by reading
 the specification again after those fixes. M1 to M4 are counterexamples of
-the protocol models that no earlier check had found. Every fix below is part
-of "Blantyre-L1D specification" and "Blantyre-L1D interface", and where the
-RTL settled a fix differently from the first wording, the row gives the fix
-as built. Bench runs are named by their ``+test`` argument, and model runs by
-their name in "Protocol models".
+the protocol models that no earlier check had found. N1 to N11 come from a
+third reading of the specification and interface against the requirements,
+once the RTL existed. Each was then checked against the RTL. Where the RTL
+was right and the documents stated it wrongly or not at all, the fix is in
+the documents, and where the RTL was at fault the row says so. Every fix
+below is part of "Blantyre-L1D specification" and "Blantyre-L1D interface",
+and where the RTL settled a fix differently from the first wording, the row
+gives the fix as built. Bench runs are named by their ``+test`` argument, and
+the cases of the third reading carry their id in the run. Model runs are
+named as in "Protocol models".
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +33,9 @@ their name in "Protocol models".
        returns the old row. A store in its place builds a new entry from the
        old row and later overwrites the first store.
      - A drained entry stays visible to forwarding for two cycles after its
-       write. Admission counts an entry in six decisions, which sets the
-       buffer at six entries.
+       write. Admission counts an entry in six decisions, so a store stream
+       at full rate needs six entries. The buffer has five, the fewest that
+       keep the 1:1 mix at one request a cycle.
      - Bench runs store_buffer and protocol, model run ``window_0``
    * - R2
      - serious
@@ -224,3 +230,123 @@ their name in "Protocol models".
      - No request waits at S1. ``req_ready`` is set only with a miss entry
        reserved, and replays take S1 in cycles without a new request.
      - Bench run protocol, model run ``request_before_replay``
+   * - N1
+     - serious
+     - The admission list named the requests in S0, S2 and S3 and so left
+       one open request out. Five loads to one missing line accepted back to
+       back would bring the fifth to S3 with the line's four slots taken, and
+       with seven entries busy two misses could be accepted for the last
+       entry.
+     - No RTL fault, since the RTL counts every open request. The
+       specification now names stages by the edge that ends them and lists
+       the request in S3 (only if it misses), S2, S1, the candidate and the
+       request being decided.
+     - Bench run protocol (case N1)
+   * - N2
+     - serious
+     - With the count of N1, a stream of loads that hit one line saw three
+       loads to that line in flight plus the candidate, so ``req_ready``
+       fell every fifth cycle (0.80 a cycle, 21.8 GB/s). Three loads waiting
+       on a line halved all hit traffic, four stopped it for the whole
+       refill, and more than three busy miss entries slowed hits.
+     - RTL fault, fixed. S3 counts only when it misses, the candidate only
+       when ``req_valid`` is high, as a store only with ``req_write`` and
+       against joinable entries of its set only. One-line hit streams and
+       hits to other sets beside up to three waiting loads now keep one
+       request a cycle.
+       Four waiting loads still hold ``req_ready`` low until the fill, and
+       five, six or seven busy entries give 0.75, 0.50 and 0.25 a cycle.
+       These rates are stated in the interface.
+     - Bench run miss (case N2)
+   * - N3
+     - serious
+     - Store buffer entries were described by set and half only. With one
+       way enabled, a store to line B misses and waits for a way, and a
+       store that hits line A of the same row then either merges into B's
+       entry or waits behind it. B's fill waits for A's eviction, which
+       waits for A's entry: a wrong write or a deadlock.
+     - No RTL fault. Full entries are kept by set, half and way, waiting
+       entries by miss entry and half. Merge, inherit, drain order, load
+       record and replay hold are now stated per line and half.
+     - Bench run store_buffer (case N3)
+   * - N4
+     - serious
+     - The documents did not say when the dirty bit is set. Read as set by
+       the drain, a tag parity error on a clean line with an undrained store
+       would lose an answered store with no flag, and a late drain could
+       make an invalid way dirty.
+     - No RTL fault. A store hit sets dirty at its S3 edge and a waiting
+       store at the fill, and a drain never writes valid or dirty, so such a
+       line is dirty and its loss sets STATUS.UNCORRECTABLE. Stated, with an
+       interface case.
+     - Bench run errors (case N4)
+   * - N5
+     - serious
+     - Walk probes were counted by admission only in the cycle they took S1.
+       A probe that takes the free slot after ``req_ready`` rose could claim
+       the entry reserved for the next request, which then misses with no
+       entry.
+     - No RTL fault. A walk probe is sent only with an entry free beyond
+       those reserved for S1, S2, S3 and the request that may be accepted
+       now, and probes in S2 and S3 are counted like requests. Stated.
+     - Bench run way_disable (case N5)
+   * - N6
+     - serious
+     - A way freed by a retirement went to any miss of the set that reached
+       S3 before the waiting miss's claim probe, so with a steady stream of
+       new lines in the set a waiting miss could be passed over without
+       bound.
+     - RTL fault, fixed. A request miss in a set with a waiting miss waits
+       too, claim probes go oldest first, and a probe is sent again only when
+       its wait condition holds again. Evictions and fills are also picked
+       oldest first.
+     - Bench run miss (case N6)
+   * - N7
+     - minor
+     - The fill table read two line buffer beats in one cycle through one
+       read port, and let replays use the gap steps without exception, so a
+       load of the line being filled could read the old second row in step 3
+       and return the victim's bytes.
+     - No RTL fault. Beats are read one a step in steps 0 to 3, W beats wait
+       during them, and the filling entry's loads replay only after step 4.
+       Stated.
+     - Bench run protocol (case N7)
+   * - N8
+     - minor
+     - The stated dirty-victim miss rate of one line per eight cycles is the
+       ceiling of the line buffer's two ports (eight writes and eight reads
+       per line) and is reached only with perfect overlap. The requirements
+       give the AXI burst (one line per four cycles), not this rate.
+     - No fix in the design. The rate stays stated and listed as an open
+       miss, now at 0.110 lines a cycle (0.101 before fills and evictions
+       were picked oldest first).
+     - Bench run miss (``FIGURE dirty_miss_lines_per_cycle``)
+   * - N9
+     - minor
+     - Three outcomes of an R error were open: whether a failed entry can
+       retire and reuse its ID before the burst's last beat, whether loads
+       after the error still join, and whether a miss waiting for a way
+       still claims and evicts one. It did claim, evict and write back, and
+       only then failed.
+     - The first two are stated as built: the entry retires only after the
+       fourth beat, and joins stop at the fill check after it. The third was
+       an RTL fault, fixed: a way-pending entry whose refill has failed
+       claims no way and is answered with errors after its fourth beat.
+     - Bench run errors (case N9)
+   * - N10
+     - minor
+     - A WAY_DISABLE bit set again while a walk was running was not added to
+       the walk, and the walk's end cleared it, so a line that entered the
+       way while it was enabled stayed after STATUS.WALK fell.
+     - RTL fault, fixed. A newly set bit restarts the walk with a fresh wait
+       for the misses in flight and a pass from set 0.
+     - Bench run way_disable (case N10)
+   * - N11
+     - minor
+     - Three probe rules were unstated: whether a walk probe's entry takes
+       joins, which way mask a claim probe uses, and what a walk probe does
+       with a line that is already invalid.
+     - No RTL fault. A walk probe's entry has no refill and takes no joins,
+       a claim probe uses the mask of its original request, and a walk probe
+       that finds its line invalid or with bad parity takes no entry. Stated.
+     - Bench run way_disable (case N11)

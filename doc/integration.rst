@@ -54,9 +54,9 @@ be asserted alone.
 ``rst_n`` alone empties the cache and loses its dirty data, and keeps the APB
 registers, which can still be written while it is asserted. ``presetn`` alone
 returns the registers to their defaults and lets the cache run on.
-``apb_pready`` falls at the first ``pclk`` edge after ``presetn`` asserts,
-not at once, so an access that was completing in that cycle still completes. The table of "Blantyre-L1D interface", section Resets, has
-the details.
+``apb_pready`` falls at the first ``pclk`` edge after ``presetn`` asserts, not
+at once, so an access that was completing in that cycle still completes. The
+table of "Blantyre-L1D interface", section Resets, has the details.
 
 The AXI fabric port must be reset together with ``rst_n``. The block drops
 its AXI valid and ready outputs as soon as ``rst_n`` asserts and forgets every
@@ -122,8 +122,9 @@ zero outside delay.
 
 ``rst_n`` reaches ``req_ready`` and the AXI valid and ready outputs through
 the clear of its reset synchroniser. That path is bounded so that, together
-with the port's outside budget, it fits in one core period (1.176 ns), so
-the far side sees these outputs low within one period of the assertion. ``presetn`` has no combinational path to any output.
+with the port's outside budget, it fits in one core period (1.176 ns), so the
+far side sees these outputs low within one period of the assertion.
+``presetn`` has no combinational path to any output.
 
 Power
 =====
@@ -211,7 +212,9 @@ Disable a way
 #. Read WAY_DISABLE and write it back with the way's bit set. A value with
    all four bits set is refused with ``apb_pslverr``.
 #. Poll STATUS until WALK reads 0. The walk writes back every dirty line of
-   the way and invalidates it, after the misses in flight have finished.
+   the way and invalidates it, after the misses in flight have finished. A
+   further bit written while WALK is 1 restarts the walk from the first set,
+   so poll after the last write.
 #. The way is now empty and stays unused while its bit is set. Clearing the
    bit makes it usable again.
 
@@ -229,12 +232,13 @@ Errors
 ------
 
 STATUS bits 8 to 11 are sticky and cleared only by ``rst_n``. STORE_DROPPED,
-UNCORRECTABLE and AXI_WRITE_ERROR mean that data was lost and that the software
-using it must be told. AXI_READ_ERROR alone means that loads received
+UNCORRECTABLE and AXI_WRITE_ERROR mean that data was lost and that the
+software using it must be told. AXI_READ_ERROR alone means that loads received
 ``rsp_err``. The error counters give how often. DROPPED_STORES counts every
-dropped store, and PARITY_ERRORS counts lookups that found a bad tag, once
-each however many ways were bad. A read of STATUS or a counter
-while ``rst_n`` is asserted returns 0 with ``apb_pslverr``.
+dropped store (at most 255 for one failed refill), and PARITY_ERRORS counts
+lookups that found a bad tag, once each however many ways were bad. A read of
+STATUS or a counter while ``rst_n`` is asserted returns 0 with
+``apb_pslverr``.
 
 Fabric assumptions
 ==================
@@ -245,7 +249,8 @@ Fabric assumptions
   B responses in any order. Both ID sets are the block's miss entries, so one
   ID can be outstanding on the read and the write channels at the same time.
 * It returns the four beats of a read burst in order, with ``axi_rlast`` on
-  the fourth.
+  the fourth, also when a beat carries an error. The block issues a read ID
+  again only after the fourth beat of its previous burst.
 * It accepts W beats before their AW.
 * It needs no exclusive access, and the block marks every access write-back
   cacheable (``axcache`` 4'b1111), data, secure and unprivileged.

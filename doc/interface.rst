@@ -369,15 +369,52 @@ Transfers
 A request is transferred at a rising ``clk`` edge at which ``req_valid`` and
 ``req_ready`` are both 1. ``req_ready`` may fall in any cycle, and the core may
 raise or drop ``req_valid`` in any cycle without a transfer. A request that is
-held back is never dropped. ``req_ready`` is high through a stream of hits
-with no miss outstanding, so such a stream runs at one request a cycle.
+held back is never dropped.
 
 ``req_ready`` is set only when a miss entry, a store buffer entry and a load
 slot are free for whatever request may come, so an accepted request never
-waits inside the cache before its lookup. ``req_ready`` is low for a few
-cycles while a line is written into the cache, while the store buffer or the
-miss entries are used up, and when the miss path needs a macro slot that the
-requests have not left free.
+waits inside the cache before its lookup. For the requests in flight it
+assumes that each may miss until its lookup has hit. A stream of requests
+that hit, presented in every cycle, therefore runs at these rates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - State of the miss path
+     - Requests a cycle
+   * - At most four miss entries busy
+     - 1, for any mix of loads and stores, also when every request hits one
+       row or one line
+   * - Five miss entries busy
+     - 0.75
+   * - Six miss entries busy
+     - 0.50
+   * - Seven miss entries busy
+     - 0.25
+   * - Three loads waiting for the refill of a line, and a stream of loads
+       to other lines of the same set
+     - 0.50
+   * - Four loads waiting for the refill of a line
+     - 0 until that line is filled
+
+Loads waiting on a line do not slow hits to other sets. The request on the
+pins is compared with the waiting lines only by set, so with three loads
+waiting on a line, every load to another line of that set that is taken
+holds ``req_ready`` low at the next edge, for every request. With four
+waiting,
+``req_ready`` stays low for every request until that line is filled, because
+the next request could be a fifth load to it. A miss entry is busy from the
+lookup that takes it until its last waiting load has been answered, its
+stores have merged or been dropped, and its victim has been written out or
+found clean, and after that until the B response of its write-back. A
+way-disable walk takes a miss entry for each line that it removes.
+
+The store buffer adds a limit of its own. A stream of stores alone runs at
+about five requests in six cycles, and a 1:1 mix of loads and stores at one a
+cycle. ``req_ready`` is also low for a few cycles while a line is written into
+the cache, and when the miss path needs a macro slot that the requests have
+not left free.
 
 Every request gets exactly one response, with ``rsp_valid`` high for one cycle.
 There is at most one response a cycle and no ``rsp_ready``, so the core must
@@ -488,14 +525,16 @@ Reads
 
 Each miss entry fetches one line with one AR: ``axi_arid`` is the miss entry
 (0 to 7), the address is the line start, and the burst is four 16-byte INCR
-beats. A miss that takes a new miss entry at S3 (edge *n*\+3 of its load or
-store) raises ``axi_arvalid`` after edge *n*\+4, asleep or awake, unless an
-earlier AR is still waiting for ``axi_arready`` or the line waits for a B
-response. This holds also for a miss whose set has no free way, which claims
-its way later. A miss that joins an entry issues no AR. At most eight reads
-are outstanding. R beats of different IDs may interleave, and the beats of one
-ID come in order with ``axi_rlast`` on the fourth. ``axi_rready`` may be low in
-any cycle, because the line buffer's write port is also used by evictions.
+beats. An ID is used for a new AR only after all four beats of its previous
+burst have arrived, also when a beat carried an error. A miss that takes a new
+miss entry at S3 (edge *n*\+3 of its load or store) raises ``axi_arvalid``
+after edge *n*\+4, asleep or awake, unless an earlier AR is still waiting for
+``axi_arready`` or the line waits for a B response. This holds also for a miss
+whose set has no free way, which claims its way later. A miss that joins an
+entry issues no AR. At most eight reads are outstanding. R beats of different
+IDs may interleave, and the beats of one ID come in order with ``axi_rlast``
+on the fourth. ``axi_rready`` may be low in any cycle, because the line
+buffer's write port is also used by evictions.
 
 A refill of a line is held from the moment that line is chosen as a victim
 until it is found clean or its write-back has had its B response, so a read
@@ -529,12 +568,18 @@ issues no exclusive access, so 1 (EXOKAY) is not expected.
    * - Error
      - Outcome
    * - R error on any beat of a refill
-     - The line stays invalid. Its waiting loads are answered with
-       ``rsp_err`` = 1 and ``rsp_data`` = 0. Its waiting stores are dropped
-       and each is counted in DROPPED_STORES, one a cycle after the failure.
+     - The line stays invalid. The failure takes effect after the fourth
+       beat. Loads and stores to the line accepted before then wait on the
+       failed refill. Its waiting loads are answered with ``rsp_err`` = 1 and
+       ``rsp_data`` = 0. Its waiting stores are dropped and each is counted
+       in DROPPED_STORES, one a cycle after the failure.
        STATUS.STORE_DROPPED is set when a store was dropped. AXI_READ_ERRORS
        counts the refill once, and STATUS.AXI_READ_ERROR is set. A later
        access to the line misses and fetches it again.
+   * - R error on a refill whose miss waits for a way
+     - As above. The miss claims no way, so no line is evicted or written
+       back for it. A way that it had claimed before the error beat is left
+       invalid.
    * - B error
      - The written-back data is lost. AXI_WRITE_ERRORS counts it and
        STATUS.AXI_WRITE_ERROR is set. A refill that waited for this B goes
@@ -733,7 +778,8 @@ response has been sampled includes it.
      - DROPPED_STORES
      - Stores dropped after a failed refill, each store once, also when
        several stores had merged into one store buffer entry. The count rises
-       by one a cycle from the failure.
+       by one a cycle from the failure. A refill that more than 255 stores
+       waited for counts 255.
 
 Access timing
 -------------
@@ -913,10 +959,10 @@ every order that the table allows must be accepted by a testbench.
      - The later accepted wins, in later loads and in the written-back line.
    * - Load or store to a line whose refill is outstanding
      - A load joins the line's miss entry. A line takes at most four waiting
-       loads, so ``req_ready`` falls for every request once the loads waiting
-       on a line and in flight to it could use up its four slots. A store is answered at latency 5 and merges
-       into the line when it is filled. Values follow the ordering rules
-       above.
+       loads, and ``req_ready`` falls for every request while the loads
+       waiting on a line and in flight to it could use up its four slots
+       (see `Transfers`_). A store is answered at latency 5 and merges into
+       the line when it is filled. Values follow the ordering rules above.
    * - Load or store to a line that the fill engine is writing
      - ``req_ready`` is low for every request for a few cycles. The fill
        starts only after the requests of its set already in the pipeline
@@ -934,9 +980,16 @@ every order that the table allows must be accepted by a testbench.
        with three ways disabled)
      - The requests are accepted as usual. The extra miss sends its AR at
        once and waits for a way, which it claims when another miss of the set
-       has retired (its loads replayed), evicting that way's line. Its loads
-       are answered after that, with latency more than 5, and its stores at
+       has retired (its loads replayed), evicting that way's line. Later
+       misses to the set wait behind it, even when a way is free, and waiting
+       misses get the freed ways in the order in which they missed. Loads are
+       answered after the claim, with latency more than 5, and stores at
        latency 5. No line and no response is lost.
+   * - Stores to two lines of one set, one of them waiting for a way
+     - The stores of the two lines never merge. Stores that hit the cached
+       line are written into it independently of the waiting line, so it can
+       be evicted for the waiting line, and loads of either line return the
+       youngest older store's bytes.
    * - All eight miss entries in use (lines missing, write-backs still
        waiting for their B, walk probes)
      - Later requests are held back by ``req_ready``.
@@ -945,6 +998,15 @@ every order that the table allows must be accepted by a testbench.
        and may hit in it until the walk has passed their set. The walk waits
        for them, writes back dirty lines and invalidates the way. Once
        STATUS.WALK reads 0 the way is empty, and no store is lost.
+   * - WAY_DISABLE bit set while a walk is pending or running, for example
+       after the same way was enabled again in between
+     - The walk starts again. It waits for the misses in flight at the new
+       write and then passes every set from the first. Once STATUS.WALK reads
+       0, every disabled way is empty.
+   * - Load or store to a line that a walk is removing
+     - The line misses once the walk has claimed it. Its refill waits until
+       the line is found clean or its write-back's B response has arrived,
+       so it returns the latest data.
    * - WAY_DISABLE bit cleared
      - The empty way is used again by later misses.
    * - Requests during a reset of either domain
@@ -954,12 +1016,15 @@ every order that the table allows must be accepted by a testbench.
        dropped, and a later access fetches the line again.
    * - B error
      - See `Error responses`_. The line's stores are lost with it.
-   * - Tag parity error on a clean line
+   * - Tag parity error on a clean line (no store since its fill)
      - PARITY_ERRORS counted, the way invalidated, and the access handled as
        a miss. Data is correct.
-   * - Tag parity error on a dirty line
-     - As above, and STATUS.UNCORRECTABLE is set. The line's stores are lost,
-       and later loads return memory's value.
+   * - Tag parity error on a dirty line, including a line whose stores are
+       still in the store buffer
+     - As above, and STATUS.UNCORRECTABLE is set. A line is dirty from the
+       lookup of the first store that hits it, or from its fill when a store
+       waited for it. The line's stores are lost, answered ones included, and
+       later loads return memory's value.
    * - Responses of different requests
      - Any order. Each request's own latency follows `Latency`_.
    * - Replay of a filled miss and a new request

@@ -10,8 +10,9 @@ load hit and every store five cycles later, and fetches and writes back
 64-byte lines over a 128-bit AXI4 master. The refill, eviction and AXI logic
 sits behind clock gates and sleeps between misses under a policy set over
 APB4. The block is one flat level on ASAP7 at 850 MHz (``clk``, 1.176 ns),
-with eight SRAM macros. It was planned at about 48,000 standard cells, and the
-first synthesis gave about 68,000 (see `Area and outline`_).
+with eight SRAM macros. It was planned at about 48,000 standard cells. The
+first synthesis gave 67,979 with six store buffer entries and 64,958 with the
+five that the design now uses (see `Sizing`_ and `Area and outline`_).
 
 The core has no snoop port, so coherence with the other cores is left to
 software. What the block shows at its ports and registers, cycle by cycle, is
@@ -111,6 +112,10 @@ only accepted once everything it may need at S3 is reserved for it (see
 `Admission`_). A load hit, every store and every error response therefore take
 exactly five cycles.
 
+A stage is named by the edge that ends it. Between edges *n* and *n*\+1 the
+request sits in the S0 flops while the macros are arbitrated for it, and we
+say that it is in S1. In the next cycle it is in S2, then in S3 and S4.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 10 82
@@ -127,20 +132,25 @@ exactly five cycles.
      - The data macros and the tag macros are arbitrated separately. The
        request accepted at *n* always has S1 in this cycle. In a cycle without
        one, S1 takes the replay of a filled miss or else a probe of the miss
-       path. The data macros go to a fill row write, then to the read of a
-       lookup, then to an eviction row read, then to a store buffer drain. The
-       tag macros take a fill's tag read or write, or the read of a lookup.
+       path. The miss unit offers replays and probes from registers, so an
+       offer reaches S1 one cycle after the miss unit raises it. The data
+       macros go to a fill row write, then to the read of a lookup, then to
+       an eviction row read, then to a store buffer drain. The tag macros
+       take a fill's tag read or write, or the read of a lookup.
        The macros capture address and enables at this edge.
    * - S2
      - *n*\+2
-     - Tag and data outputs registered at the macro pins (128 + 1,024 flops).
+     - Tag and data outputs registered beside the macro pins (128 + 1,024
+       flops). The four tag compares and parity checks run on the tag macro
+       outputs and are registered with the tag row. Valid, dirty and LRU of
+       the set are registered with the updates of the same edge applied, so
+       a claim, fill or parity clear made at an earlier edge is always seen.
    * - S3
      - *n*\+3
-     - Four tag compares with parity, hit vector, way select of the 1,024
-       registered bits and store buffer forwarding. Valid, dirty and LRU are
-       read here straight from their flops, so a claim, fill or parity clear
-       made at an earlier edge is always seen. A store enters the store
-       buffer. A miss takes a miss entry at this edge, because its wake
+     - Hit vector from the registered compare, parity and valid bits, way
+       select of the 1,024 registered bits and store buffer forwarding. A
+       store enters the store buffer, and a store that hits sets the line's
+       dirty bit. A miss takes a miss entry at this edge, because its wake
        enable opens the miss-path clock gates during the S3 cycle.
    * - S4
      - *n*\+4
@@ -161,17 +171,45 @@ Admission
 ---------
 
 Admission is decided when ``req_ready`` is set. ``req_ready`` comes straight
-from a flop, so the decision to accept a request at edge *n* is taken at edge
-*n*\-1 without its address, and it must hold for any request. The flop is set
-only when the following are still free after everything that the requests in
-S0, S2 and S3, the request that may be accepted at *n*\-1 and any probe taken
-in this cycle may claim:
+from a flop, so the decision to accept a request at edge *n* is made in the
+cycle that ends at edge *n*\-1, without the request's address, and it must
+hold for any request. Miss entries, store buffer entries and load slots are
+claimed at S3, so five requests are still open in that cycle and are counted:
 
-* a miss entry, since any request may miss,
-* a store buffer entry (an entry whose drain was written in the last two
-  cycles counts as free),
-* a load slot in every miss entry that can still be joined, and among the
-  loads in flight to one line (a line holds at most four waiting loads).
+* the request in S3 (accepted at *n*\-4), which claims at edge *n*\-1, only
+  if it misses,
+* the requests in S2 and S1 (accepted at *n*\-3 and *n*\-2),
+* the candidate, which is the request on the pins that may be accepted at
+  edge *n*\-1, only if ``req_valid`` is high,
+* the request at *n* itself, of any kind and address.
+
+The flop is set only when enough is free for every claim that these requests
+and the walk probes in S1, S2 and S3 may make:
+
+* a miss entry for each of them, since each may miss,
+* a store buffer entry for each store among them (an entry whose drain was
+  written in the last two cycles counts as free). The candidate counts as a
+  store only if ``req_write`` is high, and the request at *n* always counts.
+* a load slot on every line that the loads among them may join. A line holds
+  at most four waiting loads. For every joinable miss entry the loads already
+  waiting, the loads in S3 (if it misses), S2 and S1 to its line, the
+  candidate if it is a load to the same set, and the request at *n* must fit
+  in the four slots. The same holds for a new line that the load in S3 opens.
+
+The S3 hit is known late in the cycle and the candidate's pins arrive after
+the input delay, so every count is formed ahead for each of their outcomes and
+these signals only select. The candidate is matched against a miss entry by
+set (``req_addr[12:6]``) and not by line, a conservative match that keeps the
+input path short.
+
+In a stream of hits the request in S3 always hits and is not counted. The
+decision then needs one free miss entry for each of S2, S1, the candidate and
+the request at *n*, so hit streams run at one request a cycle with at most four
+busy miss entries and slow down beyond that. The rates that follow for a
+testbench are listed in "Blantyre-L1D interface", section Transfers. With
+four loads waiting on a joinable line, ``req_ready`` stays low until that line
+is filled, because the address of the next request is not known at the
+decision and it could be a fifth load to the line.
 
 ``req_ready`` also falls while the fill engine wants or holds the macros (see
 `Refill`_), and when a replay, a probe, an eviction row read or a drain that
@@ -179,13 +217,16 @@ the miss path waits for has already waited a cycle for its slot. Until then
 they take the slots that the requests leave free, such as the data slot of a
 256-bit store and the gaps of a fill.
 
+A walk probe takes S1 only in a free slot, and only when a miss entry is free
+beyond those reserved for the requests in S1, S2 and S3 and for the request
+that may be accepted at the coming edge. The decision of the same cycle
+counts the probe, and later decisions count it in S2 and S3 like a request.
+A claim probe reuses the miss entry that it already holds.
+
 Admission does not look for a free way. A miss whose set has no enabled,
 unclaimed way still takes a miss entry and claims its way later (see `Victim
 selection`_). Because every accepted request has its resources reserved, S1
 never refuses it and nothing waits at S1.
-
-In a stream of hits with no miss outstanding every test passes, so
-``req_ready`` stays high and the pipeline takes one request a cycle.
 
 Load-hit budget
 ---------------
@@ -218,21 +259,23 @@ of the placed runs.
      - 195 ps
    * - S1 to S2
      - Macro clock to ``rd_out`` 254 ps (218 ps typical, 1.166 derate),
-       launched 50 ps early, 30 ps of wire to the read flops beside the pins
+       launched 50 ps early, 30 ps of wire to the read flops beside the pins.
+       The tag outputs also pass the compare and parity check, 150.
      - 1,121 ps
-     - 880 ps
+     - 880 ps data, 730 ps tags
    * - S2 to S3
-     - Read flops to S3 flops: clock to output 90, tag compare and parity
-       150, hit and claim 80, hit vector to 1,024 select inputs 200, way
-       AND-OR 80, two channels to the band centre 150, forwarding mux 80
+     - Read flops to S3 flops: clock to output 90, hit from the registered
+       compare, parity and valid bits and claim 80, hit vector to 1,024
+       select inputs 200, way AND-OR 80, two channels to the band centre 150,
+       forwarding mux 80
      - 1,121 ps
-     - 290 ps
+     - 440 ps
    * - S2 to gates
-     - Tag read flops to the miss-path clock gates: 90 + 150 + miss and wake
-       logic 120 + 60 um and fanout 150. The gate's clock pin is one tree
-       level ahead of its flops (60 ps), setup 30 ps.
+     - Registered compare bits to the miss-path clock gates: 90 + miss and
+       wake logic 120 + 60 um and fanout 150. The gate's clock pin is one
+       tree level ahead of its flops (60 ps), setup 30 ps.
      - 1,051 ps
-     - 540 ps
+     - 690 ps
    * - S3 to S4
      - Byte shifter of five levels 200, zero extension 40, 110 um to the east
        edge 250, after 90 of clock to output
@@ -246,9 +289,11 @@ of the placed runs.
 
 The address path is the tight one. It carries the arbitration between six
 sources and a 200 um run to the far data macro, and it gives up 50 ps to the
-early macro clock (see `Clock tree`_). The read cycle S1 to S2 carries only
-wire, so the estimate of the macro's clock-to-output can be off by several
-hundred picoseconds before it matters.
+early macro clock (see `Clock tree`_). The read cycle S1 to S2 has time to
+spare, so the tag compare sits in front of the S2 flops. This takes 150 ps off
+both the S3 path and the wake path to the clock gates, and the estimate of the
+macro's clock-to-output can still be off by several hundred picoseconds before
+it matters.
 
 Throughput
 ----------
@@ -270,12 +315,12 @@ in the figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 14 26 26
 
-   * - Workload phase (``SB_ENTRIES`` = 6)
+   * - Workload phase
      - Requests
-     - Best possible
-     - First run
+     - Best possible, ``SB_ENTRIES`` = 5
+     - First run, ``SB_ENTRIES`` = 6
    * - 1:1 mix (``FIGURE hit_gbps``)
      - 4,000
      - 27.18 GB/s
@@ -286,59 +331,92 @@ in the figure.
      - 27.05 GB/s
    * - Stores only
      - 1,000
-     - 27.10 GB/s
+     - 22.60 GB/s
      - 26.89 GB/s
 
-The store-only phase lost about eight cycles in 1,000. With six entries a
-store stream has no spare entry (see `Sizing`_), so every drain that waits a
-cycle, for example behind a store to its own row in S2 or S3, costs a request
-slot.
+With five entries a stream of stores alone runs at five requests in six
+cycles, so 1,000 stores take 1,204 cycles (see `Sizing`_). Only the 1:1 mix is
+a target. The first run, with six entries, lost about eight cycles in 1,000
+stores, because six entries leave a store stream no spare and every drain
+that waits a cycle, for example behind a store to its own row in S2 or S3,
+costs a request slot.
 
 Store buffer
 ============
 
-The store buffer holds ``SB_ENTRIES`` entries (6 in this design). Each holds a
-256-bit row image, a 32-bit byte mask, the row address (set and half line),
-the way and its age. A store that hits takes the row that its own lookup read
-(or the row of the youngest matching entry), merges its bytes, and then either
-merges into the youngest open entry for that row or opens a new one. A drain
-writes the whole row in one cycle, so the read of the read-modify-write is the
-store's own lookup. An entry that has started to drain accepts no further
+The store buffer holds ``SB_ENTRIES`` entries (5 in this design). Each holds a
+256-bit row image, a 32-bit byte mask, the set and half line of its row, the
+line that it belongs to and its age. An entry of a valid line, called a full
+entry, names its line by way. A waiting entry holds the bytes of stores that
+missed, has no way yet and names its line by its miss entry. Every rule below
+applies per line and half, so two lines of one set never share an entry or
+wait on each other's entries.
+
+A store that hits takes the row that its own lookup read (or the row of the
+youngest full entry of its line and half), merges its bytes, and then either
+merges into the youngest open full entry of that line and half or opens a new
+one. At the same S3 edge it sets the line's dirty bit, so a line with an
+undrained entry is always dirty. A drain writes the whole row in one cycle, so
+the read of the read-modify-write is the store's own lookup. A drain never
+writes valid or dirty. An entry that has started to drain accepts no further
 stores.
 
 A drain that writes its row at the end of cycle *c* stays visible to
 forwarding at S3 in cycles *c*\+1 and *c*\+2 and is freed at the end of
 *c*\+2. A lookup that read the row before the write reaches S3 by *c*\+1, so
 one cycle would be enough at this stage timing, and the second is margin. A
-load that matches entries takes the youngest matching entry's row
+load that hits takes the row of the youngest full entry of its line and half
 instead of the macro's.
 
-Drains take the oldest ready entry and keep age order only among entries for
-the same row, so one store waiting on a miss does not hold up the others. An
-entry is not ready while a store to its row is in S2 or S3, so a store never
-merges into an entry in the cycle that entry drains. Drains use the data
-macros in any cycle that no fill row write, lookup read or eviction row read
-needs them. A full buffer stops admission,
-which empties S1, and a drain that the miss path waits for drops
-``req_ready`` once it has waited a cycle (see `Admission`_).
+Drains take the oldest ready entry and keep age order only among full entries
+of the same line and half, so one store waiting on a miss does not hold up the
+others. Waiting entries do not drain and are not ordered against full entries.
+They become full when they take the fill row. An entry is not ready while a
+store to its set and half, in any way, is in S2 or S3, so a store never merges
+into an entry in the cycle that entry drains. Drains use the data macros in
+any cycle that no fill row write, lookup read or eviction row read needs
+them. A full buffer stops admission, which empties S1, and a drain that the
+miss path waits for drops ``req_ready`` once it has waited a cycle (see
+`Admission`_).
+
+The merged row and mask of a store are written into the entry one edge after
+the entry's state, and readers take the pending row in that cycle. Row
+equality between entries and the check for stores in S2 and S3 are
+registered a cycle early against the row that each entry will hold, so the
+drain choice starts from flops.
 
 Stores that miss
 ----------------
 
-A store that misses keeps only its bytes and mask, and its entry waits for its
-miss entry, which also gives it its way when the fill row is taken. When a
-store that misses opens a new entry for a row that already
-has an older entry, the new entry starts from the youngest older entry's bytes
-and mask and then merges its own bytes. When the line is written into the data
-macro, each waiting entry takes the fill row under its own mask and then
-drains like any other. If the refill fails, the waiting entries are dropped,
-counted and flagged in STATUS, so the buffer never blocks.
+A store that misses keeps only its bytes and mask in a waiting entry of its
+miss entry and half. It merges into the youngest open waiting entry of that
+miss entry and half, or opens a new one. A new waiting entry starts from the
+youngest older waiting entry's bytes and mask and then merges its own bytes.
+When the line is written into the data macro, each waiting entry takes the
+fill row under its own mask and the way of the fill, and then drains like any
+other. If the refill fails, the waiting entries are dropped, counted and
+flagged in STATUS, so the buffer never blocks.
 
-A load that waits in a miss entry records which buffer entries are older
-than itself and closes the open entry for its row, so a later store opens a
-new one. An entry that is freed and taken again is removed from every record.
-When the load replays it forwards only from the entries in its record, and
-younger entries for its row do not drain until it has replayed.
+A load that waits in a miss entry records which buffer entries are older than
+itself and closes the open waiting entry of its miss entry and half, so a
+later store opens a new one. An entry that is freed and taken again is
+removed from every record. When the load replays it forwards only from the
+entries in its record.
+
+Younger entries do not drain before the loads of their line and half have
+replayed. A waiting entry is held while its own miss entry has loads waiting
+in that half. A new full entry is held while a claimed miss entry of the same
+set and way, a filled line whose loads have not all replayed, has loads
+waiting in that half. The hold is read from a register, so it is released one
+cycle after the last replay. A way-pending miss entry holds no way, and so
+holds no full entry.
+
+For example, with only way 0 enabled, line A in way 0 and line B of the same
+set not cached, a store to B misses and waits for a way in a waiting entry of
+B's miss entry. A later store that hits A opens a full entry for way 0 of the
+same row. The two entries belong to different lines, so A's entry drains on
+its own, A can be evicted once B's miss entry claims way 0, and B's entry
+takes its fill row after that.
 
 Sizing
 ------
@@ -350,38 +428,48 @@ earliest. From the next decision on, admission counts the entry as free,
 although it stays visible to forwarding until *n*\+6, because a store admitted
 on that count is accepted at *n*\+6 at the earliest and reaches S3 at *n*\+9.
 The entry is therefore counted in six admission decisions (edges *n*\-1 to
-*n*\+4), and one store a cycle needs six entries. In a stream of
-256-bit stores the data macros are free every cycle, so each entry drains in
-the cycle after it is filled.
+*n*\+4), so one store a cycle needs six entries and five entries give five
+stores in six cycles. In a stream of 256-bit stores the data macros are free
+every cycle, so each entry drains in the cycle after it is filled. In a 1:1
+mix only every other request is a store, and five entries are enough.
 
-The rates below were measured in short simulations of the core alone, outside
-the bench runs, in requests per cycle, and converted at 27.2 GB/s for one
-request a cycle. Only the row for 6 is checked by the workload run.
+Each entry costs about 330 flops plus its forwarding compares and merge. The
+cell counts below are those of the first synthesis, with the core as first
+written, and the rates were measured on that core in short simulations of the
+core alone, outside the bench runs, in requests per cycle and converted at
+27.2 GB/s for one request a cycle. Only the 1:1 figure for five entries is
+checked by the workload run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 20 32 32
 
    * - ``SB_ENTRIES``
+     - Cells, first synthesis
      - Store-only stream
      - 1:1 load and store mix
    * - 4
+     - 61,343
      - 4 stores in 6 cycles, 18.1 GB/s
      - 0.857, 23.3 GB/s
-   * - 5
+   * - 5 (chosen)
+     - 64,958
      - 5 stores in 6 cycles, 22.7 GB/s
      - 27.2 GB/s
-   * - 6 (chosen)
+   * - 6
+     - 67,979
      - 27.2 GB/s with no spare
      - 27.2 GB/s
    * - 8
+     - 73,416
      - 27.2 GB/s, spares for partial stores
      - 27.2 GB/s
 
-Each entry costs about 330 flops plus its forwarding compare and merge, so the
-entry count sets a good part of the cell area. The plan allowed 4 to 8. The
-throughput target on the 1:1 mix needs at least 5, and a store stream at the
-full rate needs 6, so 6 is kept.
+An entry adds about 2,700 to 3,600 cells. The requirements accept 4 to 8
+entries after trial synthesis, and the throughput target on the 1:1 mix needs
+at least 5. The synthesized cell count is well above the estimate of 48,000,
+so we take the smallest size that meets the target. A stream of stores alone
+then runs at about five requests in six cycles, which no target asks for.
 
 Miss handling
 =============
@@ -389,7 +477,17 @@ Miss handling
 Eight miss entries each track one line and up to four waiting loads, and any
 number of waiting stores through the store buffer. A load or store that misses
 on a line that already has a miss entry joins it. A miss entry accepts joins
-until its line is written by the fill engine.
+until the fill engine has written its line, or has found its refill failed
+after the fourth beat. A later access to the line misses and takes a new miss
+entry.
+
+An entry is busy from the S3 edge that takes it until it retires, which is
+once its last waiting load has replayed, every waiting store has taken the
+fill row or been dropped, and its victim has been read out or found clean.
+An entry that has retired while its write-back waits for B is not allocated
+again until the B arrives. Claim probes, evictions and fills are picked
+oldest entry first, by an age matrix over the miss entries, so no entry is
+passed over again and again by entries taken after it.
 
 Victim selection
 ----------------
@@ -429,11 +527,12 @@ starts at b0 and follows each bit, and where the side that a bit points at
 holds no allowed way it takes the other side. For example, with b0 = 1, b2 = 0
 and way 2 claimed by another miss, the victim is way 3.
 
-The victim's valid bit is cleared at the claim edge. S3 reads valid from the
-flops, so every later lookup sees the claim and treats a hit on the claimed
-way as a miss, and no store can enter the buffer for the victim once it is
-chosen. Every store buffer entry for the victim, clean line or dirty, drains
-before the victim's dirty bit is read and its rows are read out.
+The victim's valid bit is cleared at the claim edge. S3 sees every update of
+valid made at an earlier edge, so every later lookup sees the claim and treats
+a hit on the claimed way as a miss, and no store can enter the buffer for the
+victim once it is chosen. Every store buffer entry for the victim, clean line
+or dirty, drains before the victim's dirty bit is read and its rows are read
+out.
 
 A claimed way stays claimed until its miss entry retires, which is after the
 last waiting load has replayed and every waiting store has taken the fill row.
@@ -442,12 +541,25 @@ loads have read it.
 
 When the set has no enabled, unclaimed way, for example a fifth miss to one
 set or a second miss with three ways disabled, the miss still takes a miss
-entry and is marked way pending. Its AR goes out at once and its R beats are
-kept in the line buffer. As soon as one of its enabled ways is no longer held
-by another miss entry of the set, the entry sends a claim probe through S1 in
-a free slot. The probe reads the set's tags, and its S3 chooses the victim by
-the rules above and claims it. A probe that finds no way free at S3, because
-another miss claimed it first, is sent again. The fill waits for the claim.
+entry and is marked way pending. A request that misses in a set that already
+has a way-pending entry is marked way pending too, even when a way is free,
+so that a freed way goes to the miss that has waited longest. Its AR goes out
+at once and its R beats are kept in the line buffer.
+
+While one of its enabled ways is not held by another miss entry of the set,
+the oldest way-pending entry of the set sends a claim probe through S1 in a
+free slot. The probe carries the way mask of the original request, sampled
+when that request passed S1, which is also the mask of the wait condition. It
+reads the set's tags, and its S3 chooses the victim by the rules above and
+claims it. A probe that finds no way free at S3 is sent again only once the
+wait condition holds again. The fill waits for the claim.
+
+A way-pending entry whose refill fails sends no further claim probe, so it
+evicts nothing and causes no write-back. Once its fourth beat has arrived and
+no claim probe of it is in flight, the fill engine takes it as a failed
+refill (see `Errors`_). A claim made before the error beat stands, and that
+way is left invalid. A failed way-pending entry does not make later misses of
+its set wait.
 
 Eviction
 --------
@@ -459,12 +571,15 @@ and written back as one four-beat AW/W burst. The eviction slot, and so
 ``axi_awid``, is the index of the miss entry that claimed the victim. A miss
 entry that has retired while its write-back waits for B is not allocated again
 until the B arrives, so an AXI ID is never reused while it is in flight, and
-admission needs no count of eviction slots. W bursts follow the order of their
-AWs.
+admission needs no count of eviction slots. The AXI master queues only the
+slot index and takes the AW address from the slot's miss entry, which keeps
+the victim's tag until the B. W bursts follow the order of their AWs.
 
 The buffer has one write port, shared by R beats and eviction halves. R beats
 wait in a two-beat buffer in the AXI master while an eviction half is written,
-so ``axi_rready`` may fall.
+so ``axi_rready`` may fall. Its one read port is shared by the fill engine,
+which reads the four beats of a line in fill steps 0 to 3, and the W beats,
+which wait during those steps.
 
 A write-back of a line is open from the edge at which its way is claimed as a
 victim until its B response, and a refill of that line waits while one is
@@ -482,10 +597,10 @@ into the fill half of the buffer by ID and beat. A miss is taken at edge
 
 One fill engine writes each complete line, one line at a time, once the
 victim has been read out or found clean and its store buffer entries have
-drained. It drops ``req_ready`` and takes the macros when S0 is empty and no
-request of its set is in S2 or S3, so every lookup that read the old tags has
-passed S3 and its store buffer entry exists. It holds the macros for five
-cycles:
+drained. It drops ``req_ready`` and takes the macros once no request is in S1
+and no request of its set is in S2 or S3, so every lookup that read the old
+tags has passed S3 and its store buffer entry exists. It holds the macros for
+five cycles and reads one beat of the line buffer in each of the first four:
 
 .. list-table::
    :header-rows: 1
@@ -494,24 +609,29 @@ cycles:
    * - Step
      - Work
    * - 0
-     - Tag row read.
+     - Tag row read. Beat 0 read from the line buffer.
    * - 1
-     - Gap. Fill beats 0 and 1 read from the line buffer.
+     - Gap. Beat 1 read, beat 0 held in a register.
    * - 2
-     - Row 0 written into the victim way, tag written (a read-modify-write of
-       the tag row). Waiting store buffer entries of row 0 take the fill row.
+     - Row 0 (beats 0 and 1) written into the victim way, tag written (a
+       read-modify-write of the tag row). Waiting store buffer entries of
+       row 0 take the fill row. Beat 2 read.
    * - 3
-     - Gap. Fill beats 2 and 3 read.
+     - Gap. Beat 3 read, beat 2 held.
    * - 4
      - Row 1 written, waiting entries of row 1 take the fill row. At this
        edge the valid bit is set, the dirty bit is set if a store waited on
        the miss entry and cleared otherwise, and the LRU is touched.
 
-Replays and claim probes may use the gap steps, since they read lines that the
-fill leaves alone. The valid bit is set only at the edge that writes the
-second row, so no lookup can hit the line before both rows are in the macro.
-The dirty bit comes from a count of stores kept in the miss entry, not from
-the store buffer, because a waiting entry may already have drained by then.
+Replays of other, already filled entries and probes may use the gap steps,
+since they read lines that the fill leaves alone. The loads of the entry being
+filled replay only after step 4, because a replay needs its entry to be
+marked filled, which happens at the step 4 edge. The valid bit is set only at
+the edge that writes the second row, so no lookup can hit the line before both
+rows are in the macro. The dirty bit comes from a count of stores kept in the
+miss entry, not from the store buffer, because a waiting entry may already
+have drained by then. The count saturates at 255, so a line with more stores
+still comes out dirty.
 A second fill can follow at once only when no request is in the pipeline, and
 otherwise waits for ``req_ready`` to fall again.
 
@@ -521,13 +641,15 @@ in cycles without a new request, and hit.
 Miss rate
 ---------
 
-The specification asks for a sustained miss rate of at least one line per
-eight cycles with every victim dirty. A line costs the fill engine's five
-cycles with ``req_ready`` low, the cycles it waits for S0 to empty, and a
-replay. A dirty victim adds two row reads and four line buffer writes, which
-compete with the fills for the data macros and with the R beats for the
-buffer's write port. The AXI read rate of one line per four cycles
-(13.6 GB/s) is not the limit.
+We state a sustained miss rate of at least one line per eight cycles with
+every victim dirty. A line costs the fill engine's five cycles with
+``req_ready`` low, the cycles it waits for S1 to empty, and a replay. A dirty
+victim adds two row reads, four line buffer writes and four line buffer
+reads. Per line the buffer's write port then takes four R beats and four
+eviction halves, and its read port four fill beats and four W beats, so one
+line per eight cycles is the ceiling of the two ports and needs perfect
+overlap. The AXI read rate of one line per four cycles (13.6 GB/s) is not the
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -540,30 +662,40 @@ buffer's write port. The AXI read rate of one line per four cycles
      - 8.0 cycles a line
      -
    * - Every victim dirty (``+test=miss``)
-     - about 10 cycles a line (0.099 lines a cycle)
+     - 0.110 lines a cycle, about 9.1 cycles a line
      - at least 0.125 lines a cycle
 
-The rate with dirty victims falls about 20% short of the stated one, and it
-stays listed as an open miss with its figure. The workload run also prints the
+The rate with dirty victims falls about 12% short of the stated one, and it
+stays listed as an open miss with its figure. Picking fills and evictions
+oldest first raised it from 0.101. The workload run also prints the
 miss rate of its own mix.
 
 Errors
 ======
 
 An ``rresp`` or ``bresp`` of SLVERR or DECERR is an error. An error on any R
-beat of a refill leaves the line invalid. The fill engine then writes nothing.
-The waiting stores are dropped and counted one a cycle, and the waiting loads
-are answered with ``rsp_err`` through the replay slot, since the response port
-cannot stall. The claimed way stays invalid. A B error means that the
+beat of a refill leaves the line invalid. The miss entry still takes every
+beat of its burst, and the fill engine looks at it only after the fourth, so
+the entry cannot retire and its ID cannot be reused while beats of the failed
+burst are due. The fill engine then writes nothing and marks the entry, which
+stops its joins. The loads that joined before are answered with ``rsp_err``
+through the replay slot, since the response port cannot stall, and a later
+access to the line misses and fetches it again. The waiting stores are dropped
+and counted one a cycle, at most 255 for one refill because the store count
+saturates. The claimed way stays invalid. A B error means that the
 written-back data is lost, and it is counted and flagged.
 
 A lookup, replay or probe that finds a valid way with bad tag parity clears
-that way's valid bit and treats the way as a miss. PARITY_ERRORS counts one
-for such a pass through S3 however many ways are bad. A clean line is then
-simply fetched again. A dirty line cannot be written back because its address
-is lost, so its data is dropped and STATUS.UNCORRECTABLE is set. A replay can
-only miss when a parity error has cleared its line after the fill, and it is
-answered with ``rsp_err``.
+that way's valid and dirty bits and treats the way as a miss. PARITY_ERRORS
+counts one for such a pass through S3 however many ways are bad. A clean line,
+one with no store since its fill, is then simply fetched again. A dirty line
+cannot be written back because its address is lost, so its data is dropped and
+STATUS.UNCORRECTABLE is set. A store hit sets the dirty bit at its own S3
+edge, so a line with an undrained store buffer entry is dirty, and a store
+that was answered is never lost without the flag. Such an entry may still
+drain into the now invalid way, which does no harm, and a later fill of that
+way waits for the drain. A replay can only miss when a parity error has
+cleared its line after the fill, and it is answered with ``rsp_err``.
 
 Way disable
 ===========
@@ -579,14 +711,27 @@ the walk.
 
 The walk steps through every set and every walked way. It skips invalid
 lines and ways that have been enabled again. For each valid line it sends a
-probe through S1 in a free slot. The probe takes a miss entry with no refill,
-claims the line as its victim, and the eviction engine writes it back if it is
-dirty, with ``axi_awid`` equal to that entry. Claim probes of way-pending
-misses go ahead of walk probes. A pending or running walk, and every open
-write-back, counts as busy, which keeps the miss path awake, and STATUS.WALK
-shows the walk. The way may still hit until the walk has passed its set. After
-the walk the way holds no line and is never allocated while disabled. A value
-that would disable all four ways is refused.
+walk probe through S1 in a free slot, with a miss entry free beyond those
+reserved for requests (see `Admission`_), and keeps its position until the
+probe is taken. The probe takes a miss entry with no refill, claims the line
+as its victim, and the eviction engine writes it back if it is dirty, with
+``axi_awid`` equal to that entry. The entry takes no joins, so a later access
+to the line misses, takes a miss entry of its own and waits for the
+write-back's B like any refill of a victim line. A walk probe that finds its
+line invalid, or with bad parity, at S3 takes no entry. Claim probes of
+way-pending misses go ahead of walk probes. A pending or running walk, and
+every open write-back, counts as busy, which keeps the miss path awake, and
+STATUS.WALK shows the walk. The way may still hit until the walk has passed
+its set. After the walk the way holds no line and is never allocated while
+disabled. A value that would disable all four ways is refused.
+
+A bit that is set while a walk is pending or running restarts the walk. It
+waits again for the miss entries valid at the new change and those allocated
+in the three cycles after it, and then passes every set from set 0 for every
+walked way, the new one included. This covers lines that entered a way while
+it was enabled between two writes. STATUS.WALK falls at the last walk step,
+two cycles before that step's probe clears its valid bit at S3. An APB read of
+STATUS cannot see the difference, because the snapshot is taken later.
 
 Sleep control
 =============
@@ -753,7 +898,8 @@ site. The macro sizes come from their LEF views.
      - 221.7 x 147.8
      -
      - 32,760
-   * - Standard cells, first synthesis (about 68,000 cells, 9,700 flops)
+   * - Standard cells, first synthesis (67,979 cells, 9,673 flops, six
+       store buffer entries)
      -
      -
      - 8,500
@@ -772,10 +918,11 @@ site. The macro sizes come from their LEF views.
 
 Each 1,000 um2 of cells more or less moves the outline by about 6 um in width
 and 4 um in height. The first synthesis came out about 40% above the cell
-estimate, so the fixed outline will be close to 243 x 162 um rather than
-222 x 148 um. The macro row then leaves about 19 um at each end, and the band
-below it grows to about 78 um. The rows for the synthesis at RTL freeze are
-filled in when the outline is fixed.
+estimate, so the fixed outline will be close to 243 x 162 um rather than 222 x
+148 um. Five store buffer entries instead of six take about 3,000 cells off,
+or roughly 2 um of width and 1.5 um of height. The macro row then leaves about
+19 um at each end, and the band below it grows to about 78 um. The rows for
+the synthesis at RTL freeze are filled in when the outline is fixed.
 
 Macro placement
 ---------------
@@ -1040,8 +1187,8 @@ table names the model run that fails without the rule.
      - A refill that is issued between the claim and the AW of the line's
        write-back
      - ``b_wait_from_slot``, ``no_b_wait``
-   * - The victim's valid bit clears at the claim edge, and S3 reads it from
-       the flops.
+   * - The victim's valid bit clears at the claim edge, and S3 sees every
+       update of valid made at an earlier edge.
      - A store to the victim already in the pipeline
      - ``no_claim``, ``valid_clears_late``
    * - A drain written in cycle *c* stays visible to forwarding in cycles
@@ -1101,4 +1248,6 @@ changed with the RTL, so for these points the bench runs are the check.
 * Admission does not count free ways. A miss that finds none takes a way-pending
   miss entry and claims a way later through a claim probe (see `Victim
   selection`_). With two miss entries and two ways the models cannot reach
-  this case, so it is covered by the bench runs ``miss`` and ``way_disable``.
+  this case, so it is covered by the bench runs ``miss``, ``store_buffer``,
+  ``errors`` and ``way_disable``, including the cases N3, N6 and N9 of
+  "Blantyre-L1D design review".
