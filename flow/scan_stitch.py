@@ -116,15 +116,21 @@ for chain, order in enumerate(orders):
 
     if not order:
         raise SystemExit(f"scan: chain {chain} is empty")
-    ends = [index for index, inst in enumerate(order) if inst.getName() not in first_stages]
-    if not ends:
-        raise SystemExit(f"scan: chain {chain} holds only synchroniser stages")
-    order.append(order.pop(ends[-1]))
-
     scan_in = block.findBTerm(f"scan_in[{chain}]")
     scan_out = block.findBTerm(f"scan_out[{chain}]")
     if scan_in is None or scan_out is None:
         raise SystemExit(f"scan: ports of chain {chain} are missing")
+
+    # The chain ends on the flop nearest its scan_out pin, never on a
+    # synchroniser's first stage. In the functional mode scan_out still has
+    # half a core period of output delay, which a flop far from the pin missed.
+    pin = scan_out.getBBox()
+    pin_x, pin_y = (pin.xMin() + pin.xMax()) // 2, (pin.yMin() + pin.yMax()) // 2
+    ends = [index for index, inst in enumerate(order) if inst.getName() not in first_stages]
+    if not ends:
+        raise SystemExit(f"scan: chain {chain} holds only synchroniser stages")
+    nearest = min(ends, key=lambda index: abs(location(order[index])[0] - pin_x) + abs(location(order[index])[1] - pin_y))
+    order.append(order.pop(nearest))
     previous = scan_in.getNet()
     for inst in order:
         inst.findITerm("SI").connect(previous)
