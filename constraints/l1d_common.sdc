@@ -127,9 +127,10 @@ set_output_delay {*}$apb -min 0 $apb_scan_out
 source [file join [file dirname [info script]] l1d_crossings.sdc]
 
 if {[info exists ::l1d_scan_free] && $::l1d_scan_free} {
-  # With scan_en free, it also reaches the SE pins of the APB registers from
-  # a clk-timed port. Bound it to one core period.
-  set_max_delay -ignore_clock_latency 1176 -from [get_ports scan_en] -to [get_clocks pclk]
+  # With scan_en and scan_mode free, they also reach the APB registers (SE
+  # pins, and the reset bypass muxes) from clk-timed ports. Bound them to
+  # one core period.
+  set_max_delay -ignore_clock_latency 1176 -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
   # No hold check across asynchronous clocks.
-  set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -hold -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
 }
