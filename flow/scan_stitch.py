@@ -91,6 +91,38 @@ slices = [core_flops[index * len(core_flops) // (chains - 1):(index + 1) * len(c
           for index in range(chains - 1)]
 orders = [snake(members) for members in slices] + [snake(apb_flops)]
 
+# Each chain ends on the free flop of its domain nearest its scan_out pin,
+# taken from whichever chain holds it, never a synchroniser's first stage. In
+# the functional mode scan_out still has half a core period of output delay,
+# which a chain ending in a far slice missed by 154 ps. The one long hop this
+# leaves in each chain is timed in the shift mode at 10 ns.
+def pin_centre(name):
+    term = block.findBTerm(name)
+    if term is None:
+        raise SystemExit(f"scan: port {name} is missing")
+    box = term.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def distance(inst, point):
+    x, y = location(inst)
+    return abs(x - point[0]) + abs(y - point[1])
+
+
+taken = set()
+for chain, order in enumerate(orders):
+    point = pin_centre(f"scan_out[{chain}]")
+    domain = "pclk" if chain == chains - 1 else "clk"
+    candidates = [(distance(inst, point), other, inst) for other, members in enumerate(orders) for inst in members
+                  if domains[inst.getName()] == domain and inst.getName() not in first_stages
+                  and inst.getName() not in taken and len(members) > 1]
+    if not candidates:
+        raise SystemExit(f"scan: chain {chain} has no flop to end on")
+    _, other, end = min(candidates, key=lambda item: item[0])
+    orders[other].remove(end)
+    order.append(end)
+    taken.add(end.getName())
+
 scan_enable = block.findNet("scan_en")
 if scan_enable is None:
     raise SystemExit("scan: no scan_en net")
@@ -121,16 +153,6 @@ for chain, order in enumerate(orders):
     if scan_in is None or scan_out is None:
         raise SystemExit(f"scan: ports of chain {chain} are missing")
 
-    # The chain ends on the flop nearest its scan_out pin, never on a
-    # synchroniser's first stage. In the functional mode scan_out still has
-    # half a core period of output delay, which a flop far from the pin missed.
-    pin = scan_out.getBBox()
-    pin_x, pin_y = (pin.xMin() + pin.xMax()) // 2, (pin.yMin() + pin.yMax()) // 2
-    ends = [index for index, inst in enumerate(order) if inst.getName() not in first_stages]
-    if not ends:
-        raise SystemExit(f"scan: chain {chain} holds only synchroniser stages")
-    nearest = min(ends, key=lambda index: abs(location(order[index])[0] - pin_x) + abs(location(order[index])[1] - pin_y))
-    order.append(order.pop(nearest))
     previous = scan_in.getNet()
     for inst in order:
         inst.findITerm("SI").connect(previous)
