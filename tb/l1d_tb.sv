@@ -322,6 +322,16 @@ module l1d_tb;
   longint load_answers [$];
   int max_hit_latency = 0;
   int known_hit_loads = 0;
+  int max_load_latency = 0;
+  longint line_accepted [logic [33:0]];
+  longint line_answered [logic [33:0]];
+
+  // accepted requests over a stream presented back to back
+  bit rate_open = 1'b0;
+  longint rate_accepts = 0;
+  longint rate_first = 0;
+  longint rate_last = 0;
+  longint rate_waits = 0;
 
   // measurement window
   bit window_open = 1'b0;
@@ -390,6 +400,7 @@ module l1d_tb;
         entry.data = read_shadow(current.addr, current.size);
     end
     pending[current_id] = entry;
+    line_accepted[current.addr[39:6]] = cycle;
     outstanding++;
     accepted_total++;
     progress_cycle = cycle;
@@ -398,6 +409,12 @@ module l1d_tb;
       if (window_accepts == 0)
         window_first = cycle;
       window_accepts++;
+    end
+    if (rate_open) begin
+      if (rate_accepts == 0)
+        rate_first = cycle;
+      rate_accepts++;
+      rate_last = cycle;
     end
   endfunction
 
@@ -425,6 +442,9 @@ module l1d_tb;
     if (!entry.write && !entry.expect_err) begin
       last_load_latency = latency;
       load_answers.push_back(cycle);
+      if (latency > max_load_latency)
+        max_load_latency = latency;
+      line_answered[entry.addr[39:6]] = cycle;
       if (entry.known_hit) begin
         known_hit_loads++;
         if (latency > max_hit_latency)
@@ -495,8 +515,11 @@ module l1d_tb;
           clear_pending();
       end else begin
         reset_edges = 0;
-        if (req_valid && !req_ready)
+        if (req_valid && !req_ready) begin
           refused_cycles++;
+          if (rate_open && rate_accepts == 0)
+            rate_waits++;
+        end
         if (req_valid && req_ready) begin
           accept_request();
           presenting = 1'b0;
@@ -576,6 +599,7 @@ module l1d_tb;
   int slow_latency = 0;
   int line_latency [logic [33:0]];
   longint last_beat_cycle [logic [33:0]];
+  logic [33:0] finished_reads [$];
   logic [33:0] written_lines [$];
 
   // channel stability
@@ -672,6 +696,7 @@ module l1d_tb;
       if (read_now.beat == 4) begin
         read_id_busy[read_now.id] = 1'b0;
         last_beat_cycle[read_now.line] = cycle;
+        finished_reads.push_back(read_now.line);
         reads_in_flight[read_now.line] = reads_in_flight[read_now.line] - 1;
         if (read_now.error_beat >= 0)
           refills_failed++;
@@ -1330,12 +1355,68 @@ module l1d_tb;
     end
     wait_idle();
     check_counters();
+
+    one_way_row_identity();
+    check_counters();
+  endtask
+
+  // N3: only way 0 enabled. Line A holds it, a store (or load) to line B of the same set and half
+  // waits for a way, and stores to A hit before B's miss claims way 0 with A as its victim. Nothing
+  // may hang, and A's bytes must never land in B.
+  task automatic one_way_row_identity();
+    logic [39:0] a, b;
+    apb_write(REG_WAY_DISABLE, 32'hE);
+    wait_walk_done();
+    for (int round = 0; round < 6; round++) begin
+      fabric_fixed(2 + 5 * round);
+      a = line_addr(60 + round, 40 + round);
+      b = line_addr(70 + round, 40 + round);
+      load(a + 40'd8, 3);
+      if (round % 2 == 0)
+        store(b + 40'd8, 3);
+      else
+        load(b + 40'd8, 3);
+      for (int i = 0; i < 40; i++)
+        store(a + 40'(8 * (i % 4)), 3, round < 3 ? 0 : i % 2);
+      store(b + 40'd16, 3);
+      for (int i = 0; i < 8; i++)
+        load(a + 40'(8 * i), 3);
+      for (int i = 0; i < 8; i++)
+        load(b + 40'(8 * i), 3);
+      wait_idle();
+      for (int half = 0; half < 2; half++) begin
+        load(a + 40'(32 * half), 5);
+        load(b + 40'(32 * half), 5);
+      end
+      wait_idle();
+    end
+    apb_write(REG_WAY_DISABLE, 32'h0);
+    wait_walk_done();
   endtask
 
   // queued requests taken, responses may still be due
   task automatic wait_idle_requests();
     while (request_queue.size() != 0 || presenting)
       @(posedge clk);
+  endtask
+
+  // The requests queued by the caller must be taken on consecutive edges. Only the first may wait,
+  // for one edge, because the decision for it was taken before it was presented.
+  task automatic expect_full_rate(string what, int count);
+    real rate;
+    rate_accepts = 0;
+    rate_waits = 0;
+    rate_open = 1'b1;
+    wait_idle_requests();
+    rate_open = 1'b0;
+    if (rate_accepts != count) begin
+      error($sformatf("%s: %0d of %0d requests counted", what, rate_accepts, count));
+      return;
+    end
+    rate = real'(rate_accepts) / real'(rate_last - rate_first + 1);
+    $display("%s: %.3f requests a cycle, %0d edges before the first", what, rate, rate_waits);
+    if (rate < 1.0 || rate_waits > 1)
+      error($sformatf("%s: %.3f requests a cycle after %0d waiting edges, expected 1.0", what, rate, rate_waits));
   endtask
 
   // tree pseudo-LRU as the specification states it: b0 at the root, b1 for ways 0 and 1, b2 for ways 2 and 3
@@ -1498,6 +1579,169 @@ module l1d_tb;
     end
   endtask
 
+  // N1: admission reserves for every request still in flight
+  task automatic admission_in_flight();
+    logic [39:0] line;
+    longint reads_before;
+
+    // five loads of one missing line on consecutive edges, at several refill latencies
+    for (int round = 0; round < 4; round++) begin
+      fabric_fixed(2 + 8 * round);
+      line = line_addr(next_tag, 60 + round);
+      next_tag++;
+      for (int i = 0; i < 5; i++)
+        load(line + 40'(8 * i + 8 * (round % 2)), 3);
+      wait_quiet(5);
+    end
+
+    // Seven misses hold their entries while R is withheld, then two misses to new lines want the
+    // last one. Round 0 presents all nine back to back, round 1 the two after the seven have settled.
+    for (int round = 0; round < 2; round++) begin
+      fabric_fast();
+      r_valid_pct = 0;
+      reads_before = reads_issued;
+      for (int s = 0; s < 9; s++) begin
+        load(line_addr(next_tag, 64 + s), 3, round == 1 && s == 7 ? 20 : 0);
+        next_tag++;
+      end
+      settle(80);
+      if (reads_issued - reads_before != 8 || !presenting || request_queue.size() != 0)
+        error($sformatf("N1: %0d refills with R withheld and the ninth miss %s, expected 8 and held by req_ready",
+                        reads_issued - reads_before, presenting ? "held" : "taken"));
+      r_valid_pct = 100;
+      wait_quiet(5);
+    end
+  endtask
+
+  // N2: one-line hit streams, and hit streams to other sets while loads wait on a held line
+  task automatic hit_rate_under_misses();
+    logic [39:0] line, held;
+    fabric_fast();
+    line = line_addr(next_tag, 72);
+    next_tag++;
+    load(line, 5);
+    load(line + 40'd32, 5);
+    for (int s = 0; s < 8; s++)
+      load(line_addr(1, 80 + s), 5);
+    wait_quiet(5);
+
+    for (int i = 0; i < 200; i++)
+      load(line, 5, 0, 1'b1);
+    expect_full_rate("N2 256-bit loads of one row", 200);
+    for (int i = 0; i < 200; i++)
+      load(line + 40'(16 * (i % 4)), 4, 0, 1'b1);
+    expect_full_rate("N2 16-byte loads walking one line", 200);
+    for (int i = 0; i < 200; i++)
+      push(i % 2, 5, line + 40'(32 * ((i / 2) % 2)), 0, 1'b1);
+    expect_full_rate("N2 loads and stores of one line", 200);
+    wait_quiet(5);
+
+    // the held line's refill outlasts the stream, so its loads wait throughout
+    for (int waiting = 1; waiting <= 3; waiting++) begin
+      held = line_addr(next_tag, 74 + waiting);
+      next_tag++;
+      line_latency[held[39:6]] = 600;
+      for (int i = 0; i < waiting; i++)
+        load(held + 40'(8 * i), 3);
+      wait_idle_requests();
+      settle(10);
+      for (int i = 0; i < 300; i++)
+        load(line_addr(1, 80 + i % 8) + 40'(32 * (i % 2)), 5, 0, 1'b1);
+      expect_full_rate($sformatf("N2 hits with %0d loads waiting on a held line", waiting), 300);
+      wait_idle();
+    end
+  endtask
+
+  // N6: misses that queue for a way of their set are served oldest first. Four misses hold the ways
+  // of one set and a fifth waits. Each time a refill of the set ends, a load of a new line of the set
+  // is timed to reach its lookup next to the retirement that follows, which is where it could take
+  // the freed way ahead of the waiting miss. The attack offset is swept over that window.
+  //
+  // A load that arrives while four older misses of its set are outstanding must wait for a way, and
+  // no later miss of the set may be answered before it. Its latency is also bounded: it has at most
+  // one waiting miss ahead of it, so it waits for at most two retirements of misses already in flight
+  // and then for its own claim and fill. Each of the three is within one lone-miss latency T plus
+  // the fill engine's queue (seven other entries of five steps), so the bound is 3 * (T + 35).
+  task automatic way_pending_not_starved();
+    logic [39:0] line;
+    logic [33:0] done;
+    logic [33:0] lines [$];
+    int lone, settle_gap, bound, set, sent, in_set, older, overtaken;
+    longint due [$];
+
+    fabric_fixed(16);
+    line = line_addr(next_tag, 120);
+    next_tag++;
+    load(line, 5);
+    wait_quiet(5);
+    lone = last_load_latency;
+    settle_gap = int'(load_answers[load_answers.size() - 1] - last_beat_cycle[line[39:6]]);
+    bound = 3 * (lone + 35);
+
+    for (int offset = 0; offset < 6; offset++) begin
+      set = 121 + offset;
+      max_load_latency = 0;
+      finished_reads.delete();
+      due.delete();
+      lines.delete();
+      for (int i = 0; i < 5; i++) begin
+        line = line_addr(next_tag, set);
+        lines.push_back(line[39:6]);
+        load(line, 3);
+        next_tag++;
+      end
+      sent = 0;
+      while (sent < 40) begin
+        @(negedge clk);
+        while (finished_reads.size() > 0) begin
+          done = finished_reads.pop_front();
+          // A load pushed at the falling edge of cycle c is taken at edge c + 2 and reaches S3 at c + 5.
+          // The replay that retires a refill reaches S3 at its last beat plus settle_gap minus 2, so
+          // the offsets put the new load from two edges before the retirement to three after it.
+          if (done[6:0] == 7'(set))
+            due.push_back(last_beat_cycle[done] + longint'(settle_gap) - 9 + offset);
+        end
+        in_set = 0;
+        foreach (lines[i])
+          if (!line_answered.exists(lines[i]))
+            in_set++;
+        // at most six misses of the set outstanding, so at most two wait for a way
+        while (due.size() > 0 && due[0] <= cycle && sent < 40 && in_set < 6) begin
+          void'(due.pop_front());
+          line = line_addr(next_tag, set);
+          lines.push_back(line[39:6]);
+          load(line, 3);
+          next_tag++;
+          sent++;
+          in_set++;
+        end
+        if (cycle > last_accept_cycle + 3000) begin
+          error("N6: the attack stalled");
+          break;
+        end
+      end
+      wait_quiet(5);
+
+      overtaken = 0;
+      foreach (lines[i]) begin
+        older = 0;
+        for (int j = 0; j < i; j++)
+          if (line_answered[lines[j]] > line_accepted[lines[i]])
+            older++;
+        if (older >= 4)
+          for (int k = i + 1; k < lines.size(); k++)
+            if (line_answered[lines[k]] < line_answered[lines[i]])
+              overtaken++;
+      end
+      $display("N6 offset %0d: lone miss %0d cycles, largest load latency %0d (bound %0d), %0d overtakes", offset,
+               lone, max_load_latency, bound, overtaken);
+      if (max_load_latency > bound)
+        error($sformatf("N6: a load of set %0d waited %0d cycles, bound %0d", set, max_load_latency, bound));
+      if (overtaken != 0)
+        error($sformatf("N6: %0d later misses of set %0d answered ahead of a miss waiting for a way", overtaken, set));
+    end
+  endtask
+
   // misses, evictions and fills
   task automatic test_miss();
     real unused, miss_rate;
@@ -1599,6 +1843,89 @@ module l1d_tb;
     claimed_ways();
     replay_in_fill_gap();
     check_counters();
+
+    admission_in_flight();
+    hit_rate_under_misses();
+    way_pending_not_starved();
+    check_counters();
+  endtask
+
+  // N4: a store hit makes clean line A dirty, loads of line C of the same set follow on every edge so
+  // the store's buffer entry may still be waiting, and a tag bit of A's way flips under them. A is
+  // lost: UNCORRECTABLE is set, A reads memory again, and no write-back follows, neither of A nor of
+  // the invalid way when later misses take it.
+  task automatic parity_with_waiting_store();
+    logic [39:0] a, c;
+    logic [31:0] status;
+    longint writes_before, reads_before, accepted_before;
+    int set;
+    for (int way = 0; way < 2; way++) begin
+      core_reset();
+      settle(8);
+      fabric_fast();
+      set = 40 + way;
+      a = line_addr(300 + way, set);
+      c = line_addr(310 + way, set);
+      load(way == 0 ? a : c, 5);
+      wait_quiet(5);
+      load(way == 0 ? c : a, 5);
+      wait_quiet(5);
+      writes_before = writes_issued;
+      accepted_before = accepted_total;
+      store(a + 40'd8, 3, 0, 1'b1);
+      for (int i = 0; i < 60; i++)
+        load(c + 40'(32 * (i % 2)), 5, 0, 1'b1);
+      while (accepted_total < accepted_before + 6)
+        @(posedge clk);
+      flip_tag_bits(0, set, 64'h4 << (32 * way));
+      wait_idle();
+      parity_expected++;
+      uncorrectable_expected = 1'b1;
+      read_status(status);
+      if (!status[STATUS_UNCORRECTABLE])
+        error($sformatf("N4: STATUS.UNCORRECTABLE clear after a parity error on a line with a store, way %0d", way));
+
+      shadow[a[39:6]] = memory_line(a[39:6]);
+      reads_before = reads_issued;
+      load(a + 40'd8, 3);
+      wait_idle();
+      if (reads_issued != reads_before + 1)
+        error("N4: the line lost to the parity error was not fetched again");
+      for (int t = 0; t < 4; t++)
+        load(line_addr(320 + t, set), 5);
+      wait_quiet(60);
+      if (writes_issued != writes_before)
+        error($sformatf("N4: %0d write-backs after the lost line, expected none", writes_issued - writes_before));
+      check_counters();
+    end
+  endtask
+
+  // N9: only way 0 enabled and held by a slow store miss to C, a load of a failing line of the same set
+  // waits for the way. Its refill fails before C retires, so it claims no way: C is not evicted or
+  // written back, the load gets rsp_err, and C still hits afterwards.
+  task automatic failed_way_pending_miss();
+    logic [39:0] c, bad;
+    longint reads_before;
+    apb_write(REG_WAY_DISABLE, 32'hE);
+    wait_walk_done();
+    fabric_fast();
+    for (int round = 0; round < 3; round++) begin
+      c = line_addr(330 + round, 50 + round);
+      bad = line_addr(read_error_tag(10 + round), 50 + round);
+      line_latency[c[39:6]] = 80;
+      store(c + 40'(8 * round), 3);
+      load(bad + 40'(8 * round), 3, 2 * round);
+      wait_quiet(20);
+      if (writes_of_line.exists(c[39:6]))
+        error("N9: the failed miss evicted and wrote back the line that held its set's only way");
+      reads_before = reads_issued;
+      load(c, 5, 0, 1'b1);
+      wait_idle();
+      if (reads_issued != reads_before)
+        error("N9: the line that held the only way was lost to a failed miss");
+    end
+    apb_write(REG_WAY_DISABLE, 32'h0);
+    wait_walk_done();
   endtask
 
   // error responses and parity
@@ -1758,6 +2085,139 @@ module l1d_tb;
       load(line_addr(91, 24 + i) + 40'd32, 5, 0, 1'b1);
     end
     check_counters();
+
+    failed_way_pending_miss();
+    check_counters();
+    parity_with_waiting_store();
+  endtask
+
+  // N5 and N11: way 1 is walked while seven slow misses hold their entries, so walk probes and
+  // requests compete for the last one. Requests come at random gaps and include loads of the lines
+  // being walked (a walk probe's entry takes no joins) and of a line whose tag went bad ahead of
+  // the walk (its probe finds it invalid). Every request must be answered with the right data.
+  task automatic walk_with_one_free_entry();
+    logic [39:0] line;
+    int set;
+    core_reset();
+    settle(8);
+    fabric_fast();
+    for (int s = 0; s < 128; s++) begin
+      load(line_addr(400, s), 5);
+      if (s % 2 == 0)
+        store(line_addr(401, s) + 40'(8 * (s % 8)), 3);
+      else
+        load(line_addr(401, s), 5);
+    end
+    wait_quiet(5);
+
+    apb_write(REG_WAY_DISABLE, 32'h2);
+    flip_tag_bits(0, 127, 64'h10 << 32);
+    load(line_addr(400, 127), 5, 0, 1'b1);
+    parity_expected++;
+    for (int b = 0; b < 7; b++) begin
+      line = line_addr(410, 2 * b + 1);
+      line_latency[line[39:6]] = 500;
+      load(line, 5);
+    end
+    for (int k = 0; k < 60; k++) begin
+      set = rnd_range(0, 126);
+      case (k % 4)
+        0: load(line_addr(420 + k, set), 5, rnd_range(1, 6));
+        1: store(line_addr(420 + k, set) + 40'(8 * rnd_range(0, 7)), 3, rnd_range(1, 6));
+        2: load(line_addr(401, set) + 40'(32 * rnd_range(0, 1)), 5, rnd_range(1, 6));
+        default: load(line_addr(400, set), 3, rnd_range(1, 6));
+      endcase
+    end
+    wait_idle();
+    wait_walk_done();
+    apb_write(REG_WAY_DISABLE, 32'h0);
+    wait_walk_done();
+    check_counters();
+  endtask
+
+  // N11: a miss waiting for a way of its set when that way is disabled. Its mask was sampled before
+  // the write, so it may still claim the way, and the walk then empties it. Nothing may hang.
+  task automatic disable_under_way_pending_miss();
+    longint reads_before;
+    fabric_fixed(60);
+    for (int t = 0; t < 5; t++)
+      load(line_addr(430 + t, 90), 5);
+    wait_idle_requests();
+    apb_write(REG_WAY_DISABLE, 32'h1);
+    wait_idle();
+    wait_walk_done();
+    fabric_fast();
+    reads_before = reads_issued;
+    for (int t = 0; t < 5; t++) begin
+      load(line_addr(430 + t, 90), 5);
+      wait_quiet(5);
+    end
+    if (reads_issued - reads_before < 2)
+      error("N11: five lines of one set resident with way 0 disabled");
+    apb_write(REG_WAY_DISABLE, 32'h0);
+    wait_walk_done();
+  endtask
+
+  // N10: way 2 is disabled again while the walk still runs for way 3. Way 2 holds a dirty line in every
+  // set and W is slowed, so the walk is seen at the port through its write-backs. Way 2 is enabled
+  // again once the walk has passed set 8, a miss to set 5 is taken into way 2, and way 2 is disabled
+  // again. Way 3 is clean below set 64, so requests get miss entries while the walk crosses those sets,
+  // and dirty above, so the walk is still running at the second disable. After STATUS.WALK falls no
+  // line of ways 2 and 3 may hit.
+  task automatic redisable_during_walk();
+    logic [31:0] status;
+    longint reads_before;
+    int walked;
+    core_reset();
+    settle(8);
+    fabric_fast();
+    for (int s = 0; s < 128; s++) begin
+      load(line_addr(500, s), 5);
+      load(line_addr(501, s), 5);
+      store(line_addr(502, s) + 40'(8 * (s % 8)), 3);
+      if (s < 64)
+        load(line_addr(503, s), 5);
+      else
+        store(line_addr(503, s) + 40'(8 * (s % 8)), 3);
+    end
+    wait_quiet(5);
+
+    w_ready_pct = 25;
+    written_lines.delete();
+    apb_write(REG_WAY_DISABLE, 32'hC);
+    walked = 0;
+    for (int i = 0; i < 20000 && walked < 8; i++) begin
+      @(posedge clk);
+      foreach (written_lines[k])
+        if (int'(written_lines[k][6:0]) > walked)
+          walked = int'(written_lines[k][6:0]);
+    end
+    if (walked < 8)
+      error("N10: the walk of ways 2 and 3 never reached set 8");
+    apb_write(REG_WAY_DISABLE, 32'h8);
+    load(line_addr(510, 5), 5);
+    wait_idle_requests();
+    settle(20);
+    read_status(status);
+    if (!status[STATUS_WALK])
+      error("N10: the walk ended before way 2 was disabled again, so the case was not reached");
+    apb_write(REG_WAY_DISABLE, 32'hC);
+    wait_walk_done();
+    w_ready_pct = 100;
+    wait_quiet(5);
+
+    reads_before = reads_issued;
+    for (int s = 0; s < 128; s++) begin
+      load(line_addr(502, s), 5);
+      load(line_addr(503, s) + 40'd32, 5);
+    end
+    load(line_addr(510, 5), 5);
+    wait_quiet(5);
+    if (reads_issued - reads_before != 257)
+      error($sformatf("N10: %0d of 257 lines of ways 2 and 3 still hit after the walk", 257 - (reads_issued - reads_before)));
+    apb_write(REG_WAY_DISABLE, 32'h0);
+    wait_walk_done();
+    check_counters();
   endtask
 
   // way disable
@@ -1854,6 +2314,10 @@ module l1d_tb;
     if (refetched != 0)
       error($sformatf("%0d refetches after way 2 was enabled again", refetched));
     check_counters();
+
+    disable_under_way_pending_miss();
+    walk_with_one_free_entry();
+    redisable_during_walk();
   endtask
 
   // core reset alone
