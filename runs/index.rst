@@ -27,6 +27,25 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - not run
      - 24,207 um2 (62%)
 
+   * - :doc:`place_second`
+     - ``172d023``, ``f79dab7``
+     - detailed placement, worst 5% repaired
+     - -153.8
+     - -0.208
+     - -7.4 (ideal clocks)
+     - not run
+     - not run
+     - 23,699 um2 (61%)
+   * - :doc:`place_second`
+     - ``534038b``
+     - detailed placement, worst 5% repaired
+     - -0.96
+     - -0.0016
+     - -7.4 (ideal clocks)
+     - not run
+     - not run
+     - 23,705 um2 (61%)
+
 Records
 -------
 
@@ -35,4 +54,5 @@ Records
 
    flow_bringup
    place_first
+   place_second
    bench_first

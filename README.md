@@ -12,25 +12,27 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The design is **not signed off**: the placed design misses the clock by a wide
-margin and the later stages have not run. Each figure names the commit and the
-run that gave it.
+The design is **not signed off**. It is placed and meets setup at the slow
+corner to within a picosecond before the clock tree; the tree, routing, GDS
+and the full sign-off run have not been run on it yet. Each figure names the
+commit and the run that gave it.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | WNS -662.1 ps, TNS -1,858 ns (placed, no timing repair) | `cff4a51`, runs/place_first |
-| Hold at SS and FF | >= 0 | -3.6 ps at SS with ideal clocks; FF not run | `cff4a51`, runs/place_first |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `cff4a51`, bench run test=workload |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `cff4a51`, bench run test=workload |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.101 | `c51a951`, bench run test=miss |
-| Starting utilization | 53% | 53.0% (core 242.568 x 161.730 um) | `cff4a51`, runs/place_first |
-| SLVT share of cells | <= 32% | 1.5% | `cff4a51`, runs/place_first |
-| Max transition, data and clock | 70 ps, 45 ps | data: one pin at 76 ps after placement; clock: no tree yet | `cff4a51`, runs/place_first |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | WNS -0.96 ps, TNS -1.6 ps, 2 endpoints (placed, ideal clocks) | `534038b`, runs/place_second |
+| Hold at SS and FF | >= 0 | -7.4 ps at SS with ideal clocks; FF not run | `534038b`, runs/place_second |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `831060b`, bench run test=workload |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `831060b`, bench run test=workload |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `831060b`, bench run test=miss |
+| Starting utilization | 53% | 53.0% (core 241.164 x 160.650 um) | `534038b`, runs/place_second |
+| SLVT share of cells | <= 32% | 2.0% (1,675 of 84,595 placed cells) | `534038b`, runs/place_second |
+| Max transition, data and clock | 70 ps, 45 ps | data: two pins at 78.6 ps after placement; clock: no tree yet | `534038b`, runs/place_second |
+| Max fanout | 24 | met after placement repair | `534038b`, runs/place_second |
 | Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | no tree yet | |
 | Static IR drop | <= 3% per rail | not run | |
-| Standard cells | about 48,000 (estimate) | 67,979 after synthesis | `cff4a51`, runs/place_first |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `9b1b76a`, runs/bench_first |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.6% branches | `9b1b76a`, runs/bench_first |
+| Standard cells | about 48,000 (estimate) | 64,930 after synthesis with `SB_ENTRIES` = 5 | `172d023`, runs/place_second |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `831060b`, runs/bench_first |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.6% branches | `831060b`, runs/bench_first |
 
 Open items are listed with their figures in `signoff/pending`. The level is
 flat, so flat timing across a hierarchy does not apply.
