@@ -51,5 +51,30 @@ the ``default`` arms of the fill and eviction state machines, two branches of
 the APB slave that need a reset to cut a register handshake in flight, and two
 saturation branches of the sleep controller's 16-bit counters.
 
-These figures were taken while the core was being changed for timing; they
-are repeated on the committed core in the run table.
+These figures were taken while the core was being changed for timing.
+
+After the core changes
+----------------------
+
+With the pipelined core (``534038b``, five store-buffer entries) and the
+directed cases for the third review's findings (``831060b``), every run passes
+in 3.1 s of simulation. Built against the core before its fixes, the cases for
+N2, N6, N9 and N10 fail (for example 0.803 requests a cycle on one row against
+1.0); the cases for N1, N3, N4, N5 and N11 pass on both, as those findings
+were errors of the documents, so they have not been seen to fail.
+
+=============================  ==========================================
+check (``831060b``)            result
+=============================  ==========================================
+hit_gbps, latency              27.18 GB/s, 5 cycles
+store-only rate                22.51 GB/s (five store-buffer entries)
+dirty_miss_lines_per_cycle     0.113 (goal 0.125, listed as open)
+mutants, all modules           26 of 30 (86.7%), one more proved equivalent
+mutants, control logic         17 of 20 (85%)
+coverage                       99.8% of lines, 98.6% of branches
+=============================  ==========================================
+
+The draw moved with the core's changes. Its survivors (a tag bit of the fill
+stuck at 0, an admission count stuck at one, the reset of the miss entries'
+age matrix, and a tag-read qualifier of the parity check) still need better
+tests.
