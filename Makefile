@@ -123,3 +123,120 @@ model:
 	  cc -std=c11 -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread && \
 	  timeout 300 build/model/$$name || exit 1; \
 	done
+
+# clock tree, then timing repair against the built tree
+CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_UM MACRO_CLOCK_LEVELS \
+               MACRO_CLOCK_BUFFER MACRO_CLOCK_GATE
+CTS_REPAIR_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS CTS_REPAIR_TNS_PCT CTS_SETUP_ITERATIONS
+ROUTE_SETTINGS = $(KIT_SETTINGS) SDC_FUNC MIN_CLOCK_TRUNK_LAYER ROUTING_ADJUSTMENT ROUTE_ITERATIONS
+FINAL_SETTINGS = $(KIT_SETTINGS) SDC_FUNC FILL_CELLS
+GDS_SETTINGS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS CELL_GDS
+
+define cts_stages
+	@STAGE_INPUT=$(RESULTS)/3_place.odb $(STAGE) cts \
+	  --inputs flow/cts.tcl $(LOAD) $(SDC) $(RESULTS)/3_place.odb --settings $(CTS_SETTINGS) \
+	  --outputs $(RESULTS)/4_1_cts.odb -- $(OPENROAD) flow/cts.tcl
+	@STAGE_INPUT=$(RESULTS)/4_1_cts.odb $(STAGE) cts_setup \
+	  --inputs flow/cts_repair.tcl $(LOAD) $(SDC) $(RESULTS)/4_1_cts.odb --settings $(CTS_REPAIR_SETTINGS) \
+	  --outputs $(RESULTS)/4_2_cts_setup.odb -- $(OPENROAD) flow/cts_repair.tcl
+	@STAGE_INPUT=$(RESULTS)/4_2_cts_setup.odb $(STAGE) cts_hold \
+	  --inputs flow/cts_hold.tcl $(LOAD) $(SDC) $(RESULTS)/4_2_cts_setup.odb --settings $(CTS_REPAIR_SETTINGS) \
+	  --outputs $(RESULTS)/4_cts.odb -- $(OPENROAD) flow/cts_hold.tcl
+endef
+
+define route_stages
+	@STAGE_INPUT=$(RESULTS)/4_cts.odb $(STAGE) global_route \
+	  --inputs flow/global_route.tcl $(LOAD) $(SDC) $(RESULTS)/4_cts.odb --settings $(ROUTE_SETTINGS) \
+	  --outputs $(RESULTS)/5_1_grt.odb -- $(OPENROAD) flow/global_route.tcl
+	@STAGE_INPUT=$(RESULTS)/5_1_grt.odb $(STAGE) detail_route \
+	  --inputs flow/detail_route.tcl $(LOAD) $(SDC) $(RESULTS)/5_1_grt.odb --settings $(ROUTE_SETTINGS) \
+	  --outputs $(RESULTS)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
+endef
+
+# fill, the final database, DEF, netlist and constraints, then the GDS
+define final_stages
+	@STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) final \
+	  --inputs flow/final.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(FINAL_SETTINGS) \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
+	  -- $(OPENROAD) flow/final.tcl
+	@$(STAGE) gds --inputs flow/stream_gds.py $(RESULTS)/6_final.def --settings $(GDS_SETTINGS) \
+	  --outputs $(RESULTS)/6_final.gds -- klayout -zz -r flow/stream_gds.py \
+	    -rd def_file=$(RESULTS)/6_final.def -rd gds_files="$(CELL_GDS)" -rd gds_out=$(RESULTS)/6_final.gds
+endef
+
+.PHONY: cts route final gds do-cts do-route do-final
+cts: place
+	$(cts_stages)
+do-cts:
+	$(cts_stages)
+route: cts
+	$(route_stages)
+do-route:
+	$(route_stages)
+final: route
+	$(final_stages)
+do-final:
+	$(final_stages)
+gds: final
+
+# hand-off views: LEF abstract, SPEF, Liberty at the slow and fast corners
+VIEWS = $(RESULTS)/l1d.lef $(RESULTS)/l1d.spef $(RESULTS)/l1d_slow.lib $(RESULTS)/l1d_fast.lib
+VIEW_SETTINGS = $(KIT_SETTINGS) SDC_FUNC VIEW CORNERS
+
+.PHONY: views do-views
+views: final
+	$(MAKE) do-views
+do-views: $(VIEWS)
+
+$(RESULTS)/l1d.lef: $(RESULTS)/6_final.odb
+	@VIEW=lef STAGE_INPUT=$< $(STAGE) view_lef --inputs flow/write_views.tcl $(LOAD) $< --settings $(VIEW_SETTINGS) \
+	  --outputs $@ -- $(OPENROAD) flow/write_views.tcl
+$(RESULTS)/l1d.spef: $(RESULTS)/6_final.odb
+	@VIEW=spef STAGE_INPUT=$< $(STAGE) view_spef --inputs flow/write_views.tcl $(LOAD) $(SDC) $< --settings $(VIEW_SETTINGS) \
+	  --outputs $@ -- $(OPENROAD) flow/write_views.tcl
+$(RESULTS)/l1d_%.lib: $(RESULTS)/6_final.odb
+	@VIEW=lib CORNERS=$* STAGE_INPUT=$< $(STAGE) view_lib_$* --inputs flow/write_views.tcl $(LOAD) $(SDC) $< \
+	  --settings $(VIEW_SETTINGS) --outputs $@ -- $(OPENROAD) flow/write_views.tcl
+
+# the project's own checks on the final layout and netlist
+PORT_SKEW_INPUT ?= $(RESULTS)/6_final.odb
+PORT_SKEW_SDC ?= $(SDC_FUNC)
+PORT_SKEW_MAX_SLEW_PS ?= 45
+SCAN_CHAIN_REPORT ?= $(REPORTS_DIR)/scan_chains.txt
+MACRO_MODELS = tb/l1d_fault_pkg.sv $(wildcard tb/models/*.sv)
+OWN_CHECKS = check-trunk check-vt-share check-port-skew scan-shift-sim xprop-sim
+
+.PHONY: own-checks $(OWN_CHECKS) $(addprefix do-,$(OWN_CHECKS))
+own-checks: $(OWN_CHECKS)
+$(filter-out xprop-sim,$(OWN_CHECKS)): final
+	$(MAKE) do-$@
+xprop-sim: do-xprop-sim
+
+do-check-trunk:
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; python3 scripts/check_trunk.py $(RESULTS)/6_final.odb --min-pct $(TRUNK_SHARE_PCT) | tee $(REPORTS_DIR)/trunk.txt
+do-check-vt-share:
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; python3 scripts/check_vt_share.py $(RESULTS)/6_final.v --max-pct $(SLVT_LIMIT_PCT) | tee $(REPORTS_DIR)/vt_share.txt
+do-check-port-skew:
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; STAGE_INPUT=$(PORT_SKEW_INPUT) PORT_SKEW_SDC=$(PORT_SKEW_SDC) PORT_SKEW_MAX_SLEW_PS=$(PORT_SKEW_MAX_SLEW_PS) \
+	  $(OPENROAD) scripts/check_port_skew.tcl | tee $(REPORTS_DIR)/port_skew.txt
+do-scan-shift-sim:
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(SCAN_CHAIN_REPORT) --models $(MACRO_MODELS) \
+	  --work $(FLOW_DIR)/scan_shift | tee $(REPORTS_DIR)/scan_shift.txt
+do-xprop-sim:
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; python3 scripts/xprop_sim.py --work $(FLOW_DIR)/xprop | tee $(REPORTS_DIR)/xprop.txt
+
+# Full rebuild to GDS and the views, then sign-off and the own checks.
+# It takes hours, so it runs outside CI. Both parts run, and either failing fails the target.
+SIGNOFF_OUT ?= build/signoff_full
+
+.PHONY: signoff
+signoff: views
+	status=0; \
+	signoff run signoff/l1d.toml -j 4 -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -73,3 +73,31 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
 export SETUP_MARGIN_PS = 0
 export REPAIR_TNS_PCT = 5
 export SLVT_LIMIT_PCT = 32
+
+# clock tree
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_MAX_WIRE_UM = 60
+# macro clock pins hang this many levels above the flops' leaf buffers
+export MACRO_CLOCK_LEVELS = 2
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
+
+# timing repair after the tree
+export CTS_REPAIR_TNS_PCT = 5
+export CTS_SETUP_ITERATIONS = 0
+export HOLD_MARGIN_PS = 10
+
+# routing
+export MIN_CLOCK_TRUNK_LAYER = M5
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_ITERATIONS = 64
+
+# fill and GDS
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# own checks
+export TRUNK_SHARE_PCT = 95

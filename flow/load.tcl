@@ -15,12 +15,19 @@ suppress_message STA 1212
 
 # Timing views. The RVT buffer library is read only because the
 # port drivers name BUFx4_ASAP7_75t_R.
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(DRIVER_LIB_SLOW) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
+# A timing view is written with one corner loaded (CORNERS), because with
+# both loaded the fast view gets the slow clock-to-output.
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "slow fast"}]
+define_corners {*}$corners
+if {"slow" in $corners} {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(DRIVER_LIB_SLOW) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(DRIVER_LIB_FAST) $::env(MACRO_LIBS)] {
-  read_liberty -corner fast $lib
+if {"fast" in $corners} {
+  foreach lib [concat $::env(FAST_LIBS) $::env(DRIVER_LIB_FAST) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
 }
 
 if {[file extension $::env(STAGE_INPUT)] ne ".odb"} {

@@ -1,10 +1,14 @@
 include = "signoff/l1d.limits.toml"
 design = "design.json"
 
+# the flow's build folder (FLOW_DIR), -D flow=... for another run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/results/1_synth.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

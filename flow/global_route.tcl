@@ -1,0 +1,48 @@
+# Global routing, with the clock trunk on the upper layers
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# Trunk nets are the clock nets that drive another buffer or inverter of
+# the tree. They get double width and spacing, and the clock layer range,
+# which the global router gives only to clock nets that are not leaves.
+set trunk_layers $::env(MIN_CLOCK_TRUNK_LAYER):$::env(MAX_ROUTING_LAYER)
+create_ndr -name clock_trunk -spacing [list $trunk_layers *2] -width [list $trunk_layers *2]
+
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 1
+    }
+  }
+  if {$trunk} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock trunk nets: $trunk_nets on $trunk_layers"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt -verbose
+
+# ASAP7's technology has no antenna rules, so this only confirms it.
+check_antennas -report_file $reports/5_antennas.txt
+
+estimate_parasitics -global_routing
+report_tns -digits 1 > $reports/5_global_route_timing.txt
+report_wns -digits 1 >> $reports/5_global_route_timing.txt
+report_worst_slack -max -digits 1 >> $reports/5_global_route_timing.txt
+report_worst_slack -min -digits 1 >> $reports/5_global_route_timing.txt
+report_clock_skew -digits 1 >> $reports/5_global_route_timing.txt
+puts [exec cat $reports/5_global_route_timing.txt]
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
