@@ -57,7 +57,13 @@ which `.ci/run` calls after installing what it needs. It runs the sign-off's
 suite, the flow through global placement with its constraint, macro and supply
 checks, the early sign-off on the placed database, and the floorplan and scan
 check. `make model` runs the Murphi models (outside CI), and `make place`
-takes the flow through detailed placement.
+takes the flow through detailed placement. `make cts`, `make route`,
+`make final` and `make views` continue to the clock tree, routing, GDS and the
+hand-off views, and `make signoff` rebuilds everything and runs the sign-off
+command and the project's own checks (`make own-checks`). These later stages
+have been run only on the first placement's netlist, where global routing
+ended with an overflow of 4, so no routed database, GDS or full sign-off
+report exists yet.
 
 ## Layout of the repository
 
