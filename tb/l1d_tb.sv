@@ -1358,6 +1358,20 @@ module l1d_tb;
 
     one_way_row_identity();
     check_counters();
+
+    // 256-bit store hits to rows that repeat only every 16 stores, so each one opens an entry. Five
+    // entries give five stores in six cycles (the bound sits just under 5/6), and a 1:1 mix with
+    // loads runs at one a cycle.
+    fabric_fast();
+    warm(1, 0, 8);
+    for (int i = 0; i < 600; i++)
+      store(line_addr(1, i % 8) + 40'(32 * ((i / 8) % 2)), 5, 0, 1'b1);
+    expect_rate("256-bit store hits to changing rows", 600, 0.82);
+    wait_quiet(5);
+    for (int i = 0; i < 600; i++)
+      push(i % 2, 5, line_addr(1, (i / 2) % 8) + 40'(32 * ((i / 16) % 2)), 0, 1'b1);
+    expect_full_rate("256-bit loads and stores to changing rows", 600);
+    check_counters();
   endtask
 
   // N3: only way 0 enabled. Line A holds it, a store (or load) to line B of the same set and half
@@ -1417,6 +1431,24 @@ module l1d_tb;
     $display("%s: %.3f requests a cycle, %0d edges before the first", what, rate, rate_waits);
     if (rate < 1.0 || rate_waits > 1)
       error($sformatf("%s: %.3f requests a cycle after %0d waiting edges, expected 1.0", what, rate, rate_waits));
+  endtask
+
+  // the queued requests from the first acceptance to the last, for streams the store buffer slows
+  task automatic expect_rate(string what, int count, real minimum);
+    real rate;
+    rate_accepts = 0;
+    rate_waits = 0;
+    rate_open = 1'b1;
+    wait_idle_requests();
+    rate_open = 1'b0;
+    if (rate_accepts != count) begin
+      error($sformatf("%s: %0d of %0d requests counted", what, rate_accepts, count));
+      return;
+    end
+    rate = real'(rate_accepts) / real'(rate_last - rate_first + 1);
+    $display("%s: %.3f requests a cycle", what, rate);
+    if (rate < minimum)
+      error($sformatf("%s: %.3f requests a cycle, expected at least %.3f", what, rate, minimum));
   endtask
 
   // tree pseudo-LRU as the specification states it: b0 at the root, b1 for ways 0 and 1, b2 for ways 2 and 3
@@ -1742,6 +1774,41 @@ module l1d_tb;
     end
   endtask
 
+  // Lines whose tags set and clear every one of the 27 tag bits are stored, hit again and evicted.
+  // A tag bit written wrongly at the fill shows as a parity error or a refetch on the hit, and in
+  // the victim tag as a write-back to another line, which the later reload reads back.
+  task automatic tag_bit_patterns();
+    int tags [$];
+    int first_tag;
+    tags.push_back(27'h7FF_FFFF);
+    tags.push_back(27'h555_5555);
+    tags.push_back(27'h2AA_AAAA);
+    for (int b = 0; b < 27; b++) begin
+      tags.push_back(1 << b);
+      tags.push_back(27'h7FF_FFFF ^ (1 << b));
+    end
+
+    fabric_fast();
+    foreach (tags[i])
+      store(line_addr(tags[i], i) + 40'(8 * (i % 8)), 3);
+    wait_quiet(5);
+    foreach (tags[i]) begin
+      load(line_addr(tags[i], i) + 40'(32 * (i % 2)), 5, 0, 1'b1);
+      load(line_addr(tags[i], i) + 40'(8 * (i % 8)), 3, 0, 1'b1);
+    end
+    wait_quiet(5);
+
+    first_tag = next_tag;
+    for (int t = 0; t < 4; t++)
+      foreach (tags[i])
+        load(line_addr(first_tag + t, i), 5);
+    next_tag += 4;
+    wait_quiet(5);
+    foreach (tags[i])
+      load(line_addr(tags[i], i) + 40'(8 * (i % 8)), 3);
+    wait_quiet(5);
+  endtask
+
   // misses, evictions and fills
   task automatic test_miss();
     real unused, miss_rate;
@@ -1847,6 +1914,7 @@ module l1d_tb;
     admission_in_flight();
     hit_rate_under_misses();
     way_pending_not_starved();
+    tag_bit_patterns();
     check_counters();
   endtask
 
