@@ -96,7 +96,7 @@ ci:
 	$(MAKE) -j2 ci-signoff ci-layout
 
 ci-signoff:
-	signoff run signoff/l1d.toml -j 6 --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/l1d.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 ci-layout:
 	python3 -m pytest -q tests
