@@ -74,7 +74,14 @@ mutants, control logic         17 of 20 (85%)
 coverage                       99.8% of lines, 98.6% of branches
 =============================  ==========================================
 
-The draw moved with the core's changes. Its survivors (a tag bit of the fill
-stuck at 0, an admission count stuck at one, the reset of the miss entries'
-age matrix, and a tag-read qualifier of the parity check) still need better
-tests.
+The draw moved with the core's changes. Commit ``d13f117`` answers two of
+its survivors: lines whose tags set and clear every one of the 27 bits catch a
+tag bit stuck at 0 at the fill, and a store-only stream that must run at five
+requests in six cycles (0.834 measured, 0.751 with the mutant) catches an
+admission count stuck at one. The draw then catches 28 of 30 and, in control
+logic, 17 of 20. Two of the control survivors change no output: the reset of
+the miss entries' age matrix is never read, because every pair that is read
+was written after the reset, and the tag-read qualifier of the parity check
+only lets a value refresh in cycles when nothing uses it. The third, an
+errored replay's tag read, is the one described above. Two survivors of the
+first draw remain in the default draw.

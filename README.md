@@ -31,7 +31,7 @@ commit and the run that gave it.
 | Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | no tree yet | |
 | Static IR drop | <= 3% per rail | not run | |
 | Standard cells | about 48,000 (estimate) | 64,930 after synthesis with `SB_ENTRIES` = 5 | `172d023`, runs/place_second |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 (control survivors change no output) | see runs/bench_first |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 (the three control survivors change no output) | `d13f117`, runs/bench_first |
 | RTL coverage | 90% lines and branches | 99.8% lines, 98.6% branches | `831060b`, runs/bench_first |
 
 Open items are listed with their figures in `signoff/pending`. The level is
