@@ -94,6 +94,13 @@ clearance = float(env["TAG_CLEARANCE"]) + spare
 gap_left = left + 2 * data_width + channel
 gap_right = right - 2 * data_width - channel
 row_bottom = top - data_height
+
+# The line buffers are narrower than two M9 strap periods, so their shared
+# edge is set at a fixed phase of the 8 um strap pitch: 0.716 um short of a
+# VDD strap. At some phases the stacks to the M4 supply pins of one of the
+# two were all dropped and its VSS pin was left unconnected (PSM-0069).
+strap_pitch, strap_offset, strap_phase = 8.0, 2.0, 0.716
+buffer_edge = left + strap_offset - strap_phase + round((middle - left - strap_offset + strap_phase) / strap_pitch) * strap_pitch
 placements = [
     (data[0], left, row_bottom, "MY"),
     (data[1], gap_left - data_width, row_bottom, "R0"),
@@ -101,8 +108,8 @@ placements = [
     (data[3], right - data_width, row_bottom, "R0"),
     (tags[0], gap_right - tag_width, top - tag_height, "R0"),
     (tags[1], gap_right - tag_width, top - 2 * tag_height, "R0"),
-    (buffers[0], middle - buffer_width, bottom, "R0"),
-    (buffers[1], middle, bottom, "MY"),
+    (buffers[0], buffer_edge - buffer_width, bottom, "R0"),
+    (buffers[1], buffer_edge, bottom, "MY"),
 ]
 print(f"floorplan: channels {channel:.2f} um, tag strip {clearance:.2f} um")
 
