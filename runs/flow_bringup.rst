@@ -23,6 +23,18 @@ straps are kept in the macro grid, over the macros, where no rails lie
 beneath. An M9 pitch of 21.6 um left the 8.36 um wide line-buffer macros
 without a strap (PDN-0233), which the 8 um pitch cures.
 
+With the outline of the pipelined core (commit ``7dd084d``) the CI run's flow
+checks failed::
+
+    [WARNING PSM-0039] Unconnected instance u_core.u_line_buffer.u_macro_high/VSS at location (125.842um, 15.024um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The outline had shrunk by 1.4 um, which moved the line-buffer pair 0.7 um
+against the M9 strap pitch, and every stack to the M4 supply pins of the east
+macro was dropped. The pair's shared edge is now set 0.716 um short of a VDD
+strap (commit ``eecf36c``), the geometry of the run that passed, and both
+supplies connect again on the same outline.
+
 Synthesis
 ---------
 
