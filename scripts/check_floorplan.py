@@ -155,13 +155,19 @@ def main():
             box = inst.getBBox()
             check.expect(gap[0] <= box.xMin() and box.xMax() <= gap[1], f"macros: tag {index} is not in the gap")
             check.expect(top - box.yMax() <= slack + index * inst.getMaster().getHeight(), f"macros: tag {index} is not stacked flush north")
+    # The pair meets at a fixed phase of the 8 um M9 strap pitch, so its
+    # shared edge may lie up to half a pitch from the middle of the core.
+    strap_pitch = 8.0 * dbu
+    edges = [inst.getBBox().xMax() if half == "low" else inst.getBBox().xMin()
+             for half, inst in zip(("low", "high"), buffers) if inst is not None]
     for half, inst in zip(("low", "high"), buffers):
         if inst is None:
             continue
         box = inst.getBBox()
         check.expect(box.yMin() - core.yMin() <= slack, f"macros: line buffer {half} is not flush with the south edge")
         middle = (core.xMin() + core.xMax()) / 2
-        check.expect(abs((box.xMax() if half == "low" else box.xMin()) - middle) <= slack,
+        edge = box.xMax() if half == "low" else box.xMin()
+        check.expect(abs(edge - middle) <= strap_pitch / 2 + slack and max(edges) - min(edges) <= slack,
                      f"macros: line buffer {half} does not meet its twin at the middle")
 
     # keep-outs: a hard blockage over each macro and its halo, and no cell inside one
