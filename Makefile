@@ -111,18 +111,11 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/stamps
 
 # protocol models, outside CI
-MODELS = $(wildcard model/murphi/*.m)
 
 .PHONY: model
 model:
-	@command -v rumur >/dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
-	@mkdir -p build/model
-	@for model in $(MODELS); do \
-	  name=$$(basename $$model .m); \
-	  rumur $$model --output build/model/$$name.c && \
-	  cc -std=c11 -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread && \
-	  timeout 300 build/model/$$name || exit 1; \
-	done
+	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model/murphi model
 
 # clock tree, then timing repair against the built tree
 CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_UM MACRO_CLOCK_LEVELS \

@@ -43,7 +43,7 @@ The sign-off is the machine's `signoff` command (version 1.6d), which this
 project requires: only its `SIGNOFF PASS` counts as signed off. The flow uses
 Yosys with its built-in `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator,
 Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `make model` needs `rumur` from Debian's packages. Python 3 runs
+`$FLOW_HOME`. `make model` installs `rumur` from Debian's packages when it is missing. Python 3 runs
 the reference model and the own checks; CI installs pytest.
 
 ## Testing
