@@ -73,3 +73,7 @@ Setup is at the slow corner with placement estimates, the 1.113 late derate,
 SLVT and resized 53. The two remaining endpoints miss by under a picosecond.
 Two data pins still show 78.6 ps of slew against 70 ps; repair after the clock
 tree has to clear them. Hold, the tree, routing and IR drop were not run here.
+
+Commit ``eecf36c`` later moved the line-buffer pair by up to 4 um to connect
+its supply pins (see the flow bring-up record). The placement figures above
+were not repeated after that move; only the CI run's global placement was.
