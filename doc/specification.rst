@@ -938,14 +938,19 @@ flops and the compare logic sit at the foot of the gap, so the hit vector
 reaches both channels, and the wake enable reaches the miss-path clock gates,
 over equal distances of about 50 um.
 
-The row takes 4 x 33.25 + 2 x 25 + 22 = 205 um of the 222 um width, which
-leaves about 8 um at each end. Below the row a band 64 um tall runs from west
-to east. It holds the request flops and store aligner at the west edge, the
+The row needs at least 4 x 33.25 + 2 x 25 + 16.72 + 10 = 209.7 um. Ways 0
+and 3 stand flush with the west and east edges, and the width beyond that
+minimum is shared equally by the two channels and the tag strip, which gave
+channels of 35.95 um and a strip of 20.95 um in the 242.6 um core of the
+first placement. Below the row a band about 77 um tall runs from west to
+east. It holds the request flops and store aligner at the west edge, the
 store buffer and the S3 merge in the middle, the aligner and output flops at
 the east edge, and in the south centre the miss path, the line buffer (flush
-south) and the AXI flops beside the AXI pins. The APB domain sits at the west
-end of the band's top, under way 0. Orientations, halos and pin ranges are
-set by scripts that find the macros and ports by query.
+south) and the AXI flops beside the AXI pins. The two line-buffer macros abut
+near the middle, with their shared edge at a fixed phase of the 8 um M9 strap
+pitch so that the via stacks reach the M4 supply pins of both. The APB
+domain sits near its pins over channel A. Orientations, halos and pin ranges
+are set by scripts that find the macros and ports by query.
 
 Pins
 ----
