@@ -118,7 +118,7 @@ model:
 	$(MAKE) -C model/murphi model
 
 # clock tree, then timing repair against the built tree
-CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_UM MACRO_CLOCK_LEVELS \
+CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_REGISTER_ROOT CTS_DELAY_BUFFER CTS_BALANCE_PS CTS_MAX_DELAY_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_UM MACRO_CLOCK_LEVELS \
                MACRO_CLOCK_BUFFER MACRO_CLOCK_GATE
 CTS_REPAIR_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS CTS_REPAIR_TNS_PCT CTS_SETUP_ITERATIONS
 ROUTE_SETTINGS = $(KIT_SETTINGS) SDC_FUNC MIN_CLOCK_TRUNK_LAYER ROUTING_ADJUSTMENT ROUTE_ITERATIONS
@@ -138,10 +138,10 @@ define cts_stages
 endef
 
 define route_stages
-	@STAGE_INPUT=$(RESULTS)/4_cts.odb $(STAGE) global_route \
+	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/4_cts.odb $(STAGE) global_route \
 	  --inputs flow/global_route.tcl $(LOAD) $(SDC) $(RESULTS)/4_cts.odb --settings $(ROUTE_SETTINGS) \
 	  --outputs $(RESULTS)/5_1_grt.odb -- $(OPENROAD) flow/global_route.tcl
-	@STAGE_INPUT=$(RESULTS)/5_1_grt.odb $(STAGE) detail_route \
+	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_1_grt.odb $(STAGE) detail_route \
 	  --inputs flow/detail_route.tcl $(LOAD) $(SDC) $(RESULTS)/5_1_grt.odb --settings $(ROUTE_SETTINGS) \
 	  --outputs $(RESULTS)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
 endef

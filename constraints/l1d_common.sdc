@@ -52,33 +52,55 @@ set apb_scan_in [get_ports {scan_in[15]}]
 set apb_scan_out [get_ports {scan_out[15]}]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+# Port budgets count from the mean clock arrival at the registers. A flow
+# step that repairs setup after the tree may give that arrival as a number
+# (l1d_port_latency, ps by clock), since the timer updates a fixed delay
+# much faster than one with a reference pin (12 s against 3 s a repair
+# step on this block). Sign-off never sets it.
+if {[info exists ::l1d_port_latency]} {
+  set core [list -clock clk]
+  set apb [list -clock pclk]
+} else {
+  set core [at_mean_arrival clk]
+  set apb [at_mean_arrival pclk]
+}
+proc l1d_in {clock value} {
+  if {[info exists ::l1d_port_latency]} {
+    return [expr {$value + [dict get $::l1d_port_latency $clock]}]
+  }
+  return $value
+}
+proc l1d_out {clock value} {
+  if {[info exists ::l1d_port_latency]} {
+    return [expr {$value - [dict get $::l1d_port_latency $clock]}]
+  }
+  return $value
+}
 set core_half [expr {[get_property [get_clocks clk] period] / 2.0}]
 set apb_half [expr {[get_property [get_clocks pclk] period] / 2.0}]
 
 if {$l1d_mode eq "func"} {
   # west: requests
-  set_input_delay {*}$core -max 530 [l1d_inputs req_*]
-  set_input_delay {*}$core -min 0 [l1d_inputs req_*]
-  set_output_delay {*}$core -max 470 [l1d_outputs req_*]
-  set_output_delay {*}$core -min 0 [l1d_outputs req_*]
+  set_input_delay {*}$core -max [l1d_in clk 530] [l1d_inputs req_*]
+  set_input_delay {*}$core -min [l1d_in clk 0] [l1d_inputs req_*]
+  set_output_delay {*}$core -max [l1d_out clk 470] [l1d_outputs req_*]
+  set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs req_*]
 
   # east: responses
-  set_output_delay {*}$core -max 470 [l1d_outputs rsp_*]
-  set_output_delay {*}$core -min 0 [l1d_outputs rsp_*]
+  set_output_delay {*}$core -max [l1d_out clk 470] [l1d_outputs rsp_*]
+  set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs rsp_*]
 
   # south: AXI4 master
-  set_input_delay {*}$core -max 640 [l1d_inputs axi_*]
-  set_input_delay {*}$core -min 0 [l1d_inputs axi_*]
-  set_output_delay {*}$core -max 640 [l1d_outputs axi_*]
-  set_output_delay {*}$core -min 0 [l1d_outputs axi_*]
+  set_input_delay {*}$core -max [l1d_in clk 640] [l1d_inputs axi_*]
+  set_input_delay {*}$core -min [l1d_in clk 0] [l1d_inputs axi_*]
+  set_output_delay {*}$core -max [l1d_out clk 640] [l1d_outputs axi_*]
+  set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs axi_*]
 
   # north: APB4 slave
-  set_input_delay {*}$apb -max 5000 [l1d_inputs apb_*]
-  set_input_delay {*}$apb -min 0 [l1d_inputs apb_*]
-  set_output_delay {*}$apb -max 5000 [l1d_outputs apb_*]
-  set_output_delay {*}$apb -min 0 [l1d_outputs apb_*]
+  set_input_delay {*}$apb -max [l1d_in pclk 5000] [l1d_inputs apb_*]
+  set_input_delay {*}$apb -min [l1d_in pclk 0] [l1d_inputs apb_*]
+  set_output_delay {*}$apb -max [l1d_out pclk 5000] [l1d_outputs apb_*]
+  set_output_delay {*}$apb -min [l1d_out pclk 0] [l1d_outputs apb_*]
 
   # resets, timed from their own clock's edge
   set_input_delay 0 -clock clk [get_ports rst_n]
@@ -91,14 +113,14 @@ if {$l1d_mode eq "func"} {
   set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
   # every functional port at half the shift period
-  set_input_delay {*}$core -max $core_half [l1d_inputs {req_* axi_* rst_n}]
-  set_input_delay {*}$core -min 0 [l1d_inputs {req_* axi_* rst_n}]
-  set_output_delay {*}$core -max $core_half [l1d_outputs {req_* rsp_* axi_*}]
-  set_output_delay {*}$core -min 0 [l1d_outputs {req_* rsp_* axi_*}]
-  set_input_delay {*}$apb -max $apb_half [l1d_inputs {apb_* presetn}]
-  set_input_delay {*}$apb -min 0 [l1d_inputs {apb_* presetn}]
-  set_output_delay {*}$apb -max $apb_half [l1d_outputs apb_*]
-  set_output_delay {*}$apb -min 0 [l1d_outputs apb_*]
+  set_input_delay {*}$core -max [l1d_in clk $core_half] [l1d_inputs {req_* axi_* rst_n}]
+  set_input_delay {*}$core -min [l1d_in clk 0] [l1d_inputs {req_* axi_* rst_n}]
+  set_output_delay {*}$core -max [l1d_out clk $core_half] [l1d_outputs {req_* rsp_* axi_*}]
+  set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs {req_* rsp_* axi_*}]
+  set_input_delay {*}$apb -max [l1d_in pclk $apb_half] [l1d_inputs {apb_* presetn}]
+  set_input_delay {*}$apb -min [l1d_in pclk 0] [l1d_inputs {apb_* presetn}]
+  set_output_delay {*}$apb -max [l1d_out pclk $apb_half] [l1d_outputs apb_*]
+  set_output_delay {*}$apb -min [l1d_out pclk 0] [l1d_outputs apb_*]
 
   # rst_n also clears the APB side's view of the core reset, an asynchronous
   # crossing into pclk bounded by one core period
@@ -114,14 +136,14 @@ if {$l1d_mode eq "func"} {
 }
 
 # north: scan, half the period of each chain's clock
-set_input_delay {*}$core -max $core_half $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max $core_half $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$apb -max $apb_half $apb_scan_in
-set_input_delay {*}$apb -min 0 $apb_scan_in
-set_output_delay {*}$apb -max $apb_half $apb_scan_out
-set_output_delay {*}$apb -min 0 $apb_scan_out
+set_input_delay {*}$core -max [l1d_in clk $core_half] $core_scan_in
+set_input_delay {*}$core -min [l1d_in clk 0] $core_scan_in
+set_output_delay {*}$core -max [l1d_out clk $core_half] $core_scan_out
+set_output_delay {*}$core -min [l1d_out clk 0] $core_scan_out
+set_input_delay {*}$apb -max [l1d_in pclk $apb_half] $apb_scan_in
+set_input_delay {*}$apb -min [l1d_in pclk 0] $apb_scan_in
+set_output_delay {*}$apb -max [l1d_out pclk $apb_half] $apb_scan_out
+set_output_delay {*}$apb -min [l1d_out pclk 0] $apb_scan_out
 
 # clock-domain crossings
 source [file join [file dirname [info script]] l1d_crossings.sdc]

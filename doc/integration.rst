@@ -130,9 +130,10 @@ Power
 =====
 
 The block has one supply, ``VDD`` with ``VSS``, on M9 pins over its own
-M8 and M9 grid, and the chip grid connects to these pins. Signals inside use
-M1 to M7 and the grid takes M8 and M9, so the chip should route no signal
-over the block. The static drop inside the block stays within 3% of
+grid (M1 and M2 rails, M9 straps, two-cut via stacks between them), and the
+chip grid connects to these pins. Signals inside use M1 to M7; M8 is left
+empty and the grid takes M9, so the chip should route no signal over the
+block. The static drop inside the block stays within 3% of
 the supply, counted from its M9 pins at the workload's power, so the chip grid
 above them must meet its own share on top of it. The power run's figure and
 the measured drop are in the run records.

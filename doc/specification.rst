@@ -50,7 +50,7 @@ profile. They only tighten the ASAP7 kit, so its decks still apply.
    * - Threshold voltages
      - SLVT on at most 32% of cells, LVT free
    * - Layers
-     - signals on M1 to M7, power grid on M8 and M9
+     - signals on M1 to M7; M8 and M9 kept for the power grid, whose straps are on M9
    * - Starting utilization
      - 53%, outline about 3:2, wider than tall
    * - Static IR drop
@@ -1121,9 +1121,13 @@ synchronisers, and every clock-domain crossing, are bounded by
 Power grid and IR drop
 ======================
 
-The grid is M1 and M2 rails under M8 and M9 straps, with via stacks to the
-rails and to the macros' M4 supply pins. The block's ``VDD`` and ``VSS`` pins
-are on M9.
+The grid is M1 and M2 rails under M9 straps (1.6 um wide, a VDD and a VSS
+strap every 8 um), with via stacks from the rails and from the macros' M4
+supply pins up to M9. Each stack is two cuts wide, so that its landing pads
+on M3 to M8 block a few tracks, not the whole width of the strap, and stay
+within the deck's width rules. M8 carries no strap: it runs parallel to the
+rails, and over the macros its via arrays met the stacks' cuts. The block's
+``VDD`` and ``VSS`` pins are on M9.
 
 The static drop is measured on the workload's power at the typical corner
 (0.7 V), with 4 mW added per data macro, 1.5 mW per tag macro and 1 mW per
@@ -1137,7 +1141,7 @@ estimate until the workload's power run, so the block draws about 73 mA.
    * - Part of the path
      - Drop per rail
      - Share
-   * - M9 pins and M9/M8 mesh
+   * - M9 pins and straps
      - 7 mV
      - 1/3
    * - Via stacks, M1 and M2 rails
@@ -1148,7 +1152,7 @@ estimate until the workload's power run, so the block draws about 73 mA.
      -
 
 The rails carry the largest share because ASAP7 rails are thin. The data
-macros draw about 5.7 mA each through their own stacks, so every M8 strap that
+macros draw about 5.7 mA each through their own stacks, so every M9 strap that
 crosses a macro drops a stack to its M4 pins. The 3% is the block's own share,
 counted from its M9 pins. The chip's grid above them has its own budget, since
 the drops add.

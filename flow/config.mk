@@ -8,7 +8,10 @@ export RESULTS_DIR = $(FLOW_DIR)/results
 export REPORTS_DIR = $(FLOW_DIR)/reports
 export LOG_DIR = $(FLOW_DIR)/logs
 export LIB_DIR = $(FLOW_DIR)/lib
+# Thread counts are fixed, since the tools' results repeat only at a fixed
+# count. Routing takes most of the run and gets more.
 export THREADS = 4
+ROUTE_THREADS = 12
 export MACROS = fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64
 
 # views
@@ -77,6 +80,13 @@ export SLVT_LIMIT_PCT = 32
 # clock tree
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+# the builder's root of the register tree, and the delay that balances it
+# against the gated trees
+export CTS_REGISTER_ROOT = clkbuf_regs_0_clk
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_PS = 8
+export CTS_MAX_DELAY_BUFFERS = 8
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_MAX_WIRE_UM = 60
@@ -87,7 +97,7 @@ export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 
 # timing repair after the tree
 export CTS_REPAIR_TNS_PCT = 5
-export CTS_SETUP_ITERATIONS = 0
+export CTS_SETUP_ITERATIONS = 200
 export HOLD_MARGIN_PS = 10
 
 # routing

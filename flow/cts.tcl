@@ -58,27 +58,64 @@ puts "early clock sinks taken off the tree: [llength $early_sinks]"
 # The tree is built without non-default rules. The trunk gets its own
 # rule before global routing, because repair_timing after the tree stops
 # with ODB-0445 on the builder's rules.
+# Leaves are driven by CTS_LEAF_BUFFER: twenty scan flops and 30 um of
+# wire under a BUFx8 gave 45 to 51 ps at the clock pins at SS, over the
+# 45 ps limit.
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none \
   -dont_use_dummy_load
-repair_clock_nets
 
 # The builder puts the root buffer at the centre of the sinks, far from the
 # pin at the north edge, and the port's own net then breaks the clock slew
-# limit. Each clock port gets a buffer just inside the core.
+# limit. Each clock port gets a chain of root buffers from just inside the
+# core towards the centre of the port net's sinks, one every CTS_MAX_WIRE_UM
+# at most, and every sink of the port net hangs on the last of them. Left
+# to repair_clock_nets, that wire got five BUFx3 on the branch to the
+# clock gates alone, 125 ps that the builder's balancing did not see.
 set core [$block getCoreArea]
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set max_wire [ord::microns_to_dbu $::env(CTS_MAX_WIRE_UM)]
 foreach port {clk pclk} {
+  set port_net [$block findNet $port]
   set pin [lindex [[$block findBTerm $port] getBPins] 0]
   set box [$pin getBBox]
-  set x [expr {[$box xMin] / 2 + [$box xMax] / 2}]
-  set y [expr {min([$box yMin], [$core yMax] - 2000)}]
-  insert_buffer -net $port -buffer_cell $::env(CTS_ROOT_BUFFER) -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_port_$port
+  set x0 [expr {[$box xMin] / 2 + [$box xMax] / 2}]
+  set y0 [expr {min([$box yMin], [$core yMax] - 2000)}]
+  set sinks {}
+  set sx 0
+  set sy 0
+  foreach load [$port_net getITerms] {
+    if {![$load isInputSignal]} continue
+    lappend sinks $load
+    lassign [$load getAvgXY] - lx ly
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+  set x1 [expr {$sx / [llength $sinks]}]
+  set y1 [expr {$sy / [llength $sinks]}]
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($distance) / $max_wire)))}]
+  set driver_net $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $root_master clkbuf_port_${port}_$index]
+    set net [odb::dbNet_create $block clknet_port_${port}_$index]
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / $count}] [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    set driver_net $net
+  }
+  foreach load $sinks {
+    $load connect $driver_net
+  }
+  puts [format "%s: %d root buffers over %.1f um to the centre of %d sinks" $port $count \
+    [ord::dbu_to_microns $distance] [llength $sinks]]
 }
 
 # early sinks on the net above the nearest leaf buffer
@@ -147,13 +184,21 @@ foreach sink $early_sinks {
   }
   set upper_net [[$driver findITerm A] getNet]
 
-  # The buffer stands beside the leaf buffer, which the trunk reaches
-  # already, and drives the rest of the way to the pin.
+  # The buffer stands between the leaf buffer, which the trunk reaches
+  # already, and the pin, so that neither the trunk net nor the buffer's
+  # own net runs the whole distance: at the leaf, a data macro 56 um away
+  # saw 108 ps at its clock pin.
   set inst [$pin getInst]
   if {[[$inst getMaster] isBlock]} {
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
-    $buffer setLocation {*}[$best getLocation]
+    lassign [$best getLocation] leaf_x leaf_y
+    set site_width [[lindex [$block getRows] 0] getSite]
+    set row_height [$site_width getHeight]
+    set site_width [$site_width getWidth]
+    set mid_x [expr {(($leaf_x + $x) / 2) / $site_width * $site_width}]
+    set mid_y [expr {(($leaf_y + $y) / 2) / $row_height * $row_height}]
+    $buffer setLocation $mid_x $mid_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $upper_net
     [$buffer findITerm Y] connect $net
@@ -184,9 +229,106 @@ foreach sink $early_sinks {
     [$upper_net getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-# The port buffers and the early sinks lengthen some trunk nets, so long
-# clock wires are buffered once more.
-repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_UM)
+# The builder balances the gated trees (miss and AXI gates) against the
+# register tree only roughly: on the placed block their flops came 27 ps
+# after the ungated ones on average at SS, and flop-to-flop paths from the
+# gated trees into the register tree took that as lost slack. Moving the
+# gates up the tree spends their enable's cycle instead (ENA slack -164 ps),
+# so the register tree is delayed: delay buffers go in front of its root
+# until its flops' mean arrival at SS is within CTS_BALANCE_PS of that of
+# the gated flops.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set ::register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set ::register_pins [sta::sta_to_db_pin $pin] $pin
+}
+proc slow_arrival {iterm} {
+  if {[dict exists $::register_pins $iterm]} {
+    set pin [dict get $::register_pins $iterm]
+  } else {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+# register clock pins below a net, through tree cells and, when asked, gates
+proc register_sinks {net through_gates} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_tree_cell $inst] || ($through_gates && [string match ICG* $master] && [[$load getMTerm] getName] eq "CLK")} {
+          set below [output_net $inst]
+          if {$below ne "NULL"} {
+            lappend next $below
+          }
+        } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+          lappend found $load
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [slow_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+proc gated_sinks {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [output_net $inst]
+    if {[[$inst findITerm CLK] getNet] eq "NULL" || $gated_net eq "NULL"} continue
+    lappend found {*}[register_sinks $gated_net 1]
+  }
+  return $found
+}
+set register_root [$block findInst $::env(CTS_REGISTER_ROOT)]
+if {$register_root eq "NULL"} {
+  error "no register tree root $::env(CTS_REGISTER_ROOT)"
+}
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set ungated_sinks [register_sinks [$block findNet clk] 0]
+set gated_sinks [gated_sinks]
+for {set index 0} {$index < $::env(CTS_MAX_DELAY_BUFFERS)} {incr index} {
+  sta::worst_slack_cmd max
+  set ungated [mean_arrival $ungated_sinks]
+  set gated [mean_arrival $gated_sinks]
+  puts [format "register tree: %d ungated flops at %.1f ps, %d gated flops at %.1f ps (SS)" \
+    [llength $ungated_sinks] $ungated [llength $gated_sinks] $gated]
+  if {$gated - $ungated < $::env(CTS_BALANCE_PS)} break
+  set input [$register_root findITerm A]
+  set upper [$input getNet]
+  set buffer [odb::dbInst_create $block $delay_master "clkbuf_balance_$index"]
+  set net [odb::dbNet_create $block "clknet_balance_$index"]
+  $buffer setLocation {*}[$register_root getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  estimate_parasitics -placement
+}
+unset_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# No repair_clock_nets here: on the root net it put a BUFx3 and a BUFx2 on
+# the branch to the clock gates alone (82 ps), and the root chain and the
+# macro buffers above already keep each edited net within CTS_MAX_WIRE_UM.
 
 # Every net of both trees is marked as a clock net, so that global
 # routing gives the trunk its clock layers.

@@ -2,9 +2,16 @@
 source flow/load.tcl
 
 # The port budgets count from the mean arrival at the registers once the
-# tree is built, so the constraints are read with the tree in place.
-set ::clock_tree_built 1
+# tree is built. Here that arrival is measured at the slow corner and the
+# constraints are read again with it as a fixed number (l1d_port_latency),
+# since a repair step took four times as long against the reference pins.
 read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::l1d_port_latency [dict create clk [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
+puts "port budgets from the mean arrival at SS: $::l1d_port_latency ps"
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_tns -digits 1
