@@ -200,7 +200,7 @@ MACRO_MODELS = tb/l1d_fault_pkg.sv $(wildcard tb/models/*.sv)
 OWN_CHECKS = check-trunk check-vt-share check-port-skew scan-shift-sim xprop-sim
 
 .PHONY: own-checks $(OWN_CHECKS) $(addprefix do-,$(OWN_CHECKS))
-own-checks: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS) check-floorplan check-placed
 $(filter-out xprop-sim,$(OWN_CHECKS)): final
 	$(MAKE) do-$@
 xprop-sim: do-xprop-sim
@@ -230,6 +230,6 @@ SIGNOFF_OUT ?= build/signoff_full
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/l1d.toml -j 4 -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/l1d.toml -j 8 -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -184,24 +184,30 @@ foreach sink $early_sinks {
   }
   set upper_net [[$driver findITerm A] getNet]
 
-  # The buffer stands between the leaf buffer, which the trunk reaches
-  # already, and the pin, so that neither the trunk net nor the buffer's
-  # own net runs the whole distance: at the leaf, a data macro 56 um away
-  # saw 108 ps at its clock pin.
+  # The buffer stands beside the leaf buffer, which the trunk reaches
+  # already, so the trunk net grows by a few microns only. Placed halfway
+  # to the pin instead, it stretched the trunk net to 139 ps of slew at its
+  # far loads. A pin more than half of CTS_MAX_WIRE_UM away gets a second
+  # buffer halfway: from the leaf alone, a data macro 56 um away saw 108 ps
+  # at its clock pin.
   set inst [$pin getInst]
   if {[[$inst getMaster] isBlock]} {
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     lassign [$best getLocation] leaf_x leaf_y
-    set site_width [[lindex [$block getRows] 0] getSite]
-    set row_height [$site_width getHeight]
-    set site_width [$site_width getWidth]
-    set mid_x [expr {(($leaf_x + $x) / 2) / $site_width * $site_width}]
-    set mid_y [expr {(($leaf_y + $y) / 2) / $row_height * $row_height}]
-    $buffer setLocation $mid_x $mid_y
+    $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $upper_net
     [$buffer findITerm Y] connect $net
+    if {$best_distance > [ord::microns_to_dbu $::env(CTS_MAX_WIRE_UM)] / 2} {
+      set repeater [odb::dbInst_create $block $buffer_master "clkbuf_macro_${index}_far"]
+      set far_net [odb::dbNet_create $block "clknet_macro_${index}_far"]
+      $repeater setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $far_net
+      set net $far_net
+    }
     $pin connect $net
     incr index
   } else {

@@ -69,7 +69,10 @@ foreach corner {slow fast} {
 }
 close $file
 
-report_tns -digits 1 > $reports/4_cts_timing.txt
+set file [open $reports/4_cts_timing.txt w]
+puts $file "scan_en and scan_mode free, as for hold repair: setup here includes the shift paths at the functional period"
+close $file
+report_tns -digits 1 >> $reports/4_cts_timing.txt
 report_wns -digits 1 >> $reports/4_cts_timing.txt
 report_worst_slack -max -digits 1 >> $reports/4_cts_timing.txt
 report_worst_slack -min -digits 1 >> $reports/4_cts_timing.txt

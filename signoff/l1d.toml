@@ -76,6 +76,25 @@ what = "unread_input"
 names = ["apb_pprot", "apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are word registers that ignore the protection bits, and a transfer starts on psel and is held by pready"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+         "axi_arid[3]", "axi_awid[3]"]
+reason = "bursts move whole 64-byte lines, so their addresses are line-aligned, and the AXI IDs are miss entries 0 to 7, so their top bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable field lies in bits 15 to 0 (CTRL, IDLE_THRESHOLD, BREAK_EVEN, WAY_DISABLE); the upper half of a written word is reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid[3]", "axi_rid[3]", "axi_bresp[0]", "axi_rresp[0]", "axi_rlast"]
+reason = "responses carry the miss entry (0 to 7) as their ID, so its top bit is 0; SLVERR and DECERR are told from OKAY by bit 1 alone, since no exclusive access is made; the master counts the four beats of each burst by its ID instead of reading rlast"
+
 # sustained miss rate with every victim dirty, one line per eight cycles (run test=miss)
 [[goal]]
 figure = "bench_dirty_miss_lines_per_cycle"
