@@ -90,8 +90,11 @@ export CTS_MAX_DELAY_BUFFERS = 8
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_MAX_WIRE_UM = 60
-# macro clock pins hang this many levels above the flops' leaf buffers
-export MACRO_CLOCK_LEVELS = 2
+# Macro clock pins hang this many levels above the flops' leaf buffers: the
+# macro buffer is a sibling of the leaf's parent, so the pin is driven at the
+# leaves' level, one level above the flops (R8). Two levels up put four macro
+# buffers on a quarter-die trunk net, whose far loads then saw 117 ps.
+export MACRO_CLOCK_LEVELS = 1
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 
