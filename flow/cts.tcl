@@ -317,7 +317,11 @@ for {set index 0} {$index < $::env(CTS_MAX_DELAY_BUFFERS)} {incr index} {
   set gated [mean_arrival $gated_sinks]
   puts [format "register tree: %d ungated flops at %.1f ps, %d gated flops at %.1f ps (SS)" \
     [llength $ungated_sinks] $ungated [llength $gated_sinks] $gated]
-  if {$gated - $ungated < $::env(CTS_BALANCE_PS)} break
+  set gap [expr {$gated - $ungated}]
+  # Stop within CTS_BALANCE_PS, or where one more buffer would overshoot by
+  # more than the gap left.
+  if {$gap < $::env(CTS_BALANCE_PS) || ($index > 0 && $gap < ($last_gap - $gap) / 2)} break
+  set last_gap $gap
   set input [$register_root findITerm A]
   set upper [$input getNet]
   set buffer [odb::dbInst_create $block $delay_master "clkbuf_balance_$index"]

@@ -43,3 +43,69 @@ LVS result. ``add_pdn_connect -max_columns 2`` now limits each stack to two
 cuts (a rail carries about 10 uA into each stack), and M8 carries no strap.
 Both supplies pass ``check_power_grid`` at the floorplan. Placement timing
 did not move (WNS +1.2 ps, hold -4.8 ps, 23,702 um2 at 61%).
+
+2. The clock tree (commits ``ddf24e2`` to the macro-level change)
+------------------------------------------------------------------
+
+Each try below rebuilt the tree on the same placed database (a scratch
+clone of the placement above) and was read with the port-register script
+(``make do-check-port-skew``) at placement estimates.
+
+Leaves. With BUFx8 leaves driving 20 scan flops over up to 30 um, clock
+pins reached 45 to 51 ps at SS against the 45 ps limit. ``CTS_LEAF_BUFFER``
+= BUFx12f (``-sink_clustering_buffer``) brought the worst clock pin of a
+register to 40.2 ps.
+
+Root. The tree's root buffer stands at the centre of the sinks, 94 um from
+the ``clk`` pin. ``repair_clock_nets`` buffered that wire with five BUFx3 on
+the branch to the clock gates only, so the gated flops came 95 to 100 ps
+after the others, and the worst flop-to-flop path (``miss_valid`` to
+``u_lookup.s4_row``) missed by 122 ps. Each clock port now drives a chain
+of BUFx16f towards the centre of its net's sinks, at most 60 um apart, and
+``repair_clock_nets`` is not run after the tree. A second try that still
+ran it after the macro edits put a BUFx3 and a BUFx2 (82 ps) on the same
+branch.
+
+Gated trees. With the root fixed, the gated flops (2,738 under the miss and
+AXI gates) came 27 ps after the 6,696 ungated ones on average (361.7
+against 334.2 ps at SS). Two ways to close the gap were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Result
+     - Taken
+   * - Move each gate up the tree to the net whose arrival matches
+     - worst setup moved to the gate's enable: ``u_gate_miss`` ENA -164 ps
+     - no
+   * - Clone each gate beside each leaf buffer of its tree (139 clones)
+     - the enable then fans out to 139 gates; after ``repair_design`` its
+       tree missed by 353 ps, and 1,175 endpoints failed
+     - no
+   * - Delay the register tree by buffers in front of its root until its
+       mean meets the gated trees'
+     - one BUFx4: 360.3 against 361.7 ps; TNS from -21.9 to -8.8 ns
+       before repair
+     - yes
+
+Macro clock pins. Hung two levels above the flops, the eight macro buffers
+sat on quarter-die trunk nets; with the buffers placed halfway to their
+pins those nets reached 139 ps of slew at their far loads, and beside their
+leaves still 117 ps (hold stage and clock-tree stage reports). They now
+hang one level above the flops, as R8 words it, and a pin more than 30 um
+from its leaf gets a second buffer halfway.
+
+3. Setup repair after the tree
+------------------------------
+
+``repair_timing`` after the tree first seemed not to progress: its first
+report line stayed at iteration 0 for over ten minutes. Timed on the same
+database, it ran about 12 s a step with the port budgets against their
+reference pins and about 3 s a step with fixed budgets, and the first
+steps, on the clock gates' enable, are the slowest. The setup stage now
+measures the mean arrival at SS, reads the constraints again with it as a
+number (``l1d_port_latency``, which sign-off never sets) and repairs for
+``CTS_SETUP_ITERATIONS`` = 200 steps. On the placed block with the
+delayed register tree this took 596 s and left WNS -7.7 ps and TNS
+-13.5 ps (placement estimates), from WNS -163.3 ps and TNS -6.7 ns.
