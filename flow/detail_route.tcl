@@ -5,10 +5,9 @@ read_sdc $::env(SDC_FUNC)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-# The grid owns M8 and M9, so signals stop at M7.
+# The grid owns M8 and M9, so signals stop at M7 (set_routing_layers in
+# load.tcl; this version of detailed_route refuses its own layer options).
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/5_route_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
