@@ -122,6 +122,7 @@ CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUF
                MACRO_CLOCK_BUFFER MACRO_CLOCK_GATE
 CTS_REPAIR_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS CTS_REPAIR_TNS_PCT CTS_SETUP_ITERATIONS
 ROUTE_SETTINGS = $(KIT_SETTINGS) SDC_FUNC MIN_CLOCK_TRUNK_LAYER ROUTING_ADJUSTMENT ROUTE_ITERATIONS
+ECO_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_REPAIR_TNS_PCT ECO_SETUP_ITERATIONS ROUTE_ITERATIONS
 FINAL_SETTINGS = $(KIT_SETTINGS) SDC_FUNC FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS CELL_GDS
 
@@ -144,12 +145,18 @@ define route_stages
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_1_grt.odb $(STAGE) detail_route \
 	  --inputs flow/detail_route.tcl $(LOAD) $(SDC) $(RESULTS)/5_1_grt.odb --settings $(ROUTE_SETTINGS) \
 	  --outputs $(RESULTS)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
+	$(if $(filter 1,$(ECO)),@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) eco \
+	  --inputs flow/eco.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(ECO_SETTINGS) \
+	  --outputs $(RESULTS)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl)
 endef
+
+# The final stage takes the ECO's database, or the routed one with ECO=0.
+ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
 
 # fill, the final database, DEF, netlist and constraints, then the GDS
 define final_stages
-	@STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) final \
-	  --inputs flow/final.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(FINAL_SETTINGS) \
+	@STAGE_INPUT=$(ROUTED) $(STAGE) final \
+	  --inputs flow/final.tcl $(LOAD) $(SDC) $(ROUTED) --settings $(FINAL_SETTINGS) \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
 	  -- $(OPENROAD) flow/final.tcl
 	@$(STAGE) gds --inputs flow/stream_gds.py $(RESULTS)/6_final.def --settings $(GDS_SETTINGS) \
@@ -225,11 +232,13 @@ do-xprop-sim:
 
 # Full rebuild to GDS and the views, then sign-off and the own checks.
 # It takes hours, so it runs outside CI. Both parts run, and either failing fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which the check 'record' compares against.
 SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/l1d.toml -j 8 -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/l1d.toml -j 8 -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

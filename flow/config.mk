@@ -103,6 +103,11 @@ export CTS_REPAIR_TNS_PCT = 5
 export CTS_SETUP_ITERATIONS = 200
 export HOLD_MARGIN_PS = 10
 
+# timing ECO on the routed database (ECO=0 leaves it out)
+ECO ?= 1
+export ECO_REPAIR_TNS_PCT = 100
+export ECO_SETUP_ITERATIONS = 150
+
 # routing
 export MIN_CLOCK_TRUNK_LAYER = M5
 export ROUTING_ADJUSTMENT = 0.25

@@ -1,0 +1,97 @@
+# Timing ECO on the routed database: setup and hold repair against
+# parasitics extracted from the routed wires, then the changed nets routed
+# again. It runs before fill.
+source flow/load.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Setup is repaired with the port budgets at the mean arrival as a fixed
+# number, as in the clock-tree stage (a repair step is about four times
+# faster than against the reference pins).
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set ::l1d_port_latency [dict create clk [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+proc timing_summary {label} {
+  set file [open $::env(REPORTS_DIR)/5_3_eco_timing.txt a]
+  puts $file "$label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    hold worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  close $file
+}
+file delete $reports/5_3_eco_timing.txt
+timing_summary "routed, extracted"
+
+# what each instance was before the repairs
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# Setup first, in the functional mode with scan held.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal \
+  -repair_tns $::env(ECO_REPAIR_TNS_PCT) -max_iterations $::env(ECO_SETUP_ITERATIONS)
+timing_summary "after setup repair"
+
+# Hold against the reference pins, which are right at both corners, with
+# scan_en and scan_mode free as in the clock-tree stage, so that the shift
+# paths keep their hold too. These two bounds are the constraints' own for
+# a scan-free session (l1d_scan_free).
+unset ::l1d_port_latency
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_delay -ignore_clock_latency 1176 -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
+set_false_path -hold -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_buffer_removal
+timing_summary "after hold repair, scan free (setup then includes the shift paths at the functional period)"
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+timing_summary "after hold repair, functional mode"
+
+detailed_placement
+check_placement -verbose
+
+# Nets of every new, resized or moved instance lose their wires and are
+# routed again.
+set changed_nets {}
+set changed_insts 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed_insts instances new, resized or moved; [dict size $changed_nets] nets routed again"
+global_route -end_incremental
+
+detailed_route \
+  -output_drc $reports/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets remain after the ECO"
+}
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+timing_summary "after the ECO's routing, extracted, functional mode"
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
