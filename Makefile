@@ -14,7 +14,7 @@ SDC = $(SDC_FUNC) $(SDC_SHIFT) constraints/l1d_common.sdc constraints/l1d_crossi
 KIT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS DRIVER_LIB_SLOW DRIVER_LIB_FAST \
                DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS
 
-.PHONY: check-placed openroad-script all lib synth synth-units floorplan place-gp flow-checks place picture early check-floorplan ci ci-signoff ci-layout clean-flow
+.PHONY: check-placed openroad-script all lib synth synth-units floorplan place-gp flow-checks place picture picture-final early check-floorplan ci ci-signoff ci-layout clean-flow
 
 all: place
 
@@ -80,6 +80,12 @@ picture: place
 	  --inputs flow/picture.tcl flow/picture.py $(RESULTS)/3_place.odb --outputs $(REPORTS_DIR)/l1d_placed.png -- \
 	  bash -c '$(OPENROAD) flow/picture.tcl && \
 	    klayout -b -r flow/picture.py -rd boxes=$(REPORTS_DIR)/3_place_boxes.txt -rd image=$(REPORTS_DIR)/l1d_placed.png'
+
+# picture of the final GDS for the README
+picture-final: final
+	@$(STAGE) picture_final --inputs flow/picture_gds.py $(RESULTS)/6_final.gds --outputs $(REPORTS_DIR)/l1d_final.png -- \
+	  klayout -b -r flow/picture_gds.py -rd gds=$(RESULTS)/6_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd image=$(REPORTS_DIR)/l1d_final.png
 
 # early sign-off and the floorplan targets on the placed database
 early: place-gp
@@ -150,7 +156,7 @@ define route_stages
 	  --outputs $(RESULTS)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl)
 endef
 
-# The final stage takes the ECO's database, or the routed one with ECO=0.
+# The final stage takes the ECO's database with ECO=1, or the routed one.
 ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
 
 # fill, the final database, DEF, netlist and constraints, then the GDS

@@ -104,9 +104,17 @@ named as in "Protocol models".
        and write-data slack instead of the read slack.
      - Macro clock pins are taken one tree level higher, about 50 ps early
        at SS and 30 ps at FF. Address and write-data paths keep about
-       200 ps.
-     - The placed and clock-tree runs: hold buffers on macro inputs, macro
-       clock arrival against the flops
+       200 ps. As built, each macro's own buffer hangs beside the leaf's
+       parent, so the pin is driven at the leaves' level, one level above
+       the flops; two levels up overloaded quarter-die trunk nets (117 ps
+       of slew). The macros are therefore not early.
+     - The clock-tree stage on commit ``ef2982c`` (runs/route_first,
+       placement estimates): macro clocks -18.0 to +17.1 ps against the
+       registers' mean at SS and -7.6 to +10.6 ps at FF, not the 50 ps
+       early of the fix; 94 hold buffers on 94 of the 1,494 macro inputs,
+       against the 3,500 cells that the finding feared. Open: the macros
+       are not early, and the write-data paths into the data macros were
+       the worst class before the setup repair (-88 ps).
    * - R9
      - serious
      - One operation won both the tag and the data macros at S1, so a

@@ -103,8 +103,9 @@ export CTS_REPAIR_TNS_PCT = 5
 export CTS_SETUP_ITERATIONS = 200
 export HOLD_MARGIN_PS = 10
 
-# timing ECO on the routed database (ECO=0 leaves it out)
-ECO ?= 1
+# timing ECO on the routed database: ECO=1 runs it between detailed routing
+# and the final stage (not yet the default: it has not completed a run)
+ECO ?= 0
 export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_ITERATIONS = 150
 

@@ -109,3 +109,38 @@ number (``l1d_port_latency``, which sign-off never sets) and repairs for
 ``CTS_SETUP_ITERATIONS`` = 200 steps. On the placed block with the
 delayed register tree this took 596 s and left WNS -7.7 ps and TNS
 -13.5 ps (placement estimates), from WNS -163.3 ps and TNS -6.7 ns.
+
+4. Global route (commit ``ef2982c``, ``make route``)
+----------------------------------------------------
+
+The official run starts from a clean clone: synthesis, floorplan and
+placement as above (WNS +1.2 ps, hold -4.8 ps at placement estimates),
+then the tree, setup repair (WNS -2.7 ps, one endpoint, 782 Vt swaps, 39
+upsizes, 27 buffers), hold repair (5,412 cells, worst hold +6.1 ps at
+placement estimates) and global routing on 12 threads in 667 s with no
+overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              694095        350913           50.56%             0 /  0 /  0
+    M3              943673        366490           38.84%             0 /  0 /  0
+    M4              726359        278860           38.39%             0 /  0 /  0
+    M5              843111        133558           15.84%             0 /  0 /  0
+    M6              725597        178540           24.61%             0 /  0 /  0
+    M7              697778         27985            4.01%             0 /  0 /  0
+    Total          4630613       1336346           28.86%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 932155 um
+
+Against the first netlist's global route, M3 capacity rose from 626,351 to
+943,673 edges with the two-cut stacks, and its use fell from 54.7% to
+38.8%. At global-route parasitics setup was WNS -60.8 ps and TNS
+-958 ps, and hold -23.2 ps; the worst setup path was the miss gate's
+enable, whose gate is clocked at 108 ps against 406 ps at its launching
+flop.
+
+The hold stage's own clock report still shows 100 clock-buffer inputs
+over 70 ps at SS (placement estimates, worst 95.5 ps at
+``clkbuf_leaf_128_clk_regs/A``): the builder's upper levels drive up to
+14 BUFx12f leaves over 100 um or more. A scratch trial with
+``-distance_between_buffers 40`` gave 413 clock pins over 45 ps against
+421; with BUFx8 to BUFx16f only as well, 337 (worst 88.8 ps). Neither is
+taken; the tree's upper levels are open.
