@@ -11,7 +11,7 @@ export LIB_DIR = $(FLOW_DIR)/lib
 # Thread counts are fixed, since the tools' results repeat only at a fixed
 # count. Routing takes most of the run and gets more.
 export THREADS = 4
-ROUTE_THREADS = 12
+ROUTE_THREADS = 14
 export MACROS = fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64
 
 # views
@@ -112,7 +112,11 @@ export ECO_SETUP_ITERATIONS = 150
 # routing
 export MIN_CLOCK_TRUNK_LAYER = M5
 export ROUTING_ADJUSTMENT = 0.25
-export ROUTE_ITERATIONS = 64
+# Detailed routing stops after this many iterations. With 64 it had not
+# converged after seven (1,234 violations, nearly all Rect Only on M5,
+# falling by a tenth an iteration), so the first pass takes the routed
+# database as it stands after seven and lists what is left.
+export ROUTE_ITERATIONS = 7
 
 # fill and GDS
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -46,6 +46,16 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - not run
      - 23,705 um2 (61%)
 
+   * - :doc:`route_first`
+     - ``172d023``, ``ef2982c`` to ``5ad1ba6``
+     - clock tree, global route, detailed route in progress
+     - -2.7 (tree, placement estimates); -60.8 (global route)
+     - -0.0027; -0.958
+     - +6.1 (tree); -23.2 (global route)
+     - 0
+     - @@DRC@@
+     - 24,277 um2 (63%) after hold repair
+
 Records
 -------
 
@@ -56,3 +66,4 @@ Records
    place_first
    place_second
    bench_first
+   route_first

@@ -144,3 +144,105 @@ over 70 ps at SS (placement estimates, worst 95.5 ps at
 ``-distance_between_buffers 40`` gave 413 clock pins over 45 ps against
 421; with BUFx8 to BUFx16f only as well, 337 (worst 88.8 ps). Neither is
 taken; the tree's upper levels are open.
+
+5. Detailed route (commit ``5ad1ba6``, 12 threads)
+--------------------------------------------------
+
+The first try stopped at once: this version of ``detailed_route`` refuses
+its own layer options (DRT-0509), so the stage now takes M2 to M7 from
+``set_routing_layers``. The second try's pin access took 5 minutes, and
+the violations fell as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 40,949
+     - 18.4
+   * - 1
+     - 14,507
+     - 17
+   * - 2
+     - 11,297
+     - 14
+   * - 3
+     - 3,210
+     - 9.1
+   * - 4
+     - 2,080
+     - 4
+   * - 5
+     - 1,651
+     - 4
+   * - 6
+     - 1,392
+     - 3.6
+
+From iteration 3 on, nearly all of them are ``Rect Only`` on M5 (2,663 of
+3,210, then 1,362 of 1,392): M5 allows rectangles only, and the router's
+wires there join into other shapes. M5 carries the clock trunk with its
+double-width rule, and a via's landing pad on a double-width wire is the
+likely source; that is a reading of the marker counts, not yet confirmed
+on the markers' places. @@DRT_END@@
+
+6. Sign-off's logic checks on the final netlist
+------------------------------------------------
+
+Detailed routing changes no cell, so the netlist of the hold-repaired tree
+database is the final netlist. The sign-off's logic checks ran on it while
+routing went on (``signoff run --only size,gatesim,equiv,rtl,structure,crossings``,
+``-D flow`` pointing at a folder with that database as the final one)::
+
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  equiv        6 of 6 items passed, 127 s
+            note: compared only with scan_en = 0
+    PASS  crossings    7 of 7 items passed, 131 s
+    FAIL  gatesim      23 of 24 items passed, 582 s
+            fail final/test=miss: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 30006 (35287644): N6: 1 later misses of set 122 answered ahead of a miss waiting for a way
+    FAIL  rtl          3 of 6 items passed, 1471 s
+            fail outputs: 3 of 587 outputs differ from the RTL: axi_awid[0], axi_awid[1], axi_awid[2]
+            fail registers: 5120 of 9270 registers' next states differ from the RTL
+            fail macros: 1070 of 1504 macro inputs differ from the RTL
+            note: 301 registers of the RTL have no partner: u_core.u_lookup.line_dirty[127][2], ...
+            note: 306 registers of the final netlist have no partner: _119275_, _119276_, ...
+    figures: synth_cells=64922
+
+The structure check first failed on 14 constant outputs and 23 unread inputs
+that the design means (line-aligned burst addresses, the top bit of the
+3-bit miss IDs, the reserved upper half of written APB words, ``rlast`` and
+``resp[0]``); they are listed under ``[[allow]]`` with their reasons.
+
+The gate-level failure of test=miss was followed back: the netlists of the
+tree, of placement with timing repair, and of global placement before any
+repair (scan stitched, nets renamed as in the tree stage) fail it the same
+way, and the synthesised netlist passes. The dirty-miss rate of the same
+run reads 0.103 on the final netlist against 0.113 on the synthesised one,
+so the two simulate differently from early in the run, although equiv
+proves them equal. The cause is not found; both it and the ``rtl``
+check's unpaired registers are open in ``signoff/pending``.
+
+7. Port registers and the tree (``scripts/check_port_skew.tcl`` on the hold-repaired tree database of ``ef2982c``, placement estimates)
+---------------------------------------------------------------------------------------------------------------------------------------
+
+::
+
+    group      corner   regs    min ps   mean ps    max ps  skew ps   slew ps
+    west_in    slow      308     333.8     338.2     346.9     13.2      30.7
+    east_out   slow      264     326.8     339.3     348.3     21.5      24.2
+    south_in   slow      624     314.6     332.1     348.2     33.6      40.7
+    south_out  slow      209     318.4     329.1     358.5     40.0      40.7
+    north_in   slow       66      94.7      96.8      99.0      4.3      19.8
+    all_clk    slow     9434     308.4     335.1     360.3     51.9      40.7
+    all_clk    fast     9434     192.7     209.4     229.4     36.7         -
+    all_pclk   slow       93      94.7      97.0     100.9      6.2      25.9
+    port registers and clock pins: 0 failures
+
+The first placed tree of the first session had 94.3 ps of skew over the clk
+registers and its south registers 50 ps late on the gated trees; the root
+chains and the delayed register tree bring them to 51.9 ps and within
+26 ps of the mean. The same session read setup WNS -19.3 ps and hold
++6.1 ps with the reference-pin constraints.
