@@ -11,7 +11,7 @@ export LIB_DIR = $(FLOW_DIR)/lib
 # Thread counts are fixed, since the tools' results repeat only at a fixed
 # count. Routing takes most of the run and gets more.
 export THREADS = 4
-ROUTE_THREADS = 14
+ROUTE_THREADS = 12
 export MACROS = fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64
 
 # views
