@@ -216,14 +216,34 @@ that the design means (line-aligned burst addresses, the top bit of the
 3-bit miss IDs, the reserved upper half of written APB words, ``rlast`` and
 ``resp[0]``); they are listed under ``[[allow]]`` with their reasons.
 
-The gate-level failure of test=miss was followed back: the netlists of the
-tree, of placement with timing repair, and of global placement before any
-repair (scan stitched, nets renamed as in the tree stage) fail it the same
-way, and the synthesised netlist passes. The dirty-miss rate of the same
-run reads 0.103 on the final netlist against 0.113 on the synthesised one,
-so the two simulate differently from early in the run, although equiv
-proves them equal. The cause is not found; both it and the ``rtl``
-check's unpaired registers are open in ``signoff/pending``.
+The gate-level failure of test=miss was followed back with the sign-off's
+``gatesim`` alone on earlier databases of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - test=miss
+   * - synthesis (``1_synth.v``)
+     - pass
+   * - synthesis read into OpenROAD and written back, nothing changed
+     - pass
+   * - floorplan: each flop swapped for its scan twin, same CLK, D and QN
+       nets (compared flop by flop), SE and SI held at 0 for the trial
+     - fail, as below
+   * - global placement, before the stitch (SE and SI held at 0)
+     - fail
+   * - global placement, stitched; placement with repair; the tree
+     - fail
+
+Each failing netlist fails at cycle 30006 with the same N6 count, and the
+dirty-miss rate of the same run reads 0.103 against 0.113, so the two
+simulate differently from early in the run, although equiv proves them
+equal and the RTL passes test=miss from all-zero, all-one and random
+starts. With SE held at 0 the scan twin's Liberty function reduces to
+``q <= D``, the same as the plain flop's. The cause is not found; both it
+and the ``rtl`` check's unpaired registers are open in
+``signoff/pending``.
 
 7. Port registers and the tree (``scripts/check_port_skew.tcl`` on the hold-repaired tree database of ``ef2982c``, placement estimates)
 ---------------------------------------------------------------------------------------------------------------------------------------
