@@ -527,6 +527,7 @@ module l1d_tb;
       end
     end
     present_next();
+    fabric_step();
 
     // stall watchdog: pending work with no transfer on any port
     if (traffic_idle() && fabric_idle())
@@ -829,7 +830,12 @@ module l1d_tb;
     axi_bresp <= response_presenting ? (response_now.failed ? 2'd2 : 2'd0) : 2'(rnd());
   endfunction
 
-  always @(posedge clk) begin
+  // One step of the fabric at each rising edge. It runs from the request
+  // side's edge process, after the cycle count has moved on: as a process
+  // of its own it raced that process for the count and the progress mark,
+  // and the simulator's order between the two changed with the netlist
+  // (a gate-level run of test=miss saw every read burst a cycle off).
+  task automatic fabric_step();
     if (!rst_n) begin
       // the fabric port is reset together with the core
       if (checks_armed && (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready))
@@ -846,7 +852,7 @@ module l1d_tb;
       fabric_write();
       fabric_write_response();
     end
-  end
+  endtask
 
   function automatic void fabric_fast();
     ar_ready_pct = 100;
