@@ -203,6 +203,7 @@ routing went on (``signoff run --only size,gatesim,equiv,rtl,structure,crossings
     PASS  crossings    7 of 7 items passed, 131 s
     FAIL  gatesim      23 of 24 items passed, 582 s
             fail final/test=miss: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 30006 (35287644): N6: 1 later misses of set 122 answered ahead of a miss waiting for a way
+            (before the bench fix below; after it, 24 of 24 items pass)
     FAIL  rtl          3 of 6 items passed, 1471 s
             fail outputs: 3 of 587 outputs differ from the RTL: axi_awid[0], axi_awid[1], axi_awid[2]
             fail registers: 5120 of 9270 registers' next states differ from the RTL
@@ -236,14 +237,20 @@ The gate-level failure of test=miss was followed back with the sign-off's
    * - global placement, stitched; placement with repair; the tree
      - fail
 
-Each failing netlist fails at cycle 30006 with the same N6 count, and the
-dirty-miss rate of the same run reads 0.103 against 0.113, so the two
-simulate differently from early in the run, although equiv proves them
-equal and the RTL passes test=miss from all-zero, all-one and random
-starts. With SE held at 0 the scan twin's Liberty function reduces to
-``q <= D``, the same as the plain flop's. The cause is not found; both it
-and the ``rtl`` check's unpaired registers are open in
-``signoff/pending``.
+Each failing netlist failed at cycle 30006 with the same N6 count, and the
+dirty-miss rate of the same run read 0.103 against 0.113, although equiv
+proves the netlists equal and, with SE held at 0, the scan twin's Liberty
+function reduces to ``q <= D`` like the plain flop's. The cause was the
+bench: its AXI fabric had a rising-edge process of its own, which raced
+the request side's process for the cycle count (``burst.ready = cycle +
+latency``, ``last_beat_cycle``) and the progress mark, and the simulator's
+order between the two changed with the netlist. The fabric now steps
+inside the request side's process after the count moves on (commit
+``8369721``), the order under which the RTL ran: the RTL figures are
+unchanged (hit 27.18 GB/s, dirty-miss 0.113), and ``gatesim`` on the
+final netlist passes all 24 items (12 runs on the synthesised and 12 on
+the final netlist, each from three random starts and all ones). The
+``rtl`` check's unpaired registers remain open in ``signoff/pending``.
 
 7. Port registers and the tree (``scripts/check_port_skew.tcl`` on the hold-repaired tree database of ``ef2982c``, placement estimates)
 ---------------------------------------------------------------------------------------------------------------------------------------

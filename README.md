@@ -19,7 +19,8 @@ converging when this was written (1,392 violations after its sixth
 iteration, nearly all `Rect Only` on M5), so no routed database, GDS or
 complete sign-off report exists yet. The sign-off's logic checks ran on the
 final netlist (the tree's, which routing does not change): size, structure,
-equivalence and crossings pass; `gatesim` and `rtl` fail and are open in
+equivalence, crossings and gate-level simulation pass (the last after a race
+in the bench's AXI fabric was fixed); `rtl` fails and is open in
 `signoff/pending`. Each figure below names the commit and the run that gave
 it.
 
