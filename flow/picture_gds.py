@@ -8,14 +8,20 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.load_layer_props(lyp)
-# Cell interiors (diffusion to M1) are left out, so the picture shows the
-# wiring: M2 to M7 for signals and M9 for the grid (GDS layers of the
-# platform's map, drawing datatype).
-shown = {20, 30, 40, 50, 60, 70, 90}
+# Cell interiors and the lower signal layers are left out, so the picture
+# shows the upper wiring, where the clock trunk runs, and the grid: M4
+# (macro pins) grey, M5 blue, M6 green, M7 orange, M9 straps as purple
+# outlines (GDS layers of the platform's map, drawing datatype).
+styles = {40: 0xb0b0b0, 50: 0x3060d0, 60: 0x30a050, 70: 0xe08020, 90: 0x8040a0}
 for properties in view.each_layer():
     source = properties.source.split("@")[0]
     layer, _, datatype = source.partition("/")
-    properties.visible = layer.isdigit() and int(layer) in shown and datatype == "0"
+    number = int(layer) if layer.isdigit() else -1
+    properties.visible = number in styles and datatype == "0"
+    if properties.visible:
+        properties.fill_color = styles[number]
+        properties.frame_color = styles[number]
+        properties.dither_pattern = 1 if number == 90 else 0
 view.max_hier()
 view.zoom_fit()
 view.save_image(image, 900, 620)

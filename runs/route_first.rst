@@ -186,7 +186,17 @@ From iteration 3 on, nearly all of them are ``Rect Only`` on M5 (2,663 of
 wires there join into other shapes. M5 carries the clock trunk with its
 double-width rule, and a via's landing pad on a double-width wire is the
 likely source; that is a reading of the marker counts, not yet confirmed
-on the markers' places. @@DRT_END@@
+on the markers' places. The run was stopped there; the first pass routes
+with ``ROUTE_ITERATIONS`` = 7 (commit ``1fceb57``), which took 87 minutes
+and ended with 1,234 violations::
+
+    [INFO DRT-0199]   Number of violations = 1234.
+    detail_route: done in 5197 s
+
+Fill, the final database and the GDS followed (``make final``, 67 s and
+28 s). The picture runs/l1d_routed.png is drawn from that GDS
+(``make picture-final``): M4 grey, M5 blue, M6 green, M7 orange and the
+M9 straps as purple outlines.
 
 6. Sign-off's logic checks on the final netlist
 ------------------------------------------------
@@ -273,3 +283,36 @@ registers and its south registers 50 ps late on the gated trees; the root
 chains and the delayed register tree bring them to 51.9 ps and within
 26 ps of the mean. The same session read setup WNS -19.3 ps and hold
 +6.1 ps with the reference-pin constraints.
+
+8. The project's own checks on the routed database (commit ``5d729bb`` for the scripts, database of the run above)
+----------------------------------------------------------------------------------------------------------------
+
+Port registers and the tree, with parasitics extracted from the routed
+wires (``make do-check-port-skew``)::
+
+    worst slack max 73.6
+    worst slack min -19.3
+    group      corner   regs    min ps   mean ps    max ps  skew ps   slew ps
+    west_in    slow      308     240.8     244.5     246.4      5.7      16.3
+    east_out   slow      264     241.0     244.8     249.2      8.1      16.6
+    south_in   slow      624     221.3     242.0     246.3     25.0      16.2
+    south_out  slow      209     234.1     239.4     246.3     12.2      16.2
+    all_clk    slow     9434     212.4     240.1     253.1     40.7      24.9
+    all_clk    fast     9434     127.2     142.8     149.9     22.7         -
+    all_pclk   slow       93      81.5      83.3      84.3      2.8      14.2
+    port registers and clock pins: 0 failures
+
+SLVT share (``make do-check-vt-share``): 2,337 of 90,640 cells, 2.6%, pass.
+
+Clock trunk on M5 to M7 (``make do-check-trunk``): 0 of 87 trunk nets keep
+95% of their length there; most keep 45 to 70%, and the rest runs on M2 to
+M4, for example::
+
+    FAIL clknet_5_11_0_clk_regs: 0.0% of 60.4 um on M5-M7 (below: M2 19.1, M3 41.2 um)
+    FAIL clknet_5_7_0_clk_regs: 63.1% of 107.7 um on M5-M7 (below: M2 6.6, M3 19.9, M4 13.2 um)
+    trunk check: 0 passed, 87 failed (at least 95% each)
+
+The global router gives trunk nets M5 to M7, but the detailed router leaves
+each buffer pin on M1 and reaches the trunk layers through M2 to M4 with
+horizontal runs, and some nets whose pins lie close together were routed
+low entirely. Open.

@@ -8,40 +8,39 @@ master whose logic sleeps behind clock gates between misses. Policy, way
 disable and event counters sit behind an APB4 slave on its own clock. The
 block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
-![Placed l1d: four data ways along the north edge, the tag strip between the pairs, the line buffer in the south centre](runs/l1d_placed.png)
-
 ## Targets and results
 
 The design is **not signed off**. The first full pass took the frozen RTL
-through the clock tree and global routing with no overflow (commit
-`ef2982c`, run record runs/route_first); detailed routing was still
-converging when this was written (1,392 violations after its sixth
-iteration, nearly all `Rect Only` on M5), so no routed database, GDS or
-complete sign-off report exists yet. The sign-off's logic checks ran on the
-final netlist (the tree's, which routing does not change): size, structure,
-equivalence, crossings and gate-level simulation pass (the last after a race
-in the bench's AXI fabric was fixed); `rtl` fails and is open in
-`signoff/pending`. Each figure below names the commit and the run that gave
-it.
+through the clock tree, global routing (no overflow) and seven iterations of
+detailed routing, which left 1,234 violations, nearly all `Rect Only` on
+M5, to a filled database and GDS (runs/route_first, the flow at commit
+`1fceb57`, the scripts of the own checks at `5d729bb`). The sign-off's
+logic checks ran on the final netlist, and its layout and timing checks on
+the routed database (runs/signoff_first); every failing item stands in
+`signoff/pending`. Each figure below names the commit and the run that
+gave it.
+
+![Routed l1d: M4 grey, M5 blue, M6 green, M7 orange, M9 straps purple; the data ways along the north edge, the tag strip between them, the line buffer in the south centre](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | after the tree and its repair: WNS -2.7 ps, one endpoint (placement estimates); at global route WNS -60.8 ps, TNS -958 ps; not yet extracted | `ef2982c`, runs/route_first |
-| Hold at SS and FF | >= 0 | +6.1 ps after the tree's hold repair (placement estimates); -23.2 ps at global route | `ef2982c`, runs/route_first |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `89da5bb`, CI bench run test=workload |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `89da5bb`, CI bench run test=workload |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `89da5bb`, CI bench run test=miss |
-| Starting utilization | 53% | 53.0% (core 241.164 x 160.650 um) | `ef2982c`, floorplan stage, runs/route_first |
-| SLVT share of cells | <= 32% | 2.6% (2,337 of 90,640 cells after hold repair) | `ef2982c`, `scripts/check_vt_share.py` on the tree database |
-| Max transition, clock | 45 ps | register clock pins 40.7 ps at most; 421 clock-tree pins over 45 ps and 100 over 70 ps (worst 96.3 ps at a leaf buffer's input), placement estimates (open) | `ef2982c`, runs/route_first |
-| Max transition, data | 70 ps | none over 70 ps after the tree stage's `repair_design` (placement estimates); 15 pins, worst 82.6 ps, after placement | `ef2982c`, clock-tree and place stage reports |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | all clk registers 308.4 to 360.3 ps at SS (mean 335.1, skew 51.9 ps), 192.7 to 229.4 ps at FF; port registers within 26 ps of the mean at SS; register clock pins 40.7 ps at most (placement estimates) | `ef2982c`, `scripts/check_port_skew.tcl` on the tree database |
-| Max fanout | 24 | met after placement repair | `ef2982c`, place stage |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | not measured: needs the routed database | |
-| Static IR drop | <= 3% per rail | not run: needs the routed database | |
-| Standard cells | about 48,000 (estimate) | 64,922 after synthesis with `SB_ENTRIES` = 5 | `ef2982c`, sign-off `size`, runs/route_first |
-| Mutants caught | 85% of 30, 70% of 20 | pass (five survivors, each answered in runs/bench_first) | `89da5bb`, CI sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass | `89da5bb`, CI sign-off `coverage` |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | routed and extracted: WNS +73.6 ps (own extraction, `make do-check-port-skew`); sign-off figure in runs/signoff_first | `1fceb57`, runs/route_first |
+| Hold at SS and FF | >= 0 | routed and extracted: -19.3 ps (open) | `1fceb57`, runs/route_first |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `8369721`, CI bench run test=workload |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `8369721`, CI bench run test=workload |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `8369721`, CI bench run test=miss |
+| Starting utilization | 53% | 53.0% (core 241.164 x 160.650 um) | `1fceb57`, floorplan stage |
+| SLVT share of cells | <= 32% | 2.6% (2,337 of 90,640 cells) | `1fceb57`, `make do-check-vt-share` on the final netlist |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | routed: clk registers 212.4 to 253.1 ps at SS (mean 240.1, skew 40.7 ps), 127.2 to 149.9 ps at FF; port registers within 19 ps of the mean | `1fceb57`, `make do-check-port-skew` on the routed database |
+| Max transition, clock | 45 ps | routed: register clock pins 24.9 ps at most; before routing 421 clock-tree pins were over 45 ps at placement estimates (open until the sign-off's figure) | `1fceb57`, runs/route_first |
+| Max transition, data | 70 ps | none over 70 ps after the tree stage's `repair_design` (placement estimates) | `1fceb57`, clock-tree stage report |
+| Max fanout | 24 | met after placement repair | `1fceb57`, place stage |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 0 of 87 trunk nets; most keep 45 to 70% (open) | `1fceb57`, `make do-check-trunk` |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,521 scan flops in the final netlist | `1fceb57`, `make do-scan-shift-sim` |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `5d729bb`, `make do-xprop-sim` |
+| Standard cells | about 48,000 (estimate) | 64,922 after synthesis with `SB_ENTRIES` = 5 | `1fceb57`, sign-off `size`, runs/route_first |
+| Mutants caught | 85% of 30, 70% of 20 | pass (five survivors, each answered in runs/bench_first) | `8369721`, CI sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass | `8369721`, CI sign-off `coverage` |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 one netlist and one set of parasitics, and the sign-off times them whole.
