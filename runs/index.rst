@@ -46,14 +46,14 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - not run
      - 23,705 um2 (61%)
 
-   * - :doc:`route_first`
-     - ``172d023``, ``ef2982c`` to ``5ad1ba6``
-     - clock tree, global route, detailed route in progress
-     - -2.7 (tree, placement estimates); -60.8 (global route)
-     - -0.0027; -0.958
-     - +6.1 (tree); -23.2 (global route)
+   * - :doc:`route_first`, :doc:`signoff_first`
+     - ``172d023``, ``1fceb57``
+     - detailed route stopped after 7 iterations, fill, GDS
+     - -82.4 (sign-off, extracted)
+     - -1.316
+     - -47.4 (FF, sign-off)
      - 0
-     - @@DRC@@
+     - 1,234 router markers; deck: 5 rules beyond stock (596 markers)
      - 24,277 um2 (63%) after hold repair
 
 Records
@@ -67,3 +67,4 @@ Records
    place_second
    bench_first
    route_first
+   signoff_first

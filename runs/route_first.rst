@@ -38,7 +38,7 @@ sign-off's drc check, which ran later on the routed GDS (section 6).
        V5.M6.AUX.2 1 are classes that stock blocks break too
 
 The same M5.W.3, M7.W.2, V8.S.1-2 and V8.W.1 had failed the sign-off's drc
-on the shake-out GDS of the first session, which was read then only for its
+on the shake-out GDS of the first placement's netlist, which was read then only for its
 LVS result. ``add_pdn_connect -max_columns 2`` now limits each stack to two
 cuts (a rail carries about 10 uA into each stack), and M8 carries no strap.
 Both supplies pass ``check_power_grid`` at the floorplan. Placement timing
@@ -278,10 +278,10 @@ the final netlist, each from three random starts and all ones). The
     all_pclk   slow       93      94.7      97.0     100.9      6.2      25.9
     port registers and clock pins: 0 failures
 
-The first placed tree of the first session had 94.3 ps of skew over the clk
+The first placed tree (runs/flow_bringup) had 94.3 ps of skew over the clk
 registers and its south registers 50 ps late on the gated trees; the root
 chains and the delayed register tree bring them to 51.9 ps and within
-26 ps of the mean. The same session read setup WNS -19.3 ps and hold
+26 ps of the mean. The same script read setup WNS -19.3 ps and hold
 +6.1 ps with the reference-pin constraints.
 
 8. The project's own checks on the routed database (commit ``5d729bb`` for the scripts, database of the run above)
