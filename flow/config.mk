@@ -112,11 +112,10 @@ export ECO_SETUP_ITERATIONS = 150
 # routing
 export MIN_CLOCK_TRUNK_LAYER = M5
 export ROUTING_ADJUSTMENT = 0.25
-# Detailed routing stops after this many iterations. With 64 it had not
-# converged after seven (1,234 violations, nearly all Rect Only on M5,
-# falling by a tenth an iteration), so the first pass takes the routed
-# database as it stands after seven and lists what is left.
-export ROUTE_ITERATIONS = 7
+# Detailed routing stops after this many iterations (the router's own
+# default). The first pass stopped at seven, with the trunk rule of twice
+# the width not converging (runs/route_first).
+export ROUTE_ITERATIONS = 64
 
 # fill and GDS
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -7,10 +7,14 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
 # Trunk nets are the clock nets that drive another buffer or inverter of
-# the tree. They get double width and spacing, and the clock layer range,
-# which the global router gives only to clock nets that are not leaves.
+# the tree. They get double spacing at the minimum width, and the clock
+# layer range, which the global router gives only to clock nets that are
+# not leaves. ASAP7's M4 to M7 take no width that is an even multiple of
+# the minimum and no bend in a wide wire: a rule of twice the width left
+# 1,234 router markers after seven iterations and 596 deck markers
+# (runs/route_first, runs/signoff_first).
 set trunk_layers $::env(MIN_CLOCK_TRUNK_LAYER):$::env(MAX_ROUTING_LAYER)
-create_ndr -name clock_trunk -spacing [list $trunk_layers *2] -width [list $trunk_layers *2]
+create_ndr -name clock_trunk -spacing [list $trunk_layers *2]
 
 set trunk_nets 0
 foreach net [$block getNets] {
