@@ -129,7 +129,7 @@ CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUF
 CTS_REPAIR_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS CTS_REPAIR_TNS_PCT CTS_SETUP_ITERATIONS
 GRT_SETTINGS = $(KIT_SETTINGS) SDC_FUNC MIN_CLOCK_TRUNK_LAYER ROUTING_ADJUSTMENT
 ROUTE_SETTINGS = $(GRT_SETTINGS) ROUTE_ITERATIONS
-ECO_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_REPAIR_TNS_PCT ECO_SETUP_ITERATIONS ROUTE_ITERATIONS
+ECO_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_REPAIR_TNS_PCT ECO_SETUP_ITERATIONS ROUTE_ITERATIONS
 FINAL_SETTINGS = $(KIT_SETTINGS) SDC_FUNC FILL_CELLS
 GDS_SETTINGS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS CELL_GDS
 
@@ -153,7 +153,7 @@ define route_stages
 	  --inputs flow/detail_route.tcl $(LOAD) $(SDC) $(RESULTS)/5_1_grt.odb --settings $(ROUTE_SETTINGS) \
 	  --outputs $(RESULTS)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
 	$(if $(filter 1,$(ECO)),@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) eco \
-	  --inputs flow/eco.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(ECO_SETTINGS) \
+	  --inputs flow/eco.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(ECO_SETTINGS) \
 	  --outputs $(RESULTS)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl)
 endef
 
@@ -199,10 +199,10 @@ $(RESULTS)/l1d.lef: $(RESULTS)/6_final.odb
 	@VIEW=lef STAGE_INPUT=$< $(STAGE) view_lef --inputs flow/write_views.tcl $(LOAD) $< --settings $(VIEW_SETTINGS) \
 	  --outputs $@ -- $(OPENROAD) flow/write_views.tcl
 $(RESULTS)/l1d.spef: $(RESULTS)/6_final.odb
-	@VIEW=spef STAGE_INPUT=$< $(STAGE) view_spef --inputs flow/write_views.tcl $(LOAD) $(SDC) $< --settings $(VIEW_SETTINGS) \
+	@VIEW=spef STAGE_INPUT=$< $(STAGE) view_spef --inputs flow/write_views.tcl flow/extract.tcl $(LOAD) $(SDC) $< --settings $(VIEW_SETTINGS) \
 	  --outputs $@ -- $(OPENROAD) flow/write_views.tcl
 $(RESULTS)/l1d_%.lib: $(RESULTS)/6_final.odb
-	@VIEW=lib CORNERS=$* STAGE_INPUT=$< $(STAGE) view_lib_$* --inputs flow/write_views.tcl $(LOAD) $(SDC) $< \
+	@VIEW=lib CORNERS=$* STAGE_INPUT=$< $(STAGE) view_lib_$* --inputs flow/write_views.tcl flow/extract.tcl $(LOAD) $(SDC) $< \
 	  --settings $(VIEW_SETTINGS) --outputs $@ -- $(OPENROAD) flow/write_views.tcl
 
 # the project's own checks on the final layout and netlist

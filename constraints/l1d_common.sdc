@@ -112,13 +112,21 @@ if {$l1d_mode eq "func"} {
   # Hold is meaningless on an asynchronous assertion.
   set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
-  # every functional port at half the shift period
-  set_input_delay {*}$core -max [l1d_in clk $core_half] [l1d_inputs {req_* axi_* rst_n}]
-  set_input_delay {*}$core -min [l1d_in clk 0] [l1d_inputs {req_* axi_* rst_n}]
+  # every functional data port at half the shift period
+  set_input_delay {*}$core -max [l1d_in clk $core_half] [l1d_inputs {req_* axi_*}]
+  set_input_delay {*}$core -min [l1d_in clk 0] [l1d_inputs {req_* axi_*}]
   set_output_delay {*}$core -max [l1d_out clk $core_half] [l1d_outputs {req_* rsp_* axi_*}]
   set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs {req_* rsp_* axi_*}]
-  set_input_delay {*}$apb -max [l1d_in pclk $apb_half] [l1d_inputs {apb_* presetn}]
-  set_input_delay {*}$apb -min [l1d_in pclk 0] [l1d_inputs {apb_* presetn}]
+  set_input_delay {*}$apb -max [l1d_in pclk $apb_half] [l1d_inputs apb_*]
+  set_input_delay {*}$apb -min [l1d_in pclk 0] [l1d_inputs apb_*]
+
+  # The resets change with their own clock's edge at the registers: the
+  # tester moves them with its clock. scan_mode bypasses the reset
+  # synchronisers, so rst_n reaches the asynchronous clears of both domains
+  # directly. At half the shift period ahead of the one-period bounds
+  # below, it missed them by over 4 ns.
+  set_input_delay {*}$core [l1d_in clk 0] [get_ports rst_n]
+  set_input_delay {*}$apb [l1d_in pclk 0] [get_ports presetn]
   set_output_delay {*}$apb -max [l1d_out pclk $apb_half] [l1d_outputs apb_*]
   set_output_delay {*}$apb -min [l1d_out pclk 0] [l1d_outputs apb_*]
 

@@ -106,6 +106,7 @@ export HOLD_MARGIN_PS = 10
 # timing ECO on the routed database: ECO=1 runs it between detailed routing
 # and the final stage (not yet the default: it has not completed a run)
 ECO ?= 0
+export ECO_SLEW_MARGIN_PCT = 10
 export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_ITERATIONS = 150
 

@@ -1,13 +1,10 @@
-# Timing ECO on the routed database: setup and hold repair against
-# parasitics extracted from the routed wires, then the changed nets routed
-# again. It runs before fill.
+# Timing and electrical ECO on the routed database
 source flow/load.tcl
+source flow/extract.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+l1d_extract
 
 # Setup is repaired with the port budgets at the mean arrival as a fixed
 # number, as in the clock-tree stage (a repair step is about four times
@@ -22,7 +19,8 @@ proc timing_summary {label} {
   set file [open $::env(REPORTS_DIR)/5_3_eco_timing.txt a]
   puts $file "$label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
-    hold worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    hold worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
   close $file
 }
 file delete $reports/5_3_eco_timing.txt
@@ -36,6 +34,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# slew, capacitance and fanout on the routed loads
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+timing_summary "after electrical repair"
+
 # Setup first, in the functional mode with scan held.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal \
   -repair_tns $::env(ECO_REPAIR_TNS_PCT) -max_iterations $::env(ECO_SETUP_ITERATIONS)
@@ -47,10 +49,8 @@ timing_summary "after setup repair"
 # a scan-free session (l1d_scan_free).
 unset ::l1d_port_latency
 set ::clock_tree_built 1
+set ::l1d_scan_free 1
 read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
-set_false_path -hold -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_buffer_removal
 timing_summary "after hold repair, scan free (setup then includes the shift paths at the functional period)"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -92,6 +92,6 @@ if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
 }
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+l1d_extract
 timing_summary "after the ECO's routing, extracted, functional mode"
 write_db $::env(RESULTS_DIR)/5_3_eco.odb

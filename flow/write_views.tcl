@@ -22,8 +22,8 @@ if {$view eq "lib"} {
   rename l1d_set_driving_cell set_driving_cell
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/extract.tcl
+l1d_extract
 
 if {$view eq "spef"} {
   write_spef $results/l1d.spef

@@ -16,8 +16,8 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source flow/extract.tcl
+  l1d_extract
 } elseif {[llength [$block getRows]]} {
   estimate_parasitics -placement
 }
