@@ -12,7 +12,7 @@ export RTL_FILES ?= $(shell python3 -c 'import glob, json; files = []; [files.ap
 LOAD = flow/load.tcl
 SDC = $(SDC_FUNC) $(SDC_SHIFT) constraints/l1d_common.sdc constraints/l1d_crossings.sdc
 KIT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS DRIVER_LIB_SLOW DRIVER_LIB_FAST \
-               DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS
+               DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_TRUNK_LAYER THREADS
 
 .PHONY: check-placed openroad-script all lib synth synth-units floorplan place-gp flow-checks place picture picture-final early check-floorplan ci ci-signoff ci-layout clean-flow
 
@@ -124,7 +124,7 @@ model:
 	$(MAKE) -C model/murphi model
 
 # clock tree, then timing repair against the built tree
-CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_REGISTER_ROOT CTS_DELAY_BUFFER CTS_BALANCE_PS CTS_MAX_DELAY_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_UM MACRO_CLOCK_LEVELS \
+CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_REGISTER_ROOT CTS_DELAY_BUFFER CTS_BALANCE_PS CTS_MAX_DELAY_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_GROUP CTS_MAX_WIRE_UM MACRO_CLOCK_LEVELS \
                MACRO_CLOCK_BUFFER MACRO_CLOCK_GATE
 CTS_REPAIR_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS CTS_REPAIR_TNS_PCT CTS_SETUP_ITERATIONS
 GRT_SETTINGS = $(KIT_SETTINGS) SDC_FUNC MIN_CLOCK_TRUNK_LAYER ROUTING_ADJUSTMENT
@@ -237,7 +237,7 @@ do-xprop-sim:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; python3 scripts/xprop_sim.py --work $(FLOW_DIR)/xprop | tee $(REPORTS_DIR)/xprop.txt
 
-# Full rebuild to GDS and the views, then sign-off and the own checks.
+# Full rebuild to GDS and the views, then sign-off with the own checks beside it.
 # It takes hours, so it runs outside CI. Both parts run, and either failing fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the check 'record' compares against.
 SIGNOFF_OUT ?= build/signoff_full
@@ -245,7 +245,10 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: views
+	@mkdir -p $(REPORTS_DIR)
 	status=0; \
+	$(MAKE) own-checks > $(REPORTS_DIR)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/l1d.toml -j 8 -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	wait $$own || status=1; \
+	cat $(REPORTS_DIR)/own_checks.log; \
 	exit $$status

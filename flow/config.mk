@@ -89,13 +89,15 @@ export CTS_BALANCE_PS = 8
 export CTS_MAX_DELAY_BUFFERS = 8
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
+export CTS_LEAF_GROUP = 4
 export CTS_MAX_WIRE_UM = 60
 # Macro clock pins hang this many levels above the flops' leaf buffers: the
-# macro buffer is a sibling of the leaf's parent, so the pin is driven at the
-# leaves' level, one level above the flops (R8). Two levels up put four macro
-# buffers on a quarter-die trunk net, whose far loads then saw 117 ps.
+# macro buffer is a sibling of the leaf's parent (a group buffer), so a
+# near macro's pin is driven one buffer ahead of the flops (R8). A far
+# macro's second buffer brings it level with them. Two levels up put four
+# macro buffers on a quarter-die trunk net, whose far loads then saw 117 ps.
 export MACRO_CLOCK_LEVELS = 1
-export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 
 # timing repair after the tree
@@ -103,9 +105,9 @@ export CTS_REPAIR_TNS_PCT = 5
 export CTS_SETUP_ITERATIONS = 200
 export HOLD_MARGIN_PS = 10
 
-# timing ECO on the routed database: ECO=1 runs it between detailed routing
-# and the final stage (not yet the default: it has not completed a run)
-ECO ?= 0
+# timing ECO on the routed database, between detailed routing and the
+# final stage (ECO=0 leaves it out)
+ECO ?= 1
 export ECO_SLEW_MARGIN_PCT = 10
 export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_ITERATIONS = 150
@@ -113,10 +115,11 @@ export ECO_SETUP_ITERATIONS = 150
 # routing
 export MIN_CLOCK_TRUNK_LAYER = M5
 export ROUTING_ADJUSTMENT = 0.25
-# Detailed routing stops after this many iterations (the router's own
-# default). The first pass stopped at seven, with the trunk rule of twice
-# the width not converging (runs/route_first).
-export ROUTE_ITERATIONS = 64
+# Detailed routing stops after this many iterations. The first pass,
+# with a trunk rule of twice the width, had 1,234 violations left after
+# seven and lost a tenth an iteration; from the tenth on, an iteration
+# takes about three minutes, so twenty bounds the stage to under two hours.
+export ROUTE_ITERATIONS = 20
 
 # fill and GDS
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

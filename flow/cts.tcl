@@ -71,6 +71,67 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
+# The builder ends its H-tree with up to 15 leaf buffers on a branch net,
+# and such a net spans up to 50 um: its far leaf buffers saw up to 96 ps
+# of clock slew at SS on placement estimates. Every branch net gets one
+# more level. Its leaf buffers are split by place into groups of at most
+# CTS_LEAF_GROUP, and each group is driven by a buffer of its own at the
+# group's centre. All branches get the level, so the trees stay balanced.
+proc split_by_place {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set branch_nets {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $leaf_master || ![is_tree_cell $inst]} continue
+  set below [output_net $inst]
+  if {$below eq "NULL"} continue
+  set leaf 1
+  foreach load [$below getITerms] {
+    if {[$load isInputSignal] && [is_tree_cell [$load getInst]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    dict lappend branch_nets [[[$inst findITerm A] getNet] getName] [$inst findITerm A]
+  }
+}
+set group_index 0
+dict for {name leaf_inputs} $branch_nets {
+  set branch_net [$block findNet $name]
+  foreach group [split_by_place $leaf_inputs $::env(CTS_LEAF_GROUP)] {
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] - x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_group_$group_index]
+    set net [odb::dbNet_create $block clknet_group_$group_index]
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    incr group_index
+  }
+}
+puts "leaf groups: $group_index buffers on [dict size $branch_nets] branch nets"
+
 # The builder puts the root buffer at the centre of the sinks, far from the
 # pin at the north edge, and the port's own net then breaks the clock slew
 # limit. Each clock port gets a chain of root buffers from just inside the
@@ -188,8 +249,9 @@ foreach sink $early_sinks {
   # already, so the trunk net grows by a few microns only. Placed halfway
   # to the pin instead, it stretched the trunk net to 139 ps of slew at its
   # far loads. A pin more than half of CTS_MAX_WIRE_UM away gets a second
-  # buffer halfway: from the leaf alone, a data macro 56 um away saw 108 ps
-  # at its clock pin.
+  # buffer at the pin, so that the long wire carries a buffer input and
+  # not the pin's 25 fF: from the leaf alone, a data macro 56 um away saw
+  # 108 ps at its clock pin, and with the second buffer halfway, 61 ps.
   set inst [$pin getInst]
   if {[[$inst getMaster] isBlock]} {
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
@@ -202,7 +264,7 @@ foreach sink $early_sinks {
     if {$best_distance > [ord::microns_to_dbu $::env(CTS_MAX_WIRE_UM)] / 2} {
       set repeater [odb::dbInst_create $block $buffer_master "clkbuf_macro_${index}_far"]
       set far_net [odb::dbNet_create $block "clknet_macro_${index}_far"]
-      $repeater setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+      $repeater setLocation $x $y
       $repeater setPlacementStatus PLACED
       [$repeater findITerm A] connect $net
       [$repeater findITerm Y] connect $far_net

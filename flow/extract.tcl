@@ -17,4 +17,12 @@ proc l1d_extract {} {
     set ::l1d_extraction_corner X
   }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # The extractor fills the database only. The timer sees the parasitics
+  # once they are written out and read back; without this it times the
+  # pins' loads alone.
+  set spef [file join $::env(RESULTS_DIR) l1d_extracted_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 }

@@ -39,11 +39,11 @@ if {[file extension $::env(STAGE_INPUT)] ne ".odb"} {
 set_dont_use $::env(DONT_USE)
 set_dont_use [get_lib_cells */*_ASAP7_75t_R]
 
-# Parasitic estimates. Clock nets are estimated on M5, where the trunks run.
+# Parasitic estimates. Clock nets are estimated on the lowest trunk layer.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(MIN_CLOCK_TRUNK_LAYER)
 
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
