@@ -287,8 +287,8 @@ chains and the delayed register tree bring them to 51.9 ps and within
 8. The project's own checks on the routed database (commit ``5d729bb`` for the scripts, database of the run above)
 ----------------------------------------------------------------------------------------------------------------
 
-Port registers and the tree, with parasitics extracted from the routed
-wires (``make do-check-port-skew``)::
+Port registers and the tree, meant to be timed with parasitics extracted
+from the routed wires (``make do-check-port-skew``)::
 
     worst slack max 73.6
     worst slack min -19.3
@@ -301,6 +301,16 @@ wires (``make do-check-port-skew``)::
     all_clk    fast     9434     127.2     142.8     149.9     22.7         -
     all_pclk   slow       93      81.5      83.3      84.3      2.8      14.2
     port registers and clock pins: 0 failures
+
+These figures are wrong and are kept only as the record of what was
+read. The script extracted the wires into the database but never handed
+the parasitics to the timer, which then timed pin loads alone. Read back
+as a SPEF, the same extraction gives setup WNS -82.4 ps, exactly the
+sign-off's figure, and 2,419 slew misses. The sign-off's own report had
+the leaf buffers' inputs at up to 204 ps (``clkbuf_leaf_123_clk_regs/A``),
+so the clock figures above say nothing about the routed tree. The
+extraction step (``flow/extract.tcl``) now reads its SPEF back, and the
+figures of the next run replace these (runs/signoff_full).
 
 SLVT share (``make do-check-vt-share``): 2,337 of 90,640 cells, 2.6%, pass.
 

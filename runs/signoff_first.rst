@@ -84,9 +84,10 @@ Reading
   4 ns into the reset synchronisers and the APB registers, because the
   shift constraints time it at half the 10 ns shift period into paths that
   ``scan_mode`` opens. The project's own extraction
-  (``make do-check-port-skew``) had read +73.6 ps setup and -19.3 ps hold,
-  so it is more optimistic than the sign-off's extraction by about
-  150 ps on setup.
+  (``make do-check-port-skew``) had read +73.6 ps setup and -19.3 ps hold
+  because it never passed its parasitics to the timer. With its SPEF read
+  back it gives -82.4 ps, the sign-off's figure (runs/route_first,
+  section 8).
 * ``power``, ``ir``, ``grid``, ``macros``, ``placement``, ``parasitics``,
   ``corners`` and ``bench`` pass; ``antenna`` (no rules in the kit),
   ``frozen`` and ``rebuilt`` are not applicable.

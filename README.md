@@ -24,15 +24,15 @@ gave it.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -82.4 ps, 91 of 20,418 endpoints, TNS -1.316 ns (open); the own extraction read +73.6 ps | `1fceb57`, runs/signoff_first |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -82.4 ps, 91 of 20,418 endpoints, TNS -1.316 ns (open) | `1fceb57`, runs/signoff_first |
 | Hold at SS and FF | >= 0 | sign-off: -29.4 ps at SS, -47.4 ps at FF, 338 endpoints (open) | `1fceb57`, runs/signoff_first |
 | Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `8369721`, CI bench run test=workload |
 | Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `8369721`, CI bench run test=workload |
 | Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `8369721`, CI bench run test=miss |
 | Starting utilization | 53% | 53.0% (core 241.164 x 160.650 um) | `1fceb57`, floorplan stage |
 | SLVT share of cells | <= 32% | 2.6% (2,337 of 90,640 cells) | `1fceb57`, `make do-check-vt-share` on the final netlist |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | routed: clk registers 212.4 to 253.1 ps at SS (mean 240.1, skew 40.7 ps), 127.2 to 149.9 ps at FF; port registers within 19 ps of the mean | `1fceb57`, `make do-check-port-skew` on the routed database |
-| Max transition, clock | 45 ps | routed: register clock pins 24.9 ps at most; before routing 421 clock-tree pins were over 45 ps at placement estimates (open until the sign-off's figure) | `1fceb57`, runs/route_first |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | no valid routed figure: the check read the routed database without its parasitics (runs/route_first, section 8); at placement estimates the port registers were within 26 ps of the mean, skew 51.9 ps at SS | `ef2982c`, runs/route_first |
+| Max transition, clock | 45 ps | sign-off (at its 70 ps data limit): 145 clock-tree pins over 70 ps at SS, leaf buffer inputs up to 204 ps; before routing 421 clock-tree pins were over 45 ps at placement estimates (open) | `1fceb57`, runs/signoff_first, runs/route_first |
 | Max transition, data | 70 ps | sign-off: 2,419 pins over at SS, worst 299 ps; no repair on routed wires yet (open) | `1fceb57`, runs/signoff_first |
 | Max fanout | 24 | met after placement repair | `1fceb57`, place stage |
 | Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 0 of 87 trunk nets; most keep 45 to 70% (open) | `1fceb57`, `make do-check-trunk` |
