@@ -18,6 +18,16 @@ read_slang -D SYNTHESIS --top $::env(DESIGN_NAME) --keep-hierarchy --ignore-asse
   {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays to flops, ahead of the memory passes in synth. Those
+# would fold a read address flop into the read port, leaving an unnamed copy
+# of it (queue_slot, line_dirty), and widen the store buffer's arrays into a
+# single word (mask[0][159]). Either breaks the register names the RTL check
+# pairs by.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Coarse synthesis. The units run keeps every module so that the table
 # shows where the cells are; the netlist run is flat. SAT-based sharing is
 # left out because it stalled for minutes on the lookup's read ports.
