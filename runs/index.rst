@@ -68,3 +68,4 @@ Records
    bench_first
    route_first
    signoff_first
+   rtl_names
