@@ -56,7 +56,20 @@ timing_summary "after hold repair, scan free (setup then includes the shift path
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 timing_summary "after hold repair, functional mode"
 
+# Only new and resized cells may move. Legalising everything moved 43,241
+# cells by a little and sent 70,077 nets back to the router.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of every new, resized or moved instance lose their wires and are
