@@ -66,9 +66,13 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+set legal [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  puts "ECO: legalising around locked cells failed ($message), legalising all cells"
+  detailed_placement
 }
 check_placement -verbose
 
