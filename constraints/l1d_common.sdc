@@ -120,27 +120,8 @@ if {$l1d_mode eq "func"} {
   set_input_delay {*}$apb -max [l1d_in pclk $apb_half] [l1d_inputs apb_*]
   set_input_delay {*}$apb -min [l1d_in pclk 0] [l1d_inputs apb_*]
 
-  # The resets change with their own clock's edge at the registers: the
-  # tester moves them with its clock. scan_mode bypasses the reset
-  # synchronisers, so rst_n reaches the asynchronous clears of both domains
-  # directly. At half the shift period ahead of the one-period bounds
-  # below, it missed them by over 4 ns.
-  set_input_delay {*}$core [l1d_in clk 0] [get_ports rst_n]
-  set_input_delay {*}$apb [l1d_in pclk 0] [get_ports presetn]
   set_output_delay {*}$apb -max [l1d_out pclk $apb_half] [l1d_outputs apb_*]
   set_output_delay {*}$apb -min [l1d_out pclk 0] [l1d_outputs apb_*]
-
-  # rst_n also clears the APB side's view of the core reset, an asynchronous
-  # crossing into pclk bounded by one core period
-  set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n] -to [get_clocks pclk]
-  # rst_n into pclk: no hold check across asynchronous clocks
-  set_false_path -hold -from [get_ports rst_n] -to [get_clocks pclk]
-
-  # presetn also resets the configuration copy through its synchroniser, an
-  # asynchronous crossing into clk bounded by one core period
-  set_max_delay -ignore_clock_latency 1176 -from [get_ports presetn] -to [get_clocks clk]
-  # presetn into clk: no hold check across asynchronous clocks
-  set_false_path -hold -from [get_ports presetn] -to [get_clocks clk]
 }
 
 # north: scan, half the period of each chain's clock

@@ -14,4 +14,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronisers during shift.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive while shifting. Timed as inputs at
+# half the shift period instead, rst_n met the bypass into the pclk
+# registers and the reset gating of the outputs combinationally, with no
+# budget left.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 source [file join [file dirname [info script]] l1d_common.sdc]

@@ -36,13 +36,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement, where scan_in and scan_out replace the RTL's unread inputs and tied outputs"
 
-# Scan shift: scan_mode routes the pin resets around their synchronisers.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "presetn"]
-reason = "scan_mode bypasses the reset synchronisers, and the tester holds both resets inactive while shifting"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["config_request", "snapshot_request", "config_ack", "snapshot_ack"]
