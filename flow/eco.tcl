@@ -3,7 +3,7 @@
 # An LVT cell and its SLVT twin share outline and pins, so a swap needs no
 # new routing. Slew and hold repair insert buffers, and the routed block
 # then goes back through the router: on the first routed database the
-# incremental global route alone had not finished after 90 minutes, and a
+# incremental global route alone had not finished after 75 minutes, and a
 # full global route sent every net back to detailed routing. Those repairs
 # stay open until a faster route of the changed nets exists.
 source flow/load.tcl
@@ -38,6 +38,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# A swap notifies the global router, which must be set up: without it the
+# first swap crashed in grt::GlobalRouter::addDirtyNet. Nothing is routed
+# again, so the incremental route is never ended.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_MARGIN_PS) \
   -repair_tns $::env(ECO_REPAIR_TNS_PCT) -max_iterations $::env(ECO_SETUP_ITERATIONS)
 timing_summary "after threshold-voltage swaps"
