@@ -152,9 +152,13 @@ define route_stages
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_1_grt.odb $(STAGE) detail_route \
 	  --inputs flow/detail_route.tcl $(LOAD) $(SDC) $(RESULTS)/5_1_grt.odb --settings $(ROUTE_SETTINGS) \
 	  --outputs $(RESULTS)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
-	$(if $(filter 1,$(ECO)),@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) eco \
+	$(if $(filter 1,$(ECO)),$(eco_stage))
+endef
+
+define eco_stage
+	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) eco \
 	  --inputs flow/eco.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(ECO_SETTINGS) \
-	  --outputs $(RESULTS)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl)
+	  --outputs $(RESULTS)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.
@@ -171,7 +175,7 @@ define final_stages
 	    -rd def_file=$(RESULTS)/6_final.def -rd gds_files="$(CELL_GDS)" -rd gds_out=$(RESULTS)/6_final.gds
 endef
 
-.PHONY: cts route final gds do-cts do-route do-final
+.PHONY: cts route final gds do-cts do-route do-eco do-final
 cts: place
 	$(cts_stages)
 do-cts:
@@ -180,6 +184,8 @@ route: cts
 	$(route_stages)
 do-route:
 	$(route_stages)
+do-eco:
+	$(eco_stage)
 final: route
 	$(final_stages)
 do-final:
@@ -219,6 +225,14 @@ $(filter-out xprop-sim,$(OWN_CHECKS)): final
 	$(MAKE) do-$@
 xprop-sim: do-xprop-sim
 
+# the same on the databases as they stand, with no stage run again
+.PHONY: do-own-checks do-check-floorplan do-check-placed
+do-own-checks: $(addprefix do-,$(OWN_CHECKS)) do-check-floorplan do-check-placed
+do-check-floorplan:
+	python3 scripts/check_floorplan.py $(RESULTS)/3_1_place_gp.odb flow/config.mk
+do-check-placed:
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk --legal
+
 do-check-trunk:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; python3 scripts/check_trunk.py $(RESULTS)/6_final.odb --min-pct $(TRUNK_SHARE_PCT) | tee $(REPORTS_DIR)/trunk.txt
@@ -245,9 +259,13 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: views
+	$(MAKE) do-signoff
+
+.PHONY: do-signoff
+do-signoff:
 	@mkdir -p $(REPORTS_DIR)
 	status=0; \
-	$(MAKE) own-checks > $(REPORTS_DIR)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) -k do-own-checks > $(REPORTS_DIR)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/l1d.toml -j 8 -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(REPORTS_DIR)/own_checks.log; \
