@@ -157,8 +157,8 @@ endef
 
 define eco_stage
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) eco \
-	  --inputs flow/eco.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(ECO_SETTINGS) \
-	  --outputs $(RESULTS)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
+	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(ECO_SETTINGS) \
+	  --outputs $(RESULTS)/5_3_eco.odb -- bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.

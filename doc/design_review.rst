@@ -112,9 +112,13 @@ named as in "Protocol models".
        placement estimates): macro clocks -18.0 to +17.1 ps against the
        registers' mean at SS and -7.6 to +10.6 ps at FF, not the 50 ps
        early of the fix; 94 hold buffers on 94 of the 1,494 macro inputs,
-       against the 3,500 cells that the finding feared. Open: the macros
-       are not early, and the write-data paths into the data macros were
-       the worst class before the setup repair (-88 ps).
+       against the 3,500 cells that the finding feared. With the group
+       level under each branch net and BUFx16f macro buffers (commit
+       ``fd62f40``, runs/signoff_full) the macros came +0.3 to +42.0 ps
+       late at SS and +5.0 to +27.8 ps at FF, the line buffer the latest,
+       and hold repair put 277 buffers on 195 macro inputs. Open: the
+       macros are late, not early, and the data macros' write data was
+       the worst setup class after routing.
    * - R9
      - serious
      - One operation won both the tag and the data macros at S1, so a

@@ -46,7 +46,9 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_MARGIN_PS) \
   -repair_tns $::env(ECO_REPAIR_TNS_PCT) -max_iterations $::env(ECO_SETUP_ITERATIONS)
 timing_summary "after threshold-voltage swaps"
 
-# Every change must be a swap between twins of one outline.
+# Every change must be a swap between twins of one outline. The swaps are
+# written out and applied to the routed database by flow/eco_apply.py.
+set swaps [open $::env(RESULTS_DIR)/5_3_eco_swaps.txt w]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -61,8 +63,10 @@ foreach inst [$block getInsts] {
   if {$old_base ne $new_base} {
     error "ECO resized $name from $old to $new, which would need routing"
   }
+  puts $swaps "$name $old $new"
   incr swapped
 }
+close $swaps
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO removed cells"
 }
@@ -70,5 +74,3 @@ puts "ECO: $swapped cells swapped to another threshold voltage"
 set file [open $reports/5_3_eco_timing.txt a]
 puts $file "cells swapped to another threshold voltage: $swapped"
 close $file
-
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
