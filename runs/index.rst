@@ -55,6 +55,25 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - 1,234 router markers; deck: 5 rules beyond stock (596 markers)
      - 24,277 um2 (63%) after hold repair
+   * - :doc:`rtl_names`
+     - ``172d023``, ``d0a5b78`` (synthesis only)
+     - synthesis, read into a database
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 20,240 um2 of cells and macros
+   * - :doc:`signoff_full`
+     - ``172d023``, ``fd62f40`` to ``c9da99d``
+     - full rebuild: detailed route (20 iterations), ECO of 810 swaps,
+       fill, GDS, views, sign-off
+     - -38.1 (sign-off, extracted)
+     - -0.667
+     - -10.4 (FF, sign-off)
+     - 0
+     - 1 router marker; deck: no rule beyond stock
+     - 24,106 um2 (62%)
 
 Records
 -------
@@ -69,3 +88,4 @@ Records
    route_first
    signoff_first
    rtl_names
+   signoff_full

@@ -89,8 +89,8 @@ Open points
 The run used the synthesised netlist read into OpenROAD and written as the
 final database, without scan, placement or routing. The three ``rtl`` rows
 were taken out of signoff/pending ahead of the full rebuild from the new
-netlist (runs/signoff_full), whose own ``rtl``, ``equiv`` and ``gatesim``
-checks decide them.
+netlist. On that rebuild's final database ``rtl`` passes 7 of 7 items, and
+``equiv`` and ``gatesim`` pass too (runs/signoff_full).
 
 The diagonal bits ``u_miss_unit.allocated_before[1][1]`` to ``[7][7]`` were
 not decided by the proof and rest on the random runs, as a note of the check
