@@ -11,8 +11,6 @@ a line of runs/route_first, runs/signoff_first or runs/rtl_names.
 What changed since the first pass
 ---------------------------------
 
-Each change answers a line of runs/route_first or runs/signoff_first.
-
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -21,7 +19,7 @@ Each change answers a line of runs/route_first or runs/signoff_first.
      - Reason
    * - Clock trunk rule: double spacing at the minimum width
        (``flow/global_route.tcl``)
-     - Twice the width is an even multiple of the minimum, which M4 to M7
+     - Twice the width is an even multiple of the minimum, which M5 to M7
        forbid, and wide wires bend at their vias: 596 deck markers and
        1,234 router markers after seven iterations.
    * - One more level under every branch net of the tree: the leaf
@@ -52,7 +50,7 @@ Each change answers a line of runs/route_first or runs/signoff_first.
    * - Synthesis maps register arrays to flops before its memory passes
      - The rtl check's unpaired registers (runs/rtl_names).
    * - Detailed routing bounded at 20 iterations
-     - The first three iterations take 15 to 20 minutes each at 12
+     - The first three iterations took 14 to 21 minutes each at 12
        threads, and a run that does not converge must still end.
    * - Shift mode holds ``rst_n`` and ``presetn`` inactive by case
        analysis (``f28c77f``, after the layout stages of this run)
