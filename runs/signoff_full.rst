@@ -246,8 +246,10 @@ rebuilt layout (runs/rtl_names). The misses that stand, each in
        the routed database
    * - ``clocks`` slew, TT
      - 96.5 ps at ``u_core.data_row[498]/CLK``, 13 of 9,511 pins over 45 ps
-     - not yet traced; the same pin read 84 ps at placement estimates
-       after the tree, and nothing repairs clock nets after it. The port
+     - the tree builder hung ``data_row[498]`` directly on a branch net
+       (``clknet_5_24_0_clk_regs``, 99 um of wire to two group buffers and
+       the flop). The group split moves leaf buffers only, so such flops
+       keep the branch net's long wire; they should join a group. The port
        registers pass: 1,223 clk port registers within 27.1 ps of their
        mean at SS (at most 58.8 ps)
    * - ``routing``
