@@ -8,6 +8,15 @@ proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
+proc drives_tree_cell {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [is_tree_cell [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -96,20 +105,22 @@ set branch_nets {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $leaf_master || ![is_tree_cell $inst]} continue
   set below [output_net $inst]
-  if {$below eq "NULL"} continue
-  set leaf 1
-  foreach load [$below getITerms] {
-    if {[$load isInputSignal] && [is_tree_cell [$load getInst]]} {
-      set leaf 0
-    }
-  }
-  if {$leaf} {
+  if {$below ne "NULL" && ![drives_tree_cell $below]} {
     dict lappend branch_nets [[[$inst findITerm A] getNet] getName] [$inst findITerm A]
   }
 }
 set group_index 0
 dict for {name leaf_inputs} $branch_nets {
   set branch_net [$block findNet $name]
+
+  # The builder hangs some flops on a branch net directly. Left there, one
+  # saw 96 ps of clock slew at the end of 99 um of routed branch wire, so
+  # they join the groups too.
+  foreach iterm [$branch_net getITerms] {
+    if {[$iterm isInputSignal] && ![is_tree_cell [$iterm getInst]]} {
+      lappend leaf_inputs $iterm
+    }
+  }
   foreach group [split_by_place $leaf_inputs $::env(CTS_LEAF_GROUP)] {
     set sx 0
     set sy 0
@@ -191,13 +202,7 @@ proc leaf_buffers {root} {
         if {![$load isInputSignal] || ![is_tree_cell $inst]} continue
         set below [output_net $inst]
         if {$below eq "NULL"} continue
-        set deeper 0
-        foreach sink [$below getITerms] {
-          if {[$sink isInputSignal] && [is_tree_cell [$sink getInst]]} {
-            set deeper 1
-          }
-        }
-        if {$deeper} {
+        if {[drives_tree_cell $below]} {
           lappend next $below
         } else {
           lappend found $inst
