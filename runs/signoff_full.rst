@@ -291,3 +291,8 @@ workspace, but CI runs it), ``antenna`` (the kit has no rules),
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` (not applicable), and
 ``record``, which wrote the figures instead of comparing them. No
 ``tool:`` item is open.
+
+After this run, ``e5609c4`` puts the flops that the builder hangs on a
+branch net into the groups as well. On this run's placement it brought
+the clock pins over 45 ps at placement estimates from 16 to 13. It is not
+in the figures above.
