@@ -116,9 +116,12 @@ named as in "Protocol models".
        level under each branch net and BUFx16f macro buffers (commit
        ``fd62f40``, runs/signoff_full) the macros came +0.3 to +42.0 ps
        late at SS and +5.0 to +27.8 ps at FF, the line buffer the latest,
-       and hold repair put 277 buffers on 195 macro inputs. Open: the
-       macros are late, not early, and the data macros' write data was
-       the worst setup class after routing.
+       and hold repair put 277 buffers on 195 macro inputs. In the clean
+       rebuild at ``f74f4dc`` (runs/signoff_clean) the macros came +0.5
+       to +42.2 ps late at SS and +5.2 to +27.9 ps at FF, again 277
+       buffers on 195 inputs. Open: the macros are late, not early; the
+       data macros' write data was the worst setup class after routing
+       in runs/signoff_full.
    * - R9
      - serious
      - One operation won both the tag and the data macros at S1, so a

@@ -75,6 +75,28 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 1 router marker; deck: no rule beyond stock
      - 24,106 um2 (62%)
 
+   * - :doc:`signoff_clean`
+     - ``172d023``, ``f74f4dc``
+     - one ``make signoff`` from an empty build folder: detailed route
+       (20 iterations), ECO of 615 swaps, fill, GDS, views, sign-off
+     - -30.1 (sign-off, extracted)
+     - -0.765
+     - -33.4 (FF, sign-off)
+     - 0
+     - 1 router marker; deck: no rule beyond stock
+     - 24,104 um2 (62%)
+   * - :doc:`route_detours`
+     - ``172d023``, ``f74f4dc`` and trials
+     - global routes of the placed and clock-tree databases, repair
+       trials
+     - -113.3 after repair on the global routes and a second global
+       route (trial, not taken)
+     - -4.37
+     - -2.1 (global routes)
+     - 0
+     - not run
+     - detour 133,579 um; 89,588 um with way 1 mirrored (placement)
+
 Records
 -------
 
@@ -89,3 +111,5 @@ Records
    signoff_first
    rtl_names
    signoff_full
+   signoff_clean
+   route_detours

@@ -10,46 +10,46 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The design is **not signed off**: the sign-off reads `SIGNOFF FAIL`, with
-20 checks passed and setup, hold, slew, clock slew, one routing marker and
-the dirty-miss rate open (runs/signoff_full). The frozen RTL was rebuilt
-from an empty build folder through synthesis, placement, the clock tree,
-global routing (no overflow), detailed routing (one marker left after 20
-iterations), an ECO of threshold-voltage swaps, fill, GDS and the hand-off
-views, and then signed off with the project's own checks beside it. The
-layout stages ran under `make signoff` in a clean clone of `fd62f40`. The
-ECO, final stage, views and sign-off ran step by step in the same clone at
-`c9da99d`, after two changes of the ECO script and the shift-mode
-constraints (`f28c77f`) had come in (runs/signoff_full says how). One
-uninterrupted `make signoff` at one commit is still open. Each figure
-below names the commit and the run that gave it, and every miss stands in
-`signoff/pending`.
+The design is **not signed off**: the sign-off reads `SIGNOFF OPEN`, with
+22 checks passed and setup, hold, data slew, one clock pin's slew, one
+routing marker and the dirty-miss rate open, each under a row of
+`signoff/pending` (runs/signoff_clean). That run is one uninterrupted
+`make signoff SIGNOFF_ARGS=--record` at `f74f4dc` in a fresh clone with an
+empty build folder: synthesis, placement, scan, the clock tree, global
+routing (no overflow), detailed routing (one marker left after 20
+iterations), an ECO of threshold-voltage swaps, fill, GDS, the hand-off
+views, the sign-off command and the project's own checks beside it. The
+clone lay outside the project's workspace, so its `lock` item compared
+nothing; run in the workspace at the same commit, `lock` passed. Setup,
+slew and part of hold trace back to nets that the global router sends
+around the busy rows under the data macros (runs/route_detours). Each
+figure below names the commit and the run that gave it.
 
 ![Routed l1d: M4 grey, M5 blue, M6 green, M7 orange, M9 straps purple; the data ways along the north edge, the tag strip between them, the line buffer in the south centre](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -38.1 ps, 46 of 20,386 endpoints, TNS -0.667 ns (open) | `c9da99d`, runs/signoff_full |
-| Hold at SS, TT and FF | >= 0 | sign-off: met at SS; -4.5 ps at TT (4 endpoints), -10.4 ps at FF (120 endpoints), shift paths (open) | `c9da99d`, runs/signoff_full |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `c9da99d`, sign-off `bench`, runs/signoff_full |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `c9da99d`, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `c9da99d`, sign-off `goals` |
-| Starting utilization | 53% | 53.0% (core 240.570 x 160.380 um) | `fd62f40`, floorplan stage, runs/signoff_full |
-| SLVT share of cells | <= 32% | 2.7% (2,359 of 88,546 cells) | `c9da99d`, `make do-check-vt-share`, runs/signoff_full |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 27.1 ps of their mean at SS (at most 58.8), 83 pclk port registers within 2.9 ps, pass; own check: all clk registers 293.4 to 367.0 ps at SS (mean 327.2) | `c9da99d`, runs/signoff_full |
-| Max transition, clock | 45 ps | sign-off (judged at TT): 96.5 ps at `u_core.data_row[498]/CLK`, 13 of 9,511 clock pins over (open); own check 99.6 ps at SS | `c9da99d`, runs/signoff_full |
-| Max transition, data | 70 ps | sign-off: 2,473 pins over at SS, worst 268.6 ps; no buffering on the routed wires yet (open) | `c9da99d`, runs/signoff_full |
-| Max fanout | 24 | sign-off: worst fanout 24, pass | `c9da99d`, runs/signoff_full |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 77 of 237 trunk nets; 92.1% of all trunk wire (open) | `c9da99d`, `make do-check-trunk`, runs/signoff_full |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `c9da99d`, `make do-scan-shift-sim` |
-| Static IR drop | <= 3% per rail | sign-off `ir` passes (static, supplies at the M9 pins) | `c9da99d`, runs/signoff_full |
-| DRC and LVS | no class beyond a stock block's; clean | DRC: no rule beyond a stock block's on the 85 of 425 windows the check drew; LVS: clean (metal traced to the cells' pins); routing: one M4 spacing marker (open) | `c9da99d`, runs/signoff_full |
-| Power | | 62.9 mW (sign-off `power`) | `c9da99d`, runs/signoff_full |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `c9da99d`, `make do-xprop-sim` |
-| Standard cells | about 48,000 (estimate) | 63,570 after synthesis with `SB_ENTRIES` = 5 | `fd62f40`, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass (five survivors, each answered in runs/bench_first) | `c9da99d`, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass | `c9da99d`, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass; 7 of 30,669 compare points rest on random runs | `c9da99d`, runs/signoff_full, runs/rtl_names |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -30.1 ps, 58 of 20,386 endpoints, TNS -0.765 ns (open) | `f74f4dc`, runs/signoff_clean |
+| Hold at SS, TT and FF | >= 0 | sign-off: -14.3 ps at SS (64 endpoints), -27.9 ps at TT (423), -33.4 ps at FF (865) (open) | `f74f4dc`, runs/signoff_clean |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `f74f4dc`, sign-off `bench`, runs/signoff_clean |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `f74f4dc`, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `f74f4dc`, sign-off `goals` |
+| Starting utilization | 53% | 53.0% (core 240.570 x 160.380 um) | `f74f4dc`, floorplan stage, runs/signoff_clean |
+| SLVT share of cells | <= 32% | 2.4% (2,163 of 88,518 cells) | `f74f4dc`, `make do-check-vt-share`, runs/signoff_clean |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 44.0 ps of their mean at SS (at most 58.8), 83 pclk port registers within 3.3 ps, pass; own check: clk registers 292.8 to 383.5 ps at SS (mean 343.1), clock pins up to 56.5 ps (fails on slew) | `f74f4dc`, runs/signoff_clean |
+| Max transition, clock | 45 ps | sign-off (judged at TT): 49.9 ps at `u_core.data_row[360]/CLK`, 1 of 9,511 clock pins over (open); own check 56.5 ps at SS | `f74f4dc`, runs/signoff_clean |
+| Max transition, data | 70 ps | sign-off: 2,557 pins over at SS, worst 284.9 ps; no buffering on the routed wires (open) | `f74f4dc`, runs/signoff_clean |
+| Max fanout | 24 | sign-off: worst fanout 24 (place34610/Y), pass | `f74f4dc`, runs/signoff_clean |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 89 of 237 trunk nets; 93.3% of all trunk wire (open) | `f74f4dc`, `make do-check-trunk`, runs/signoff_clean |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `f74f4dc`, `make do-scan-shift-sim`, runs/signoff_clean |
+| Static IR drop | <= 3% per rail | sign-off `ir` passes (static, supplies at the M9 pins) | `f74f4dc`, runs/signoff_clean |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: one M4 spacing marker (open) | `f74f4dc`, runs/signoff_clean |
+| Power | | 62.9 mW (sign-off `power`) | `f74f4dc`, runs/signoff_clean |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `f74f4dc`, `make do-xprop-sim`, runs/signoff_clean |
+| Standard cells | about 48,000 (estimate) | 63,570 after synthesis with `SB_ENTRIES` = 5 | `f74f4dc`, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass (five survivors, each answered in runs/bench_first) | `f74f4dc`, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass | `f74f4dc`, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass; 7 of 30,669 compare points rest on random runs | `f74f4dc`, runs/signoff_clean, runs/rtl_names |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 one netlist and one set of parasitics, and the sign-off times them whole.
@@ -96,9 +96,12 @@ everything, then runs the sign-off command and, beside it, the project's
 own checks (`make own-checks`: clock trunk share, SLVT share,
 port-register skew and insertion delay, the scan shift simulation through
 every chain, the four-state simulation, and the floorplan checks), and
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It takes about three
-hours and runs outside CI. `make do-eco`, `do-final`, `do-views` and
-`do-signoff` repeat one step on the databases as they stand. The sign-off's
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It took 2 hours
+54 minutes on this machine's 15 cores (runs/signoff_clean) and runs
+outside CI. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
+one step on the databases as they stand. `scripts/route_detours.py`
+(under `openroad -python`) measures how far the global routes of a
+database run beyond their nets' half perimeters, and where. The sign-off's
 own checks are not repeated or wrapped by the project.
 
 ## Layout of the repository
