@@ -129,13 +129,17 @@ so setup and slew come back almost whole. Repair before detailed routing
 cannot hold while the detours stand; the trial was not taken into the
 flow.
 
-Floorplan trial: way 1 faces the middle
----------------------------------------
+Floorplan trials: the middle ways face the gap
+----------------------------------------------
 
 ``runs/trials/grt_placed.tcl`` routes a placed database globally, clock
-nets left out, and ``scripts/route_detours.py`` reads it. Both placements
-below come from the flow at ``f74f4dc`` (``make place``), the second with
-way 1 mirrored (``MY``), so that its pins face the middle gap:
+nets left out, and ``scripts/route_detours.py`` reads it. All three
+placements come from the flow at ``f74f4dc`` (``make place`` from the same
+synthesis), the second with way 1 mirrored so that its pins face the
+middle gap (``runs/trials/floorplan_way1_mirrored.patch``), the third with
+way 1 mirrored, way 2 unmirrored and the two tags centred in the gap, 10 um
+from each way (``runs/trials/floorplan_middle_facing.patch``). Way 2 cannot
+be turned alone: the tags stand against its west edge.
 
 .. list-table::
    :header-rows: 1
@@ -144,21 +148,66 @@ way 1 mirrored (``MY``), so that its pins face the middle gap:
      - Detour
      - Nets over 20 um
      - Nets over 40 um
+     - Setup after placement repair
    * - as in runs/signoff_clean
      - 125,448 um
      - 1,420
      - 770
+     - WNS 0.0 ps
    * - way 1 mirrored
      - 89,588 um
      - 817
      - 342
+     - WNS -61.3 ps
+   * - ways 1 and 2 facing the gap, tags centred
+     - 63,599 um
+     - 243
+     - 16
+     - WNS -46.5 ps
 
 With way 1 mirrored the detours over ways 0 and 1 are gone (the bins at
-x 50 to 100 fall from about 560 nets to 35); those over way 2 stay, since
-its pins still face the east channel. Way 2 cannot simply be turned: the
-tags stand against its west edge. A second trial with both middle ways
-facing the gap and the tags centred in it is in the table below once it
-has run.
+x 50 to 100 fall from about 560 nets to 35), and with both middle ways
+turned the map is nearly empty: 16 nets over 40 um, against 770. The
+placement repair, on half-perimeter estimates, ends further from its goal
+in both trials (the repair is bounded to the worst 5% of endpoints); which
+paths got longer was not traced.
 
-Not yet done: a full run with a changed macro row, and its effect on the
-channels' capacity caps and on timing.
+The way 1 trial was taken on through the clock tree and the flow's own
+global route (``make cts``, then ``flow/global_route.tcl``), against the
+same stages of runs/signoff_clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routes
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Wire
+     - Detour
+   * - runs/signoff_clean
+     - -84.2
+     - -10.86
+     - -33.5
+     - 930,571 um
+     - 133,579 um (1,522 nets over 20 um)
+   * - way 1 mirrored
+     - -99.7
+     - -1.36
+     - -8.6
+     - 883,044 um
+     - 106,472 um (926 nets over 20 um)
+
+TNS falls by a factor of eight and hold is nearly met on the global
+routes, while the worst path is 15 ps worse. Its clock tree has macro
+clock buffers with 129 ps at their inputs at placement estimates (90 ps in
+runs/signoff_clean).
+
+Not yet done: a full run with a changed macro row, the worst paths of
+these trials, and the alternative that keeps the macro row as the
+specification places it (Floorplan, Macro placement: ways 0 and 1 share
+channel A, ways 2 and 3 channel B, with the read flops beside the
+``rd_out`` pins) and instead holds each way's read registers and the gates
+in front of them in its channel by a placement region. Turning the ways
+departs from that section, so it needs a review row and a change of the
+specification before it goes into the flow.

@@ -175,7 +175,10 @@ hold on the global routes. The misses and their causes:
        -33.5 ps before detailed routing
    * - ``clocks`` slew, TT
      - 49.9 ps at ``u_core.data_row[360]/CLK``, 1 of 9,511 pins
-     - not traced in this run
+     - its leaf net ``clknet_leaf_146_clk_regs`` runs 115.7 um from a
+       BUFx12f at (163, 76) um, under data way 2, to three flops on both
+       sides of that macro (x 137.6 and 175.8 um), clustered by distance
+       across the macro (traced on ``6_final.odb`` after the run)
    * - ``routing``
      - 1 marker, M4 spacing at ``u_core.u_tag1.u_macro``
      - left after 20 iterations, at the same place as in the run before

@@ -37,7 +37,7 @@ figure below names the commit and the run that gave it.
 | Starting utilization | 53% | 53.0% (core 240.570 x 160.380 um) | `f74f4dc`, floorplan stage, runs/signoff_clean |
 | SLVT share of cells | <= 32% | 2.4% (2,163 of 88,518 cells) | `f74f4dc`, `make do-check-vt-share`, runs/signoff_clean |
 | Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 44.0 ps of their mean at SS (at most 58.8), 83 pclk port registers within 3.3 ps, pass; own check: clk registers 292.8 to 383.5 ps at SS (mean 343.1), clock pins up to 56.5 ps (fails on slew) | `f74f4dc`, runs/signoff_clean |
-| Max transition, clock | 45 ps | sign-off (judged at TT): 49.9 ps at `u_core.data_row[360]/CLK`, 1 of 9,511 clock pins over (open); own check 56.5 ps at SS | `f74f4dc`, runs/signoff_clean |
+| Max transition, clock | 45 ps | sign-off (judged at TT): 49.9 ps at `u_core.data_row[360]/CLK`, 1 of 9,511 clock pins over (open): a leaf net of 115.7 um across data way 2; own check 56.5 ps at SS | `f74f4dc`, runs/signoff_clean |
 | Max transition, data | 70 ps | sign-off: 2,557 pins over at SS, worst 284.9 ps; no buffering on the routed wires (open) | `f74f4dc`, runs/signoff_clean |
 | Max fanout | 24 | sign-off: worst fanout 24 (place34610/Y), pass | `f74f4dc`, runs/signoff_clean |
 | Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 89 of 237 trunk nets; 93.3% of all trunk wire (open) | `f74f4dc`, `make do-check-trunk`, runs/signoff_clean |
