@@ -203,6 +203,14 @@ routes, while the worst path is 15 ps worse. Its clock tree has macro
 clock buffers with 129 ps at their inputs at placement estimates (90 ps in
 runs/signoff_clean).
 
+A first try of that region (``runs/trials/place_read_fences.patch``: the
+512 read registers of each channel's two ways and the 512 gates between
+their ``rd_out`` pins and D pins in two inclusive regions over channels A
+and B, 12 um deep below the macro row) stopped in global placement: both
+groups' overflow stayed at 1.15 from the first iteration to the 370th, and
+the placer ended with GPL-0307 (divergence). The cause was not found; the
+regions' cells take about a tenth of their area.
+
 Not yet done: a full run with a changed macro row, the worst paths of
 these trials, and the alternative that keeps the macro row as the
 specification places it (Floorplan, Macro placement: ways 0 and 1 share
