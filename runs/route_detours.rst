@@ -169,8 +169,13 @@ With way 1 mirrored the detours over ways 0 and 1 are gone (the bins at
 x 50 to 100 fall from about 560 nets to 35), and with both middle ways
 turned the map is nearly empty: 16 nets over 40 um, against 770. The
 placement repair, on half-perimeter estimates, ends further from its goal
-in both trials (the repair is bounded to the worst 5% of endpoints); which
-paths got longer was not traced.
+in both trials (it is bounded to the worst 5% of endpoints). In the second
+trial four endpoints of ``clk`` miss after it: ``req_valid`` to
+``u_core.u_lookup.ready_q`` by 46.5 ps (the admission path, which also
+heads the setup misses of runs/signoff_clean), ``req_ready`` by 7.7 ps,
+``axi_rready`` by 5.2 ps and one event counter by 1.5 ps; on the layout of
+runs/signoff_clean all of ``clk`` meets at that point, with 3.7 ps to
+spare. The first trial's paths were not traced.
 
 The way 1 trial was taken on through the clock tree and the flow's own
 global route (``make cts``, then ``flow/global_route.tcl``), against the
