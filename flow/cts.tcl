@@ -110,16 +110,35 @@ foreach inst [$block getInsts] {
   }
 }
 set group_index 0
+set moved_flops 0
 dict for {name leaf_inputs} $branch_nets {
   set branch_net [$block findNet $name]
 
   # The builder hangs some flops on a branch net directly. Left there, one
-  # saw 96 ps of clock slew at the end of 99 um of routed branch wire, so
-  # they join the groups too.
+  # saw 96 ps of clock slew at the end of 99 um of routed branch wire. In
+  # a group they made the group net a leaf net, which the global router
+  # keeps off the trunk layers (clknet_group_67: 53.7 um on M2 and M3,
+  # runs/signoff_clean), and they were clocked one buffer early. Each
+  # moves to the output of the nearest leaf buffer of its branch instead.
+  set flops {}
   foreach iterm [$branch_net getITerms] {
     if {[$iterm isInputSignal] && ![is_tree_cell [$iterm getInst]]} {
-      lappend leaf_inputs $iterm
+      lappend flops $iterm
     }
+  }
+  foreach flop $flops {
+    lassign [$flop getAvgXY] - fx fy
+    set nearest ""
+    foreach leaf_input $leaf_inputs {
+      lassign [$leaf_input getAvgXY] - lx ly
+      set distance [expr {abs($lx - $fx) + abs($ly - $fy)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf_input
+        set nearest_distance $distance
+      }
+    }
+    $flop connect [output_net [$nearest getInst]]
+    incr moved_flops
   }
   foreach group [split_by_place $leaf_inputs $::env(CTS_LEAF_GROUP)] {
     set sx 0
@@ -141,7 +160,7 @@ dict for {name leaf_inputs} $branch_nets {
     incr group_index
   }
 }
-puts "leaf groups: $group_index buffers on [dict size $branch_nets] branch nets"
+puts "leaf groups: $group_index buffers on [dict size $branch_nets] branch nets; $moved_flops sinks moved from branch nets to leaf nets"
 
 # The builder puts the root buffer at the centre of the sinks, far from the
 # pin at the north edge, and the port's own net then breaks the clock slew

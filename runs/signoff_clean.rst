@@ -222,3 +222,14 @@ Not run or not judged here: ``antenna`` (the kit has no rules),
 ``frozen``, ``rebuilt``, ``levels`` and ``faults`` (not applicable), and
 ``record``, which wrote the figures instead of comparing them. No
 ``tool:`` item is open.
+
+After this run, the clock-tree stage moves a flop that the builder hangs
+on a branch net to the output of the nearest leaf buffer of that branch,
+instead of into a group, so that group nets drive buffers only. On this
+run's placement (``flow/cts.tcl`` alone, placement estimates) one flop
+moved, ``clknet_group_67`` no longer drives a flop, clock pins over 45 ps
+stayed at 13 and the skew report at 297.8 ps, as before. The one clock net
+that still drives both buffers and other sinks is
+``clknet_5_5_0_clk_regs``, with the line buffer's two clock gates, which
+hang a level up by design (review finding R8). It is not in the figures
+above.
