@@ -151,8 +151,9 @@ rows had gone with that record); clock pins over 45 ps fell from 13 to 1
 -30.1 ps; hold got worse (-10.4 to -33.4 ps at FF, and SS now misses
 too), and slew misses rose from 2,473 to 2,557. The hold repair left
 7.2 ps at placement estimates, and the global routes already read
--33.5 ps, so the routes, not the repair, moved hold; the next run repairs
-hold on the global routes. The misses and their causes:
+-33.5 ps, so the routes, not the repair, moved hold: on the global routes
+the register tree runs up to 103 ps behind the gated miss-path tree at FF
+(below). The misses and their causes:
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,14 @@ hold on the global routes. The misses and their causes:
    * - ``slack`` hold, SS, TT and FF
      - -14.3 ps (64 endpoints), -27.9 ps (423), -33.4 ps (865)
      - repaired on placement estimates only; the global routes read
-       -33.5 ps before detailed routing
+       -33.5 ps before detailed routing. There (traced after the run, FF,
+       global-route estimates) the worst path launches from
+       ``u_core.fill_data[92]`` on the gated miss-path tree at 183.9 ps
+       and is captured at ``u_core.u_store_buffer.image[3][92]`` on the
+       register tree at 286.9 ps: the register tree runs 103 ps later
+       than the gated one there, with 55.7 ps in the stage into
+       ``clkbuf_1_1_0_clk_regs`` and 37.4 ps in ``clknet_group_67``,
+       the group net routed on M2 and M3
    * - ``clocks`` slew, TT
      - 49.9 ps at ``u_core.data_row[360]/CLK``, 1 of 9,511 pins
      - its leaf net ``clknet_leaf_146_clk_regs`` runs 115.7 um from a
