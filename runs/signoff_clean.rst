@@ -179,7 +179,8 @@ the register tree runs up to 103 ps behind the gated miss-path tree at FF
        and is captured at ``u_core.u_store_buffer.image[3][92]`` on the
        register tree at 286.9 ps: the register tree runs 103 ps later
        than the gated one there, with 55.7 ps in the stage into
-       ``clkbuf_1_1_0_clk_regs`` and 37.4 ps in ``clknet_group_67``,
+       ``clkbuf_1_1_0_clk_regs`` and 37.4 ps in the stage of
+       ``clkbuf_group_67``, which drives ``clknet_group_67`` (17.7 fF),
        the group net routed on M2 and M3
    * - ``clocks`` slew, TT
      - 49.9 ps at ``u_core.data_row[360]/CLK``, 1 of 9,511 pins
