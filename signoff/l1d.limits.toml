@@ -98,3 +98,10 @@ min = 27.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze from the starting utilization of 53%:
+# die 242.730 x 162.540 um (core 240.570 x 160.380 um)
+[[goal]]
+figure = "die_area_um2"
+min = 39400
+max = 39460
