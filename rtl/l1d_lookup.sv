@@ -240,9 +240,12 @@ module l1d_lookup
       head_valid <= accept;
   end
 
-  // request fields hold no reset, they are qualified by the valid bit
+  // Request fields hold no reset, they are qualified by the valid bit. They load under the
+  // registered ready alone, so that req_valid drives the valid bit and the ready selects but not the
+  // enables of the whole request word: the input budget leaves too little for that fan-out. With
+  // ready high and req_valid low the fields take a word that head_valid marks as empty.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       head.write <= req_write;
       head.size <= req_size;
       head.addr <= req_addr;
