@@ -8,7 +8,10 @@ Findings R1 to R14 come from the first check. S1 to S5 were found by reading
 the specification again after those fixes. M1 to M4 are counterexamples of
 the protocol models that no earlier check had found. N1 to N11 come from a
 third reading of the specification and interface against the requirements,
-once the RTL existed. Each was then checked against the RTL. Where the RTL
+once the RTL existed. F1 to F10 come from a reading of the changed floorplan
+(inner data ways turned to face the gap, tags centred in it) against the
+requirements, with the macro views as the only other input; they are listed
+in their own table at the end. Each was then checked against the RTL. Where the RTL
 was right and the documents stated it wrongly or not at all, the fix is in
 the documents, and where the RTL was at fault the row says so. Every fix
 below is part of "Blantyre-L1D specification" and "Blantyre-L1D interface",
@@ -365,3 +368,106 @@ named as in "Protocol models".
        a claim probe uses the mask of its original request, and a walk probe
        that finds its line invalid or with bad parity takes no entry. Stated.
      - Bench run way_disable (case N11)
+
+Floorplan review
+================
+
+The changed floorplan was read against the requirements with nothing but the
+specification and the macros' LEF views, and its sizes and distances were
+recomputed by hand. No fault was found. Rows F1 to F4 are risks to the
+layout, and F5 to F10 corrections of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - F1
+     - risk
+     - With both tags facing west, the west strip of the gap would take 543
+       macro pins (way 1 and both tags) on about 650 vertical tracks, about
+       83% before the write drivers, against 41% in the east strip.
+     - Tag 1 is mirrored and faces east, so each strip takes one way and one
+       tag (about 405 nets).
+     - ``scripts/route_detours.py`` on the first global route of the turned
+       floorplan (trial before the full run, runs/signoff_turned): 159 nets
+       over 20 um of detour against 1,522 before, one over 40 um (41.0 um,
+       from the east strip to channel B beside way 2), no overflow. Placed
+       cell density 36% in the west strip and 35% in the east strip.
+   * - F2
+     - risk, document
+     - The minimum widths of 25 um a channel and 5 um a side of the tags are
+       not derived for the turned layout, where a channel serves one way and
+       a strip one way and one tag.
+     - The widths stay as split from the fixed outline (channels 35.28 um,
+       strips 10.1 um), and the specification names the strips as the
+       narrowest passage. The global routes decide whether the split must
+       change.
+     - The same global route: no overflow on any layer (M2 49%, M3 37%,
+       M4 35% of the capacity), and no cluster of detours in either strip
+       (runs/signoff_turned)
+   * - F3
+     - risk, document
+     - The specification put the inner ways' read flops beside the tags,
+       while the ``rd_out`` pins lie below tag 1, so the flops stand in the
+       foot of the gap, which had no stated density cap. The valid, dirty and
+       replacement flops had no stated place.
+     - Text corrected: the read flops of the inner ways, the tag read flops,
+       the compare logic and the valid, dirty and replacement flops stand in
+       the foot. The keep-outs are given in a table. The foot's middle keeps
+       the placer's target density.
+     - Placed cell density (runs/signoff_turned): foot 47% with 564 flops,
+       strips 35 to 36%, channels 19 to 26%
+   * - F4
+     - risk
+     - A tag gap of 2 um is not a whole number of M4 tracks, so one tag's
+       pins could fall off the track grid.
+     - The gap is 2.016 um (42 tracks), and every macro origin is snapped to
+       the M4 pitch in the floorplan script.
+     - ``scripts/check_floorplan.py`` (tag gap), router pin access and DRC
+       of the full run
+   * - F5
+     - document
+     - "Area and outline" still gave the expected outline of the first
+       synthesis, 19 um at each end of the macro row, a band of 78 um and
+       blank rows for the synthesis at RTL freeze.
+     - Filled in: 8,086 um2 of cells, core 240.57 x 160.38 um, band 76.4 um.
+     - ``scripts/check_floorplan.py`` (frozen outline) and the locked
+       outline goal of the sign-off
+   * - F6
+     - document
+     - The north-edge pin row and the clock text described the old edge
+       length and pin ranges, and ``clk`` above a gap that is now tag 0.
+     - Pin table and text corrected, and the first root buffer of ``clk``
+       stands in a strip beside tag 0.
+     - Pin placement in the floorplan log, own floorplan check
+   * - F7
+     - document
+     - The load-hit path text still had two channels converging on the
+       band and the hit vector travelling about 70 um.
+     - Text corrected: three sources (channel A, the foot, channel B), about
+       85 um plus 37 um along a column to the outer ways.
+     - Sign-off setup paths S2 to S3
+   * - F8
+     - document
+     - The before-and-after figures of the change used different measures
+       (global-route detours before, a placement-stage count after).
+     - Both figures given on global routes.
+     - ``scripts/route_detours.py`` on the first global route of each
+       floorplan (runs/route_detours, runs/signoff_turned)
+   * - F9
+     - document
+     - Halo and density-cap values were not given.
+     - Keep-out table added to "Macro placement".
+     - ``scripts/check_floorplan.py`` (keep-outs)
+   * - F10
+     - document
+     - The fill and drain write paths to the data macros had no budget row.
+     - Row added (446 ps of estimated slack, macro timing from the
+       typical-only model).
+     - Sign-off setup paths into the ``wd_in`` pins
+

@@ -126,6 +126,13 @@ with the port's outside budget, it fits in one core period (1.176 ns), so the
 far side sees these outputs low within one period of the assertion.
 ``presetn`` has no combinational path to any output.
 
+The request flops load at every ``clk`` edge at which ``req_ready`` is high,
+whether ``req_valid`` is high or not, so that the late ``req_valid`` drives
+only the valid bit. The core should therefore hold ``req_*`` steady while
+``req_valid`` is low. With random values there, the bench's sleep run toggled
+about 150 request flops a cycle in an idle cache, and the idle macro address
+pins follow them (their enables stay low).
+
 Power
 =====
 

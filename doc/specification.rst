@@ -10,9 +10,10 @@ load hit and every store five cycles later, and fetches and writes back
 64-byte lines over a 128-bit AXI4 master. The refill, eviction and AXI logic
 sits behind clock gates and sleeps between misses under a policy set over
 APB4. The block is one flat level on ASAP7 at 850 MHz (``clk``, 1.176 ns),
-with eight SRAM macros. It was planned at about 48,000 standard cells. The
-first synthesis gave 67,979 with six store buffer entries and 64,958 with the
-five that the design now uses (see `Sizing`_ and `Area and outline`_).
+with eight SRAM macros. It was planned at about 48,000 standard cells, and
+the planned size is now that of the synthesis at RTL freeze: 63,570 cells with
+the five store buffer entries that the design uses (the first synthesis gave
+67,979 with six, see `Sizing`_ and `Area and outline`_).
 
 The core has no snoop port, so coherence with the other cores is left to
 software. What the block shows at its ports and registers, cycle by cycle, is
@@ -125,7 +126,10 @@ say that it is in S1. In the next cycle it is in S2, then in S3 and S4.
      - Work
    * - S0
      - *n*
-     - ``req_*`` captured in flops at the west edge. In the following cycle the
+     - ``req_*`` captured in flops at the west edge. The request word loads
+       at every edge at which ``req_ready`` is high, and only the valid bit
+       follows ``req_valid``, so the late ``req_valid`` drives a few flops and
+       selects, not the enables of the whole word. In the following cycle the
        store data is shifted to its byte lanes.
    * - S1
      - *n*\+1
@@ -266,8 +270,8 @@ of the placed runs.
    * - S2 to S3
      - Read flops to S3 flops: clock to output 90, hit from the registered
        compare, parity and valid bits and claim 80, hit vector to 1,024
-       select inputs 200, way AND-OR 80, two channels to the band centre 150,
-       forwarding mux 80
+       select inputs 200, way AND-OR 80, from channel A, the foot of the gap
+       and channel B to the band centre 150, forwarding mux 80
      - 1,121 ps
      - 440 ps
    * - S2 to gates
@@ -286,6 +290,14 @@ of the placed runs.
        470 ps outside
      - 671 ps
      - 530 ps
+   * - Fill and drain writes
+     - Fill data flops (south centre) or the drain image of the store buffer
+       (band centre) to the ``wd_in`` pins: clock to output 90, write-data
+       select 40, up to 230 um of buffered wire to way 0 or way 3, 460. The
+       macro clock arrives 50 ps early and its setup is 55 ps with the
+       derate.
+     - 1,036 ps
+     - 446 ps
 
 The address path is the tight one. It carries the arbitration between six
 sources and a 200 um run to the far data macro, and it gives up 50 ps to the
@@ -908,49 +920,92 @@ site. The macro sizes come from their LEF views.
      -
      - 39,362
    * - Standard cells and taps, measured in the synthesis at RTL freeze
+       (63,570 cells, five store buffer entries)
      -
      -
-     -
+     - 8,086
    * - Core at 53%, from the measured cell area (fixed outline)
+     - 240.57 x 160.38
      -
-     -
-     -
+     - 38,583
 
 Each 1,000 um2 of cells more or less moves the outline by about 6 um in width
-and 4 um in height. The first synthesis came out about 40% above the cell
-estimate, so the fixed outline will be close to 243 x 162 um rather than 222 x
-148 um. Five store buffer entries instead of six take about 3,000 cells off,
-or roughly 2 um of width and 1.5 um of height. The macro row then leaves about
-19 um at each end, and the band below it grows to about 78 um. The rows for
-the synthesis at RTL freeze are filled in when the outline is fixed.
+and 4 um in height. The synthesis at RTL freeze came out about 60% above the
+cell estimate, so the outline is 240.57 x 160.38 um (die 242.73 x 162.54 um)
+rather than 222 x 148 um. It stays fixed from here on: later netlists are
+placed in it, and their utilization is reported against 53% (the request
+capture change of `Lookup pipeline`_ gave 63,451 cells and 8,080 um2, 53.0%).
+The band below
+the macro row is 76.4 um tall.
 
 Macro placement
 ---------------
 
-All macro pins are on the macro's west edge, on M4. The four data macros stand
-in one row flush with the north edge, in facing pairs: way 0 (mirrored, pins
-east) and way 1 (pins west) share channel A, ways 2 and 3 share channel B. Each
-channel is about 25 um wide and holds the 512 read flops beside the ``rd_out``
-pins, which take the lower 37 um of each macro, and the write-data drivers
-beside the ``wd_in`` pins above them. The two tag macros are stacked in the gap
-between the pairs, flush north, with about 4 um on their pin side. Their read
-flops and the compare logic sit at the foot of the gap, so the hit vector
-reaches both channels, and the wake enable reaches the miss-path clock gates,
-over equal distances of about 50 um.
+All macro pins are on the macro's west edge, on M4, and a macro blocks M1 to
+M4, so a wire can cross a macro only on M5 to M7. The four data macros stand
+in one row flush with the north edge. The outer ways face the channels: way 0
+(mirrored, pins east) faces channel A and way 3 (pins west) faces channel B.
+The inner ways face the gap at the middle: way 1 (mirrored, pins east) and
+way 2 (pins west). The two tag macros are stacked in the middle of the gap,
+tag 0 flush north with its pins west and tag 1 below it, mirrored, with its
+pins east. A gap of 2.016 um (42 M4 tracks) between the two is filled by
+their halos, so no wire runs along the edge of the other macro, and the
+macro origins sit on the M4 pitch, so every macro pin is on a track. The gap
+thus has three parts: a west and an east strip of 10.1 um beside the tags,
+each with the write-data pins of one inner way and the pins of one tag, and
+the foot of the gap below tag 1, 37.0 um wide and 38.8 um tall.
+
+The ``rd_out`` pins take the lower 37 um of a data macro, so the 256 read
+flops of an outer way stand in its channel and those of the inner ways in the
+foot of the gap, beside the pins. The write-data drivers stand beside the
+``wd_in`` pins above them. The tag read flops, the compare logic and the
+valid, dirty and replacement flops that feed it sit in the foot too, so the
+hit vector reaches the inner ways' read flops over a few micrometres and
+those of the outer ways over about 85 um, plus up to 37 um along their
+column. The wake enable reaches the miss-path clock gates over about 50 um.
+
+The first layout had ways 1 and 2 facing the channels, with their backs to
+the gap. The lookup logic between them then sat in the gap and under the
+row, and the global router led 1,522 nets more than 20 um around the inner
+ways on M5 to M7 (133,579 um of detour; with the inner ways turned and the
+tags centred, the first global route after the clock tree has 159 nets more
+than 20 um over their half perimeter, one of them more than 40 um, and 0.83 m
+of wire instead of 0.93 m). The inner ways are therefore turned to face the
+gap.
 
 The row needs at least 4 x 33.25 + 2 x 25 + 16.72 + 10 = 209.7 um. Ways 0
 and 3 stand flush with the west and east edges, and the width beyond that
-minimum is shared equally by the two channels and the tag strip, which gave
-channels of 35.95 um and a strip of 20.95 um in the 242.6 um core of the
-first placement. Below the row a band about 77 um tall runs from west to
-east. It holds the request flops and store aligner at the west edge, the
-store buffer and the S3 merge in the middle, the aligner and output flops at
-the east edge, and in the south centre the miss path, the line buffer (flush
-south) and the AXI flops beside the AXI pins. The two line-buffer macros abut
-near the middle, with their shared edge at a fixed phase of the 8 um M9 strap
-pitch so that the via stacks reach the M4 supply pins of both. The APB
-domain sits near its pins over channel A. Orientations, halos and pin ranges
-are set by scripts that find the macros and ports by query.
+minimum is shared equally by the two channels and the gap. In the fixed
+240.57 um core this gives channels of 35.28 um and a gap of 37.0 um, 10.1 um
+on each side of the tags. A channel now serves the pins of one way and a
+strip those of one way and one tag (about 400 nets), so the strips are the
+narrowest passage. The keep-outs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Region
+     - Keep-out
+   * - Every macro
+     - Halo of 1 um, no rows
+   * - Channels A and B, over the height of the macro row
+     - Placement density at most 60%
+   * - West and east strips of the gap, over the height of the macro row
+       (the outer 10.1 um of the foot on each side included)
+     - Placement density at most 60%
+   * - Foot of the gap under the tags, 16.7 um wide
+     - None: the placer's target density (62%)
+ Below the row a band about 76 um tall runs
+from west to east. It holds the request flops and store aligner at the west
+edge, the store buffer and the S3 merge in the middle, the aligner and output
+flops at the east edge, and in the south centre the miss path, the line
+buffer (flush south) and the AXI flops beside the AXI pins. The two
+line-buffer macros abut near the middle, with their shared edge at a fixed
+phase of the 8 um M9 strap pitch so that the via stacks reach the M4 supply
+pins of both. The APB domain sits near its pins over channel A. Orientations,
+halos and pin ranges are set by scripts that find the macros and ports by
+query.
 
 Pins
 ----
@@ -987,15 +1042,15 @@ M1 to M4, so wires from north pins cross them on M5 to M7.
      - ``apb_*`` 88, ``scan_*`` 34, ``clk``, ``rst_n``, ``pclk``,
        ``presetn``
      - 126
-     - whole edge, 222 um
-     - 37
+     - over channels A and B, 31 um each
+     - 7 (APB), 18 (scan)
 
 Every edge has at least four tracks per pin on one layer, so pins can keep a
 free track between neighbours and still leave the second pin layer of the
 edge (M6 or M7) unused. ``clk`` sits at the middle of the north edge, above
-the tag gap. The 88 APB pins take the west 41 um of the north edge, over way 0
-and the west strip, which gives them about 10 tracks each. The scan pins sit on
-both sides of ``clk``.
+tag 0, so its first root buffer stands in a strip of the gap beside the tag.
+The APB pins, ``pclk`` and ``presetn`` sit over channel A, and the scan pins
+and ``rst_n`` over channel B.
 
 Clock tree
 ==========

@@ -46,10 +46,14 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL
 # floorplan
 export SITE = asap7sc7p5t
 export CORE_UTILIZATION = 0.53
+# outline fixed at RTL freeze (53% of the frozen netlist), core width and height in um
+export CORE_SIZE = 240.570 160.380
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 1.08
 export CHANNEL_WIDTH = 25.0
 export TAG_CLEARANCE = 10.0
+# between the two tag macros (42 M4 tracks), filled by their halos
+export TAG_GAP = 2.016
 export MACRO_HALO = 1.0
 export CHANNEL_DENSITY = 60
 

@@ -58,6 +58,8 @@ buffer_width = microns(buffers[0].getMaster().getWidth())
 # Core size from the starting utilization, standard cells as synthesized
 # plus macros. The macro row sets a floor on the width, and any width
 # beyond it widens the two channels and the tag gap alike.
+# The outline was fixed at RTL freeze from that starting utilization
+# (CORE_SIZE); later netlists keep it, and the utilization is reported.
 utilization = float(env["CORE_UTILIZATION"])
 aspect = float(env["CORE_ASPECT"])
 cell_area = sum(master_area(inst) for inst in block.getInsts() if not inst.getMaster().isBlock())
@@ -66,6 +68,8 @@ core_area = (cell_area + macro_area) / utilization
 macro_row = 4 * data_width + 2 * float(env["CHANNEL_WIDTH"]) + tag_width + float(env["TAG_CLEARANCE"])
 width = max(math.sqrt(core_area * aspect), macro_row)
 height = core_area / width
+if env.get("CORE_SIZE"):
+    width, height = map(float, env["CORE_SIZE"].split())
 
 site = next(lib.findSite(env["SITE"]) for lib in design.getDb().getLibs() if lib.findSite(env["SITE"]))
 site_width = microns(site.getWidth())
@@ -83,9 +87,14 @@ tcl(f"initialize_floorplan -site {env['SITE']} -die_area {{{' '.join(map(str, di
 tcl(f"source {env['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
 tcl(f"set_routing_layers -signal {env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}")
 
-# Macro row flush north, the data ways flush west and east. Each pair of
-# ways faces its channel, and the tags stand in the gap at the middle,
-# pins west towards their strip and backs against way 2.
+# Macro row flush north, the data ways flush west and east. The outer
+# ways 0 and 3 face their channels; the inner ways 1 and 2 face the gap at
+# the middle, where the lookup logic sits, so that their read wires do not
+# have to cross a macro (below M5 a macro blocks every layer). The tags
+# stand centred in the gap, with a gap between the two that their halos
+# fill, so that no wire of one runs against the other. Tag 0 faces west
+# and tag 1 east, so each strip beside them takes the pins of one way and
+# one tag.
 left, bottom, right, top = core
 middle = (left + right) / 2
 spare = (width - macro_row) / 3
@@ -94,6 +103,8 @@ clearance = float(env["TAG_CLEARANCE"]) + spare
 gap_left = left + 2 * data_width + channel
 gap_right = right - 2 * data_width - channel
 row_bottom = top - data_height
+tag_left = (gap_left + gap_right - tag_width) / 2
+tag_gap = float(env["TAG_GAP"])
 
 # The line buffers are narrower than two M9 strap periods, so their shared
 # edge is set at a fixed phase of the 8 um strap pitch: 0.716 um short of a
@@ -103,15 +114,15 @@ strap_pitch, strap_offset, strap_phase = 8.0, 2.0, 0.716
 buffer_edge = left + strap_offset - strap_phase + round((middle - left - strap_offset + strap_phase) / strap_pitch) * strap_pitch
 placements = [
     (data[0], left, row_bottom, "MY"),
-    (data[1], gap_left - data_width, row_bottom, "R0"),
-    (data[2], gap_right, row_bottom, "MY"),
+    (data[1], gap_left - data_width, row_bottom, "MY"),
+    (data[2], gap_right, row_bottom, "R0"),
     (data[3], right - data_width, row_bottom, "R0"),
-    (tags[0], gap_right - tag_width, top - tag_height, "R0"),
-    (tags[1], gap_right - tag_width, top - 2 * tag_height, "R0"),
+    (tags[0], tag_left, top - tag_height, "R0"),
+    (tags[1], tag_left, top - 2 * tag_height - tag_gap, "MY"),
     (buffers[0], buffer_edge - buffer_width, bottom, "R0"),
     (buffers[1], buffer_edge, bottom, "MY"),
 ]
-print(f"floorplan: channels {channel:.2f} um, tag strip {clearance:.2f} um")
+print(f"floorplan: channels {channel:.2f} um, gap {gap_right - gap_left:.2f} um, tags at {tag_left:.3f} um")
 
 # Macro pins sit on M4 tracks when the origin is on the M4 pitch. Origins
 # are rounded down to it, or up at the south edge, to stay in the core.
@@ -127,8 +138,8 @@ for inst, x, y, orient in placements:
     print(f"floorplan: {inst.getName()} at {microns(box.xMin()):.3f} {microns(box.yMin()):.3f} {orient}")
 
 # Keep-outs. Rows stop a halo short of every macro, and the channels and
-# the tag strip are capped so that the read flops leave room for the
-# wiring at their mouths.
+# the two strips of the gap beside the tags are capped so that the read
+# flops leave room for the wiring at their mouths.
 halo = float(env["MACRO_HALO"])
 for inst in macros:
     box = inst.getBBox()
@@ -137,7 +148,7 @@ for inst in macros:
 density = env["CHANNEL_DENSITY"]
 for x_low, x_high in ((left + data_width, left + data_width + channel),
                       (right - data_width - channel, right - data_width),
-                      (gap_left, gap_left + clearance)):
+                      (gap_left, tag_left), (tag_left + tag_width, gap_right)):
     tcl(f"create_blockage -region {{{x_low:.3f} {row_bottom:.3f} {x_high:.3f} {top:.3f}}} -max_density {density}")
 
 # Pins by edge: requests west, responses east, AXI south, APB and scan

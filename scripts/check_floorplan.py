@@ -11,7 +11,7 @@ try:
 except ImportError:
     odb = None
 
-DATA_ORIENT = {0: "MY", 1: "R0", 2: "MY", 3: "R0"}
+DATA_ORIENT = {0: "MY", 1: "MY", 2: "R0", 3: "R0"}
 EDGES = [
     (r"req_.*", "west"),
     (r"rsp_.*", "east"),
@@ -107,6 +107,10 @@ def main():
     core_width, core_height = um(core.dx()), um(core.dy())
 
     # outline and utilization
+    if config.get("CORE_SIZE"):
+        frozen = [float(value) for value in config["CORE_SIZE"].split()]
+        check.expect(len(frozen) == 2 and abs(core_width - frozen[0]) < 0.001 and abs(core_height - frozen[1]) < 0.001,
+                     f"outline: core {core_width:.3f} x {core_height:.3f} um is not the frozen {config['CORE_SIZE']} um")
     check.expect(core_width > core_height and abs(core_width / core_height - 1.5) < 0.15,
                  f"outline: core {core_width:.1f} x {core_height:.1f} um is not about 3:2, wider than tall")
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -141,7 +145,7 @@ def main():
             continue
         box = inst.getBBox()
         check.expect(inst.getOrient() == DATA_ORIENT[way],
-                     f"macros: way {way} is {inst.getOrient()}, its pins must face its channel ({DATA_ORIENT[way]})")
+                     f"macros: way {way} is {inst.getOrient()}, its pins must face {'its channel' if way in (0, 3) else 'the gap'} ({DATA_ORIENT[way]})")
         check.expect(top - box.yMax() <= slack, f"macros: way {way} is not flush with the north edge")
     if None not in data:
         xs = [inst.getBBox().xMin() for inst in data]
@@ -154,7 +158,15 @@ def main():
                 continue
             box = inst.getBBox()
             check.expect(gap[0] <= box.xMin() and box.xMax() <= gap[1], f"macros: tag {index} is not in the gap")
-            check.expect(top - box.yMax() <= slack + index * inst.getMaster().getHeight(), f"macros: tag {index} is not stacked flush north")
+            centre = (box.xMin() + box.xMax()) / 2
+            check.expect(abs(centre - (gap[0] + gap[1]) / 2) <= slack, f"macros: tag {index} is not centred in the gap")
+            if index == 0:
+                check.expect(top - box.yMax() <= slack, f"macros: tag 0 is not flush north")
+            elif tags[0] is not None:
+                spacing = tags[0].getBBox().yMin() - box.yMax()
+                wanted = float(config.get("TAG_GAP", "0")) * dbu
+                check.expect(wanted > 0 and abs(spacing - wanted) <= slack,
+                             f"macros: tag 1 stands {spacing / dbu:.3f} um below tag 0, the plan leaves {wanted / dbu:.3f} um")
     # The pair meets at a fixed phase of the 8 um M9 strap pitch, so its
     # shared edge may lie up to half a pitch from the middle of the core.
     strap_pitch = 8.0 * dbu
@@ -181,7 +193,7 @@ def main():
                       b.xMax() >= box.xMax() + halo - 1 and b.yMax() >= box.yMax() + halo - 1 for b in hard)
         check.expect(covered, f"keep-outs: {inst.getName()} has no blockage over its halo")
     if not args.legal:
-        check.expect(len(partial) >= 3, f"keep-outs: {len(partial)} density caps, the channels and tag strip need 3")
+        check.expect(len(partial) >= 4, f"keep-outs: {len(partial)} density caps, the channels and the gap's two strips need 4")
     # no row inside a halo, and once legal, no cell either
     crowded = [row.getName() for row in block.getRows() for inst in macros
                if row.getBBox().xMin() < inst.getBBox().xMax() + halo - 1 and
