@@ -192,24 +192,65 @@ do-final:
 	$(final_stages)
 gds: final
 
-# hand-off views: LEF abstract, SPEF, Liberty at the slow and fast corners
-VIEWS = $(RESULTS)/l1d.lef $(RESULTS)/l1d.spef $(RESULTS)/l1d_slow.lib $(RESULTS)/l1d_fast.lib
-VIEW_SETTINGS = $(KIT_SETTINGS) SDC_FUNC VIEW CORNERS
+# hand-off views of the final database: LEF abstract, netlists, Liberty and
+# SPEF at each corner, the SDC of each mode, and the clock trunk shares.
+# VIEW_INPUT=$(RESULTS)/3_place.odb VIEWS_DIR=... writes them from the
+# placement, with ideal clocks and placement estimates, to try the scripts.
+VIEW_INPUT ?= $(RESULTS)/6_final.odb
+VIEWS_DIR ?= $(RESULTS)
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEWS = $(VIEWS_DIR)/l1d.lef $(VIEWS_DIR)/l1d.v $(VIEWS_DIR)/l1d_pg.v \
+        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l1d_$(corner).lib $(VIEWS_DIR)/l1d_$(corner).spef) \
+        $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/l1d_$(mode).sdc) $(VIEWS_DIR)/l1d_trunk.txt
+VIEW_SETTINGS = $(KIT_SETTINGS) TYPICAL_LIBS DRIVER_LIB_TYPICAL SDC_FUNC VIEW CORNERS VIEW_SDC VIEW_MODE VIEWS_DIR
 
 .PHONY: views do-views
 views: final
 	$(MAKE) do-views
 do-views: $(VIEWS)
 
-$(RESULTS)/l1d.lef: $(RESULTS)/6_final.odb
+$(VIEWS_DIR)/l1d.lef: $(VIEW_INPUT) flow/write_views.tcl
 	@VIEW=lef STAGE_INPUT=$< $(STAGE) view_lef --inputs flow/write_views.tcl $(LOAD) $< --settings $(VIEW_SETTINGS) \
 	  --outputs $@ -- $(OPENROAD) flow/write_views.tcl
-$(RESULTS)/l1d.spef: $(RESULTS)/6_final.odb
-	@VIEW=spef STAGE_INPUT=$< $(STAGE) view_spef --inputs flow/write_views.tcl flow/extract.tcl $(LOAD) $(SDC) $< --settings $(VIEW_SETTINGS) \
-	  --outputs $@ -- $(OPENROAD) flow/write_views.tcl
-$(RESULTS)/l1d_%.lib: $(RESULTS)/6_final.odb
+$(VIEWS_DIR)/l1d.v $(VIEWS_DIR)/l1d_pg.v &: $(VIEW_INPUT) flow/write_views.tcl
+	@VIEW=netlist STAGE_INPUT=$< $(STAGE) view_netlist --inputs flow/write_views.tcl $(LOAD) $< --settings $(VIEW_SETTINGS) \
+	  --outputs $(VIEWS_DIR)/l1d.v $(VIEWS_DIR)/l1d_pg.v -- $(OPENROAD) flow/write_views.tcl
+
+# one corner a session, since with several loaded the fast view gets the slow clock-to-output
+$(VIEWS_DIR)/l1d_%.lib $(VIEWS_DIR)/l1d_%.spef: $(VIEW_INPUT) flow/write_views.tcl
 	@VIEW=lib CORNERS=$* STAGE_INPUT=$< $(STAGE) view_lib_$* --inputs flow/write_views.tcl flow/extract.tcl $(LOAD) $(SDC) $< \
-	  --settings $(VIEW_SETTINGS) --outputs $@ -- $(OPENROAD) flow/write_views.tcl
+	  --settings $(VIEW_SETTINGS) --outputs $(VIEWS_DIR)/l1d_$*.lib $(VIEWS_DIR)/l1d_$*.spef -- $(OPENROAD) flow/write_views.tcl
+$(VIEWS_DIR)/l1d_%.sdc: $(VIEW_INPUT) flow/write_views.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l1d_$(corner).spef)
+	@VIEW=sdc VIEW_MODE=$* VIEW_SDC=constraints/l1d_$*.sdc CORNERS="$(VIEW_CORNERS)" STAGE_INPUT=$< $(STAGE) view_sdc_$* \
+	  --inputs flow/write_views.tcl $(LOAD) $(SDC) $< $(filter %.spef,$^) --settings $(VIEW_SETTINGS) \
+	  --outputs $@ -- $(OPENROAD) flow/write_views.tcl
+
+# The list is written whether or not every net passes; do-check-trunk judges it.
+$(VIEWS_DIR)/l1d_trunk.txt: $(VIEW_INPUT) scripts/check_trunk.py
+	@rm -f $@
+	python3 scripts/check_trunk.py $< --min-pct $(TRUNK_SHARE_PCT) --list $@ > /dev/null || test -s $@
+
+# Liberty views against the block's own timing at each corner
+LIBERTY_CHECK = python3 scripts/check_liberty.py --database $(VIEW_INPUT)
+.PHONY: do-check-liberty check-liberty-underated
+do-check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/l1d_$(corner).lib) scripts/check_liberty.py scripts/check_liberty.tcl
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; for corner in $(VIEW_CORNERS); do \
+	  $(LIBERTY_CHECK) --corner $$corner --spef $(VIEWS_DIR)/l1d_$$corner.spef $(VIEWS_DIR)/l1d_$$corner.lib || exit 1; \
+	done | tee $(REPORTS_DIR)/liberty.txt
+
+# The check must refuse the model that write_timing_model gives on its own,
+# which has no derates: write one at the slow corner and expect a failure.
+UNDERATED_DIR = $(FLOW_DIR)/views_underated
+check-liberty-underated: $(VIEW_INPUT)
+	@mkdir -p $(UNDERATED_DIR) $(REPORTS_DIR)
+	VIEW=lib CORNERS=slow STAGE_INPUT=$< VIEWS_DIR=$(UNDERATED_DIR) VIEW_RAW_MODEL=$(UNDERATED_DIR)/l1d_slow_underated.lib \
+	  $(OPENROAD) flow/write_views.tcl > $(UNDERATED_DIR)/write_views.log 2>&1
+	set -o pipefail; $(LIBERTY_CHECK) --corner slow --spef $(UNDERATED_DIR)/l1d_slow.spef \
+	  $(UNDERATED_DIR)/l1d_slow_underated.lib | tee $(REPORTS_DIR)/liberty_underated.txt; \
+	  status=$$?; if [ $$status -eq 1 ] && grep -q '^FAIL ' $(REPORTS_DIR)/liberty_underated.txt; then \
+	    echo "underated model refused, as it must be"; else echo "underated model not refused (status $$status)"; exit 1; fi
 
 # the project's own checks on the final layout and netlist
 PORT_SKEW_INPUT ?= $(RESULTS)/6_final.odb
@@ -218,6 +259,7 @@ PORT_SKEW_MAX_SLEW_PS ?= 45
 SCAN_CHAIN_REPORT ?= $(REPORTS_DIR)/scan_chains.txt
 MACRO_MODELS = tb/l1d_fault_pkg.sv $(wildcard tb/models/*.sv)
 OWN_CHECKS = check-trunk check-vt-share check-port-skew scan-shift-sim xprop-sim
+OWN_CHECKS += check-liberty
 
 .PHONY: own-checks $(OWN_CHECKS) $(addprefix do-,$(OWN_CHECKS))
 own-checks: $(OWN_CHECKS) check-floorplan check-placed

@@ -148,33 +148,122 @@ the measured drop are in the run records.
 Hand-off views
 ==============
 
-The Makefile builds every view from the final routed database of a clean
-checkout. None of them is committed.
+``make views`` writes the views from the final routed database
+(``build/flow/results/6_final.odb``) into ``build/flow/results/``. None of
+them is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 30 54
 
    * - View
+     - File
      - Content
    * - GDS
-     - Full layout with the macros' and cells' layouts merged, for chip DRC
-       and LVS.
+     - ``6_final.gds``
+     - Full layout with fill, the cells' and macros' layouts merged, for chip
+       DRC and LVS. The final stage writes it.
    * - LEF
-     - Abstract with the signal pins, the M9 supply pins and the obstructions
-       of the routed block.
-   * - Liberty
-     - Timing model of the block at SS 0.63 V 100 C with the late derates
-       (1.113 on cells, 1.166 on macros) and at FF 0.77 V 0 C with the early
-       ones, from the extracted parasitics. Figures that rest on the macros'
-       typical-only view are estimates.
+     - ``l1d.lef``
+     - Abstract of 242.730 x 162.540 um. Signal pins lie on their edges, on M4
+       (west and east) and M5 (north and south), ``VDD`` and ``VSS`` on M9.
+       M1 to M8 are obstructed over the whole block. M9 is left open, because
+       it holds only the supply pins and the chip grid must land on them.
    * - Netlist
-     - Verilog of the final netlist, with scan flops and chains.
+     - ``l1d.v``, ``l1d_pg.v``
+     - Final netlist with scan flops and chains, without and with the supply
+       pins of every cell.
+   * - Liberty
+     - ``l1d_slow.lib``, ``l1d_typical.lib``, ``l1d_fast.lib``
+     - Timing models at SS, TT and FF (see below).
    * - SPEF
-     - Parasitics extracted from the final layout.
+     - ``l1d_slow.spef``, ``l1d_typical.spef``, ``l1d_fast.spef``
+     - Parasitics extracted from the final layout in each corner's session.
+       ASAP7 has one set of extraction rules, so the three files hold the
+       same values.
    * - SDC
-     - The block's constraints by mode (``func`` and ``shift``), which give
-       the budgets above.
+     - ``l1d_func.sdc``, ``l1d_shift.sdc``
+     - The constraints of each mode as the sign-off reads them, with
+       propagated clocks, the port budgets counted from the register nearest
+       the mean clock arrival at all three corners, and the derates.
+   * - Trunk shares
+     - ``l1d_trunk.txt``
+     - Share of the wire of every clock net above the leaf level on M5 to M7,
+       lowest first. The trunk check judges it against 95%.
+
+Liberty models
+--------------
+
+Each model is written in a session with its corner alone, because with
+several corners loaded the fast model gets the slow clock-to-output. The
+port drivers of the constraints are left out, since the model would count
+the clock port's driver into every arc. Inputs are therefore timed at an
+ideal transition, and the setup and hold constraints are single values.
+
+The block signs off with these derates, all set in the constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Applies to
+     - Late
+     - Early
+   * - Cell delays (5% OCV and 6% aging)
+     - 1.113
+     - 0.95
+   * - Net delays (5% OCV)
+     - 1.05
+     - 0.95
+   * - Macro delays (typical-only view, 10% for the corner on top)
+     - 1.166
+     - 0.90
+
+``write_timing_model`` leaves every derate out. A model written with the
+derates and one written without them came out identical, so
+``flow/write_views.tcl`` times each arc again with the derates and replaces
+the timer's values. Each model holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 20 22
+
+   * - Model
+     - Conditions
+     - Setup constraints
+     - Hold constraints
+     - Clock-to-output
+   * - ``l1d_slow.lib``
+     - SS 0.63 V 100 C
+     - late data, early clock
+     - early data, late clock
+     - late
+   * - ``l1d_typical.lib``
+     - TT 0.70 V 25 C
+     - late data, early clock
+     - early data, late clock
+     - late
+   * - ``l1d_fast.lib``
+     - FF 0.77 V 0 C
+     - late data, early clock
+     - early data, late clock
+     - early
+
+The clock-to-output tables are exact at the 4 fF of the port budgets, and
+their slope over load is scaled by the cell derate. The clock tree path arcs
+(insertion delay) are the timer's own, without derates. No arc holds clock
+uncertainty. The chip applies its own at the block's clock pins, at least the
+35 ps for setup and 8 ps for hold with which the block signs off. Each file
+begins with a comment that lists the derates and uncertainty as read. Figures
+that rest on the macros' typical-only view are estimates.
+
+``make do-check-liberty`` compares each model with the block's own timing at
+its corner, read from the netlist and that corner's SPEF. It takes the setup
+and hold constraints of ``req_valid`` (west), ``apb_psel`` (north) and
+``axi_rvalid`` (south), and the clock-to-output of ``rsp_valid`` (east) and
+``axi_arvalid`` (south), and fails on any arc more than 2 ps or 1% away.
+``make check-liberty-underated`` writes the timer's own model at SS and
+passes only if the check refuses it.
 
 Scan
 ====

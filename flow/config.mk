@@ -27,7 +27,8 @@ export FAST_LIBS = $(call liberty,LVT,FF_nldm) $(call liberty,SLVT,FF_nldm)
 export TYPICAL_LIBS = $(call liberty,LVT,TT_nldm) $(call liberty,SLVT,TT_nldm)
 export DRIVER_LIB_SLOW = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib
 export DRIVER_LIB_FAST = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib
-KIT_LIBS = $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(DRIVER_LIB_SLOW) $(DRIVER_LIB_FAST)
+export DRIVER_LIB_TYPICAL = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib
+KIT_LIBS = $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(DRIVER_LIB_SLOW) $(DRIVER_LIB_FAST) $(DRIVER_LIB_TYPICAL)
 
 # constraints
 export SDC_FUNC = constraints/l1d_func.sdc

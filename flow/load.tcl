@@ -16,7 +16,7 @@ suppress_message STA 1212
 # Timing views. The RVT buffer library is read only because the
 # port drivers name BUFx4_ASAP7_75t_R.
 # A timing view is written with one corner loaded (CORNERS), because with
-# both loaded the fast view gets the slow clock-to-output.
+# several loaded the fast view gets the slow clock-to-output.
 set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
 if {"slow" in $corners} {
@@ -27,6 +27,11 @@ if {"slow" in $corners} {
 if {"fast" in $corners} {
   foreach lib [concat $::env(FAST_LIBS) $::env(DRIVER_LIB_FAST) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
+  }
+}
+if {"typical" in $corners} {
+  foreach lib [concat $::env(TYPICAL_LIBS) $::env(DRIVER_LIB_TYPICAL) $::env(MACRO_LIBS)] {
+    read_liberty -corner typical $lib
   }
 }
 

@@ -96,6 +96,15 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - not run
      - detour 133,579 um; 89,588 um with way 1 mirrored (placement)
+   * - :doc:`views_placed`
+     - ``172d023``, ``53c3a1b``
+     - detailed placement, hand-off views written from it
+     - 0.0 (report_wns at placement)
+     - 0.0
+     - not read
+     - not run
+     - not run
+     - 23,494 um2 (61%)
 
 Records
 -------
@@ -113,3 +122,4 @@ Records
    signoff_full
    signoff_clean
    route_detours
+   views_placed

@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
     parser.add_argument("--layers", nargs="+", default=["M5", "M6", "M7"])
     parser.add_argument("--min-pct", type=float, default=95.0)
+    parser.add_argument("--list", help="file for the share of every trunk net")
     args = parser.parse_args()
 
     if odb is None:
@@ -95,6 +96,7 @@ def main():
     trunk_total = 0
     upper_total = 0
     worst = None
+    rows = []
     nets = clock_nets(block, args.clocks)
     trunk_nets = [net for net, trunk in nets if trunk]
     for net in trunk_nets:
@@ -103,8 +105,10 @@ def main():
         upper = sum(length for layer, length in lengths.items() if layer in args.layers)
         if total == 0:
             failures.append(f"{net.getName()}: no routed wire")
+            rows.append((net.getName(), 0.0, 0.0, None))
             continue
         share = 100.0 * upper / total
+        rows.append((net.getName(), total / dbu, upper / dbu, share))
         trunk_total += total
         upper_total += upper
         if worst is None or share < worst[0]:
@@ -116,16 +120,26 @@ def main():
                             f"(below: {lower} um)")
 
     leaves = len(nets) - len(trunk_nets)
-    print(f"clock nets {len(nets)}: {len(trunk_nets)} trunk, {leaves} leaf")
+    summary = [f"clock nets {len(nets)}: {len(trunk_nets)} trunk, {leaves} leaf"]
     if not trunk_nets:
         failures.append("no trunk net found under " + " ".join(args.clocks))
     if trunk_total:
-        print(f"trunk wire {trunk_total / dbu:.1f} um, {100.0 * upper_total / trunk_total:.1f}% on {' '.join(args.layers)}")
+        summary.append(f"trunk wire {trunk_total / dbu:.1f} um, {100.0 * upper_total / trunk_total:.1f}% on {' '.join(args.layers)}")
     if worst:
-        print(f"lowest share {worst[0]:.1f}% on {worst[1]} ({worst[2]:.1f} um)")
-    for failure in failures:
-        print("FAIL " + failure)
-    print(f"trunk check: {len(trunk_nets) - len(failures)} passed, {len(failures)} failed (at least {args.min_pct:g}% each)")
+        summary.append(f"lowest share {worst[0]:.1f}% on {worst[1]} ({worst[2]:.1f} um)")
+    summary += ["FAIL " + failure for failure in failures]
+    summary.append(f"trunk check: {len(trunk_nets) - len(failures)} passed, {len(failures)} failed (at least {args.min_pct:g}% each)")
+    print("\n".join(summary))
+
+    if args.list:
+        layers = "-".join(args.layers[::len(args.layers) - 1])
+        with open(args.list, "w") as handle:
+            handle.write(f"# share of each clock trunk net's wire on {layers}, from {os.path.basename(args.layout)}\n")
+            handle.write(f"{'net':<40} {'wire um':>10} {layers + ' um':>10} {'share %':>8}\n")
+            for name, total, upper, share in sorted(rows, key=lambda row: (row[3] is not None, row[3] or 0.0)):
+                shown = "-" if share is None else f"{share:.1f}"
+                handle.write(f"{name:<40} {total:>10.1f} {upper:>10.1f} {shown:>8}\n")
+            handle.write("\n" + "\n".join(summary) + "\n")
     sys.exit(1 if failures else 0)
 
 

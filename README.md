@@ -95,11 +95,17 @@ needs no new routing (`ECO=0` leaves it out). `make signoff` rebuilds
 everything, then runs the sign-off command and, beside it, the project's
 own checks (`make own-checks`: clock trunk share, SLVT share,
 port-register skew and insertion delay, the scan shift simulation through
-every chain, the four-state simulation, and the floorplan checks), and
+every chain, the four-state simulation, the Liberty views against the
+block's own timing at each corner, and the floorplan checks), and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It took 2 hours
 54 minutes on this machine's 15 cores (runs/signoff_clean) and runs
 outside CI. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
-one step on the databases as they stand. `scripts/route_detours.py`
+one step on the databases as they stand. The views are listed in
+doc/integration.rst. `make do-views VIEW_INPUT=build/flow/results/3_place.odb
+VIEWS_DIR=build/flow/views_place` writes them from the placement instead, to
+try the scripts without a routed database, and `make check-liberty-underated`
+shows that the Liberty check refuses a model without the derates.
+`scripts/route_detours.py`
 (under `openroad -python`) measures how far the global routes of a
 database run beyond their nets' half perimeters, and where. The sign-off's
 own checks are not repeated or wrapped by the project.
