@@ -261,7 +261,8 @@ that rest on the macros' typical-only view are estimates.
 its corner, read from the netlist and that corner's SPEF. It takes the setup
 and hold constraints of ``req_valid`` (west), ``apb_psel`` (north) and
 ``axi_rvalid`` (south), and the clock-to-output of ``rsp_valid`` (east) and
-``axi_arvalid`` (south), and fails on any arc more than 2 ps or 1% away.
+``axi_arvalid`` (south), and fails on any arc that differs by more than
+2 ps, or by more than 1% where that is larger.
 ``make check-liberty-underated`` writes the timer's own model at SS and
 passes only if the check refuses it.
 
