@@ -14,7 +14,7 @@ SDC = $(SDC_FUNC) $(SDC_SHIFT) constraints/l1d_common.sdc constraints/l1d_crossi
 KIT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS DRIVER_LIB_SLOW DRIVER_LIB_FAST \
                DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_TRUNK_LAYER THREADS
 
-.PHONY: check-placed openroad-script all lib synth synth-units floorplan place-gp flow-checks place picture picture-final early check-floorplan ci ci-signoff ci-layout clean-flow
+.PHONY: check-placed openroad-script all lib synth synth-units floorplan place-gp flow-checks place picture picture-final do-picture early check-floorplan ci ci-signoff ci-layout clean-flow
 
 all: place
 
@@ -74,18 +74,27 @@ place: place-gp
 	  --inputs flow/detail_place.tcl $(LOAD) $(SDC) $(RESULTS)/3_3_place_timing.odb --settings $(PLACE_SETTINGS) \
 	  --outputs $(RESULTS)/3_place.odb -- $(OPENROAD) flow/detail_place.tcl
 
-# layout picture for the README
-picture: place
-	@STAGE_INPUT=$(RESULTS)/3_place.odb PICTURE_BOXES=$(REPORTS_DIR)/3_place_boxes.txt $(STAGE) picture \
-	  --inputs flow/picture.tcl flow/picture.py $(RESULTS)/3_place.odb --outputs $(REPORTS_DIR)/l1d_placed.png -- \
-	  bash -c '$(OPENROAD) flow/picture.tcl && \
-	    klayout -b -r flow/picture.py -rd boxes=$(REPORTS_DIR)/3_place_boxes.txt -rd image=$(REPORTS_DIR)/l1d_placed.png'
+# Layout picture for the README: macros by role, cells, clock trunks. It is
+# drawn from the final database, or with do-picture from any other
+# (PICTURE_INPUT=build/flow/results/4_cts.odb).
+PICTURE_INPUT ?= $(RESULTS)/6_final.odb
+PICTURE_NAME = $(basename $(notdir $(PICTURE_INPUT)))
+PICTURE_SHAPES = $(REPORTS_DIR)/$(PICTURE_NAME)_shapes.txt
+PICTURE_IMAGE = $(REPORTS_DIR)/l1d_$(PICTURE_NAME).png
 
-# picture of the final GDS for the README
+picture: place
+	$(MAKE) do-picture PICTURE_INPUT=$(RESULTS)/3_place.odb
+
 picture-final: final
-	@$(STAGE) picture_final --inputs flow/picture_gds.py $(RESULTS)/6_final.gds --outputs $(REPORTS_DIR)/l1d_final.png -- \
-	  klayout -b -r flow/picture_gds.py -rd gds=$(RESULTS)/6_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-	    -rd image=$(REPORTS_DIR)/l1d_final.png
+	$(MAKE) do-picture
+
+do-picture:
+	@mkdir -p $(REPORTS_DIR)
+	@STAGE_INPUT=$(PICTURE_INPUT) PICTURE_SHAPES=$(PICTURE_SHAPES) $(STAGE) picture_$(PICTURE_NAME) \
+	  --inputs flow/picture_shapes.py flow/picture.py scripts/check_trunk.py $(PICTURE_INPUT) \
+	  --settings MIN_CLOCK_TRUNK_LAYER MAX_ROUTING_LAYER SUPPLY_PIN_LAYER --outputs $(PICTURE_IMAGE) -- \
+	  bash -c '$(OPENROAD_PYTHON) flow/picture_shapes.py && \
+	    klayout -b -r flow/picture.py -rd shapes=$(PICTURE_SHAPES) -rd image=$(PICTURE_IMAGE)'
 
 # early sign-off and the floorplan targets on the placed database
 early: place-gp
