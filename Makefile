@@ -137,6 +137,7 @@ CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUF
                MACRO_CLOCK_BUFFER MACRO_CLOCK_GATE
 CTS_REPAIR_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS CTS_REPAIR_TNS_PCT CTS_SETUP_ITERATIONS
 GRT_SETTINGS = $(KIT_SETTINGS) SDC_FUNC MIN_CLOCK_TRUNK_LAYER ROUTING_ADJUSTMENT
+GRT_REPAIR_SETTINGS = $(GRT_SETTINGS) SETUP_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_REPAIR_TNS_PCT GRT_SETUP_ITERATIONS GRT_HOLD_MARGIN_PS
 ROUTE_SETTINGS = $(GRT_SETTINGS) ROUTE_ITERATIONS
 ECO_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_REPAIR_TNS_PCT ECO_SETUP_ITERATIONS ROUTE_ITERATIONS
 FINAL_SETTINGS = $(KIT_SETTINGS) SDC_FUNC FILL_CELLS
@@ -154,10 +155,19 @@ define cts_stages
 	  --outputs $(RESULTS)/4_cts.odb -- $(OPENROAD) flow/cts_hold.tcl
 endef
 
-define route_stages
+define grt_stages
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/4_cts.odb $(STAGE) global_route \
 	  --inputs flow/global_route.tcl $(LOAD) $(SDC) $(RESULTS)/4_cts.odb --settings $(GRT_SETTINGS) \
-	  --outputs $(RESULTS)/5_1_grt.odb -- $(OPENROAD) flow/global_route.tcl
+	  --outputs $(RESULTS)/5_0_grt.odb $(RESULTS)/5_0_grt_slow.spef $(RESULTS)/5_0_grt_fast.spef \
+	  -- $(OPENROAD) flow/global_route.tcl
+	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_0_grt.odb $(STAGE) global_route_repair \
+	  --inputs flow/global_route_repair.tcl flow/clock_report.tcl $(LOAD) $(SDC) $(RESULTS)/5_0_grt.odb \
+	    $(RESULTS)/5_0_grt_slow.spef $(RESULTS)/5_0_grt_fast.spef --settings $(GRT_REPAIR_SETTINGS) \
+	  --outputs $(RESULTS)/5_1_grt.odb -- $(OPENROAD) flow/global_route_repair.tcl
+endef
+
+define route_stages
+	$(grt_stages)
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_1_grt.odb $(STAGE) detail_route \
 	  --inputs flow/detail_route.tcl $(LOAD) $(SDC) $(RESULTS)/5_1_grt.odb --settings $(ROUTE_SETTINGS) \
 	  --outputs $(RESULTS)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
@@ -184,7 +194,11 @@ define final_stages
 	    -rd def_file=$(RESULTS)/6_final.def -rd gds_files="$(CELL_GDS)" -rd gds_out=$(RESULTS)/6_final.gds
 endef
 
-.PHONY: cts route final gds do-cts do-route do-eco do-final
+.PHONY: cts grt route final gds do-cts do-grt do-route do-eco do-final
+grt: cts
+	$(grt_stages)
+do-grt:
+	$(grt_stages)
 cts: place
 	$(cts_stages)
 do-cts:

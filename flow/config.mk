@@ -91,7 +91,11 @@ export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_REGISTER_ROOT = clkbuf_regs_0_clk
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_PS = 8
-export CTS_MAX_DELAY_BUFFERS = 8
+# No delay buffers: on placement estimates one BUFx4 brought the register
+# tree from 17 ps ahead of the gated flops to 9 ps behind them at SS, but on
+# the first global routes it then ran 28 ps (SS) and 15 ps (FF) behind, and
+# the hold repair there added 5,927 cells
+export CTS_MAX_DELAY_BUFFERS = 0
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_LEAF_GROUP = 4
@@ -109,6 +113,13 @@ export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 export CTS_REPAIR_TNS_PCT = 5
 export CTS_SETUP_ITERATIONS = 200
 export HOLD_MARGIN_PS = 10
+
+# repair on the first global routes' parasitics, before the second global
+# route
+export GRT_SLEW_MARGIN_PCT = 20
+export GRT_REPAIR_TNS_PCT = 100
+export GRT_SETUP_ITERATIONS = 150
+export GRT_HOLD_MARGIN_PS = 15
 
 # timing ECO on the routed database, between detailed routing and the
 # final stage (ECO=0 leaves it out)

@@ -80,6 +80,109 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
+# macro outlines, and the same with their halos
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set macro_boxes {}
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+# A wire from (x0, y0) to (x1, y1) must go round a macro when both of its
+# L-shaped routes run through one.
+proc segment_blocked {x0 y0 x1 y1} {
+  set low_x [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$low_x < $bx1 && $bx0 < $high_x && $low_y < $by1 && $by0 < $high_y} {
+      return 1
+    }
+  }
+  return 0
+}
+proc crosses_macro {x0 y0 x1 y1} {
+  set first [expr {[segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1]}]
+  set second [expr {[segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1]}]
+  return [expr {$first && $second}]
+}
+# The builder places its buffers without regard to macros, and
+# legalisation then moves one that lands on a macro to the nearest free
+# row, which may lie on the far side: a pclk leaf buffer over way 1 ended
+# in the gap while its 16 flops sit in channel A, 115 ps of clock slew on
+# the first global routes. Such a buffer moves just outside the macro, to
+# the side nearest the centre of its loads.
+proc move_out_of_macros {} {
+  set core [$::block getCoreArea]
+  set step [expr {[ord::microns_to_dbu $::env(MACRO_HALO)] + 500}]
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![is_tree_cell $inst]} continue
+    lassign [$inst getLocation] x y
+    set inside ""
+    foreach box $::halo_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        set inside $box
+      }
+    }
+    if {$inside eq ""} continue
+    set below [output_net $inst]
+    set sx 0
+    set sy 0
+    set loads 0
+    if {$below ne "NULL"} {
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [$load getAvgXY] - lx ly
+          set sx [expr {$sx + $lx}]
+          set sy [expr {$sy + $ly}]
+          incr loads
+        }
+      }
+    }
+    if {$loads} {
+      set cx [expr {$sx / $loads}]
+      set cy [expr {$sy / $loads}]
+    } else {
+      set cx $x
+      set cy $y
+    }
+    lassign $inside bx0 by0 bx1 by1
+    set best ""
+    foreach candidate [list [list [expr {$bx0 - $step}] $y] [list [expr {$bx1 + $step}] $y] \
+                         [list $x [expr {$by0 - $step}]] [list $x [expr {$by1 + $step}]]] {
+      lassign $candidate nx ny
+      if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} continue
+      set blocked 0
+      foreach box $::halo_boxes {
+        lassign $box ox0 oy0 ox1 oy1
+        if {$nx > $ox0 && $nx < $ox1 && $ny > $oy0 && $ny < $oy1} {
+          set blocked 1
+        }
+      }
+      if {$blocked} continue
+      set distance [expr {abs($nx - $cx) + abs($ny - $cy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $inst setLocation {*}$best
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "tree buffers moved off macros: [move_out_of_macros]"
+
 # The builder ends its H-tree with up to 15 leaf buffers on a branch net,
 # and such a net spans up to 50 um: its far leaf buffers saw up to 96 ps
 # of clock slew at SS on placement estimates. Every branch net gets one
@@ -161,6 +264,63 @@ dict for {name leaf_inputs} $branch_nets {
   }
 }
 puts "leaf groups: $group_index buffers on [dict size $branch_nets] branch nets; $moved_flops sinks moved from branch nets to leaf nets"
+
+# The builder clusters sinks by distance, across macros too: a leaf net
+# under data way 2 ran 115.7 um to flops on both sides of the macro and
+# gave 49.9 ps of clock slew at TT (runs/signoff_clean). A sink that its
+# leaf buffer reaches only round a macro moves to the nearest leaf buffer
+# that reaches it directly, if that leaf has room.
+# A sink may only move between leaves of one clock and one clock gate: the
+# net above the first buffer of the tree names them.
+proc tree_source {inst} {
+  while {[is_tree_cell $inst]} {
+    set above [[$inst findITerm A] getNet]
+    set driver [$above getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$above getName]
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![is_tree_cell $inst]} continue
+  set below [output_net $inst]
+  if {$below ne "NULL" && ![drives_tree_cell $below]} {
+    lassign [$inst getLocation] x y
+    dict set leaf_nets [$below getName] [list $x $y [tree_source $inst]]
+  }
+}
+set room [expr {$::env(CTS_CLUSTER_SIZE) + 4}]
+set moved_sinks 0
+set stuck_sinks 0
+dict for {name place} $leaf_nets {
+  lassign $place x y source
+  foreach sink [[$block findNet $name] getITerms] {
+    if {![$sink isInputSignal]} continue
+    lassign [$sink getAvgXY] - sx sy
+    if {![crosses_macro $x $y $sx $sy]} continue
+    set nearest ""
+    dict for {other other_place} $leaf_nets {
+      lassign $other_place ox oy other_source
+      if {$other eq $name || $other_source ne $source || [crosses_macro $ox $oy $sx $sy]} continue
+      if {[llength [[$block findNet $other] getITerms]] > $room} continue
+      set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      incr stuck_sinks
+      continue
+    }
+    $sink connect [$block findNet $nearest]
+    incr moved_sinks
+  }
+}
+puts "leaf nets across macros: $moved_sinks sinks moved to another leaf, $stuck_sinks left"
 
 # The builder puts the root buffer at the centre of the sinks, far from the
 # pin at the north edge, and the port's own net then breaks the clock slew
@@ -451,6 +611,8 @@ foreach port {clk pclk} {
   }
 }
 puts "clock nets: $clock_nets"
+
+puts "tree buffers added later and moved off macros: [move_out_of_macros]"
 
 global_connect
 detailed_placement

@@ -1,4 +1,4 @@
-# Global routing, with the clock trunk on the upper layers
+# Global routing, with the clock trunk on the upper layers, first pass
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -42,11 +42,16 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_conges
 # ASAP7's technology has no antenna rules, so this only confirms it.
 check_antennas -report_file $reports/5_antennas.txt
 
-estimate_parasitics -global_routing
-report_tns -digits 1 > $reports/5_global_route_timing.txt
-report_wns -digits 1 >> $reports/5_global_route_timing.txt
-report_worst_slack -max -digits 1 >> $reports/5_global_route_timing.txt
-report_worst_slack -min -digits 1 >> $reports/5_global_route_timing.txt
-report_clock_skew -digits 1 >> $reports/5_global_route_timing.txt
-puts [exec cat $reports/5_global_route_timing.txt]
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
+# The routes' parasitics go to SPEF for the repair stage, which reads them
+# back over placement estimates. Repairs timed on the routes themselves
+# reroute the net of every buffer they try (over 16 minutes in the maze
+# router for one repair_design).
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_0_grt.spef
+report_tns -digits 1 > $reports/5_0_global_route_timing.txt
+report_wns -digits 1 >> $reports/5_0_global_route_timing.txt
+report_worst_slack -max -digits 1 >> $reports/5_0_global_route_timing.txt
+report_worst_slack -min -digits 1 >> $reports/5_0_global_route_timing.txt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/5_0_global_route_electrical.txt
+puts [exec cat $reports/5_0_global_route_timing.txt]
+puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+write_db $::env(RESULTS_DIR)/5_0_grt.odb
