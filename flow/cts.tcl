@@ -80,6 +80,36 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
+# Buffers and inverters of the two clock trees, found from the ports
+# through tree cells and the clock pins of clock gates. Data buffers are
+# never touched by the passes below.
+proc find_clock_cells {} {
+  set cells {}
+  set nets [list [$::block findNet clk] [$::block findNet pclk]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_tree_cell $inst]} {
+          dict set cells [$inst getName] 1
+        } elseif {!([string match ICG* $master] && [[$load getMTerm] getName] eq "CLK")} {
+          continue
+        }
+        set below [output_net $inst]
+        if {$below ne "NULL"} {
+          lappend next $below
+        }
+      }
+    }
+    set nets $next
+  }
+  set ::clock_cells $cells
+}
+find_clock_cells
+
 # macro outlines, and the same with their halos
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set macro_boxes {}
@@ -123,7 +153,7 @@ proc move_out_of_macros {} {
   set step [expr {[ord::microns_to_dbu $::env(MACRO_HALO)] + 500}]
   set moved 0
   foreach inst [$::block getInsts] {
-    if {![is_tree_cell $inst]} continue
+    if {![dict exists $::clock_cells [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set inside ""
     foreach box $::halo_boxes {
@@ -206,7 +236,7 @@ proc split_by_place {iterms size} {
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 set branch_nets {}
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $leaf_master || ![is_tree_cell $inst]} continue
+  if {[$inst getMaster] ne $leaf_master || ![dict exists $::clock_cells [$inst getName]]} continue
   set below [output_net $inst]
   if {$below ne "NULL" && ![drives_tree_cell $below]} {
     dict lappend branch_nets [[[$inst findITerm A] getNet] getName] [$inst findITerm A]
@@ -273,19 +303,24 @@ puts "leaf groups: $group_index buffers on [dict size $branch_nets] branch nets;
 # A sink may only move between leaves of one clock and one clock gate: the
 # net above the first buffer of the tree names them.
 proc tree_source {inst} {
+  set inversions 0
   while {[is_tree_cell $inst]} {
+    if {[string match *INV* [[$inst getMaster] getName]]} {
+      incr inversions
+    }
     set above [[$inst findITerm A] getNet]
     set driver [$above getFirstOutput]
     if {$driver eq "NULL"} {
-      return [$above getName]
+      return "[$above getName] [expr {$inversions % 2}]"
     }
     set inst [$driver getInst]
   }
-  return [$inst getName]
+  return "[$inst getName] [expr {$inversions % 2}]"
 }
+find_clock_cells
 set leaf_nets {}
 foreach inst [$block getInsts] {
-  if {![is_tree_cell $inst]} continue
+  if {![dict exists $::clock_cells [$inst getName]]} continue
   set below [output_net $inst]
   if {$below ne "NULL" && ![drives_tree_cell $below]} {
     lassign [$inst getLocation] x y
@@ -294,7 +329,7 @@ foreach inst [$block getInsts] {
 }
 set room [expr {$::env(CTS_CLUSTER_SIZE) + 4}]
 set moved_sinks 0
-set stuck_sinks 0
+set stuck {}
 dict for {name place} $leaf_nets {
   lassign $place x y source
   foreach sink [[$block findNet $name] getITerms] {
@@ -313,14 +348,41 @@ dict for {name place} $leaf_nets {
       }
     }
     if {$nearest eq ""} {
-      incr stuck_sinks
+      dict lappend stuck "$name [expr {$sx < $x ? "west" : "east"}] [expr {$sy < $y ? "south" : "north"}]" $sink
       continue
     }
     $sink connect [$block findNet $nearest]
     incr moved_sinks
   }
 }
-puts "leaf nets across macros: $moved_sinks sinks moved to another leaf, $stuck_sinks left"
+
+# Sinks that no leaf of their clock and gate reaches directly get a leaf
+# buffer of their own beside them, a sibling of their old leaf buffer.
+set split_index 0
+set split_sinks 0
+dict for {key sinks} $stuck {
+  set name [lindex $key 0]
+  set leaf [[[$block findNet $name] getFirstOutput] getInst]
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] - x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split_index]
+  set net [odb::dbNet_create $block clknet_split_$split_index]
+  $buffer setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach sink $sinks {
+    $sink connect $net
+  }
+  incr split_index
+  incr split_sinks [llength $sinks]
+}
+puts "leaf nets across macros: $moved_sinks sinks moved to another leaf, $split_sinks to $split_index new leaf buffers"
 
 # The builder puts the root buffer at the centre of the sinks, far from the
 # pin at the north edge, and the port's own net then breaks the clock slew
@@ -612,6 +674,7 @@ foreach port {clk pclk} {
 }
 puts "clock nets: $clock_nets"
 
+find_clock_cells
 puts "tree buffers added later and moved off macros: [move_out_of_macros]"
 
 global_connect
