@@ -137,7 +137,7 @@ CTS_SETTINGS = $(KIT_SETTINGS) SDC_FUNC CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUF
                MACRO_CLOCK_BUFFER MACRO_CLOCK_GATE
 CTS_REPAIR_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS CTS_REPAIR_TNS_PCT CTS_SETUP_ITERATIONS
 GRT_SETTINGS = $(KIT_SETTINGS) SDC_FUNC MIN_CLOCK_TRUNK_LAYER ROUTING_ADJUSTMENT
-GRT_REPAIR_SETTINGS = $(GRT_SETTINGS) SETUP_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_REPAIR_TNS_PCT GRT_SETUP_ITERATIONS GRT_HOLD_MARGIN_PS
+GRT_REPAIR_SETTINGS = $(GRT_SETTINGS) GRT_SETUP_MARGIN_PS GRT_SLEW_MARGIN_PCT GRT_REPAIR_TNS_PCT GRT_SETUP_ITERATIONS GRT_HOLD_MARGIN_PS
 ROUTE_SETTINGS = $(GRT_SETTINGS) ROUTE_ITERATIONS
 ECO_SETTINGS = $(KIT_SETTINGS) SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_REPAIR_TNS_PCT ECO_SETUP_ITERATIONS ROUTE_ITERATIONS
 FINAL_SETTINGS = $(KIT_SETTINGS) SDC_FUNC FILL_CELLS
@@ -161,7 +161,7 @@ define grt_stages
 	  --outputs $(RESULTS)/5_0_grt.odb $(RESULTS)/5_0_grt_slow.spef $(RESULTS)/5_0_grt_fast.spef \
 	  -- $(OPENROAD) flow/global_route.tcl
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_0_grt.odb $(STAGE) global_route_repair \
-	  --inputs flow/global_route_repair.tcl flow/clock_report.tcl $(LOAD) $(SDC) $(RESULTS)/5_0_grt.odb \
+	  --inputs flow/global_route_repair.tcl flow/repair.tcl flow/clock_report.tcl $(LOAD) $(SDC) $(RESULTS)/5_0_grt.odb \
 	    $(RESULTS)/5_0_grt_slow.spef $(RESULTS)/5_0_grt_fast.spef --settings $(GRT_REPAIR_SETTINGS) \
 	  --outputs $(RESULTS)/5_1_grt.odb -- $(OPENROAD) flow/global_route_repair.tcl
 endef
@@ -178,10 +178,21 @@ define eco_stage
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) eco \
 	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(ECO_SETTINGS) \
 	  --outputs $(RESULTS)/5_3_eco.odb -- bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
+	$(if $(filter 1,$(ECO_REPAIR)),$(eco_repair_stage))
+endef
+
+# Sizing and buffering on the routed database after the swaps, with the
+# changed nets routed again (ECO_REPAIR=1; left out by default until it
+# has run on a full layout)
+ECO_REPAIR ?= 0
+define eco_repair_stage
+	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_3_eco.odb $(STAGE) eco_repair \
+	  --inputs flow/eco_repair.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_3_eco.odb \
+	  --settings $(ECO_SETTINGS) ECO_MAX_NETS --outputs $(RESULTS)/5_4_eco_repair.odb -- $(OPENROAD) flow/eco_repair.tcl
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.
-ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
+ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),5_4_eco_repair.odb,5_3_eco.odb),5_2_route.odb)
 
 # fill, the final database, DEF, netlist and constraints, then the GDS
 define final_stages
@@ -194,7 +205,7 @@ define final_stages
 	    -rd def_file=$(RESULTS)/6_final.def -rd gds_files="$(CELL_GDS)" -rd gds_out=$(RESULTS)/6_final.gds
 endef
 
-.PHONY: cts grt route final gds do-cts do-grt do-route do-eco do-final
+.PHONY: cts grt route final gds do-cts do-grt do-route do-eco do-eco-repair do-final
 grt: cts
 	$(grt_stages)
 do-grt:
@@ -209,6 +220,8 @@ do-route:
 	$(route_stages)
 do-eco:
 	$(eco_stage)
+do-eco-repair:
+	$(eco_repair_stage)
 final: route
 	$(final_stages)
 do-final:

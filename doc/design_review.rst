@@ -122,9 +122,17 @@ named as in "Protocol models".
        and hold repair put 277 buffers on 195 macro inputs. In the clean
        rebuild at ``f74f4dc`` (runs/signoff_clean) the macros came +0.5
        to +42.2 ps late at SS and +5.2 to +27.9 ps at FF, again 277
-       buffers on 195 inputs. Open: the macros are late, not early; the
-       data macros' write data was the worst setup class after routing
-       in runs/signoff_full.
+       buffers on 195 inputs. With the turned floorplan and the register
+       tree balanced on the global routes (``e17a6ba``,
+       runs/signoff_turned) the macros came -9.3 to +26.1 ps against the
+       registers at SS and -2.4 to +29.7 ps at FF on placement estimates,
+       with 107 hold buffers on 107 macro inputs; on the first global
+       routes their mean was 12.4 ps after the registers' at SS (330.8
+       against 318.4 ps). Open: the macros are still not early. Their
+       buffers hang on branch nets that already run up to 116 um, and
+       hanging them a level higher put four of them on one trunk net
+       (117 ps of slew), so an early macro clock needs its own branch
+       from the root rather than a tap on the register tree.
    * - R9
      - serious
      - One operation won both the tag and the data macros at S1, so a

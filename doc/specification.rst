@@ -1055,8 +1055,12 @@ and ``rst_n`` over channel B.
 Clock tree
 ==========
 
-The ``clk`` trunk runs from the pin down the tag gap and along the band on M5
-to M7, with leaves on the lower layers. At least 95% of the length of every
+The ``clk`` trunk runs from the pin over the tags, down the gap and along the
+band on M5 to M7, with leaves on the lower layers. A leaf net is routed on M2
+to M4, which a macro blocks, so no leaf may serve flops on both sides of a
+macro: a flop that its leaf buffer reaches only round a macro is moved to a
+leaf of the same clock and gate that reaches it directly, or such flops get a
+leaf buffer of their own beside them. At least 95% of the length of every
 non-leaf clock net stays on M5 to M7. The nets that drive the macro clock
 pins are routed on the trunk layers down to the via stack at the pin as well,
 so they meet the rule whether or not they count as leaves.
@@ -1072,7 +1076,11 @@ and write-data pins. The cost falls on the address and write-data paths, which
 keep about 200 ps of slack, and the read paths gain the same time.
 
 The miss-path clock gates sit in the south centre, each driving a leaf tree of
-the miss path. The ``pclk`` tree is small and stays within the APB domain.
+the miss path. Their flops must be clocked with the ungated ones on the routed
+wires, not only on placement estimates, so each tree's insertion delay is
+measured on the first global routes at SS and FF. The ``pclk`` tree is small
+and follows the APB domain, whose flops stand in channel A and, for the
+configuration copies and the reset synchronisers, in channel B.
 Clock transitions stay within 45 ps and fanout within 24 at SS. Gated clocks
 are not declared as clocks.
 

@@ -117,6 +117,9 @@ export HOLD_MARGIN_PS = 10
 # repair on the first global routes' parasitics, before the second global
 # route
 export GRT_SLEW_MARGIN_PCT = 20
+# Setup is repaired to this margin, since the second global route gave
+# back 37 to 84 ps of what the repair had won (runs/signoff_turned)
+export GRT_SETUP_MARGIN_PS = 40
 export GRT_REPAIR_TNS_PCT = 100
 export GRT_SETUP_ITERATIONS = 150
 export GRT_HOLD_MARGIN_PS = 15
@@ -127,6 +130,8 @@ ECO ?= 1
 export ECO_SLEW_MARGIN_PCT = 10
 export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_ITERATIONS = 150
+# more changed nets than this are not routed again in the ECO
+export ECO_MAX_NETS = 3000
 
 # routing
 export MIN_CLOCK_TRUNK_LAYER = M5

@@ -6,11 +6,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-proc summary {label} {
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold worst %.1f ps, slew misses %d, capacitance misses %d" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
+source flow/repair.tcl
 
 # Nets that the repairs leave alone keep the first routes' parasitics; new
 # and changed nets get placement estimates.
@@ -18,7 +14,7 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(RESULTS_DIR)/5_0_grt_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_0_grt_fast.spef
 set_propagated_clock [all_clocks]
-summary "first global routes"
+timing_summary "first global routes"
 
 # clock trees on the routes
 source flow/clock_report.tcl
@@ -30,15 +26,12 @@ puts "port budgets from the mean arrival at SS: $::l1d_port_latency ps"
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT) -cap_margin 10
-summary "after repair_design"
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal \
+timing_summary "after repair_design"
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_removal \
   -repair_tns $::env(GRT_REPAIR_TNS_PCT) -max_iterations $::env(GRT_SETUP_ITERATIONS)
-summary "after setup repair"
+timing_summary "after setup repair"
 
 # Hold with scan_en and scan_mode free, so that the shift paths into SI
 # are repaired too, then setup again in the functional mode.
@@ -47,30 +40,16 @@ set ::l1d_scan_free 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -skip_buffer_removal
-summary "after hold repair, scan free"
+timing_summary "after hold repair, scan free"
 unset ::l1d_scan_free
 set ::l1d_port_latency [dict create clk [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal \
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_removal \
   -repair_tns $::env(GRT_REPAIR_TNS_PCT) -max_iterations $::env(GRT_SETUP_ITERATIONS)
-summary "after second setup repair"
+timing_summary "after second setup repair"
 
-# Only new and resized cells move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalize_changed $before
 puts "cells added: [expr {[llength [$block getInsts]] - [dict size $before]}]"
 
 # Second global route of the whole block. The incremental router stalled
@@ -92,6 +71,6 @@ report_worst_slack -min -digits 1 >> $reports/5_global_route_timing.txt
 report_clock_skew -digits 1 >> $reports/5_global_route_timing.txt
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/5_global_route_electrical.txt
 puts [exec cat $reports/5_global_route_timing.txt]
-summary "second global routes, functional"
+timing_summary "second global routes, functional"
 report_tree_arrivals $reports/5_2_clock_trees.txt
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
