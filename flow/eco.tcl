@@ -47,9 +47,13 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_MARGIN_PS) \
 timing_summary "after threshold-voltage swaps"
 
 # Every change must be a swap between twins of one outline. The swaps are
-# written out and applied to the routed database by flow/eco_apply.py.
+# written out and applied to the routed database by flow/eco_apply.py. The
+# swap move also sizes a cell up where no faster twin exists (a BUFx3 in
+# SLVT became a BUFx4f); such a change is taken back, since it would need
+# routing.
 set swaps [open $::env(RESULTS_DIR)/5_3_eco_swaps.txt w]
 set swapped 0
+set reverted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -61,7 +65,10 @@ foreach inst [$block getInsts] {
   regsub {_ASAP7_75t_(L|SL)$} $old {} old_base
   regsub {_ASAP7_75t_(L|SL)$} $new {} new_base
   if {$old_base ne $new_base} {
-    error "ECO resized $name from $old to $new, which would need routing"
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    puts "ECO: $name resized from $old to $new, taken back"
+    incr reverted
+    continue
   }
   puts $swaps "$name $old $new"
   incr swapped
@@ -70,7 +77,10 @@ close $swaps
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO removed cells"
 }
-puts "ECO: $swapped cells swapped to another threshold voltage"
+puts "ECO: $swapped cells swapped to another threshold voltage, $reverted resizes taken back"
+if {$reverted} {
+  timing_summary "after taking back $reverted resizes"
+}
 set file [open $reports/5_3_eco_timing.txt a]
-puts $file "cells swapped to another threshold voltage: $swapped"
+puts $file "cells swapped to another threshold voltage: $swapped, resizes taken back: $reverted"
 close $file
