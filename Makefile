@@ -233,7 +233,7 @@ gds: final
 # VIEW_INPUT=$(RESULTS)/3_place.odb VIEWS_DIR=... writes them from the
 # placement, with ideal clocks and placement estimates, to try the scripts.
 VIEW_INPUT ?= $(RESULTS)/6_final.odb
-VIEWS_DIR ?= $(RESULTS)
+export VIEWS_DIR ?= $(RESULTS)
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEWS = $(VIEWS_DIR)/l1d.lef $(VIEWS_DIR)/l1d.v $(VIEWS_DIR)/l1d_pg.v \
