@@ -105,6 +105,18 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - not run
      - not run
      - 23,494 um2 (61%)
+   * - :doc:`signoff_turned`
+     - ``e3450c2``, ``e17a6ba`` with the fixes of ``88400a0`` and
+       ``b0a18b6``
+     - ``make signoff`` resumed twice on its build folder: repair on the
+       first global routes, second global route, detailed route (0
+       violations), ECO of 7 swaps, fill, GDS, views, sign-off
+     - -31.7 (sign-off, extracted)
+     - -0.341
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0 router markers; deck: no rule beyond stock
+     - 24,629 um2 (64%)
 
 Records
 -------
@@ -123,3 +135,4 @@ Records
    signoff_clean
    route_detours
    views_placed
+   signoff_turned

@@ -10,46 +10,48 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The design is **not signed off**: the sign-off reads `SIGNOFF OPEN`, with
-22 checks passed and setup, hold, data slew, one clock pin's slew, one
-routing marker and the dirty-miss rate open, each under a row of
-`signoff/pending` (runs/signoff_clean). That run is one uninterrupted
-`make signoff SIGNOFF_ARGS=--record` at `f74f4dc` in a fresh clone with an
-empty build folder: synthesis, placement, scan, the clock tree, global
-routing (no overflow), detailed routing (one marker left after 20
-iterations), an ECO of threshold-voltage swaps, fill, GDS, the hand-off
-views, the sign-off command and the project's own checks beside it. The
-clone lay outside the project's workspace, so its `lock` item compared
-nothing; run in the workspace at the same commit, `lock` passed. Setup,
-slew and part of hold trace back to nets that the global router sends
-around the busy rows under the data macros (runs/route_detours). Each
-figure below names the commit and the run that gave it.
+The design is **not signed off**. The latest layout (runs/signoff_turned,
+commit `e17a6ba` with two later fixes to the ECO and view stages) gives
+`SIGNOFF FAIL` with 23 checks passed: hold at every corner, clock slew,
+routing, DRC, LVS, IR drop and the port-register skew now pass, and setup
+at SS (-31.7 ps on 37 input paths), data slew (99 pins at SS, worst
+94.4 ps) and the dirty-miss rate stay open under the rows of
+`signoff/pending`. The verdict reads FAIL rather than OPEN only because
+three pending rows of the run before (hold, clock slew, one routing marker)
+now have nothing left to cover; they are removed. That run stopped twice,
+at the ECO and at the first view, and was resumed on its build folder after
+each fix, so it is not the uninterrupted run that sign-off asks for. The
+inner data ways now face the middle gap, which took the global-route
+detours from 1,522 nets to 159 and the routed wire from 770,399 to
+686,382 um. Each figure below names the commit and the run
+that gave it.
 
-![Routed l1d: M4 grey, M5 blue, M6 green, M7 orange, M9 straps purple; the data ways along the north edge, the tag strip between them, the line buffer in the south centre](runs/l1d_routed.png)
+![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -30.1 ps, 58 of 20,386 endpoints, TNS -0.765 ns (open) | `f74f4dc`, runs/signoff_clean |
-| Hold at SS, TT and FF | >= 0 | sign-off: -14.3 ps at SS (64 endpoints), -27.9 ps at TT (423), -33.4 ps at FF (865) (open) | `f74f4dc`, runs/signoff_clean |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `f74f4dc`, sign-off `bench`, runs/signoff_clean |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `f74f4dc`, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `f74f4dc`, sign-off `goals` |
-| Starting utilization | 53% | 53.0% (core 240.570 x 160.380 um) | `f74f4dc`, floorplan stage, runs/signoff_clean |
-| SLVT share of cells | <= 32% | 2.4% (2,163 of 88,518 cells) | `f74f4dc`, `make do-check-vt-share`, runs/signoff_clean |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 44.0 ps of their mean at SS (at most 58.8), 83 pclk port registers within 3.3 ps, pass; own check: clk registers 292.8 to 383.5 ps at SS (mean 343.1), clock pins up to 56.5 ps (fails on slew) | `f74f4dc`, runs/signoff_clean |
-| Max transition, clock | 45 ps | sign-off (judged at TT): 49.9 ps at `u_core.data_row[360]/CLK`, 1 of 9,511 clock pins over (open): a leaf net of 115.7 um across data way 2; own check 56.5 ps at SS | `f74f4dc`, runs/signoff_clean |
-| Max transition, data | 70 ps | sign-off: 2,557 pins over at SS, worst 284.9 ps; no buffering on the routed wires (open) | `f74f4dc`, runs/signoff_clean |
-| Max fanout | 24 | sign-off: worst fanout 24 (place34610/Y), pass | `f74f4dc`, runs/signoff_clean |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 89 of 237 trunk nets; 93.3% of all trunk wire (open) | `f74f4dc`, `make do-check-trunk`, runs/signoff_clean |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `f74f4dc`, `make do-scan-shift-sim`, runs/signoff_clean |
-| Static IR drop | <= 3% per rail | sign-off `ir` passes (static, supplies at the M9 pins) | `f74f4dc`, runs/signoff_clean |
-| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: one M4 spacing marker (open) | `f74f4dc`, runs/signoff_clean |
-| Power | | 62.9 mW (sign-off `power`) | `f74f4dc`, runs/signoff_clean |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `f74f4dc`, `make do-xprop-sim`, runs/signoff_clean |
-| Standard cells | about 48,000 (estimate) | 63,570 after synthesis with `SB_ENTRIES` = 5 | `f74f4dc`, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass (five survivors, each answered in runs/bench_first) | `f74f4dc`, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass | `f74f4dc`, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass; 7 of 30,669 compare points rest on random runs | `f74f4dc`, runs/signoff_clean, runs/rtl_names |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -31.7 ps, 37 of 20,386 endpoints, TNS -0.341 ns, all input paths (`axi_rvalid` to `u_core.beat_data[32]`) (open); +116.2 ps at TT, +197.7 ps at FF | `e17a6ba`, runs/signoff_turned |
+| Hold at SS, TT and FF | >= 0 | +27.2 ps at SS, +14.8 ps at TT, +7.5 ps at FF | `e17a6ba`, runs/signoff_turned |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `e17a6ba`, sign-off `bench`, runs/signoff_turned |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `e17a6ba`, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `e17a6ba`, sign-off `goals` |
+| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `e17a6ba`, sign-off `size`, floorplan stage |
+| SLVT share of cells | <= 32% | 3.0% (2,854 of 94,864 cells) | `e17a6ba`, `make do-check-vt-share`, runs/signoff_turned |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 29.0 ps of their mean (299.6 ps) at SS, 83 pclk port registers within 8.3 ps, pass; own check: 0 failures | `e17a6ba`, runs/signoff_turned |
+| Max transition, clock | 45 ps | 29.5 ps at TT, 0 of 9,511 clock pins over | `e17a6ba`, runs/signoff_turned |
+| Max transition, data | 70 ps | sign-off: 99 pins over at SS, 18 at TT, 10 at FF, worst 94.4 ps at the input of a macro clock buffer on a 116 um branch net (open) | `e17a6ba`, runs/signoff_turned |
+| Max fanout | 24 | worst 24, pass | `e17a6ba`, runs/signoff_turned |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 107 of 241 trunk nets; 94.7% of all trunk wire (open) | `e17a6ba`, `make do-check-trunk`, runs/signoff_turned |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `e17a6ba`, `make do-scan-shift-sim`, runs/signoff_turned |
+| Static IR drop | <= 3% per rail | 1.58% on VSS, 1.04% on VDD (static, supplies at the M9 pins) | `e17a6ba`, sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `e17a6ba`, runs/signoff_turned |
+| Power | | 63.2 mW at TT on the workload run (sign-off `power`) | `e17a6ba`, runs/signoff_turned |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `e17a6ba`, `make do-xprop-sim` |
+| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs within 2 ps at SS, TT and FF | `e17a6ba`, `make do-check-liberty` |
+| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 63,451 after synthesis, 94,864 in the final netlist | `e17a6ba`, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `e17a6ba`, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass, 99.8% and 98.6% | `e17a6ba`, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass | `e17a6ba`, runs/signoff_turned |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 one netlist and one set of parasitics, and the sign-off times them whole.
@@ -94,19 +96,27 @@ which `.ci/run` calls after installing what it needs. It runs the sign-off's
 suite, the flow through global placement with its constraint, macro and supply
 checks, the early sign-off on the placed database, and the floorplan and scan
 check. `make model` runs the Murphi models (outside CI), and `make place`
-takes the flow through detailed placement. `make cts`, `make route`,
-`make final` and `make views` continue to the clock tree, routing, GDS and the
-hand-off views. Between routing and the final stage, the timing ECO swaps
-cells between LVT and SLVT where setup fails on the extracted wires, which
-needs no new routing (`ECO=0` leaves it out). `make signoff` rebuilds
+takes the flow through detailed placement. `make cts`, `make grt`,
+`make route`, `make final` and `make views` continue to the clock tree,
+global routing, detailed routing, GDS and the hand-off views. Global
+routing runs twice: slew, setup and hold are repaired on the parasitics of
+the first routes, read back from SPEF, and the block is routed again. Each
+tree's insertion delay is reported on both routes
+(`build/flow/reports/5_*_clock_trees.txt`). Between routing and the final
+stage, the timing ECO swaps cells between LVT and SLVT where setup fails on
+the extracted wires, which needs no new routing (`ECO=0` leaves it out);
+`ECO_REPAIR=1` adds sizing, buffering and a route of the changed nets,
+which has not yet run on a full layout. `make picture-final` draws the
+layout picture from the final database. `make signoff` rebuilds
 everything, then runs the sign-off command and, beside it, the project's
 own checks (`make own-checks`: clock trunk share, SLVT share,
 port-register skew and insertion delay, the scan shift simulation through
 every chain, the four-state simulation, the Liberty views against the
 block's own timing at each corner, and the floorplan checks), and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It took 2 hours
-54 minutes on this machine's 15 cores (runs/signoff_clean) and runs
-outside CI. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
+54 minutes on this machine's 15 cores (runs/signoff_clean), and the stages
+of runs/signoff_turned added up to about 2 hours 8 minutes; it runs outside
+CI. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
 one step on the databases as they stand. The views are listed in
 doc/integration.rst. `make do-views VIEW_INPUT=build/flow/results/3_place.odb
 VIEWS_DIR=build/flow/views_place` writes them from the placement instead, to
