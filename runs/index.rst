@@ -117,6 +117,17 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - 0 router markers; deck: no rule beyond stock
      - 24,629 um2 (64%)
+   * - :doc:`signoff_turned`
+     - ``e3450c2``, ``b0a18b6``
+     - one uninterrupted ``make signoff`` from an empty build folder:
+       repair to 40 ps on the first global routes, detailed route (0
+       violations), ECO (no swap needed), fill, GDS, views, sign-off
+     - -26.0 (sign-off, extracted)
+     - -0.112
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 router markers; deck: no rule beyond stock
+     - 24,619 um2 (64%)
 
 Records
 -------

@@ -1,9 +1,11 @@
 Turned inner ways, repair on the global routes
 ==============================================
 
-This run is one uninterrupted ``make signoff SIGNOFF_ARGS=--record`` of
-``l1d`` at ``e17a6ba`` in a fresh clone inside the workspace, with an empty
-build folder. Against runs/signoff_clean it changes the floorplan, one RTL
+This record holds two runs of ``make signoff SIGNOFF_ARGS=--record`` in
+fresh clones inside the workspace, each with an empty build folder: one at
+``e17a6ba`` that stopped twice and was resumed, and one uninterrupted run
+at ``b0a18b6``, which is the run of record (see `Uninterrupted run at
+b0a18b6`_). Against runs/signoff_clean they change the floorplan, one RTL
 line and the clock-tree and global-route stages, each for a cause found in
 that run:
 
@@ -113,8 +115,8 @@ the trial's second routes, through two hold buffers at the input and a
 60-load enable tree) and ``req_addr`` to ``u_core.u_lookup.ready_q``
 (-61.9 ps).
 
-How the run went
-----------------
+Run at e17a6ba
+--------------
 
 A first attempt at ``49cb4f4`` was stopped by hand during placement, when a
 trial of its clock-tree stage showed that the new leaf pass also took data
@@ -180,8 +182,8 @@ run that the sign-off asks for; its figures stand for the layout of
      - about 1,560 s
      - below
 
-Sign-off
---------
+Sign-off of the run at e17a6ba
+------------------------------
 
 ``SIGNOFF FAIL``, 23 checks passed. Three checks fail only because their
 pending rows no longer have anything to cover: hold, clock slew and the M4
@@ -230,8 +232,8 @@ dirty-miss rate. Figures from the run's report:
      -
      - 39,453.3 um2 (goal 39,400 to 39,460)
 
-Own checks
-----------
+Own checks of the run at e17a6ba
+--------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +281,106 @@ the number of their pins, or with pin access that goes straight up to M5.
 
 The macros are clocked 12 ps after the registers on average at SS, not
 early (review finding R8). The dirty-miss rate is unchanged at 0.113.
+
+Uninterrupted run at b0a18b6
+----------------------------
+
+``b0a18b6`` adds to ``e17a6ba`` the repair on the first global routes to a
+40 ps setup margin (``f144a24``; the trials above lost 37 to 84 ps of setup
+on the second routes), the ECO fix (``88400a0``) and the exported view
+folder (``b0a18b6``). It ran from 17:16 to 19:13 in one ``make signoff``
+with nothing started again, 5,442 s of stages plus the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to legal placement
+     - 735 s
+     - 63,451 cells, 53.0% of the fixed core
+   * - clock tree and its repairs
+     - 743 s
+     - 4,865 hold cells, 107 on macro inputs
+   * - first global route
+     - 358 s
+     - WNS -50.5 ps, TNS -0.23 ns, hold +1.5 ps, 159 slew misses
+   * - repair, second global route
+     - 719 s
+     - 6,154 cells added; second routes WNS -31.1 ps, TNS -0.04 ns, hold
+       +7.3 ps, 64 slew misses, no overflow
+   * - detailed route
+     - 1,783 s
+     - 0 violations, 686,085 um
+   * - ECO
+     - 118 s
+     - extracted WNS +3.6 ps on the flow's own timing, no swap needed
+   * - fill, GDS, views
+     - 1,017 s
+     - 24,619 um2 (64%)
+
+On the first global routes the trees agreed within 1 ps (register tree
+318.8 ps, gated flops 318.6 ps at SS; 198.2 and 199.1 ps at FF), and the
+macro clock pins came 12.4 ps after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run at e17a6ba
+     - Run at b0a18b6
+   * - setup, SS
+     - -31.7 ps, 37 endpoints, TNS -0.341 ns
+     - -26.0 ps, 10 endpoints, TNS -0.112 ns (``axi_rvalid`` to
+       ``u_core.beat_data[32]``)
+   * - setup, TT and FF
+     - +116.2, +197.7 ps
+     - +114.4, +191.0 ps
+   * - hold, SS, TT, FF
+     - +27.2, +14.8, +7.5 ps
+     - +24.1, +13.8, +8.5 ps
+   * - data slew over 70 ps, SS, TT, FF
+     - 99, 18, 10 pins, worst 94.4 ps
+     - 102, 25, 18 pins, worst 127.0 ps at ``_072632_/C2``
+   * - clock pin slew, TT
+     - 29.5 ps
+     - 30.9 ps
+   * - port-register skew, SS
+     - 29.0 ps
+     - 30.6 ps of 58.8
+   * - routing markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - IR drop, power
+     - 1.58%, 63.2 mW
+     - 1.58%, 63.2 mW
+   * - trunk share (own check)
+     - 107 of 241 nets, 94.7%
+     - 109 of 241 nets, 94.9%
+   * - SLVT share, scan, four-state, Liberty, floorplan (own checks)
+     - pass
+     - pass (3.5% SLVT)
+
+The verdict is ``SIGNOFF FAIL`` with 23 checks passed. As in the run at
+``e17a6ba``, routing, clocks and the hold item fail only on pending rows
+that nothing fails under any more; those rows are gone from
+``signoff/pending`` after this run. Setup at SS misses on ten input paths,
+all through the ``axi_rvalid`` enable of the beat register. The flow's own
+timing after routing read +3.6 ps there, against -26.0 ps in sign-off, so
+the flow's fixed port latency (the mean arrival at SS) is about 30 ps
+kinder to the input paths than the sign-off's reference register with its
+derates: the two must be brought together. The worst data slew is on
+``net48542``, from the foot of the gap to channel B at the height of way
+2 (123.7 to 176.3 um at y 82 to 88), which must pass below the macro row;
+the macro clock buffer inputs on ``clknet_5_15_0_clk_regs`` follow at
+92.7 ps. The worst paths are in runs/signoff_turned_paths.txt.
+
+The RTL change for the input paths is on the branch ``rtl2`` and not in
+this run: the beat and spare registers load under registered enables, and
+the admission decision from ``req_addr`` ends in a flop of its own. At
+placement it met every input path (``req_addr`` to the ready flops +35.2
+ps, ``axi_rvalid`` +352.9 ps), but a path from ``u_core.probe_claim`` into
+``ready_q`` then missed by 48.1 ps, and one new surviving mutant (the way
+compare of ``query_pending`` in the store buffer) has no test yet, so it
+stays off ``main``.

@@ -10,48 +10,47 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The design is **not signed off**. The latest layout (runs/signoff_turned,
-commit `e17a6ba` with two later fixes to the ECO and view stages) gives
-`SIGNOFF FAIL` with 23 checks passed: hold at every corner, clock slew,
-routing, DRC, LVS, IR drop and the port-register skew now pass, and setup
-at SS (-31.7 ps on 37 input paths), data slew (99 pins at SS, worst
-94.4 ps) and the dirty-miss rate stay open under the rows of
-`signoff/pending`. The verdict reads FAIL rather than OPEN only because
-three pending rows of the run before (hold, clock slew, one routing marker)
-now have nothing left to cover; they are removed. That run stopped twice,
-at the ECO and at the first view, and was resumed on its build folder after
-each fix, so it is not the uninterrupted run that sign-off asks for. The
-inner data ways now face the middle gap, which took the global-route
-detours from 1,522 nets to 159 and the routed wire from 770,399 to
-686,382 um. Each figure below names the commit and the run
-that gave it.
+The design is **not signed off**. The run of record is one uninterrupted
+`make signoff SIGNOFF_ARGS=--record` at `b0a18b6` in a fresh clone with an
+empty build folder (runs/signoff_turned, 17:16 to 19:13 on 15 cores). It
+gives `SIGNOFF FAIL` with 23 checks passed: hold at every corner, clock
+slew, routing (0 markers), DRC, LVS, IR drop and the port-register skew
+pass. Setup at SS (-26.0 ps on 10 input paths from `axi_rvalid`), data
+slew (102 pins at SS, worst 127.0 ps) and the dirty-miss rate stay open
+under the rows of `signoff/pending`. The verdict reads FAIL rather than
+OPEN only because three pending rows of the run before (hold, clock slew,
+one routing marker) had nothing left to cover; they are removed. The inner
+data ways now face the middle gap, which took the global-route detours
+from 1,522 nets to 159 and the routed wire from 770,399 to 686,085 um. Of
+the own checks only the clock trunk share fails. Each figure below names
+the commit and the run that gave it.
 
 ![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -31.7 ps, 37 of 20,386 endpoints, TNS -0.341 ns, all input paths (`axi_rvalid` to `u_core.beat_data[32]`) (open); +116.2 ps at TT, +197.7 ps at FF | `e17a6ba`, runs/signoff_turned |
-| Hold at SS, TT and FF | >= 0 | +27.2 ps at SS, +14.8 ps at TT, +7.5 ps at FF | `e17a6ba`, runs/signoff_turned |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `e17a6ba`, sign-off `bench`, runs/signoff_turned |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `e17a6ba`, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `e17a6ba`, sign-off `goals` |
-| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `e17a6ba`, sign-off `size`, floorplan stage |
-| SLVT share of cells | <= 32% | 3.0% (2,854 of 94,864 cells) | `e17a6ba`, `make do-check-vt-share`, runs/signoff_turned |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 29.0 ps of their mean (299.6 ps) at SS, 83 pclk port registers within 8.3 ps, pass; own check: 0 failures | `e17a6ba`, runs/signoff_turned |
-| Max transition, clock | 45 ps | 29.5 ps at TT, 0 of 9,511 clock pins over | `e17a6ba`, runs/signoff_turned |
-| Max transition, data | 70 ps | sign-off: 99 pins over at SS, 18 at TT, 10 at FF, worst 94.4 ps at the input of a macro clock buffer on a 116 um branch net (open) | `e17a6ba`, runs/signoff_turned |
-| Max fanout | 24 | worst 24, pass | `e17a6ba`, runs/signoff_turned |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 107 of 241 trunk nets; 94.7% of all trunk wire (open) | `e17a6ba`, `make do-check-trunk`, runs/signoff_turned |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `e17a6ba`, `make do-scan-shift-sim`, runs/signoff_turned |
-| Static IR drop | <= 3% per rail | 1.58% on VSS, 1.04% on VDD (static, supplies at the M9 pins) | `e17a6ba`, sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `e17a6ba`, runs/signoff_turned |
-| Power | | 63.2 mW at TT on the workload run (sign-off `power`) | `e17a6ba`, runs/signoff_turned |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `e17a6ba`, `make do-xprop-sim` |
-| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs within 2 ps at SS, TT and FF | `e17a6ba`, `make do-check-liberty` |
-| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 63,451 after synthesis, 94,864 in the final netlist | `e17a6ba`, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `e17a6ba`, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass, 99.8% and 98.6% | `e17a6ba`, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass | `e17a6ba`, runs/signoff_turned |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -26.0 ps, 10 of 20,386 endpoints, TNS -0.112 ns, all from `axi_rvalid` into `u_core.beat_data` (open); +114.4 ps at TT, +191.0 ps at FF | `b0a18b6`, runs/signoff_turned |
+| Hold at SS, TT and FF | >= 0 | +24.1 ps at SS, +13.8 ps at TT, +8.5 ps at FF | `b0a18b6`, runs/signoff_turned |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `b0a18b6`, sign-off `bench`, runs/signoff_turned |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `b0a18b6`, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `b0a18b6`, sign-off `goals` |
+| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `b0a18b6`, sign-off `size`, floorplan stage |
+| SLVT share of cells | <= 32% | 3.5% of 94,773 cells | `b0a18b6`, `make do-check-vt-share`, runs/signoff_turned |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 30.6 ps of their mean (299.5 ps) at SS, 83 pclk port registers within 8.9 ps, pass; own check: 0 failures | `b0a18b6`, runs/signoff_turned |
+| Max transition, clock | 45 ps | 30.9 ps at TT, 0 of 9,511 clock pins over | `b0a18b6`, runs/signoff_turned |
+| Max transition, data | 70 ps | sign-off: 102 pins over at SS, 25 at TT, 18 at FF, worst 127.0 ps on a net from the gap to channel B that must pass below way 2 (open) | `b0a18b6`, runs/signoff_turned |
+| Max fanout | 24 | pass | `b0a18b6`, runs/signoff_turned |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 109 of 241 trunk nets; 94.9% of all trunk wire (open) | `b0a18b6`, `make do-check-trunk`, runs/signoff_turned |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `b0a18b6`, `make do-scan-shift-sim`, runs/signoff_turned |
+| Static IR drop | <= 3% per rail | 1.58% on VSS, 1.04% on VDD (static, supplies at the M9 pins) | `b0a18b6`, sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `b0a18b6`, runs/signoff_turned |
+| Power | | 63.2 mW at TT on the workload run (sign-off `power`) | `b0a18b6`, runs/signoff_turned |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `b0a18b6`, `make do-xprop-sim` |
+| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs within 2 ps at SS, TT and FF | `b0a18b6`, `make do-check-liberty` |
+| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 63,451 after synthesis, 94,773 in the final netlist | `b0a18b6`, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `b0a18b6`, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass, 99.8% and 98.6% | `b0a18b6`, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass | `b0a18b6`, runs/signoff_turned |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 one netlist and one set of parasitics, and the sign-off times them whole.
@@ -114,9 +113,8 @@ port-register skew and insertion delay, the scan shift simulation through
 every chain, the four-state simulation, the Liberty views against the
 block's own timing at each corner, and the floorplan checks), and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It took 2 hours
-54 minutes on this machine's 15 cores (runs/signoff_clean), and the stages
-of runs/signoff_turned added up to about 2 hours 8 minutes; it runs outside
-CI. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
+54 minutes on this machine's 15 cores (runs/signoff_clean) and 1 hour 57
+minutes at `b0a18b6` (runs/signoff_turned); it runs outside CI. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
 one step on the databases as they stand. The views are listed in
 doc/integration.rst. `make do-views VIEW_INPUT=build/flow/results/3_place.odb
 VIEWS_DIR=build/flow/views_place` writes them from the placement instead, to
