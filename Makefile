@@ -182,9 +182,10 @@ define eco_stage
 endef
 
 # Sizing and buffering on the routed database after the swaps, with the
-# changed nets routed again (ECO_REPAIR=1; left out by default until it
-# has run on a full layout)
-ECO_REPAIR ?= 0
+# changed nets routed again (ECO_REPAIR=0 leaves it out). On the routed
+# run at b0a18b6 it took the data slew misses from 102 to 8 and setup at
+# SS from -28.1 to -12.6 ps with 166 cells and 383 nets routed again.
+ECO_REPAIR ?= 1
 define eco_repair_stage
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_3_eco.odb $(STAGE) eco_repair \
 	  --inputs flow/eco_repair.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_3_eco.odb \

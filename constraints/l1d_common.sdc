@@ -52,11 +52,16 @@ set apb_scan_in [get_ports {scan_in[15]}]
 set apb_scan_out [get_ports {scan_out[15]}]
 
 source /opt/signoff/sdc.tcl
-# Port budgets count from the mean clock arrival at the registers. A flow
-# step that repairs setup after the tree may give that arrival as a number
-# (l1d_port_latency, ps by clock), since the timer updates a fixed delay
-# much faster than one with a reference pin (12 s against 3 s a repair
-# step on this block). Sign-off never sets it.
+# Port budgets count from the clock arrival at the register nearest the
+# mean (a reference pin). A flow step that repairs setup after the tree may
+# give that register's arrival as numbers instead (l1d_port_latency: by
+# clock, the late and early arrival in ps at one corner), since the timer
+# updates a fixed delay much faster than one with a reference pin (12 s
+# against 3 s a repair step on this block). The timer takes the reference
+# pin's late arrival for every -max budget, input or output, and its early
+# arrival for every -min one; the numbers follow that (on the routed run
+# at b0a18b6 they gave the same setup slack as the reference pin on input
+# and output paths at SS). Sign-off never sets it.
 if {[info exists ::l1d_port_latency]} {
   set core [list -clock clk]
   set apb [list -clock pclk]
@@ -64,43 +69,69 @@ if {[info exists ::l1d_port_latency]} {
   set core [at_mean_arrival clk]
   set apb [at_mean_arrival pclk]
 }
-proc l1d_in {clock value} {
+proc l1d_in {clock side value} {
   if {[info exists ::l1d_port_latency]} {
-    return [expr {$value + [dict get $::l1d_port_latency $clock]}]
+    set edge [expr {$side eq "max" ? "late" : "early"}]
+    return [expr {$value + [dict get $::l1d_port_latency $clock $edge]}]
   }
   return $value
 }
-proc l1d_out {clock value} {
+proc l1d_out {clock side value} {
   if {[info exists ::l1d_port_latency]} {
-    return [expr {$value - [dict get $::l1d_port_latency $clock]}]
+    set edge [expr {$side eq "max" ? "late" : "early"}]
+    return [expr {$value - [dict get $::l1d_port_latency $clock $edge]}]
   }
   return $value
+}
+# The numbers for l1d_port_latency at one corner: the late and early
+# rising arrival at the reference pin that at_mean_arrival picks, in ps.
+# Read the SDC without l1d_port_latency first, with the tree propagated.
+proc l1d_port_latency_at {corner} {
+  set found {}
+  foreach clock {clk pclk} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch $words -reference_pin]
+    if {$at < 0} {
+      dict set found $clock {late 0.0 early 0.0}
+      continue
+    }
+    set vertex [lindex [[lindex $words [expr {$at + 1}]] vertices] 0]
+    foreach side {max min} edge {late early} {
+      set times [::clock_arrival::edges $vertex rise $side]
+      set key [list $clock $corner rise]
+      if {![dict exists $times $key]} {
+        error "l1d_port_latency_at: no $edge arrival of $clock at corner $corner"
+      }
+      dict set found $clock $edge [sta::time_sta_ui [dict get $times $key]]
+    }
+  }
+  return $found
 }
 set core_half [expr {[get_property [get_clocks clk] period] / 2.0}]
 set apb_half [expr {[get_property [get_clocks pclk] period] / 2.0}]
 
 if {$l1d_mode eq "func"} {
   # west: requests
-  set_input_delay {*}$core -max [l1d_in clk 530] [l1d_inputs req_*]
-  set_input_delay {*}$core -min [l1d_in clk 0] [l1d_inputs req_*]
-  set_output_delay {*}$core -max [l1d_out clk 470] [l1d_outputs req_*]
-  set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs req_*]
+  set_input_delay {*}$core -max [l1d_in clk max 530] [l1d_inputs req_*]
+  set_input_delay {*}$core -min [l1d_in clk min 0] [l1d_inputs req_*]
+  set_output_delay {*}$core -max [l1d_out clk max 470] [l1d_outputs req_*]
+  set_output_delay {*}$core -min [l1d_out clk min 0] [l1d_outputs req_*]
 
   # east: responses
-  set_output_delay {*}$core -max [l1d_out clk 470] [l1d_outputs rsp_*]
-  set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs rsp_*]
+  set_output_delay {*}$core -max [l1d_out clk max 470] [l1d_outputs rsp_*]
+  set_output_delay {*}$core -min [l1d_out clk min 0] [l1d_outputs rsp_*]
 
   # south: AXI4 master
-  set_input_delay {*}$core -max [l1d_in clk 640] [l1d_inputs axi_*]
-  set_input_delay {*}$core -min [l1d_in clk 0] [l1d_inputs axi_*]
-  set_output_delay {*}$core -max [l1d_out clk 640] [l1d_outputs axi_*]
-  set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs axi_*]
+  set_input_delay {*}$core -max [l1d_in clk max 640] [l1d_inputs axi_*]
+  set_input_delay {*}$core -min [l1d_in clk min 0] [l1d_inputs axi_*]
+  set_output_delay {*}$core -max [l1d_out clk max 640] [l1d_outputs axi_*]
+  set_output_delay {*}$core -min [l1d_out clk min 0] [l1d_outputs axi_*]
 
   # north: APB4 slave
-  set_input_delay {*}$apb -max [l1d_in pclk 5000] [l1d_inputs apb_*]
-  set_input_delay {*}$apb -min [l1d_in pclk 0] [l1d_inputs apb_*]
-  set_output_delay {*}$apb -max [l1d_out pclk 5000] [l1d_outputs apb_*]
-  set_output_delay {*}$apb -min [l1d_out pclk 0] [l1d_outputs apb_*]
+  set_input_delay {*}$apb -max [l1d_in pclk max 5000] [l1d_inputs apb_*]
+  set_input_delay {*}$apb -min [l1d_in pclk min 0] [l1d_inputs apb_*]
+  set_output_delay {*}$apb -max [l1d_out pclk max 5000] [l1d_outputs apb_*]
+  set_output_delay {*}$apb -min [l1d_out pclk min 0] [l1d_outputs apb_*]
 
   # resets, timed from their own clock's edge
   set_input_delay 0 -clock clk [get_ports rst_n]
@@ -113,26 +144,26 @@ if {$l1d_mode eq "func"} {
   set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
   # every functional data port at half the shift period
-  set_input_delay {*}$core -max [l1d_in clk $core_half] [l1d_inputs {req_* axi_*}]
-  set_input_delay {*}$core -min [l1d_in clk 0] [l1d_inputs {req_* axi_*}]
-  set_output_delay {*}$core -max [l1d_out clk $core_half] [l1d_outputs {req_* rsp_* axi_*}]
-  set_output_delay {*}$core -min [l1d_out clk 0] [l1d_outputs {req_* rsp_* axi_*}]
-  set_input_delay {*}$apb -max [l1d_in pclk $apb_half] [l1d_inputs apb_*]
-  set_input_delay {*}$apb -min [l1d_in pclk 0] [l1d_inputs apb_*]
+  set_input_delay {*}$core -max [l1d_in clk max $core_half] [l1d_inputs {req_* axi_*}]
+  set_input_delay {*}$core -min [l1d_in clk min 0] [l1d_inputs {req_* axi_*}]
+  set_output_delay {*}$core -max [l1d_out clk max $core_half] [l1d_outputs {req_* rsp_* axi_*}]
+  set_output_delay {*}$core -min [l1d_out clk min 0] [l1d_outputs {req_* rsp_* axi_*}]
+  set_input_delay {*}$apb -max [l1d_in pclk max $apb_half] [l1d_inputs apb_*]
+  set_input_delay {*}$apb -min [l1d_in pclk min 0] [l1d_inputs apb_*]
 
-  set_output_delay {*}$apb -max [l1d_out pclk $apb_half] [l1d_outputs apb_*]
-  set_output_delay {*}$apb -min [l1d_out pclk 0] [l1d_outputs apb_*]
+  set_output_delay {*}$apb -max [l1d_out pclk max $apb_half] [l1d_outputs apb_*]
+  set_output_delay {*}$apb -min [l1d_out pclk min 0] [l1d_outputs apb_*]
 }
 
 # north: scan, half the period of each chain's clock
-set_input_delay {*}$core -max [l1d_in clk $core_half] $core_scan_in
-set_input_delay {*}$core -min [l1d_in clk 0] $core_scan_in
-set_output_delay {*}$core -max [l1d_out clk $core_half] $core_scan_out
-set_output_delay {*}$core -min [l1d_out clk 0] $core_scan_out
-set_input_delay {*}$apb -max [l1d_in pclk $apb_half] $apb_scan_in
-set_input_delay {*}$apb -min [l1d_in pclk 0] $apb_scan_in
-set_output_delay {*}$apb -max [l1d_out pclk $apb_half] $apb_scan_out
-set_output_delay {*}$apb -min [l1d_out pclk 0] $apb_scan_out
+set_input_delay {*}$core -max [l1d_in clk max $core_half] $core_scan_in
+set_input_delay {*}$core -min [l1d_in clk min 0] $core_scan_in
+set_output_delay {*}$core -max [l1d_out clk max $core_half] $core_scan_out
+set_output_delay {*}$core -min [l1d_out clk min 0] $core_scan_out
+set_input_delay {*}$apb -max [l1d_in pclk max $apb_half] $apb_scan_in
+set_input_delay {*}$apb -min [l1d_in pclk min 0] $apb_scan_in
+set_output_delay {*}$apb -max [l1d_out pclk max $apb_half] $apb_scan_out
+set_output_delay {*}$apb -min [l1d_out pclk min 0] $apb_scan_out
 
 # clock-domain crossings
 source [file join [file dirname [info script]] l1d_crossings.sdc]

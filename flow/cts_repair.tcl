@@ -1,15 +1,16 @@
 # Setup repair on the built tree, functional mode
 source flow/load.tcl
 
-# The port budgets count from the mean arrival at the registers once the
-# tree is built. Here that arrival is measured at the slow corner and the
-# constraints are read again with it as a fixed number (l1d_port_latency),
-# since a repair step took four times as long against the reference pins.
+# The port budgets count from the arrival at the register nearest the mean
+# once the tree is built. Here that register's late and early arrival are
+# measured at the slow corner and the constraints are read again with them
+# as fixed numbers (l1d_port_latency), since a repair step took four times
+# as long against the reference pin.
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set ::l1d_port_latency [dict create clk [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
-puts "port budgets from the mean arrival at SS: $::l1d_port_latency ps"
+set ::l1d_port_latency [l1d_port_latency_at slow]
+puts "port budgets from the reference register's late and early arrival at SS: $::l1d_port_latency ps"
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

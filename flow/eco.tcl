@@ -13,12 +13,12 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 l1d_extract
 
-# Port budgets at the mean arrival as a fixed number, as in the clock-tree
-# stage (a repair step is about four times faster than against the
-# reference pins).
+# Port budgets at the reference register's late and early arrival as fixed
+# numbers, as in the clock-tree stage (a repair step is about four times
+# faster than against the reference pin).
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-set ::l1d_port_latency [dict create clk [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
+set ::l1d_port_latency [l1d_port_latency_at slow]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 

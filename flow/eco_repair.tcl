@@ -14,7 +14,7 @@ l1d_extract
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-set ::l1d_port_latency [dict create clk [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
+set ::l1d_port_latency [l1d_port_latency_at slow]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 timing_summary "routed, extracted" $summary_file

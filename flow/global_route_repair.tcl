@@ -20,9 +20,9 @@ timing_summary "first global routes"
 source flow/clock_report.tcl
 report_tree_arrivals $reports/5_1_clock_trees.txt
 
-# port budgets from the mean arrival at SS, as after the tree
-set ::l1d_port_latency [dict create clk [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
-puts "port budgets from the mean arrival at SS: $::l1d_port_latency ps"
+# port budgets from the reference register's arrival at SS, as after the tree
+set ::l1d_port_latency [l1d_port_latency_at slow]
+puts "port budgets from the reference register's late and early arrival at SS: $::l1d_port_latency ps"
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
@@ -42,7 +42,7 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -skip_buffer_removal
 timing_summary "after hold repair, scan free"
 unset ::l1d_scan_free
-set ::l1d_port_latency [dict create clk [mean_clock_arrival clk slow] pclk [mean_clock_arrival pclk slow]]
+set ::l1d_port_latency [l1d_port_latency_at slow]
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_removal \

@@ -83,7 +83,7 @@ record_calls set_clock_uncertainty
 # the clock port's driving cell into every arc, which hides hold at the
 # level above, so the port drivers of the constraints are left out.
 set corner $::env(CORNERS)
-set ::l1d_port_latency {clk 0 pclk 0}
+set ::l1d_port_latency {clk {late 0 early 0} pclk {late 0 early 0}}
 rename set_driving_cell l1d_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FUNC)

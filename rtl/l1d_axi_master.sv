@@ -144,19 +144,30 @@ module l1d_axi_master
     end
   end
 
+  // the spare is full only behind a held beat, and no beat is accepted then
+  always_ff @(posedge clk) begin
+    if (rst_n && r_spare_valid)
+      assert (beat_valid && !r_ready_q);
+  end
+
+  // The beat fields load from the pins whenever their register is free, and only the valid bits
+  // follow axi_rvalid, so that it drives two flops and not the enables of 2 x 128 data flops. A word
+  // taken without a beat lands in a register whose valid bit stays low. The spare is full only when
+  // the beat register is (it fills behind a held beat), and then r_ready_q is low, so no beat
+  // arrives while the spare moves up and the spare need not load in that cycle.
   always_ff @(posedge clk) begin
     if (!beat_valid || beat_taken) begin
       if (r_spare_valid) begin
         beat_id <= r_spare_id;
         beat_data <= r_spare_data;
         beat_error <= r_spare_error;
-      end else if (r_accept) begin
+      end else begin
         beat_id <= MISS_W'(axi_rid);
         beat_data <= axi_rdata;
         beat_error <= axi_rresp[1];
       end
     end
-    if (r_accept && (r_spare_valid || (beat_valid && !beat_taken))) begin
+    if (beat_valid && !beat_taken && !r_spare_valid) begin
       r_spare_id <= MISS_W'(axi_rid);
       r_spare_data <= axi_rdata;
       r_spare_error <= axi_rresp[1];

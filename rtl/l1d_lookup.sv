@@ -893,13 +893,9 @@ module l1d_lookup
   // claim one at S3: the ones in S1 and S2, the one in S3 unless it hits, the one taken at this edge
   // and the next one. The S3 hit and the pins of the one taken now come late, so every count is
   // compared ahead for each of their outcomes and they only select.
-  logic               candidate_load;
-  logic [INDEX_W-1:0] candidate_set;
-  logic               s3_load_miss;
-  logic               s3_takes_entry;
+  logic s3_load_miss;
+  logic s3_takes_entry;
 
-  assign candidate_load = accept && !req_write;
-  assign candidate_set = req_addr[12:6];
   assign s3_load_miss = s3.valid && !s3.error && s3.kind == OP_REQUEST && !s3.write && !hit;
   assign s3_takes_entry = s3_may_allocate && !(s3.kind == OP_REQUEST && hit);
 
@@ -908,8 +904,6 @@ module l1d_lookup
   logic [2:0] early_allocate;
   logic [1:0] store_low_by;
   logic [2:0] miss_low_by;
-  logic       store_low;
-  logic       miss_low;
 
   assign early_store = 3'(s2_may_store) + 3'(s3_may_store) + 3'(head_valid && head.write);
   assign early_allocate = 3'(s2_may_allocate) + 3'(head_valid) + 3'(probe_go && !probe_claim);
@@ -921,44 +915,49 @@ module l1d_lookup
       miss_low_by[k] = miss_free_count < 4'(early_allocate) + 4'(k + 1);
   end
 
-  assign store_low = store_low_by[accept && req_write];
-  assign miss_low = miss_low_by[2'(accept) + 2'(s3_takes_entry)];
-
-  // load slots: each line holds four waiting loads, counted per joinable entry and for a line that
-  // the load in S3 opens now
-  logic              s2_load;
-  logic              head_load;
-  logic [LINE_W-1:0] s2_line;
-  logic              entry_full_early;
-  logic              entry_full_late;
-  logic              new_line_full;
-  logic              slots_low;
+  // Load slots: each line holds four waiting loads, counted per joinable entry and for a line that
+  // the load in S3 opens now. Each entry is judged twice from the flops and the S3 hit, full
+  // whatever the candidate is and full if it joins, so the candidate's set only picks entries.
+  logic                    s2_load;
+  logic                    head_load;
+  logic [LINE_W-1:0]       s2_line;
+  logic [MISS_ENTRIES-1:0] full_always;
+  logic [MISS_ENTRIES-1:0] full_if_joins;
+  logic                    new_line_if_joins;
+  logic                    slots_full;
 
   assign s2_load = s2.valid && !s2.error && s2.kind == OP_REQUEST && !s2.write;
   assign head_load = head_valid && !head.write && !head_error;
   assign s2_line = s2.addr[ADDR_W-1:6];
 
   always_comb begin
-    entry_full_early = 1'b0;
-    entry_full_late = 1'b0;
     for (int m = 0; m < MISS_ENTRIES; m++) begin
       logic [3:0] count;
-      logic       candidate_joins;
       count = 4'(LOADS_PER_MISS) - 4'(miss_free_slots[m]) + 4'd1
             + 4'(s2_load && s2_line == miss_line[m])
             + 4'(head_load && head_line == miss_line[m]);
-      candidate_joins = candidate_load && candidate_set == miss_line[m][6:0];
-      if (miss_joinable[m] && (count > 4'(LOADS_PER_MISS) || (count == 4'(LOADS_PER_MISS) && candidate_joins)))
-        entry_full_early = 1'b1;
-      if (join_match[m] && (count >= 4'(LOADS_PER_MISS) || (count == 4'(LOADS_PER_MISS - 1) && candidate_joins)))
-        entry_full_late = 1'b1;
+      full_always[m] = (miss_joinable[m] && count > 4'(LOADS_PER_MISS))
+                    || (s3_load_miss && join_match[m] && count >= 4'(LOADS_PER_MISS));
+      full_if_joins[m] = (miss_joinable[m] && count == 4'(LOADS_PER_MISS))
+                      || (s3_load_miss && join_match[m] && count == 4'(LOADS_PER_MISS - 1));
     end
   end
 
   // five loads to one line need S3, S2, S1 and the candidate all on it, with the one in S3 missing
-  assign new_line_full = s2_load && head_load && candidate_load && s2_line == s3.addr[ADDR_W-1:6]
-                      && head_line == s3.addr[ADDR_W-1:6] && candidate_set == s3_set;
-  assign slots_low = entry_full_early || (s3_load_miss && (entry_full_late || new_line_full));
+  assign new_line_if_joins = s3_load_miss && s2_load && head_load && s2_line == s3.addr[ADDR_W-1:6]
+                          && head_line == s3.addr[ADDR_W-1:6];
+  assign slots_full = |full_always;
+
+  // the candidate's set against every entry's line and the line that S3 opens
+  logic [MISS_ENTRIES-1:0] candidate_match;
+  (* keep *) logic         candidate_full;
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++)
+      candidate_match[m] = req_addr[12:6] == miss_line[m][6:0];
+  end
+
+  assign candidate_full = |(full_if_joins & candidate_match) || (new_line_if_joins && req_addr[12:6] == s3_set);
 
   // Replays, probes and eviction reads first try the cycles that requests leave free, mostly the
   // gaps of a fill. Ready falls only for one that has already waited a cycle.
@@ -975,11 +974,36 @@ module l1d_lookup
                || drain_wanted;
   end
 
+  // Outcomes for no request, a store and a load, from flops and the S3 hit. The pins of the request
+  // taken now (req_valid, req_write and, for a load, candidate_full) select among them last, so that
+  // a path from a request pin passes the set compares and a few gates. The outcomes and
+  // candidate_full carry keep, because ABC times every input at zero and otherwise merges the flop
+  // terms in behind the late pins.
+  logic ready_base;
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_store;
+  (* keep *) logic ready_load;
+  logic ready_next;
+
+  assign ready_base = !fill_request && !fill_own && !starved && !slots_full;
+  assign ready_idle = ready_base && !store_low_by[0] && !miss_low_by[2'(s3_takes_entry)];
+  assign ready_store = ready_base && !store_low_by[1] && !miss_low_by[2'd1 + 2'(s3_takes_entry)];
+  assign ready_load = ready_base && !store_low_by[0] && !miss_low_by[2'd1 + 2'(s3_takes_entry)];
+
+  always_comb begin
+    if (!accept)
+      ready_next = ready_idle;
+    else if (req_write)
+      ready_next = ready_store;
+    else
+      ready_next = ready_load && !candidate_full;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       ready_q <= 1'b0;
     else
-      ready_q <= !store_low && !miss_low && !slots_low && !fill_request && !fill_own && !starved;
+      ready_q <= ready_next;
   end
 
   // The fill engine takes the macros once no request of its set is in flight and none can arrive.
