@@ -133,6 +133,12 @@ only the valid bit. The core should therefore hold ``req_*`` steady while
 about 150 request flops a cycle in an idle cache, and the idle macro address
 pins follow them (their enables stay low).
 
+The R beat registers likewise load ``axi_rid``, ``axi_rdata`` and
+``axi_rresp`` at every edge at which they are free, so the interconnect
+should hold the R channel steady while ``axi_rvalid`` is low. The beat
+registers sit behind the miss-path clock gate, so they follow the pins only
+while the miss path is awake.
+
 Power
 =====
 

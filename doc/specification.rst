@@ -204,7 +204,12 @@ The S3 hit is known late in the cycle and the candidate's pins arrive after
 the input delay, so every count is formed ahead for each of their outcomes and
 these signals only select. The candidate is matched against a miss entry by
 set (``req_addr[12:6]``) and not by line, a conservative match that keeps the
-input path short.
+input path short. Each joinable entry is judged twice from flops and the S3
+hit, full in any case and full if the candidate joins, so the set compares
+only pick entries. The decision is then formed for no request, a store and a
+load, and ``req_valid``, ``req_write`` and the picked entries select among
+the three at the end. A path from a request pin to the ready flop thus passes
+the set compares and a few gates.
 
 In a stream of hits the request in S3 always hits and is not counted. The
 decision then needs one free miss entry for each of S2, S1, the candidate and
@@ -589,7 +594,10 @@ the victim's tag until the B. W bursts follow the order of their AWs.
 
 The buffer has one write port, shared by R beats and eviction halves. R beats
 wait in a two-beat buffer in the AXI master while an eviction half is written,
-so ``axi_rready`` may fall. Its one read port is shared by the fill engine,
+so ``axi_rready`` may fall. A beat register loads ``axi_rid``, ``axi_rdata``
+and ``axi_rresp`` whenever it is free, and only its valid bit follows
+``axi_rvalid``, so that ``axi_rvalid`` drives a few flops and not the enables
+of 256 data flops. Its one read port is shared by the fill engine,
 which reads the four beats of a line in fill steps 0 to 3, and the W beats,
 which wait during those steps.
 

@@ -1,6 +1,6 @@
 # Timing ECO on the routed database with sizing and buffering, after the
 # threshold-voltage swaps: slew, setup and hold repair on the extracted
-# wires, then routing of the changed nets only
+# wires, then a new detailed route from the updated guides
 source flow/load.tcl
 source flow/extract.tcl
 set block [ord::get_db_block]
@@ -46,8 +46,7 @@ timing_summary "after hold repair, scan free" $summary_file
 
 legalize_changed $before
 
-# Wires come off every net whose pins changed, or that touches a cell that
-# was added or resized (the others were locked).
+# nets whose pins changed, or that touch a cell that was added or resized
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -73,18 +72,25 @@ close $file
 if {[dict size $changed] > $::env(ECO_MAX_NETS)} {
   error "ECO: [dict size $changed] nets to route again, more than ECO_MAX_NETS ($::env(ECO_MAX_NETS))"
 }
-dict for {name -} $changed {
-  set wire [[$block findNet $name] getWire]
+global_route -end_incremental
+
+# The router takes every net from its guides again, so all signal wires
+# come off. With the wires of the changed nets alone removed, it routed
+# every net once more over the old wires and stood at 3.47 million
+# violations after its first pass (9 minutes), where a full route starts
+# near 30,000.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-
 detailed_route \
   -output_drc $reports/5_4_eco_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
+check_antennas -report_file $reports/5_4_eco_antennas.txt
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
 }

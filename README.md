@@ -67,12 +67,17 @@ wider than tall (floorplan stage, runs/signoff_full). The first synthesis
 of the same RTL had 64,922 cells and gave a core of 241.164 x 160.650 um.
 The outline is fixed from here on (`CORE_SIZE` in flow/config.mk), and the
 sign-off holds the die area to it. Later RTL changes need a reason from a
-report, a review or a failing test, named in their commit. One has been
-made since: `e3450c2` loads the request word under the registered ready
+report, a review or a failing test, named in their commit. Two have been
+made since. `e3450c2` loads the request word under the registered ready
 alone, because `req_valid` drove the enables of the whole word and was the
-worst setup path of runs/signoff_clean. It gives 63,451 cells and 8,080 um2
-(53.0% of the fixed core). The core should hold `req_*` steady while
-`req_valid` is low, since the request flops now follow them in idle cycles
+worst setup path of runs/signoff_clean. `e06ec1b` does the same for the R
+beat registers (only their valid bits follow `axi_rvalid`) and forms the
+ready decision for no request, a store and a load ahead, with the request
+pins selecting last, because `axi_rvalid` and `req_addr` into these flops
+were the failing setup paths of runs/signoff_turned. Synthesis now gives
+63,420 cells and 8,082 um2 (53.0% of the fixed core). The core should hold
+`req_*` steady while `req_valid` is low, and the interconnect the R channel
+while `axi_rvalid` is low, since these flops follow the pins in idle cycles
 (doc/integration.rst).
 
 ## Tools
@@ -104,8 +109,10 @@ tree's insertion delay is reported on both routes
 (`build/flow/reports/5_*_clock_trees.txt`). Between routing and the final
 stage, the timing ECO swaps cells between LVT and SLVT where setup fails on
 the extracted wires, which needs no new routing (`ECO=0` leaves it out);
-`ECO_REPAIR=1` adds sizing, buffering and a route of the changed nets,
-which has not yet run on a full layout. `make picture-final` draws the
+the sizing and buffering stage follows by default (`ECO_REPAIR=0` leaves
+it out): slew, setup and hold repair on the extracted wires, then a new
+detailed route of every signal net from updated guides, since routing only
+the changed nets over the old wires did not converge. `make picture-final` draws the
 layout picture from the final database. `make signoff` rebuilds
 everything, then runs the sign-off command and, beside it, the project's
 own checks (`make own-checks`: clock trunk share, SLVT share,
