@@ -186,8 +186,13 @@ proc move_out_of_macros {} {
     }
     lassign $inside bx0 by0 bx1 by1
     set best ""
+    # straight out of each side, and each side at the level of the loads
+    set lx [expr {min(max($cx, $bx0), $bx1)}]
+    set ly [expr {min(max($cy, $by0), $by1)}]
     foreach candidate [list [list [expr {$bx0 - $step}] $y] [list [expr {$bx1 + $step}] $y] \
-                         [list $x [expr {$by0 - $step}]] [list $x [expr {$by1 + $step}]]] {
+                         [list $x [expr {$by0 - $step}]] [list $x [expr {$by1 + $step}]] \
+                         [list [expr {$bx0 - $step}] $ly] [list [expr {$bx1 + $step}] $ly] \
+                         [list $lx [expr {$by0 - $step}]] [list $lx [expr {$by1 + $step}]]] {
       lassign $candidate nx ny
       if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} continue
       set blocked 0
@@ -370,11 +375,31 @@ dict for {key sinks} $stuck {
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }
+  set cx [expr {$sx / [llength $sinks]}]
+  set cy [expr {$sy / [llength $sinks]}]
+
+  # The new leaf hangs on the net above the nearest leaf of the same clock
+  # and gate, which reaches that spot already. On the net above the old
+  # leaf, pclk branch nets ran 110 to 135 um to new leaves across the
+  # block (82 ps of slew at their far loads).
+  set source [lindex [dict get $leaf_nets $name] 2]
+  set sibling $leaf
+  set sibling_distance 1e18
+  dict for {other other_place} $leaf_nets {
+    lassign $other_place ox oy other_source
+    if {$other_source ne $source || [crosses_macro $ox $oy $cx $cy]} continue
+    set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+    if {$distance < $sibling_distance} {
+      set sibling [[[$block findNet $other] getFirstOutput] getInst]
+      set sibling_distance $distance
+    }
+  }
+
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split_index]
   set net [odb::dbNet_create $block clknet_split_$split_index]
-  $buffer setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+  $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   foreach sink $sinks {
     $sink connect $net
@@ -455,8 +480,8 @@ proc leaf_buffers {root} {
   return $found
 }
 
-# Each macro gets a buffer of its own on the input net of the tree buffer
-# MACRO_CLOCK_LEVELS above its nearest leaf buffer, so its clock pin sits
+# Each macro gets a buffer of its own on the input net of a tree buffer
+# MACRO_CLOCK_LEVELS above a leaf buffer, so its clock pin sits
 # that many levels above the flops. A macro clock pin loads as much as
 # fifty flops, so it is never hung on a trunk net directly.
 set levels $::env(MACRO_CLOCK_LEVELS)
@@ -470,34 +495,38 @@ set index 0
 foreach sink $early_sinks {
   lassign $sink pin root_name
   lassign [$pin getAvgXY] - x y
+
+  # The tree buffer MACRO_CLOCK_LEVELS above a leaf that stands nearest to
+  # the pin, whose input net the macro buffer taps
   set best ""
   set best_distance 1e18
   foreach leaf [dict get $leaves $root_name] {
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    set driver $leaf
+    for {set level 0} {$level < $levels} {incr level} {
+      set upper [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+      if {![is_tree_cell $upper]} break
+      set driver $upper
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "no leaf buffer under $root_name for [[$pin getInst] getName]"
   }
-  set driver $best
-  for {set level 0} {$level < $levels} {incr level} {
-    set upper [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
-    if {![is_tree_cell $upper]} break
-    set driver $upper
-  }
-  set upper_net [[$driver findITerm A] getNet]
+  set upper_net [[$best findITerm A] getNet]
 
-  # The buffer stands beside the leaf buffer, which the trunk reaches
-  # already, so the trunk net grows by a few microns only. Placed halfway
-  # to the pin instead, it stretched the trunk net to 139 ps of slew at its
-  # far loads. A pin more than half of CTS_MAX_WIRE_UM away gets a second
-  # buffer at the pin, so that the long wire carries a buffer input and
-  # not the pin's 25 fF: from the leaf alone, a data macro 56 um away saw
-  # 108 ps at its clock pin, and with the second buffer halfway, 61 ps.
+  # The buffer stands beside that tree buffer, which its input net reaches
+  # already. Beside the nearest leaf instead, the net above grew by the
+  # way from its own buffer to that leaf: 116 um on the run at b0a18b6,
+  # with 92 ps of slew at the macro buffers. A pin more than half of
+  # CTS_MAX_WIRE_UM away gets a second buffer at the pin, so that the long
+  # wire carries a buffer input and not the pin's 25 fF: from the leaf
+  # alone, a data macro 56 um away saw 108 ps at its clock pin, and with
+  # the second buffer halfway, 61 ps.
   set inst [$pin getInst]
   if {[[$inst getMaster] isBlock]} {
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
@@ -539,9 +568,65 @@ foreach sink $early_sinks {
       -location [lmap value $middle {ord::dbu_to_microns $value}]
     incr index
   }
-  puts [format "%s/%s from %s (above %s, %.1f um away)" [$inst getName] [[$pin getMTerm] getName] \
+  puts [format "%s/%s from %s (input of %s, %.1f um away)" [$inst getName] [[$pin getMTerm] getName] \
     [$upper_net getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
+
+# A pclk branch net longer than CTS_MAX_WIRE_UM gets a repeater at the centre of
+# its loads that lie more than half of that from the driver. The pclk
+# branch to the APB flops in the north-west ran 97 um from its driver at
+# the middle of the north edge, with 100 to 104 ps of slew at five leaf
+# buffers on the first global routes. Only pclk gets them: a repeater
+# delays its subtree by a stage, and the clk trees are balanced within a
+# few ps for hold and setup, where the APB domain has a 10 ns period.
+find_clock_cells
+set repeater_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set repeaters 0
+foreach name [lsort [dict keys $::clock_cells]] {
+  set inst [$block findInst $name]
+  set net [output_net $inst]
+  if {$net eq "NULL" || ![string match "pclk *" [tree_source $inst]]} continue
+  lassign [$inst getLocation] dx dy
+  set xs [list $dx]
+  set ys [list $dy]
+  set far {}
+  set branch 1
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    if {![is_tree_cell [$load getInst]]} {
+      set branch 0
+      break
+    }
+    lassign [$load getAvgXY] - lx ly
+    lappend xs $lx
+    lappend ys $ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $max_wire / 2} {
+      lappend far $load
+    }
+  }
+  if {!$branch || ![llength $far]} continue
+  set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$length <= $max_wire} continue
+  set sx 0
+  set sy 0
+  foreach load $far {
+    lassign [$load getAvgXY] - lx ly
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+  set repeater [odb::dbInst_create $block $repeater_master "clkbuf_repeat_$repeaters"]
+  set repeat_net [odb::dbNet_create $block "clknet_repeat_$repeaters"]
+  $repeater setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeat_net
+  foreach load $far {
+    $load connect $repeat_net
+  }
+  puts [format "%s: %.1f um, repeater for %d of its loads" [$net getName] [ord::dbu_to_microns $length] [llength $far]]
+  incr repeaters
+}
+puts "branch net repeaters: $repeaters"
 
 # The builder balances the gated trees (miss and AXI gates) against the
 # register tree only roughly: on the placed block their flops came 27 ps
