@@ -184,7 +184,8 @@ endef
 # Sizing and buffering on the routed database after the swaps, with the
 # changed nets routed again (ECO_REPAIR=0 leaves it out). On the routed
 # run at b0a18b6 it took the data slew misses from 102 to 8 and setup at
-# SS from -28.1 to -12.6 ps with 166 cells and 383 nets routed again.
+# SS from -28.1 to -12.6 ps with 166 cells and 383 nets routed again; the
+# ECO route now routes every signal net again (flow/eco_repair.tcl).
 ECO_REPAIR ?= 1
 define eco_repair_stage
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_3_eco.odb $(STAGE) eco_repair \
@@ -322,6 +323,15 @@ do-check-port-skew:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; STAGE_INPUT=$(PORT_SKEW_INPUT) PORT_SKEW_SDC=$(PORT_SKEW_SDC) PORT_SKEW_MAX_SLEW_PS=$(PORT_SKEW_MAX_SLEW_PS) \
 	  $(OPENROAD) scripts/check_port_skew.tcl | tee $(REPORTS_DIR)/port_skew.txt
+# Setup and hold slack at the macro pins by class on the routed database
+# (review finding R8: where the macro clock arrival should stand). A report,
+# not a check.
+MACRO_PATHS_INPUT ?= $(RESULTS)/6_final.odb
+.PHONY: macro-paths
+macro-paths:
+	@mkdir -p $(REPORTS_DIR)
+	set -o pipefail; STAGE_INPUT=$(MACRO_PATHS_INPUT) MACRO_PATHS_SDC=$(SDC_FUNC) \
+	  $(OPENROAD) scripts/macro_paths.tcl | tee $(REPORTS_DIR)/macro_paths.txt
 do-scan-shift-sim:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(SCAN_CHAIN_REPORT) --models $(MACRO_MODELS) \

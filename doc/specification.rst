@@ -1083,6 +1083,16 @@ input hold by skew instead of about 2,500 delay cells on 1,494 address, enable
 and write-data pins. The cost falls on the address and write-data paths, which
 keep about 200 ps of slack, and the read paths gain the same time.
 
+Each macro clock pin gets a buffer of its own on the input net of the tree
+buffer one level above the leaf buffer nearest the pin, placed beside that
+tree buffer, whose input net reaches the spot already. A pin more than
+30 um from it gets a second buffer at the pin, so that the long wire carries
+a buffer input and not the macro's clock pin. A leaf split off for flops on
+the far side of a macro hangs on the net above the nearest leaf of the same
+clock and gate. A ``pclk`` branch net longer than 60 um gets a repeater at
+the centre of its far loads. The ``clk`` trees get none, because a repeater
+would delay its subtree by a stage against the balanced register tree.
+
 The miss-path clock gates sit in the south centre, each driving a leaf tree of
 the miss path. Their flops must be clocked with the ungated ones on the routed
 wires, not only on placement estimates, so each tree's insertion delay is

@@ -127,7 +127,10 @@ export GRT_HOLD_MARGIN_PS = 15
 # timing ECO on the routed database, between detailed routing and the
 # final stage (ECO=0 leaves it out)
 ECO ?= 1
-export ECO_SLEW_MARGIN_PCT = 10
+# New nets are timed on placement estimates, which ran short of their routes
+# (net67755 of the run at f0e4934: 48.2 um apart, 60.6 um routed), so the ECO
+# repairs slew with the margin of the global-route repair.
+export ECO_SLEW_MARGIN_PCT = 20
 export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_ITERATIONS = 150
 # more changed nets than this are not routed again in the ECO

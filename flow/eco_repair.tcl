@@ -10,6 +10,12 @@ set summary_file $reports/5_4_eco_repair.txt
 file delete $summary_file
 source flow/repair.tcl
 
+# Nets that the repairs leave alone keep their extracted parasitics; new and
+# changed nets get placement estimates. Without the estimates the timer gave
+# the nets of new buffers no wire at all, and in the run at f0e4934
+# (runs/signoff_release) the ECO route left 48 slew misses where the repair
+# had left 14, 33 of them on the nets of buffers that the ECO had added.
+estimate_parasitics -placement
 l1d_extract
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
