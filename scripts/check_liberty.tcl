@@ -4,7 +4,7 @@ source flow/load.tcl
 # Ports are timed as the Liberty view sees them: plain budgets from the
 # clock pins and no port drivers, with the view's parasitics.
 set ::clock_tree_built [expr {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"}]
-set ::l1d_port_latency {clk 0 pclk 0}
+set ::l1d_port_latency {clk {late 0 early 0} pclk {late 0 early 0}}
 rename set_driving_cell l1d_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FUNC)
