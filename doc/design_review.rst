@@ -128,11 +128,25 @@ named as in "Protocol models".
        registers at SS and -2.4 to +29.7 ps at FF on placement estimates,
        with 107 hold buffers on 107 macro inputs; on the first global
        routes their mean was 12.4 ps after the registers' at SS (330.8
-       against 318.4 ps). Open: the macros are still not early. Their
-       buffers hang on branch nets that already run up to 116 um, and
-       hanging them a level higher put four of them on one trunk net
-       (117 ps of slew), so an early macro clock needs its own branch
-       from the root rather than a tap on the register tree.
+       against 318.4 ps). In the run at ``f0e4934``
+       (runs/signoff_eco_route, extracted, ``make macro-paths``) the data
+       and tag macros came -11.0 to +29.2 ps against the registers at SS
+       and the line buffer 104 ps early (its clock gates hang before the
+       tree's delay buffers). The paths there show that an early clock is
+       the worse choice at this floorplan: clocking a macro d earlier
+       takes d from the setup slack of its inputs and gives it to the
+       paths from its outputs. The inputs are the tight side: the worst
+       setup path of the block is the line buffer's ``wdata_in`` at
+       +13.6 ps, where its early clock costs 104 ps, and the data ways'
+       ``addr_in`` and ``wd_in`` keep 24.1 to 161.6 ps, not the 200 ps of
+       the plan, while their ``rd_out`` paths keep 758.8 ps or more. The
+       planned 50 ps early clock would put data way 0's address and
+       write data 33 to 40 ps under. Their input hold at FF keeps 9.9 ps
+       or more, with 23 hold buffers on 22 macro inputs after the
+       clock-tree stage, so the level arrival costs neither setup nor
+       hold. Closed with the level arrival for the data
+       and tag macros and the early one for the line buffer, whose
+       write-data setup still passes.
    * - R9
      - serious
      - One operation won both the tag and the data macros at S1, so a

@@ -128,6 +128,28 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - 0 router markers; deck: no rule beyond stock
      - 24,619 um2 (64%)
+   * - :doc:`signoff_eco_route`
+     - ``e06ec1b``, ``e06ec1b``
+     - ``make signoff`` from an empty build folder, stopped in detailed
+       routing when its machine was shut down; no record of its own, its
+       global-route figures are in :doc:`signoff_eco_route`
+     - -2.3 (second global routes)
+     - 0.0
+     - +12.9 (second global routes)
+     - 0
+     - not reached
+     - not reached
+   * - :doc:`signoff_eco_route`
+     - ``e06ec1b``, ``f0e4934``
+     - one uninterrupted ``make signoff`` from an empty build folder:
+       detailed route (0 violations), sizing and buffering ECO with a new
+       route of every net (0 violations), fill, GDS, views, sign-off
+     - +13.6 (sign-off, extracted)
+     - 0.0
+     - +11.9 (FF, sign-off)
+     - 0
+     - 0 router markers; deck: no rule beyond stock
+     - 24,602 um2 (64%)
 
 Records
 -------
@@ -147,3 +169,4 @@ Records
    route_detours
    views_placed
    signoff_turned
+   signoff_eco_route

@@ -11,46 +11,43 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 ## Targets and results
 
 The design is **not signed off**. The run of record is one uninterrupted
-`make signoff SIGNOFF_ARGS=--record` at `b0a18b6` in a fresh clone with an
-empty build folder (runs/signoff_turned, 17:16 to 19:13 on 15 cores). It
-gives `SIGNOFF FAIL` with 23 checks passed: hold at every corner, clock
-slew, routing (0 markers), DRC, LVS, IR drop and the port-register skew
-pass. Setup at SS (-26.0 ps on 10 input paths from `axi_rvalid`), data
-slew (102 pins at SS, worst 127.0 ps) and the dirty-miss rate stay open
-under the rows of `signoff/pending`. The verdict reads FAIL rather than
-OPEN only because three pending rows of the run before (hold, clock slew,
-one routing marker) had nothing left to cover; they are removed. The inner
-data ways now face the middle gap, which took the global-route detours
-from 1,522 nets to 159 and the routed wire from 770,399 to 686,085 um. Of
-the own checks only the clock trunk share fails. Each figure below names
-the commit and the run that gave it.
+`make signoff SIGNOFF_ARGS=--record` at `f0e4934` in a fresh clone with an
+empty build folder (runs/signoff_eco_route, 21:46 to 00:12 on 15 cores). It
+gives `SIGNOFF FAIL` with 25 checks passed: setup and hold at every corner,
+clock slew, routing (0 markers), DRC, LVS, IR drop and the port-register
+skew pass. Data slew (48 pins at SS, worst 103.7 ps) and the dirty-miss
+rate stay open. The verdict reads FAIL rather than OPEN only because the
+pending row for setup had nothing left to cover; it is removed. Of the own
+checks the clock trunk share fails, and the Liberty check could not run in
+that run (fixed in `fa750af`, and passing on the run's views afterwards).
+Each figure below names the commit and the run that gave it.
 
 ![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: WNS -26.0 ps, 10 of 20,386 endpoints, TNS -0.112 ns, all from `axi_rvalid` into `u_core.beat_data` (open); +114.4 ps at TT, +191.0 ps at FF | `b0a18b6`, runs/signoff_turned |
-| Hold at SS, TT and FF | >= 0 | +24.1 ps at SS, +13.8 ps at TT, +8.5 ps at FF | `b0a18b6`, runs/signoff_turned |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `b0a18b6`, sign-off `bench`, runs/signoff_turned |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `b0a18b6`, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `b0a18b6`, sign-off `goals` |
-| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `b0a18b6`, sign-off `size`, floorplan stage |
-| SLVT share of cells | <= 32% | 3.5% of 94,773 cells | `b0a18b6`, `make do-check-vt-share`, runs/signoff_turned |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 30.6 ps of their mean (299.5 ps) at SS, 83 pclk port registers within 8.9 ps, pass; own check: 0 failures | `b0a18b6`, runs/signoff_turned |
-| Max transition, clock | 45 ps | 30.9 ps at TT, 0 of 9,511 clock pins over | `b0a18b6`, runs/signoff_turned |
-| Max transition, data | 70 ps | sign-off: 102 pins over at SS, 25 at TT, 18 at FF, worst 127.0 ps on a net from the gap to channel B that must pass below way 2 (open) | `b0a18b6`, runs/signoff_turned |
-| Max fanout | 24 | pass | `b0a18b6`, runs/signoff_turned |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 109 of 241 trunk nets; 94.9% of all trunk wire (open) | `b0a18b6`, `make do-check-trunk`, runs/signoff_turned |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `b0a18b6`, `make do-scan-shift-sim`, runs/signoff_turned |
-| Static IR drop | <= 3% per rail | 1.58% on VSS, 1.04% on VDD (static, supplies at the M9 pins) | `b0a18b6`, sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `b0a18b6`, runs/signoff_turned |
-| Power | | 63.2 mW at TT on the workload run (sign-off `power`) | `b0a18b6`, runs/signoff_turned |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `b0a18b6`, `make do-xprop-sim` |
-| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs within 2 ps at SS, TT and FF | `b0a18b6`, `make do-check-liberty` |
-| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 63,451 after synthesis, 94,773 in the final netlist | `b0a18b6`, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `b0a18b6`, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass, 99.8% and 98.6% | `b0a18b6`, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass | `b0a18b6`, runs/signoff_turned |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +13.6 ps (`u_core.u_miss_unit.evict_state[0]` to the line buffer's `wdata_in[25]`); +152.1 ps at TT, +226.9 ps at FF | `f0e4934`, runs/signoff_eco_route |
+| Hold at SS, TT and FF | >= 0 | +31.9 ps at SS, +19.1 ps at TT, +11.9 ps at FF | `f0e4934`, runs/signoff_eco_route |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `f0e4934`, sign-off `bench`, runs/signoff_eco_route |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `f0e4934`, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `f0e4934`, sign-off `goals` |
+| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `f0e4934`, sign-off `goals` and `size`, floorplan stage |
+| SLVT share of cells | <= 32% | 3.1% of 94,603 cells | `f0e4934`, `make do-check-vt-share`, runs/signoff_eco_route |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 25.8 ps (window 58.8 ps) around their mean of 302.1 ps at SS, 83 pclk port registers within 37.5 ps (window 500 ps), pass; own check: 0 failures | `f0e4934`, runs/signoff_eco_route |
+| Max transition, clock | 45 ps | 34.4 ps at TT, 0 of 9,511 clock pins over | `f0e4934`, runs/signoff_eco_route |
+| Max transition, data | 70 ps | sign-off: 48 pins over at SS, 19 at TT, 19 at FF, worst 103.7 ps, 33 of them at the loads of buffers that the ECO added with no wire estimate (open; fixed in `1ab7f97`) | `f0e4934`, runs/signoff_eco_route |
+| Max fanout | 24 | pass, worst 24 | `f0e4934`, runs/signoff_eco_route |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 115 of 247 trunk nets; 94.7% of 6,262 um of trunk wire (open: about 0.3 um of M2 to M4 at each pin's via stack) | `f0e4934`, `make do-check-trunk`, runs/signoff_eco_route |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `f0e4934`, `make do-scan-shift-sim`, runs/signoff_eco_route |
+| Static IR drop | <= 3% per rail | 1.58% on VSS, 1.04% on VDD (static, supplies at the M9 pins) | `f0e4934`, sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `f0e4934`, runs/signoff_eco_route |
+| Power | | 63.5 mW at TT on the workload run (sign-off `power`) | `f0e4934`, runs/signoff_eco_route |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `f0e4934`, `make do-xprop-sim` |
+| Liberty views | arcs equal to the block's own timing | did not run inside the run (stale port latency form); with `fa750af` on the run's views: 8 of 8 arcs within 2 ps at SS, TT and FF | `f0e4934` views, `make do-check-liberty` at `fa750af` |
+| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 63,412 after synthesis (sign-off `size`), 94,603 in the final netlist | `f0e4934`, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `f0e4934`, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass, 99.8% and 98.6% | `f0e4934`, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass | `f0e4934`, runs/signoff_eco_route |
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 one netlist and one set of parasitics, and the sign-off times them whole.
