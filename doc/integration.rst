@@ -29,6 +29,66 @@ Clocks
      - Asynchronous to ``clk`` in ``func``. Drives the APB domain and scan
        chain 15.
 
+Insertion delay from the clock pin to the port registers, mean (and range)
+of the clock arrival, from the own check ``make do-check-port-skew`` on the
+final database of the run at ``f0e4934`` (runs/signoff_eco_route), with the
+sign-off's derates and the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 30 30
+
+   * - Registers
+     - Clock
+     - Count
+     - SS (ps)
+     - FF (ps)
+   * - west inputs (``req_*``)
+     - ``clk``
+     - 308
+     - 310.2 (298.4 to 314.8)
+     - 186.7 (178.7 to 189.7)
+   * - east outputs (``rsp_*``)
+     - ``clk``
+     - 264
+     - 300.0 (297.2 to 303.0)
+     - 179.4 (177.2 to 181.1)
+   * - south inputs (``axi_*``)
+     - ``clk``
+     - 621
+     - 299.0 (288.6 to 313.5)
+     - 179.1 (170.8 to 188.6)
+   * - south outputs (``axi_*``)
+     - ``clk``
+     - 209
+     - 300.9 (290.2 to 311.3)
+     - 180.3 (173.3 to 187.5)
+   * - north inputs (``apb_*``)
+     - ``pclk``
+     - 66
+     - 166.0 (129.0 to 179.7)
+     - 98.6 (74.8 to 108.6)
+   * - north outputs (``apb_*``)
+     - ``pclk``
+     - 34
+     - 173.5 (170.1 to 178.4)
+     - 103.5 (100.9 to 107.3)
+   * - every register
+     - ``clk``
+     - 9,418
+     - 302.1 (284.7 to 328.7)
+     - 180.7 (167.8 to 202.6)
+   * - every register
+     - ``pclk``
+     - 93
+     - 166.5 (129.0 to 179.9)
+     - 99.0 (74.8 to 108.8)
+
+The macros' clock pins are not in these figures; the data and tag macros
+arrive -11.0 to +29.2 ps against the registers' mean at SS and the line
+buffer 104 ps early (runs/signoff_eco_route_macros.txt). Figures that rest
+on the macros' typical-only models are estimates.
+
 The block's port budgets count from the mean arrival of its own clock at its
 port registers, so the chip times a path to or from the block with the
 insertion delay that the Liberty model carries. The two clocks need no phase
@@ -150,6 +210,21 @@ block. The static drop inside the block stays within 3% of
 the supply, counted from its M9 pins at the workload's power, so the chip grid
 above them must meet its own share on top of it. The power run's figure and
 the measured drop are in the run records.
+
+In the run at ``f0e4934`` (runs/signoff_eco_route) the sign-off's power run
+gave 63.5 mW at TT on the workload test, and its static drop was 1.04% on
+VDD (7.28 mV) and 1.58% on VSS (11.1 mV), both worst at the line buffer's
+upper half in the south centre. The block therefore takes about half of its
+3% and leaves the chip grid the rest. The macros draw, by the sign-off's
+instance table at TT: 2.45 to 2.48 mW for each data way, 2.43 mW for each
+tag macro and 2.01 mW for each line-buffer half, 18.8 mW in all, about
+3.5 mA per data or tag macro at 0.70 V. These figures rest on the macros'
+typical-only models and on the internal power that those models state, so
+they are estimates.
+
+Keep-outs: the standard-cell rows stop 1.0 um (the macro halo) short of
+every macro, and the LEF abstract obstructs M1 to M8 over the whole block,
+so the chip places nothing inside the outline and routes no signal over it.
 
 Hand-off views
 ==============
