@@ -347,6 +347,31 @@ and hold constraints of ``req_valid`` (west), ``apb_psel`` (north) and
 ``make check-liberty-underated`` writes the timer's own model at SS and
 passes only if the check refuses it.
 
+What the sign-off ran and what it did not
+=========================================
+
+From the sign-off's notes in the run at ``f0e4934``
+(runs/signoff_eco_route):
+
+- DRC ran the deck on 85 of the die's 425 windows, drawn by the check;
+  the other windows were not checked in that run. Markers of the 15
+  rules that stock blocks also break are not judged.
+- LVS: the kit has no LVS deck. The GDS's metal and vias were traced to
+  the cells' pins and compared with the netlist's connections; no device
+  was extracted. The macros are black boxes taken as their LEF pins.
+- Antenna: the kit has no antenna rules, so none were checked.
+- Timing: the macros have typical-only timing models, so every path that
+  touches a macro is an estimate at SS and FF (the 1.10 corner factor is
+  in the macro derate). One set of extraction rules serves both corners.
+- Power and IR drop are static, with glitch power left out, and the
+  macros' power is what their models state: estimates.
+- Equivalence of the netlist to the RTL was proved with ``scan_en`` low
+  only; 7 of 30,669 compare points rest on 20,000 random cycles instead
+  of a proof. The scan chains were shown to shift by the own scan
+  simulation.
+- Clock-domain crossings were checked for structure only, and in mode
+  ``func``; mode ``shift`` was not searched.
+
 Scan
 ====
 

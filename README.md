@@ -118,7 +118,11 @@ every chain, the four-state simulation, the Liberty views against the
 block's own timing at each corner, and the floorplan checks), and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It took 2 hours
 54 minutes on this machine's 15 cores (runs/signoff_clean) and 1 hour 57
-minutes at `b0a18b6` (runs/signoff_turned); it runs outside CI. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
+minutes at `b0a18b6` (runs/signoff_turned), and 2 hours 25 minutes at
+`f0e4934` with the new route of every net in the ECO stage
+(runs/signoff_eco_route); it runs outside CI. `make macro-paths` reports
+the setup and hold slack at the macro pins by class and the macro clock
+arrival on the final database. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
 one step on the databases as they stand. The views are listed in
 doc/integration.rst. `make do-views VIEW_INPUT=build/flow/results/3_place.odb
 VIEWS_DIR=build/flow/views_place` writes them from the placement instead, to
