@@ -175,7 +175,7 @@ define route_stages
 endef
 
 define eco_stage
-	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) eco \
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_3_eco ECO_SLEW_SWAPS=0 STAGE_INPUT=$(RESULTS)/5_2_route.odb $(STAGE) eco \
 	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_2_route.odb --settings $(ECO_SETTINGS) \
 	  --outputs $(RESULTS)/5_3_eco.odb -- bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
 	$(if $(filter 1,$(ECO_REPAIR)),$(eco_repair_stage))
@@ -191,10 +191,21 @@ define eco_repair_stage
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_3_eco.odb $(STAGE) eco_repair \
 	  --inputs flow/eco_repair.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_3_eco.odb \
 	  --settings $(ECO_SETTINGS) ECO_MAX_NETS --outputs $(RESULTS)/5_4_eco_repair.odb -- $(OPENROAD) flow/eco_repair.tcl
+	$(eco_final_stage)
+endef
+
+# Threshold-voltage swaps once more on the routes of the sizing and
+# buffering ECO, for the setup and slew that its new route leaves, with the
+# drivers of slow nets swapped too. On the trial of the run at f0e4934 that
+# route left setup at -7.4 ps on one path and four loads over 70 ps.
+define eco_final_stage
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_5_eco_final ECO_SLEW_SWAPS=1 STAGE_INPUT=$(RESULTS)/5_4_eco_repair.odb $(STAGE) eco_final \
+	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_4_eco_repair.odb --settings $(ECO_SETTINGS) \
+	  --outputs $(RESULTS)/5_5_eco_final.odb -- bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.
-ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),5_4_eco_repair.odb,5_3_eco.odb),5_2_route.odb)
+ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),5_5_eco_final.odb,5_3_eco.odb),5_2_route.odb)
 
 # fill, the final database, DEF, netlist and constraints, then the GDS
 define final_stages
@@ -207,7 +218,7 @@ define final_stages
 	    -rd def_file=$(RESULTS)/6_final.def -rd gds_files="$(CELL_GDS)" -rd gds_out=$(RESULTS)/6_final.gds
 endef
 
-.PHONY: cts grt route final gds do-cts do-grt do-route do-eco do-eco-repair do-final
+.PHONY: cts grt route final gds do-cts do-grt do-route do-eco do-eco-repair do-eco-final do-final
 grt: cts
 	$(grt_stages)
 do-grt:
@@ -224,6 +235,8 @@ do-eco:
 	$(eco_stage)
 do-eco-repair:
 	$(eco_repair_stage)
+do-eco-final:
+	$(eco_final_stage)
 final: route
 	$(final_stages)
 do-final:

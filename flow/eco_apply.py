@@ -3,6 +3,7 @@ import os
 import odb
 
 results = os.environ["RESULTS_DIR"]
+eco_name = os.environ["ECO_NAME"]
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["STAGE_INPUT"])
 block = db.getChip().getBlock()
@@ -12,7 +13,7 @@ block = db.getChip().getBlock()
 # off 1,632 nets.
 routed = {net.getName() for net in block.getNets() if net.getWire() is not None}
 swaps = 0
-with open(os.path.join(results, "5_3_eco_swaps.txt")) as swap_file:
+with open(os.path.join(results, f"{eco_name}_swaps.txt")) as swap_file:
     for line in swap_file:
         name, old, new = line.split()
         inst = block.findInst(name)
@@ -27,4 +28,4 @@ lost = sorted(name for name in routed if block.findNet(name).getWire() is None)
 if lost:
     raise SystemExit(f"ECO: {len(lost)} nets lost their wires, {lost[:5]}")
 print(f"ECO: {swaps} threshold-voltage swaps applied, every wire kept")
-odb.write_db(db, os.path.join(results, "5_3_eco.odb"))
+odb.write_db(db, os.path.join(results, f"{eco_name}.odb"))

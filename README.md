@@ -109,7 +109,11 @@ the extracted wires, which needs no new routing (`ECO=0` leaves it out);
 the sizing and buffering stage follows by default (`ECO_REPAIR=0` leaves
 it out): slew, setup and hold repair on the extracted wires, then a new
 detailed route of every signal net from updated guides, since routing only
-the changed nets over the old wires did not converge. `make picture-final` draws the
+the changed nets over the old wires did not converge. A last swap stage
+(`5_5_eco_final`, from `flow/eco.tcl` again) then swaps cells to SLVT on
+the new routes for setup, and swaps the drivers of nets whose loads see
+over 70 ps. It was added after the release run and has run only as a trial
+on the routes of a trial ECO (see runs/signoff_release). `make picture-final` draws the
 layout picture from the final database. `make signoff` rebuilds
 everything, then runs the sign-off command and, beside it, the project's
 own checks (`make own-checks`: clock trunk share, SLVT share,
