@@ -31,8 +31,8 @@ Clocks
 
 Insertion delay from the clock pin to the port registers, mean (and range)
 of the clock arrival, from the own check ``make do-check-port-skew`` on the
-final database of the run at ``f0e4934`` (runs/signoff_eco_route), with the
-sign-off's derates and the extracted parasitics:
+final database of the release run at ``fa750af`` (runs/signoff_release),
+with the sign-off's derates and the extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -46,47 +46,48 @@ sign-off's derates and the extracted parasitics:
    * - west inputs (``req_*``)
      - ``clk``
      - 308
-     - 310.2 (298.4 to 314.8)
-     - 186.7 (178.7 to 189.7)
+     - 309.6 (297.8 to 313.9)
+     - 186.2 (178.2 to 189.1)
    * - east outputs (``rsp_*``)
      - ``clk``
      - 264
-     - 300.0 (297.2 to 303.0)
-     - 179.4 (177.2 to 181.1)
+     - 299.3 (296.8 to 301.8)
+     - 178.9 (177.0 to 180.6)
    * - south inputs (``axi_*``)
      - ``clk``
      - 621
-     - 299.0 (288.6 to 313.5)
-     - 179.1 (170.8 to 188.6)
+     - 299.5 (289.3 to 312.7)
+     - 179.2 (171.4 to 187.9)
    * - south outputs (``axi_*``)
      - ``clk``
      - 209
-     - 300.9 (290.2 to 311.3)
-     - 180.3 (173.3 to 187.5)
+     - 301.5 (291.1 to 311.9)
+     - 180.5 (173.6 to 187.8)
    * - north inputs (``apb_*``)
      - ``pclk``
      - 66
-     - 166.0 (129.0 to 179.7)
-     - 98.6 (74.8 to 108.6)
+     - 165.8 (129.1 to 179.0)
+     - 98.4 (74.8 to 107.9)
    * - north outputs (``apb_*``)
      - ``pclk``
      - 34
-     - 173.5 (170.1 to 178.4)
-     - 103.5 (100.9 to 107.3)
+     - 173.4 (170.1 to 177.7)
+     - 103.3 (100.8 to 106.5)
    * - every register
      - ``clk``
      - 9,418
-     - 302.1 (284.7 to 328.7)
-     - 180.7 (167.8 to 202.6)
+     - 301.8 (284.7 to 326.9)
+     - 180.5 (167.8 to 201.1)
    * - every register
      - ``pclk``
      - 93
-     - 166.5 (129.0 to 179.9)
-     - 99.0 (74.8 to 108.8)
+     - 166.4 (129.1 to 179.2)
+     - 98.9 (74.8 to 108.0)
 
-The macros' clock pins are not in these figures; the data and tag macros
-arrive -11.0 to +29.2 ps against the registers' mean at SS and the line
-buffer 104 ps early (runs/signoff_eco_route_macros.txt). Figures that rest
+The macros' clock pins are not in these figures; in the run at ``f0e4934``,
+whose clock tree the release run shares, the data and tag macros arrived
+-11.0 to +29.2 ps against the registers' mean at SS and the line buffer
+104 ps early (runs/signoff_eco_route_macros.txt). Figures that rest
 on the macros' typical-only models are estimates.
 
 The block's port budgets count from the mean arrival of its own clock at its
@@ -211,16 +212,17 @@ the supply, counted from its M9 pins at the workload's power, so the chip grid
 above them must meet its own share on top of it. The power run's figure and
 the measured drop are in the run records.
 
-In the run at ``f0e4934`` (runs/signoff_eco_route) the sign-off's power run
-gave 63.5 mW at TT on the workload test, and its static drop was 1.04% on
-VDD (7.28 mV) and 1.58% on VSS (11.1 mV), both worst at the line buffer's
-upper half in the south centre. The block therefore takes about half of its
-3% and leaves the chip grid the rest. The macros draw, by the sign-off's
-instance table at TT: 2.45 to 2.48 mW for each data way, 2.43 mW for each
-tag macro and 2.01 mW for each line-buffer half, 18.8 mW in all, about
-3.5 mA per data or tag macro at 0.70 V. These figures rest on the macros'
-typical-only models and on the internal power that those models state, so
-they are estimates.
+In the release run at ``fa750af`` (runs/signoff_release) the sign-off's
+power run gave 63.5 mW at TT on the workload test, and its static drop was
+1.04% on VDD (7.28 mV) and 1.58% on VSS (11.1 mV), both worst at the line
+buffer's upper half in the south centre. The block therefore takes about
+half of its 3% and leaves the chip grid the rest. For the macros the
+sign-off's power report gives 39.8 mW in its macro group, while its
+per-instance table gave each macro 2.0 to 2.5 mW in the run at ``f0e4934``
+(2.45 to 2.48 mW for a data way, 2.43 mW for a tag macro, 2.01 mW for a
+line-buffer half, 18.8 mW for the eight). The difference between the two
+figures was not traced. Both rest on the macros' typical-only models and
+the internal power that those models state, so they are estimates.
 
 Keep-outs: the standard-cell rows stop 1.0 um (the macro halo) short of
 every macro, and the LEF abstract obstructs M1 to M8 over the whole block,
@@ -350,8 +352,8 @@ passes only if the check refuses it.
 What the sign-off ran and what it did not
 =========================================
 
-From the sign-off's notes in the run at ``f0e4934``
-(runs/signoff_eco_route):
+From the sign-off's notes in the release run at ``fa750af``
+(runs/signoff_release):
 
 - DRC ran the deck on 85 of the die's 425 windows, drawn by the check;
   the other windows were not checked in that run. Markers of the 15

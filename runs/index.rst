@@ -150,6 +150,28 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - 0 router markers; deck: no rule beyond stock
      - 24,602 um2 (64%)
+   * - :doc:`signoff_release`
+     - ``e06ec1b``, ``fa750af`` (release 1.0)
+     - one uninterrupted ``make signoff`` from an empty build folder, the
+       release run: detailed route, sizing and buffering ECO with
+       placement estimates for new nets and a new route of every net (0
+       violations), fill, GDS, views, sign-off
+     - -8.5 (sign-off, extracted, 1 endpoint)
+     - -0.0085
+     - +10.1 (FF, sign-off)
+     - 0
+     - 0 router markers; deck: no rule beyond stock
+     - 24,674 um2 (64%)
+   * - :doc:`signoff_release`
+     - ``f6fb006`` stage on the routes of ``fa750af``
+     - trial: the last swap stage, the final stage and ``signoff run
+       --only slack,electrical`` on the release run's ECO routes
+     - +0.6 (sign-off, extracted)
+     - 0.0
+     - +10.1 (FF, sign-off)
+     - 0
+     - not run
+     - not read
 
 Records
 -------
@@ -170,3 +192,4 @@ Records
    views_placed
    signoff_turned
    signoff_eco_route
+   signoff_release
