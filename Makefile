@@ -198,10 +198,14 @@ endef
 # buffering ECO, for the setup and slew that its new route leaves, with the
 # drivers of slow nets swapped too. On the trial of the run at f0e4934 that
 # route left setup at -7.4 ps on one path and four loads over 70 ps.
+# Drivers that are SLVT already are then resized, and only their nets are
+# routed again (flow/eco_reroute.tcl).
 define eco_final_stage
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_5_eco_final ECO_SLEW_SWAPS=1 STAGE_INPUT=$(RESULTS)/5_4_eco_repair.odb $(STAGE) eco_final \
-	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_4_eco_repair.odb --settings $(ECO_SETTINGS) \
-	  --outputs $(RESULTS)/5_5_eco_final.odb -- bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
+	  --inputs flow/eco.tcl flow/eco_apply.py flow/eco_reroute.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) \
+	  $(RESULTS)/5_4_eco_repair.odb --settings $(ECO_SETTINGS) --outputs $(RESULTS)/5_5_eco_final.odb -- \
+	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py && \
+	    STAGE_INPUT=$(RESULTS)/5_5_eco_final.odb $(OPENROAD) flow/eco_reroute.tcl'
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.

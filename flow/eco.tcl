@@ -1,11 +1,8 @@
 # Timing ECO on the routed database: threshold-voltage swaps only
 #
 # An LVT cell and its SLVT twin share outline and pins, so a swap needs no
-# new routing. Slew and hold repair insert buffers, and the routed block
-# then goes back through the router: on the first routed database the
-# incremental global route alone had not finished after 75 minutes, and a
-# full global route sent every net back to detailed routing. Those repairs
-# stay open until a faster route of the changed nets exists.
+# new routing. Sizing and buffering follow in flow/eco_repair.tcl, and the
+# drivers that no swap can speed up are resized in flow/eco_reroute.tcl.
 #
 # It runs twice: after detailed routing (ECO_NAME 5_3_eco), and after the
 # sizing and buffering ECO and its route (ECO_NAME 5_5_eco_final), where it
@@ -62,33 +59,43 @@ proc slvt_twin {master} {
   }
   return $twin
 }
-if {$::env(ECO_SLEW_SWAPS)} {
-  set slew_report [file join $::env(RESULTS_DIR) ${eco_name}_slew.txt]
-  report_check_types -max_slew -violators > $slew_report
+
+# drivers of nets with a load over its slew limit
+proc slow_drivers {report} {
+  report_check_types -max_slew -violators > $report
   set drivers {}
-  set file [open $slew_report]
+  set file [open $report]
   foreach line [split [read $file] \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     set pin [get_pins -quiet $pin_name]
     if {![llength $pin]} {
       error "ECO: slew report names $pin_name, which is not a pin"
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
     }
   }
   close $file
+  return $drivers
+}
+
+# clock cells keep their masters: a faster tree buffer moves the skew
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$::env(ECO_SLEW_SWAPS)} {
+  set drivers [slow_drivers [file join $::env(RESULTS_DIR) ${eco_name}_slew.txt]]
   set slew_swaps 0
   dict for {name -} $drivers {
     set inst [$block findInst $name]
-    # clock cells keep their masters: a faster tree buffer moves the skew
-    set clock_cell 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock_cell 1
-      }
-    }
-    if {$clock_cell} {
+    if {[is_clock_cell $inst]} {
       puts "ECO: $name drives a slow clock net and is left as it is"
       continue
     }
@@ -146,3 +153,69 @@ if {$reverted} {
 set file [open $timing_file a]
 puts $file "cells swapped to another threshold voltage: $swapped, resizes taken back: $reverted"
 close $file
+
+# Drivers that are SLVT already have no faster twin of their outline. Each
+# takes the smallest stronger cell of its family in SLVT that brings every
+# load under the slew limit less ECO_SLEW_MARGIN_PCT on the net's present
+# extracted wire, the margin being for its new route. The resizes are
+# written out and routed by flow/eco_reroute.tcl.
+proc stronger_masters {master} {
+  if {![regexp {^(.+)x[0-9]+f?_ASAP7_75t_(L|SL)$} [$master getName] -> family]} {
+    return {}
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set candidates {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      set name [$other getName]
+      if {![regexp "^${family}x\[0-9\]+f?_ASAP7_75t_SL\$" $name]} continue
+      if {[$other getWidth] * [$other getHeight] <= $area} continue
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+      set unused 0
+      foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $name]} {
+          set unused 1
+        }
+      }
+      if {$unused} continue
+      lappend candidates [list [expr {[$other getWidth] * [$other getHeight]}] $other]
+    }
+  }
+  return [lmap candidate [lsort -integer -index 0 $candidates] {lindex $candidate 1}]
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
+if {$::env(ECO_SLEW_SWAPS)} {
+  set slew_limit [expr {70.0 * (100 - $::env(ECO_SLEW_MARGIN_PCT)) / 100}]
+  set resizes [open $::env(RESULTS_DIR)/${eco_name}_resizes.txt w]
+  dict for {name net} [slow_drivers $::env(RESULTS_DIR)/${eco_name}_slew_left.txt] {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {[is_clock_cell $inst]} continue
+    set chosen ""
+    foreach candidate [stronger_masters $master] {
+      $inst swapMaster $candidate
+      set slew [worst_load_slew $net]
+      puts "ECO: $name as [$candidate getName], worst load slew [format %.1f $slew] ps"
+      if {$slew <= $slew_limit} {
+        set chosen $candidate
+        break
+      }
+    }
+    $inst swapMaster $master
+    if {$chosen eq ""} {
+      puts "ECO: $name ([$master getName]) has no stronger cell that meets $slew_limit ps"
+      continue
+    }
+    puts $resizes "$name [$master getName] [$chosen getName]"
+  }
+  close $resizes
+}
