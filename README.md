@@ -141,8 +141,10 @@ detailed route of every signal net from updated guides, since routing only
 the changed nets over the old wires did not converge. A last swap stage
 (`5_5_eco_final`, from `flow/eco.tcl` again) then swaps cells to SLVT on
 the new routes for setup, and swaps the drivers of nets whose loads see
-over 70 ps. It was added after the release run and has run only as a trial
-on the routes of a trial ECO (see runs/signoff_release). `make picture-final` draws the
+over 70 ps. A driver that is SLVT already is resized instead, to the
+smallest stronger cell of its family that keeps its loads under 56 ps on
+its present wire, and only the nets of the resized cells are routed again
+(`flow/eco_reroute.tcl`). `make picture-final` draws the
 layout picture from the final database. `make signoff` rebuilds
 everything, then runs the sign-off command and, beside it, the project's
 own checks (`make own-checks`: clock trunk share, SLVT share,
