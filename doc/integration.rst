@@ -212,17 +212,24 @@ the supply, counted from its M9 pins at the workload's power, so the chip grid
 above them must meet its own share on top of it. The power run's figure and
 the measured drop are in the run records.
 
-In the release run at ``fa750af`` (runs/signoff_release) the sign-off's
-power run gave 63.5 mW at TT on the workload test, and its static drop was
-1.04% on VDD (7.28 mV) and 1.58% on VSS (11.1 mV), both worst at the line
-buffer's upper half in the south centre. The block therefore takes about
-half of its 3% and leaves the chip grid the rest. For the macros the
-sign-off's power report gives 39.8 mW in its macro group, while its
-per-instance table gave each macro 2.0 to 2.5 mW in the run at ``f0e4934``
-(2.45 to 2.48 mW for a data way, 2.43 mW for a tag macro, 2.01 mW for a
-line-buffer half, 18.8 mW for the eight). The difference between the two
-figures was not traced. Both rest on the macros' typical-only models and
-the internal power that those models state, so they are estimates.
+In the run at ``51a1fea`` (runs/signoff_reroute) the sign-off's power run
+gave 63.5 mW at TT on the workload test, as in the release run, and its
+static drop was 1.04% on VDD (7.28 mV) and 1.58% on VSS (11.1 mV), both
+worst at the line buffer's upper half in the south centre. The block
+therefore takes about half of its 3% and leaves the chip grid the rest.
+
+The 63.5 mW is the sum of the report's groups (clock 6.3, sequential 8.7,
+combinational 8.7 and macro 39.8 mW). Its internal, switching and leakage
+figures add up to 42.5 mW (33.0, 8.3 and 1.2 mW), and so does its
+per-instance table, in which the eight macros take 18.8 mW (2.45 to 2.48
+mW for a data way, 2.43 mW for a tag macro, 2.01 mW for a line-buffer
+half). The 21.0 mW between the two totals lies entirely in the macro
+group, which reads 39.8 mW against the 18.8 mW of its instances. We read
+these figures from that run's power report and table; the cause
+inside the sign-off's power run was not traced, so the chip budget should
+carry 63.5 mW until it is. All of them rest on the macros' typical-only
+models and the internal power that those models state, so they are
+estimates.
 
 Keep-outs: the standard-cell rows stop 1.0 um (the macro halo) short of
 every macro, and the LEF abstract obstructs M1 to M8 over the whole block,

@@ -172,6 +172,30 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - not run
      - not read
+   * - :doc:`signoff_reroute`
+     - ``dd2b9ad`` stage on the routes of ``fa750af``
+     - trial: the last ECO stage with one resize and the route of its two
+       nets, the final stage and ``signoff run --only
+       slack,electrical,routing`` on the release run's ECO routes
+     - +0.7 (sign-off, extracted)
+     - 0.0
+     - +10.1 (FF, sign-off)
+     - 0
+     - 0 router markers; deck not run
+     - not read
+   * - :doc:`signoff_reroute`
+     - ``e06ec1b``, ``51a1fea``
+     - one uninterrupted ``make signoff`` from an empty build folder:
+       detailed route, sizing and buffering ECO with a new route of every
+       net, last ECO with one resize and the route of its nets (0
+       violations), fill, GDS, views, sign-off: ``SIGNOFF OPEN``, only the
+       pending dirty-miss goal open
+     - +1.7 (sign-off, extracted)
+     - 0.0
+     - +11.2 (FF, sign-off)
+     - 0
+     - 0 router markers; deck: no rule beyond stock
+     - 24,674 um2 (64%)
 
 Records
 -------
@@ -193,3 +217,4 @@ Records
    signoff_turned
    signoff_eco_route
    signoff_release
+   signoff_reroute

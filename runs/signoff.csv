@@ -7,16 +7,16 @@ l1d,bench_load_hit_gbps,27.1
 l1d,bench_miss_lines_per_cycle,0.121
 l1d,bench_sleep_events,7
 l1d,bench_store_hit_gbps,22.51
-l1d,cell_area_um2,12177.2
+l1d,cell_area_um2,12177.4
 l1d,core_area_um2,38582.6
 l1d,die_area_um2,39453.3
 l1d,excepted_endpoints,444
 l1d,exceptions,21
-l1d,hold_slack_ns,0.010075
+l1d,hold_slack_ns,0.011193
 l1d,max_delays_ns,1.176
 l1d,period_ns,1.176
-l1d,power_mw,63.5149
-l1d,setup_slack_ns,-0.008502
+l1d,power_mw,63.5146
+l1d,setup_slack_ns,0.001747
 l1d,synth_cells,63412
 l1d,timed_endpoints,41818
-l1d,wire_length_um,680575
+l1d,wire_length_um,680545

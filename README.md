@@ -10,53 +10,46 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The design is **not signed off**. Release 1.0 is commit `fa750af`, and its
-release run is one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a
-fresh clone of it with an empty build folder (runs/signoff_release, 00:15 to
-02:30 on 15 cores). It gives `SIGNOFF FAIL` with 25 checks passed: hold at
-every corner, setup at TT and FF, clock slew, routing (0 markers), DRC, LVS,
-IR drop, power and the port-register skew pass. Three items are open:
-
-- setup at SS, -8.5 ps on one of 20,386 endpoints (`u_core.u_lookup.tag_equal[1]`
-  to `s4_row[46]`), left by the new route of the sizing and buffering ECO;
-- data slew at SS, 6 pins from 70.6 to 76.0 ps (TT and FF pass), from the
-  same route;
-- the sustained miss rate with every victim dirty, 0.113 against 0.125
-  lines a cycle, bound by the line buffer's single write port.
-
-Of the own checks only the clock trunk share fails (118 of 247 non-leaf
-nets at 95% on M5 to M7; about 0.3 um of M2 to M4 at each pin's via stack).
-After the release, a last swap stage (`f6fb006`) was run as a trial on the
-release run's routes: setup +0.6 ps and 1 slew pin at 74.3 ps in the
-sign-off's `slack` and `electrical` checks; it has not yet run in a full
-`make signoff`. Each figure below names the commit and the run that gave it.
+The design is **not signed off**. The latest full run is one
+uninterrupted `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
+`51a1fea` with an empty build folder (runs/signoff_reroute, 04:08 to 07:06
+on 15 cores). It gives `SIGNOFF OPEN` with 27 checks passed: every check
+passes but the goal on the sustained miss rate with every victim dirty,
+0.113 against 0.125 lines a cycle, which stands under its pending row.
+Setup (+1.7 ps at SS) and hold pass at every corner, as do data and clock
+slew, routing (0 markers), DRC, LVS, IR drop, power and the port-register
+skew. Of the own checks only the clock trunk share fails (118 of 247
+non-leaf nets at 95% on M5 to M7; about 0.3 um of M2 to M4 at each pin's
+via stack). Release 1.0 is the earlier commit `fa750af` with its release
+run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew). Each figure
+below names the commit and the run that gave it.
 
 ![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: -8.5 ps on 1 of 20,386 endpoints (`u_core.u_lookup.tag_equal[1]` to `s4_row[46]`, open); +152.6 ps at TT, +227.6 ps at FF. Trial of the last swap stage on these routes: +0.6 ps | `fa750af`, runs/signoff_release; trial with `f6fb006` |
-| Hold at SS, TT and FF | >= 0 | +29.7 ps at SS, +17.6 ps at TT, +10.1 ps at FF | `fa750af`, runs/signoff_release |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `fa750af`, runs/signoff_release, sign-off `bench` |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `fa750af`, runs/signoff_release, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open) | `fa750af`, runs/signoff_release, sign-off `goals` |
-| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `fa750af`, runs/signoff_release, sign-off `goals` and `size` |
-| SLVT share of cells | <= 32% | 3.1% of 95,343 cells | `fa750af`, runs/signoff_release, `make do-check-vt-share` |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 24.4 ps (window 58.8 ps) around their mean of 301.8 ps at SS, 83 pclk port registers within 37.3 ps (window 500 ps), pass; own check: 0 failures | `fa750af`, runs/signoff_release |
-| Max transition, clock | 45 ps | 32.4 ps at TT, 0 of 9,511 clock pins over | `fa750af`, runs/signoff_release |
-| Max transition, data | 70 ps | sign-off: 6 pins over at SS, worst 76.0 ps at `_072940_/C2` (open); 0 at TT and FF. Trial of the last swap stage: 1 pin at 74.3 ps | `fa750af`, runs/signoff_release; trial with `f6fb006` |
-| Max fanout | 24 | pass, worst 24 | `fa750af`, runs/signoff_release |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 118 of 247 trunk nets; 94.6% of 6,268 um of trunk wire (open) | `fa750af`, runs/signoff_release, `make do-check-trunk` |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `fa750af`, runs/signoff_release, `make do-scan-shift-sim` |
-| Static IR drop | <= 3% per rail | 1.58% on VSS, 1.04% on VDD (static, supplies at the M9 pins) | `fa750af`, runs/signoff_release, sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `fa750af`, runs/signoff_release |
-| Power | | 63.5 mW at TT on the workload run (sign-off `power`) | `fa750af`, runs/signoff_release |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `fa750af`, runs/signoff_release, `make do-xprop-sim` |
-| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs within 2 ps at SS, TT and FF | `fa750af`, runs/signoff_release, `make do-check-liberty` |
-| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 63,412 after synthesis (sign-off `size`), 95,343 in the final netlist | `fa750af`, runs/signoff_release, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `fa750af`, runs/signoff_release, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass, 99.8% and 98.6% | `fa750af`, runs/signoff_release, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass | `fa750af`, runs/signoff_release |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +1.7 ps at SS (`u_core.u_lookup.tag_equal[1]` to `s4_row[46]`), +151.8 ps at TT, +227.5 ps at FF | `51a1fea`, runs/signoff_reroute |
+| Hold at SS, TT and FF | >= 0 | +30.3 ps at SS, +18.6 ps at TT, +11.2 ps at FF | `51a1fea`, runs/signoff_reroute |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `51a1fea`, runs/signoff_reroute, sign-off `bench` |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `51a1fea`, runs/signoff_reroute, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open, pending row) | `51a1fea`, runs/signoff_reroute, sign-off `goals` |
+| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `51a1fea`, runs/signoff_reroute, sign-off `goals` and `size` |
+| SLVT share of cells | <= 32% | 3.1% of 95,344 cells | `51a1fea`, runs/signoff_reroute, `make do-check-vt-share` |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 24.3 ps (window 58.8 ps) around their mean of 302.0 ps at SS, 83 pclk port registers within 37.4 ps (window 500 ps), pass; own check: 0 failures | `51a1fea`, runs/signoff_reroute |
+| Max transition, clock | 45 ps | 33.5 ps at TT, 0 of 9,511 clock pins over | `51a1fea`, runs/signoff_reroute |
+| Max transition, data | 70 ps | sign-off: 0 pins over at SS, TT and FF; worst 69.8 ps at SS | `51a1fea`, runs/signoff_reroute |
+| Max fanout | 24 | pass, worst 24 | `51a1fea`, runs/signoff_reroute |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 118 of 247 trunk nets; 94.7% of 6,264 um of trunk wire (open, pending row) | `51a1fea`, runs/signoff_reroute, `make do-check-trunk` |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `51a1fea`, runs/signoff_reroute, `make do-scan-shift-sim` |
+| Static IR drop | <= 3% per rail | 1.58% on VSS, 1.04% on VDD (static, supplies at the M9 pins) | `51a1fea`, runs/signoff_reroute, sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `51a1fea`, runs/signoff_reroute |
+| Power | | 63.5 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `51a1fea`, runs/signoff_reroute |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `51a1fea`, runs/signoff_reroute, `make do-xprop-sim` |
+| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs within 2 ps at SS, TT and FF | `51a1fea`, runs/signoff_reroute, `make do-check-liberty` |
+| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 63,412 after synthesis (sign-off `size`), 95,344 in the final netlist | `51a1fea`, runs/signoff_reroute, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `51a1fea`, runs/signoff_reroute, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass, 99.8% and 98.6% | `51a1fea`, runs/signoff_reroute, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass | `51a1fea`, runs/signoff_reroute |
 
 ## Release 1.0
 
@@ -74,9 +67,10 @@ the trunk-share list (doc/integration.rst). None of them is committed.
 The block is not signed off in this release. Open, each with its figure
 and cause: setup at SS (-8.5 ps, one path), data slew at SS (6 pins up to
 76.0 ps), the dirty-miss rate (0.113 against 0.125), and the clock trunk
-share (118 of 247 nets). The first two have a fix in the flow after the
-release (`f6fb006`, one slew pin left in its trial); the last two have no
-fix yet. `signoff/pending` holds the rows for the next run.
+share (118 of 247 nets). The first two are closed after the release by
+the last ECO stage (`f6fb006`, `dd2b9ad`), which the run at `51a1fea`
+took through a full `make signoff` (runs/signoff_reroute). The last two
+stay open, each with a row in `signoff/pending`.
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 one netlist and one set of parasitics, and the sign-off times them whole.
@@ -156,7 +150,9 @@ block's own timing at each corner, and the floorplan checks), and
 minutes at `b0a18b6` (runs/signoff_turned), and 2 hours 25 minutes at
 `f0e4934` with the new route of every net in the ECO stage
 (runs/signoff_eco_route), and 2 hours 15 minutes for the release run at
-`fa750af` (runs/signoff_release); it runs outside CI. `make macro-paths` reports
+`fa750af` (runs/signoff_release), and 2 hours 58 minutes at `51a1fea`
+with the last ECO stage, while another full run shared the machine
+(runs/signoff_reroute); it runs outside CI. `make macro-paths` reports
 the setup and hold slack at the macro pins by class and the macro clock
 arrival on the final database. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
 one step on the databases as they stand. The views are listed in
