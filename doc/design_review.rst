@@ -180,8 +180,10 @@ named as in "Protocol models".
      - minor
      - An eviction row is at S2 for one cycle only, but the line buffer takes
        128 bits a cycle and R beats need the same write port.
-     - A 256-bit staging register, and a two-beat buffer in which R beats
-       wait while an eviction half is written. ``axi_rready`` may fall.
+     - A 256-bit staging register, from which beats go straight to W while
+       the W stage has room, and a two-beat buffer in which R beats wait
+       while an eviction beat is written into the line buffer instead.
+       ``axi_rready`` may fall only while W is busy.
      - Bench run miss
    * - R14
      - minor
@@ -189,11 +191,16 @@ named as in "Protocol models".
        buffer writes, so misses cannot run at the AXI rate of one line per
        four cycles.
      - The sustained miss rate is stated as at least one line per eight
-       cycles with every victim dirty. The RTL reaches eight cycles a line
-       with clean victims and about ten with dirty ones, so this stays an
-       open miss.
-     - Bench run miss (``FIGURE dirty_miss_lines_per_cycle``, 0.099 in the
-       first run), and the miss rate printed by workload
+       cycles with every victim dirty. The first RTL reached 0.113 lines a
+       cycle: R beats waited for eviction writes, a victim took nine cycles
+       in the eviction engine, and chained fills held back the next misses.
+       Eviction beats now go straight to W while it has room, the eviction
+       engine checks one victim while it sends the one before, and after a
+       fill the engine pauses for four cycles when a new miss waits and half
+       the miss entries are free. The rate is 0.143.
+     - Bench run miss (``FIGURE dirty_miss_lines_per_cycle``, and the checks
+       of its write-back paths with W free, held low and at random), and the
+       miss rate printed by workload
    * - S1
      - serious
      - Store, load, store to one row of a missing line. The load closes the
@@ -339,7 +346,9 @@ named as in "Protocol models".
      - RTL fault, fixed. A request miss in a set with a waiting miss waits
        too, claim probes go oldest first, and a probe is sent again only when
        its wait condition holds again. Evictions and fills are also picked
-       oldest first.
+       oldest first. A later waiting miss whose data came first could still
+       be filled and answered first (run miss with seeds 2, 8 and 12 of 16),
+       so lines of one set are now filled in the order in which they missed.
      - Bench run miss (case N6)
    * - N7
      - minor

@@ -533,8 +533,12 @@ after edge *n*\+4, asleep or awake, unless an earlier AR is still waiting for
 whose set has no free way, which claims its way later. A miss that joins an
 entry issues no AR. At most eight reads are outstanding. R beats of different
 IDs may interleave, and the beats of one ID come in order with ``axi_rlast``
-on the fourth. ``axi_rready`` may be low in any cycle, because the line
-buffer's write port is also used by evictions.
+on the fourth. ``axi_rready`` falls only while W is busy, because a
+write-back's beat is then written into the line buffer and uses its write port
+(see "Blantyre-L1D specification", section Eviction). W is busy while an
+earlier write-back still has beats in the buffer or the cache holds two W
+beats that the fabric has not taken. So while the fabric keeps ``axi_wready``
+high, ``axi_rready`` stays high.
 
 A refill of a line is held from the moment that line is chosen as a victim
 until it is found clean or its write-back has had its B response, so a read
@@ -547,13 +551,15 @@ Writes
 A dirty line leaves the cache by one AW and four W beats, with ``axi_wstrb``
 all ones and ``axi_wlast`` on the fourth beat. This happens when a dirty line
 is chosen as a victim and when a way-disable walk finds one. ``axi_awid`` is
-the miss entry that took the line out (0 to 7), and it is not used for
-another AW until its B has arrived. A miss entry may have its AR and its AW
+the miss entry that took the line out (0 to 7), and it is not used for another
+AW until its B has arrived. A miss entry may have its AR and its AW
 outstanding at once, so the same ID can be in use on the read and the write
-channels. W beats may come before, with or after their AW, and the W bursts
-follow the order of their AWs. At most eight writes are outstanding. B
-responses may come in any order of IDs. The fabric must accept ``axi_bready``
-low in any cycle.
+channels. The AW of a victim is raised once the victim is found dirty, before
+its data has been read out, so while ``axi_awready`` is high no W beat comes
+ahead of its AW. With ``axi_awready`` low, W beats may come before, with or
+after their AW. The W bursts follow the order of their AWs. At most eight
+writes are outstanding. B responses may come in any order of IDs. The fabric
+must accept ``axi_bready`` low in any cycle.
 
 Error responses
 ---------------

@@ -75,8 +75,10 @@ and eviction slot idle can be reached.
 
 The model leaves out the lookup pipeline, the store buffer, store misses (a store miss is a load miss
 followed by a store hit), error responses, other sets and the ``axi_rready`` pause while an eviction
-row is written. W bursts are paired with their AW by slot, since the one write engine sends them in AW
-order.
+beat is written into the line buffer. W bursts are paired with their AW by slot, since the one write
+engine sends them in AW order. The victim's data is taken when its rows are read and W is sent from that
+copy, so a beat that goes straight from the staging register and one that waits in the line buffer look
+the same to the model.
 
 Lookup pipeline model
 ---------------------

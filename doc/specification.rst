@@ -583,23 +583,65 @@ Eviction
 
 Once its store buffer entries have drained, a victim's dirty bit is read. A
 clean victim needs nothing more. A dirty victim is read out in two row reads
-through a 256-bit staging register into the eviction half of the line buffer,
-and written back as one four-beat AW/W burst. The eviction slot, and so
-``axi_awid``, is the index of the miss entry that claimed the victim. A miss
-entry that has retired while its write-back waits for B is not allocated again
-until the B arrives, so an AXI ID is never reused while it is in flight, and
-admission needs no count of eviction slots. The AXI master queues only the
-slot index and takes the AW address from the slot's miss entry, which keeps
-the victim's tag until the B. W bursts follow the order of their AWs.
+into a 256-bit staging register and written back as one four-beat AW/W burst.
+The eviction slot, and so ``axi_awid``, is the index of the miss entry that
+claimed the victim. A miss entry that has retired while its write-back waits
+for B is not allocated again until the B arrives, so an AXI ID is never reused
+while it is in flight, and admission needs no count of eviction slots. The AXI
+master queues only the slot index and takes the AW address from the slot's
+miss entry, which keeps the victim's tag until the B. W bursts follow the
+order of their AWs.
 
-The buffer has one write port, shared by R beats and eviction halves. R beats
-wait in a two-beat buffer in the AXI master while an eviction half is written,
-so ``axi_rready`` may fall. A beat register loads ``axi_rid``, ``axi_rdata``
-and ``axi_rresp`` whenever it is free, and only its valid bit follows
-``axi_rvalid``, so that ``axi_rvalid`` drives a few flops and not the enables
-of 256 data flops. Its one read port is shared by the fill engine,
-which reads the four beats of a line in fill steps 0 to 3, and the W beats,
-which wait during those steps.
+The eviction engine has three stages, so that one victim is checked while the
+rows of the victim ahead of it are read and sent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - Check
+     - Waits until the victim's store buffer entries have drained and reads
+       its dirty bit. A clean victim is done. A dirty victim moves on once
+       the read stage is empty, and at that edge its dirty bit is cleared and
+       its slot is queued for AW, so the AW goes out ahead of the data.
+   * - Read
+     - Reads the victim's two rows from its data macro, at most one read
+       every other cycle. Each row reaches the macro's read flops two cycles
+       after its read and is taken into the staging register there.
+   * - Send
+     - The staging register sends each row as two 128-bit beats in two
+       cycles, lower bytes first.
+
+With reads every other cycle a row arrives just as the row before it sends
+its upper beat, so the staging register never has to hold a row back. With
+the data macros free the engine sends one line every four cycles, which is
+the rate at which W takes it. The dirty bit can be cleared at the check
+because the victim's way is already invalid and claimed, so nothing reads
+that bit until the fill writes it.
+
+Each beat goes straight from the staging register into the W stage of the AXI
+master, an output register and a spare, when that stage has room for it
+whether or not ``axi_wready`` is high (at most one of the two is full) and no
+earlier write-back still has beats in the line buffer. Otherwise the beat is
+written into the eviction half of the line buffer, and so are the remaining
+beats of its line. The W reader later sends the buffered beats from the first
+of them on, so W keeps both the order of the bursts and the order of the beats
+in a burst. The choice is made from flops, so ``axi_wready`` never reaches the
+buffer's write port. For example, with ``axi_wready`` held low when a line
+arrives, its beats 0 and 1 wait in the output register and the spare, and
+beats 2 and 3 go into the buffer. The next line then goes into the buffer
+whole, and W sends it after the first.
+
+The buffer has one write port, shared by R beats and buffered eviction beats.
+R beats wait in a two-beat buffer in the AXI master while an eviction beat is
+written, so ``axi_rready`` can fall, but only while W is busy. A beat register
+loads ``axi_rid``, ``axi_rdata`` and ``axi_rresp`` whenever it is free, and
+only its valid bit follows ``axi_rvalid``, so that ``axi_rvalid`` drives a
+few flops and not the enables of 256 data flops. The buffer's one read port is
+shared by the fill engine, which reads the four beats of a line in fill steps
+0 to 3, and the W reader, which waits during those steps.
 
 A write-back of a line is open from the edge at which its way is claimed as a
 victim until its B response, and a refill of that line waits while one is
@@ -615,12 +657,17 @@ to the miss entry. R beats of different IDs may interleave and are written
 into the fill half of the buffer by ID and beat. A miss is taken at edge
 *n*\+3 and its AR is registered onto the AXI pins at *n*\+4.
 
-One fill engine writes each complete line, one line at a time, once the
-victim has been read out or found clean and its store buffer entries have
-drained. It drops ``req_ready`` and takes the macros once no request is in S1
-and no request of its set is in S2 or S3, so every lookup that read the old
-tags has passed S3 and its store buffer entry exists. It holds the macros for
-five cycles and reads one beat of the line buffer in each of the first four:
+One fill engine writes each complete line, one line at a time, once the victim
+has been sent or found clean and its store buffer entries have drained. Among
+complete lines the oldest goes first, and lines of one set are filled in the
+order in which they missed, so a line whose data came early waits for an older
+line of its set. Since misses that wait for a way also claim in that order,
+their loads are answered in the order in which they missed. The engine drops
+``req_ready`` and takes the macros once no request is in S1 and no request of
+its set is in S2 or S3, so every lookup that read the old tags has passed S3
+and its store buffer entry exists. It holds the macros for five cycles and
+reads one beat of the line buffer in each of the first four:
+
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +702,17 @@ still comes out dirty.
 A second fill can follow at once only when no request is in the pipeline, and
 otherwise waits for ``req_ready`` to fall again.
 
+Under a stream of misses back-to-back fills would keep ``req_ready`` low until
+the last complete line is written, and the next misses would only then send
+their ARs. So the engine waits four cycles after a fill before it asks for the
+macros again, when a request was refused in the cycle before the fill's last
+step that cannot join a line in refill (its line is compared with every miss
+entry's), and at least four miss entries are free. ``req_ready`` then stays
+high for four cycles and lets up to four requests in, and their refills arrive
+while the engine fills the lines ahead of them. A request for a line that
+waits for its fill does not cause the pause, because it would only join that
+line and wait longer.
+
 The waiting loads then replay through S1, lowest miss entry and slot first,
 in cycles without a new request, and hit.
 
@@ -662,33 +720,54 @@ Miss rate
 ---------
 
 We state a sustained miss rate of at least one line per eight cycles with
-every victim dirty. A line costs the fill engine's five cycles with
-``req_ready`` low, the cycles it waits for S1 to empty, and a replay. A dirty
-victim adds two row reads, four line buffer writes and four line buffer
-reads. Per line the buffer's write port then takes four R beats and four
-eviction halves, and its read port four fill beats and four W beats, so one
-line per eight cycles is the ceiling of the two ports and needs perfect
-overlap. The AXI read rate of one line per four cycles (13.6 GB/s) is not the
-limit.
+every victim dirty. Each line needs a request slot, the fill engine's five
+cycles on the macros and a replay, which takes a fill gap. A dirty victim adds
+two row reads and four W beats. While W has room, the line buffer's write port
+carries only the four R beats of each line and its read port only the four
+fill beats. The eviction engine sends a line every four cycles, and the AXI
+read channel moves one line every four cycles (13.6 GB/s). The fill engine
+sets the rate: five cycles on the macros for each line, and a pause of seven
+cycles for every four lines while the next four requests come in (four cycles
+of waiting, then its check, S1 emptying and the engage), so 27 cycles for four
+lines, or 0.148 lines a cycle at best.
+
+The bench run ``+test=miss`` measures the rate with dirty victims between the
+first and the last refill of its window (128 lines, the fabric answering in 1
+to 3 cycles with every ready high), and the workload run prints the rate of
+its own mix, in which a quarter of the victims are dirty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Misses (bench)
-     - Measured
+     - First design
+     - This design
      - Stated
-   * - Every victim clean
-     - 8.0 cycles a line
-     -
    * - Every victim dirty (``+test=miss``)
-     - 0.110 lines a cycle, about 9.1 cycles a line
-     - at least 0.125 lines a cycle
+     - 0.113 lines a cycle
+     - 0.143 lines a cycle, 7.0 cycles a line
+     - at least 0.125
+   * - Workload mix
+     - 0.121
+     - 0.145
+     -
 
-The rate with dirty victims falls about 12% short of the stated one, and it
-stays listed as an open miss with its figure. Picking fills and evictions
-oldest first raised it from 0.101. The workload run also prints the
-miss rate of its own mix.
+The first design wrote every eviction into the line buffer through one staging
+register, one victim at a time, and chained fills while requests waited. In
+the window of ``+test=miss`` it took 8.8 cycles a line. The buffer's write
+port was busy in 89% of the cycles (501 R beats and 492 eviction halves in
+1,119 cycles), and R beats waited in 153 of them. The eviction engine was idle
+in only 9 cycles, because a victim took nine cycles from check to last beat,
+and misses came in batches of eight whose refills arrived while the fill
+engine stood idle. Sending the beats straight to W took the 153 stalls away
+(0.116), overlapping the victims brought the engine to four cycles a line
+(0.123), and the pause after a fill overlapped the refills of the next misses
+with the fills (0.143). In the same window the write port now carries only the
+508 R beats in 886 cycles, no R beat waits, and all 507 W beats come from the
+staging register. The three changes cost 2,418 cells in synthesis (63,420 to
+65,838) and 191 um2, which moves the starting utilization in the fixed outline
+from 53.0% to 53.5%.
 
 Errors
 ======

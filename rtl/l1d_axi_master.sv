@@ -19,15 +19,21 @@ module l1d_axi_master
   output logic [BEAT_W-1:0] beat_data,
   output logic              beat_error,
 
-  // write-backs queued once their four beats are in the buffer
+  // write-backs, queued for AW when the victim is known dirty
   input  logic              write_push,
   input  logic [MISS_W-1:0] write_slot,
+  input  logic              write_done,
   output logic [MISS_W-1:0] address_slot,
   input  logic [LINE_W-1:0] address_line,
   output logic              write_data_read,
   output logic [5:0]        write_data_address,
   input  logic              write_data_grant,
   input  logic [BEAT_W-1:0] write_data,
+
+  // W beats straight from the eviction staging register
+  output logic              direct_ready,
+  input  logic              direct_valid,
+  input  logic [BEAT_W-1:0] direct_data,
 
   // B responses, registered
   output logic              response_valid,
@@ -175,9 +181,12 @@ module l1d_axi_master
   end
 
   // Write-back queue of slots, in AW order, which W follows. The line address stays in the slot's
-  // miss entry until its B, so only the slot is queued.
+  // miss entry until its B, so only the slot is queued. A slot enters at tail when its victim is
+  // known dirty and passes w_tail once all four beats have gone to W or into the buffer. The W
+  // reader takes the buffered beats between w_head and w_tail, from w_beat on.
   logic [MISS_W-1:0] queue_slot [MISS_ENTRIES];
   logic [MISS_W:0]   tail;
+  logic [MISS_W:0]   w_tail;
   logic [MISS_W:0]   aw_head;
   logic [MISS_W:0]   w_head;
   logic [1:0]        w_beat;
@@ -214,7 +223,7 @@ module l1d_axi_master
     end
   end
 
-  // write data: buffer reads into the output flop and one spare
+  // write data: buffer reads or direct beats into the output flop and one spare
   logic              w_valid_q;
   logic              w_last_q;
   logic              spare_valid;
@@ -224,14 +233,24 @@ module l1d_axi_master
   logic              in_flight_last;
   logic              w_pop;
   logic [1:0]        w_count;
+  logic              w_incoming;
+  logic [BEAT_W-1:0] w_incoming_data;
+  logic              w_incoming_last;
 
   assign axi_wvalid = w_valid_q & rst_n;
   assign axi_wlast = w_last_q;
   assign w_pop = w_valid_q && axi_wready;
   assign w_count = 2'(w_valid_q) + 2'(spare_valid) + 2'(in_flight);
 
-  assign write_data_read = w_head != tail && w_count < 2'd2;
+  assign write_data_read = w_head != w_tail && w_count < 2'd2;
   assign write_data_address = {1'b1, queue_slot[w_head[MISS_W-1:0]], w_beat};
+
+  // A direct beat is taken only with nothing buffered ahead of it and room for one more beat whether
+  // or not wready is high, so that the choice between W and the buffer starts from flops.
+  assign direct_ready = w_head == w_tail && !in_flight && !(w_valid_q && spare_valid);
+  assign w_incoming = in_flight || direct_valid;
+  assign w_incoming_data = in_flight ? write_data : direct_data;
+  assign w_incoming_last = in_flight ? in_flight_last : w_beat == 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,13 +262,16 @@ module l1d_axi_master
       w_last_q <= 1'b0;
       spare_valid <= 1'b0;
       tail <= '0;
+      w_tail <= '0;
     end else begin
       if (write_push)
         tail <= tail + 1'b1;
+      if (write_done)
+        w_tail <= w_tail + 1'b1;
 
       in_flight <= write_data_read && write_data_grant;
       in_flight_last <= w_beat == 2'd3;
-      if (write_data_read && write_data_grant) begin
+      if ((write_data_read && write_data_grant) || direct_valid) begin
         w_beat <= w_beat + 1'b1;
         if (w_beat == 2'd3)
           w_head <= w_head + 1'b1;
@@ -260,18 +282,18 @@ module l1d_axi_master
           w_valid_q <= 1'b1;
           w_last_q <= spare_last;
           axi_wdata <= spare_data;
-          spare_valid <= in_flight;
-          spare_data <= write_data;
-          spare_last <= in_flight_last;
+          spare_valid <= w_incoming;
+          spare_data <= w_incoming_data;
+          spare_last <= w_incoming_last;
         end else begin
-          w_valid_q <= in_flight;
-          w_last_q <= in_flight_last;
-          axi_wdata <= write_data;
+          w_valid_q <= w_incoming;
+          w_last_q <= w_incoming_last;
+          axi_wdata <= w_incoming_data;
         end
-      end else if (in_flight) begin
+      end else if (w_incoming) begin
         spare_valid <= 1'b1;
-        spare_data <= write_data;
-        spare_last <= in_flight_last;
+        spare_data <= w_incoming_data;
+        spare_last <= w_incoming_last;
       end
     end
   end
@@ -295,7 +317,13 @@ module l1d_axi_master
     end
   end
 
+  // a direct beat never meets a buffer read, and its burst's AW is already queued
+  always_ff @(posedge clk) begin
+    if (rst_n && direct_valid)
+      assert (!in_flight && !write_data_read && w_head == w_tail && w_head != tail);
+  end
+
   assign idle = !beat_valid && !r_spare_valid && !ar_valid_q && !aw_valid_q && !w_valid_q && !spare_valid
-             && !in_flight && tail == aw_head && tail == w_head;
+             && !in_flight && tail == aw_head && tail == w_head && tail == w_tail;
 
 endmodule

@@ -356,6 +356,7 @@ module l1d_core
   logic [6:0]            fill_set;
   logic                  fill_engage;
   logic                  fill_quiet;
+  logic                  request_waiting;
   logic                  fill_own;
   logic                  fill_tag_read;
   logic                  fill_tag_write;
@@ -495,6 +496,7 @@ module l1d_core
     .fill_set(fill_set),
     .fill_engage(fill_engage),
     .fill_quiet(fill_quiet),
+    .request_waiting(request_waiting),
     .fill_own(fill_own),
     .fill_tag_read(fill_tag_read),
     .fill_tag_write(fill_tag_write),
@@ -598,11 +600,15 @@ module l1d_core
   logic              beat_error;
   logic              write_push;
   logic [MISS_W-1:0] write_slot;
+  logic              write_done;
   logic [MISS_W-1:0] address_slot;
   logic [LINE_W-1:0] address_line;
   logic              write_data_read;
   logic [5:0]        write_data_address;
   logic              write_data_grant;
+  logic              direct_ready;
+  logic              direct_valid;
+  logic [BEAT_W-1:0] direct_data;
   logic              response_valid;
   logic [MISS_W-1:0] response_id;
   logic              response_error;
@@ -694,6 +700,7 @@ module l1d_core
     .fill_set(fill_set),
     .fill_engage(fill_engage),
     .fill_quiet(fill_quiet),
+    .request_waiting(request_waiting),
     .fill_own(fill_own),
     .fill_tag_read(fill_tag_read),
     .fill_tag_write(fill_tag_write),
@@ -723,11 +730,15 @@ module l1d_core
     .beat_error(beat_error),
     .write_push(write_push),
     .write_slot(write_slot),
+    .write_done(write_done),
     .address_slot(address_slot),
     .address_line(address_line),
     .write_data_read(write_data_read),
     .write_data_address(write_data_address),
     .write_data_grant(write_data_grant),
+    .direct_ready(direct_ready),
+    .direct_valid(direct_valid),
+    .direct_data(direct_data),
     .response_valid(response_valid),
     .response_id(response_id),
     .response_error(response_error),
@@ -755,12 +766,16 @@ module l1d_core
     .beat_error(beat_error),
     .write_push(write_push),
     .write_slot(write_slot),
+    .write_done(write_done),
     .address_slot(address_slot),
     .address_line(address_line),
     .write_data_read(write_data_read),
     .write_data_address(write_data_address),
     .write_data_grant(write_data_grant),
     .write_data(buffer_read_data),
+    .direct_ready(direct_ready),
+    .direct_valid(direct_valid),
+    .direct_data(direct_data),
     .response_valid(response_valid),
     .response_id(response_id),
     .response_error(response_error),

@@ -156,6 +156,7 @@ module l1d_lookup
   input  logic [INDEX_W-1:0]      fill_set,
   output logic                    fill_engage,
   output logic                    fill_quiet,
+  output logic                    request_waiting,
   input  logic                    fill_own,
   input  logic                    fill_tag_read,
   input  logic                    fill_tag_write,
@@ -1017,5 +1018,20 @@ module l1d_lookup
   assign fill_engage = fill_request && !ready_q && !head_valid
                     && !(s2_request && s2.addr[12:6] == fill_set) && !(s3_request && s3.addr[12:6] == fill_set);
   assign fill_quiet = !ready_q && !head_valid && !s2_request && !s3_request;
+
+  // a refused request that could not join a line waiting for its fill
+  logic [MISS_ENTRIES-1:0] candidate_line_match;
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++)
+      candidate_line_match[m] = req_addr[ADDR_W-1:6] == miss_line[m];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_waiting <= 1'b0;
+    else
+      request_waiting <= req_valid && !ready_q && (candidate_line_match & miss_joinable) == '0;
+  end
 
 endmodule

@@ -1,8 +1,9 @@
 // Miss entries with their fill, eviction and way-disable walk engines, on the gated miss-path clock.
 // An entry is taken at S3 by a miss and holds its victim way until its last waiting load has
 // replayed. If the set has no way left, the entry claims one later through a probe. The eviction
-// engine writes dirty victims back through the line buffer, the fill engine writes each refilled line
-// into the macros while it owns them, and the walk probes every line of a newly disabled way.
+// engine sends each dirty victim from its staging register straight to W, or through the line buffer
+// while W is busy. The fill engine writes each refilled line into the macros while it owns them, and
+// the walk probes every line of a newly disabled way.
 module l1d_miss_unit
   import l1d_pkg::*;
   import l1d_core_pkg::*;
@@ -107,6 +108,7 @@ module l1d_miss_unit
   output logic [6:0]              fill_set,
   input  logic                    fill_engage,
   input  logic                    fill_quiet,
+  input  logic                    request_waiting,
   output logic                    fill_own,
   output logic                    fill_tag_read,
   output logic                    fill_tag_write,
@@ -140,11 +142,15 @@ module l1d_miss_unit
   input  logic                    beat_error,
   output logic                    write_push,
   output logic [MISS_W-1:0]       write_slot,
+  output logic                    write_done,
   input  logic [MISS_W-1:0]       address_slot,
   output logic [LINE_W-1:0]       address_line,
   input  logic                    write_data_read,
   input  logic [5:0]              write_data_address,
   output logic                    write_data_grant,
+  input  logic                    direct_ready,
+  output logic                    direct_valid,
+  output logic [BEAT_W-1:0]       direct_data,
   input  logic                    response_valid,
   input  logic [MISS_W-1:0]       response_id,
   input  logic                    response_error,
@@ -305,36 +311,22 @@ module l1d_miss_unit
   // ------------------------------------------------------------------
   // eviction engine
   // ------------------------------------------------------------------
-  typedef enum logic [3:0] {
-    EVICT_IDLE,
-    EVICT_CHECK,
-    EVICT_READ,
-    EVICT_WAIT,
-    EVICT_CAPTURE,
-    EVICT_BEAT_LOW,
-    EVICT_BEAT_HIGH,
-    EVICT_HOLD
-  } evict_state_t;
-
-  evict_state_t      evict_state;
-  logic [MISS_W-1:0] evict_entry;
-  logic              evict_half;
-  logic [ROW_W-1:0]  staging;
-  logic              evict_pick;
-  logic [MISS_W-1:0] evict_candidate;
-  logic              evict_finish_clean;
-  logic              second_wanted;
-  logic              second_sent;
-  logic [1:0]        second_pipe;
-  logic              second_capture;
-  logic              evict_done;
+  // Three stages, so that one victim is checked while the rows of the one ahead are read and sent.
+  // The check waits for the victim's store buffer entries to drain and reads its dirty bit. The read
+  // stage reads the two rows, at most one every other cycle, so that each row reaches the data_row
+  // flops just as the staging register has sent the row before it. The staging register then sends
+  // each row as two beats, straight to W or into the eviction half of the line buffer.
+  logic [MISS_ENTRIES-1:0] evicting;
+  logic [MISS_ENTRIES-1:0] evict_wanted;
+  logic                    evict_pick;
+  logic [MISS_W-1:0]       evict_candidate;
+  logic                    evict_finish_clean;
+  logic                    evict_done;
 
   // oldest victim first, so a busy low entry cannot keep a high one waiting
-  logic [MISS_ENTRIES-1:0] evict_wanted;
-
   always_comb begin
     for (int m = 0; m < MISS_ENTRIES; m++)
-      evict_wanted[m] = valid[m] && need_evict[m] && !(evict_state != EVICT_IDLE && evict_entry == MISS_W'(m));
+      evict_wanted[m] = valid[m] && need_evict[m] && !evicting[m];
   end
 
   always_comb begin
@@ -348,102 +340,120 @@ module l1d_miss_unit
     end
   end
 
-  // the victim's set and way are kept next to the entry number, so the macro address needs no mux
-  logic [6:0] evict_set;
+  // check stage
+  logic              check_valid;
+  logic [MISS_W-1:0] check_entry;
+  logic [6:0]        check_set;
+  logic [1:0]        check_way;
+  logic              check_pass;
+  logic              check_next;
 
-  assign query_set[0] = evict_set;
-  assign query_way[0] = evict_way;
-  assign state_set = evict_set;
-  assign state_way = evict_way;
+  // read stage, and the two cycles from a granted read to the data_row flops
+  logic              read_valid;
+  logic [MISS_W-1:0] read_entry;
+  logic [6:0]        read_set;
+  logic              read_row;
+  logic [1:0]        pipe_valid;
+  logic [MISS_W-1:0] pipe_entry [2];
+  logic [1:0]        pipe_way [2];
+  logic [1:0]        pipe_row;
 
-  // the second row is read while the first one is still in the staging register
-  assign second_wanted = !second_sent && (evict_state == EVICT_CAPTURE || evict_state == EVICT_BEAT_LOW
-                                          || evict_state == EVICT_BEAT_HIGH || evict_state == EVICT_HOLD);
-  assign second_capture = second_pipe[1] && !evict_half
-                       && (evict_state == EVICT_BEAT_HIGH || evict_state == EVICT_HOLD);
+  // staging register
+  logic              staging_valid;
+  logic              staging_upper;
+  logic [MISS_W-1:0] staging_entry;
+  logic              staging_row;
+  logic [ROW_W-1:0]  staging;
+  logic              evict_direct;
+  logic              evict_to_buffer;
 
-  assign evict_read = evict_state == EVICT_READ || second_wanted;
-  assign evict_address = {evict_set, second_wanted};
-  assign evict_finish_clean = evict_state == EVICT_CHECK && !query_pending[0] && !state_dirty;
-  assign evict_done = evict_state == EVICT_BEAT_HIGH && evict_half;
-  // only a written-back victim has a dirty bit to clear
-  assign evict_clean = evict_done;
+  assign query_set[0] = check_set;
+  assign query_way[0] = check_way;
+  assign state_set = check_set;
+  assign state_way = check_way;
+
+  // a dirty victim moves on once the read stage is empty, and its dirty bit is cleared then
+  assign evict_finish_clean = check_valid && !query_pending[0] && !state_dirty;
+  assign check_pass = check_valid && !query_pending[0] && state_dirty && !read_valid;
+  assign check_next = !check_valid || evict_finish_clean || check_pass;
+  assign evict_clean = check_pass;
+
+  assign evict_read = read_valid && !pipe_valid[0];
+  assign evict_address = {read_set, read_row};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      evict_state <= EVICT_IDLE;
-      evict_entry <= '0;
-      evict_half <= 1'b0;
-      second_sent <= 1'b0;
-      second_pipe <= '0;
+      check_valid <= 1'b0;
+      read_valid <= 1'b0;
+      pipe_valid <= '0;
+      staging_valid <= 1'b0;
+      staging_upper <= 1'b0;
+      evict_direct <= 1'b0;
     end else begin
-      second_pipe <= {second_pipe[0], second_wanted && evict_grant};
-      if (second_wanted && evict_grant)
-        second_sent <= 1'b1;
-      case (evict_state)
-        EVICT_IDLE: begin
-          second_sent <= 1'b0;
-          evict_half <= 1'b0;
-          if (evict_pick) begin
-            evict_entry <= evict_candidate;
-            evict_set <= line[evict_candidate][6:0];
-            evict_way <= way[evict_candidate];
-            evict_state <= EVICT_CHECK;
-          end
-        end
-        EVICT_CHECK: begin
-          if (!query_pending[0] && state_dirty) begin
-            evict_state <= EVICT_READ;
-          end else if (!query_pending[0]) begin
-            evict_entry <= evict_candidate;
-            evict_set <= line[evict_candidate][6:0];
-            evict_way <= way[evict_candidate];
-            if (!evict_pick)
-              evict_state <= EVICT_IDLE;
-          end
-        end
-        EVICT_READ: begin
-          if (evict_grant)
-            evict_state <= EVICT_WAIT;
-        end
-        EVICT_WAIT: evict_state <= EVICT_CAPTURE;
-        EVICT_CAPTURE: evict_state <= EVICT_BEAT_LOW;
-        EVICT_BEAT_LOW: evict_state <= EVICT_BEAT_HIGH;
-        // the next victim is checked right after the last beat of this one
-        EVICT_BEAT_HIGH: begin
-          if (evict_half) begin
-            evict_entry <= evict_candidate;
-            evict_set <= line[evict_candidate][6:0];
-            evict_way <= way[evict_candidate];
-            evict_half <= 1'b0;
-            second_sent <= 1'b0;
-            if (evict_pick)
-              evict_state <= EVICT_CHECK;
-            else
-              evict_state <= EVICT_IDLE;
-          end else if (second_capture)
-            evict_state <= EVICT_BEAT_LOW;
-          else
-            evict_state <= EVICT_HOLD;
-        end
-        EVICT_HOLD: begin
-          if (second_capture)
-            evict_state <= EVICT_BEAT_LOW;
-        end
-        default: evict_state <= EVICT_IDLE;
-      endcase
-      if (second_capture)
-        evict_half <= 1'b1;
+      if (check_next) begin
+        check_valid <= evict_pick;
+        check_entry <= evict_candidate;
+        check_set <= line[evict_candidate][6:0];
+        check_way <= way[evict_candidate];
+      end
+
+      if (check_pass) begin
+        read_valid <= 1'b1;
+        read_entry <= check_entry;
+        read_set <= check_set;
+        evict_way <= check_way;
+        read_row <= 1'b0;
+      end else if (evict_grant) begin
+        read_row <= 1'b1;
+        if (read_row)
+          read_valid <= 1'b0;
+      end
+
+      pipe_valid <= {pipe_valid[0], evict_grant};
+      pipe_entry[0] <= read_entry;
+      pipe_entry[1] <= pipe_entry[0];
+      pipe_way[0] <= evict_way;
+      pipe_way[1] <= pipe_way[0];
+      pipe_row <= {pipe_row[0], read_row};
+
+      // reads are two cycles apart, so a row arrives only as the one before it sends its upper beat
+      if (pipe_valid[1]) begin
+        staging_valid <= 1'b1;
+        staging_upper <= 1'b0;
+        staging_entry <= pipe_entry[1];
+        staging_row <= pipe_row[1];
+      end else if (staging_valid) begin
+        staging_valid <= !staging_upper;
+        staging_upper <= 1'b1;
+      end
+
+      if (staging_valid)
+        evict_direct <= direct_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (evict_state == EVICT_CAPTURE || second_capture)
-      staging <= data_row[evict_way];
+    if (pipe_valid[1])
+      staging <= data_row[pipe_way[1]];
   end
 
-  assign write_push = evict_done;
-  assign write_slot = evict_entry;
+  always_ff @(posedge gated_clk) begin
+    if (rst_n && pipe_valid[1])
+      assert (!staging_valid || staging_upper);
+  end
+
+  // A beat goes straight to W while the W stage has room and no earlier write-back waits in the
+  // buffer. From the first beat that finds W busy, the rest of the line goes through the buffer, so
+  // the W reader picks the burst up at that beat and W keeps its order.
+  assign direct_valid = staging_valid && ((!staging_row && !staging_upper) || evict_direct) && direct_ready;
+  assign direct_data = staging_upper ? staging[255:128] : staging[127:0];
+  assign evict_to_buffer = staging_valid && !direct_valid;
+  assign evict_done = staging_valid && staging_upper && staging_row;
+
+  // AW is queued with the handover to the read stage, ahead of the data
+  assign write_push = check_pass;
+  assign write_slot = check_entry;
+  assign write_done = evict_done;
   assign address_line = {victim_tag[address_slot], line[address_slot][6:0]};
 
   // ------------------------------------------------------------------
@@ -464,16 +474,25 @@ module l1d_miss_unit
   logic              fill_fail;
   logic              fill_last;
   logic [31:0]       fill_field;
+  logic [1:0]        yield_count;
+  logic              yield_start;
 
   // The next line is picked during the last write of the current one, so fills run back to back.
-  // The oldest complete line goes first.
+  // The oldest complete line goes first, and lines of one set are filled in the order they missed.
   logic [MISS_ENTRIES-1:0] fill_wanted;
+  logic [MISS_ENTRIES-1:0] unfilled;
+
+  always_comb begin
+    for (int m = 0; m < MISS_ENTRIES; m++)
+      unfilled[m] = valid[m] && refill[m] && !filled[m] && !(fill_last && fill_entry == MISS_W'(m));
+  end
 
   always_comb begin
     for (int m = 0; m < MISS_ENTRIES; m++)
       fill_wanted[m] = valid[m] && refill[m] && !filled[m] && beats[m] == 3'd4 && !need_evict[m]
                     && (!way_pending[m] || (read_failed[m] && !claim_sent[m] && !(probe_valid && probe_claim && probe_miss == MISS_W'(m))))
-                    && !(fill_own && fill_entry == MISS_W'(m));
+                    && !(fill_own && fill_entry == MISS_W'(m))
+                    && (unfilled & same_set[m] & allocated_before[m]) == '0;
   end
 
   always_comb begin
@@ -514,8 +533,23 @@ module l1d_miss_unit
   assign drop_valid = fill_fail;
   assign drop_miss = fill_entry;
 
-  assign drain_wanted = (evict_state == EVICT_CHECK && query_pending[0])
+  assign drain_wanted = (check_valid && query_pending[0])
                      || (fill_request && query_pending[1]);
+
+  // Under a stream of misses, back-to-back fills hold req_ready low, and the next misses would send
+  // their ARs only after the last fill. So when a request waits that cannot join a line in refill and
+  // half the miss entries are free, the engine waits four cycles after a fill before it asks for the
+  // macros again, which keeps req_ready high for four edges.
+  assign yield_start = fill_last && fill_pick && request_waiting && miss_free_count >= 4'd4;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      yield_count <= '0;
+    else if (yield_start)
+      yield_count <= 2'd3;
+    else if (yield_count != '0)
+      yield_count <= yield_count - 2'd1;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -525,7 +559,7 @@ module l1d_miss_unit
     end else begin
       case (fill_state)
         FILL_IDLE: begin
-          if (fill_pick) begin
+          if (fill_pick && yield_count == '0) begin
             fill_entry <= fill_candidate;
             fill_set <= line[fill_candidate][6:0];
             fill_way <= way[fill_candidate];
@@ -548,7 +582,9 @@ module l1d_miss_unit
             fill_way <= way[fill_candidate];
             fill_field <= tag_field(line[fill_candidate][LINE_W-1:7]);
             fill_step <= '0;
-            if (fill_pick && !read_failed[fill_candidate] && !query_pending[1] && fill_quiet)
+            if (yield_start)
+              fill_state <= FILL_IDLE;
+            else if (fill_pick && !read_failed[fill_candidate] && !query_pending[1] && fill_quiet)
               fill_state <= FILL_OWN;
             else if (fill_pick)
               fill_state <= FILL_CHECK;
@@ -580,17 +616,17 @@ module l1d_miss_unit
     buffer_write = 1'b0;
     buffer_write_address = {1'b0, beat_id, beats[beat_id][1:0]};
     buffer_write_data = beat_data;
-    if (evict_state == EVICT_BEAT_LOW || evict_state == EVICT_BEAT_HIGH) begin
+    if (evict_to_buffer) begin
       buffer_write = 1'b1;
-      buffer_write_address = {1'b1, evict_entry, evict_half, evict_state == EVICT_BEAT_HIGH};
-      buffer_write_data = evict_state == EVICT_BEAT_HIGH ? staging[255:128] : staging[127:0];
+      buffer_write_address = {1'b1, staging_entry, staging_row, staging_upper};
+      buffer_write_data = direct_data;
     end else if (beat_valid) begin
       buffer_write = 1'b1;
     end
   end
 
   // an R beat waits in the AXI master while an eviction half is written
-  assign beat_taken = beat_valid && !(evict_state == EVICT_BEAT_LOW || evict_state == EVICT_BEAT_HIGH);
+  assign beat_taken = beat_valid && !evict_to_buffer;
 
   // ------------------------------------------------------------------
   // refill requests
@@ -755,7 +791,7 @@ module l1d_miss_unit
   always_comb begin
     for (int m = 0; m < MISS_ENTRIES; m++) begin
       evict_finishing[m] = (response_valid && response_id == MISS_W'(m))
-                        || (evict_finish_clean && evict_entry == MISS_W'(m));
+                        || (evict_finish_clean && check_entry == MISS_W'(m));
       retire[m] = valid[m] && !need_evict[m]
                && (!refill[m] || (filled[m] && slot_valid[m] == '0 && stores[m] == 8'd0));
     end
@@ -773,6 +809,7 @@ module l1d_miss_unit
       valid <= '0;
       refill <= '0;
       need_evict <= '0;
+      evicting <= '0;
       writeback <= '0;
       ar_pending <= '0;
       read_failed <= '0;
@@ -818,11 +855,16 @@ module l1d_miss_unit
 
       end
 
-      if (evict_finish_clean)
-        need_evict[evict_entry] <= 1'b0;
+      if (check_next && evict_pick)
+        evicting[evict_candidate] <= 1'b1;
+      if (evict_finish_clean) begin
+        need_evict[check_entry] <= 1'b0;
+        evicting[check_entry] <= 1'b0;
+      end
       if (evict_done) begin
-        need_evict[evict_entry] <= 1'b0;
-        writeback[evict_entry] <= 1'b1;
+        need_evict[staging_entry] <= 1'b0;
+        evicting[staging_entry] <= 1'b0;
+        writeback[staging_entry] <= 1'b1;
       end
 
       if (fill_done) begin
@@ -917,6 +959,6 @@ module l1d_miss_unit
   end
 
   assign busy = valid != '0 || writeback != '0 || walk_active || !axi_idle
-             || evict_state != EVICT_IDLE || fill_state != FILL_IDLE;
+             || check_valid || read_valid || pipe_valid != '0 || staging_valid || fill_state != FILL_IDLE;
 
 endmodule

@@ -586,6 +586,12 @@ module l1d_tb;
   longint reads_issued = 0;
   longint writes_issued = 0;
 
+  // write-back checks: expected data by line, W behind its AW, and axi_rready while W has room
+  logic [511:0] expected_writeback [logic [33:0]];
+  bit check_aw_first = 1'b0;
+  bit watch_rready = 1'b0;
+  longint rready_low_cycles = 0;
+
   // fabric behaviour, set by each test
   int ar_ready_pct = 100;
   int aw_ready_pct = 100;
@@ -731,6 +737,8 @@ module l1d_tb;
     axi_rvalid <= read_presenting;
     axi_rid <= read_presenting ? read_now.id : 4'(rnd());
     axi_rlast <= read_presenting ? read_now.beat == 3 : rnd() % 2 == 0;
+    if (watch_rready && !axi_rready)
+      rready_low_cycles++;
     if (read_presenting && read_now.beat != read_now.error_beat) begin
       axi_rdata <= read_now.data[128*read_now.beat +: 128];
       axi_rresp <= 2'd0;
@@ -769,6 +777,8 @@ module l1d_tb;
     axi_awready <= int'(rnd() % 100) < aw_ready_pct;
 
     if (axi_wvalid && axi_wready) begin
+      if (check_aw_first && write_beat == 0 && write_addresses.size() == 0)
+        error("W data ahead of its AW although awready was high");
       if (axi_wstrb != 16'hFFFF)
         error($sformatf("W strobe %04h, expected all ones", axi_wstrb));
       if (axi_wlast != (write_beat == 3))
@@ -791,6 +801,12 @@ module l1d_tb;
     while (write_addresses.size() > 0 && write_bursts.size() > 0) begin
       address = write_addresses.pop_front();
       data = write_bursts.pop_front();
+      if (expected_writeback.exists(address.line)) begin
+        if (data !== expected_writeback[address.line])
+          error($sformatf("write-back of line %010h carries %0128h, expected %0128h", {address.line, 6'd0}, data,
+                          expected_writeback[address.line]));
+        expected_writeback.delete(address.line);
+      end
       memory[address.line] = data;
       response.id = address.id;
       response.line = address.line;
@@ -1922,6 +1938,79 @@ module l1d_tb;
     way_pending_not_starved();
     tag_bit_patterns();
     check_counters();
+
+    write_back_paths();
+    check_counters();
+  endtask
+
+  // Four fresh lines of each set are stored in both halves, so that four misses a set later find
+  // most victims dirty. Every write-back of a stored line must carry its stored data.
+  task automatic dirty_lines(input int first_set, input int sets, output int first);
+    first = next_tag;
+    next_tag += 8;
+    for (int s = 0; s < sets; s++) begin
+      for (int t = 0; t < 4; t++)
+        store(line_addr(first + t, first_set + s), 5);
+      for (int t = 0; t < 4; t++)
+        store(line_addr(first + t, first_set + s) + 40'd32, 5);
+    end
+    wait_quiet(100);
+    for (int s = 0; s < sets; s++)
+      for (int t = 0; t < 4; t++)
+        expected_writeback[line_addr(first + t, first_set + s) >> 6] = shadow_line(line_addr(first + t, first_set + s) >> 6);
+  endtask
+
+  task automatic evict_lines(int first_set, int sets, int first);
+    for (int s = 0; s < sets; s++)
+      for (int t = 0; t < 4; t++)
+        load(line_addr(first + 4 + t, first_set + s), 5);
+  endtask
+
+  // Write-backs leave from the staging register while the W stage has room, and through the line
+  // buffer behind a write-back that waits for W.
+  task automatic write_back_paths();
+    int first;
+
+    // W always ready: no R beat waits, and no W beat comes ahead of its AW
+    fabric_fast();
+    dirty_lines(112, 4, first);
+    rready_low_cycles = 0;
+    watch_rready = 1'b1;
+    check_aw_first = 1'b1;
+    evict_lines(112, 4, first);
+    wait_quiet(5);
+    watch_rready = 1'b0;
+    check_aw_first = 1'b0;
+    if (rready_low_cycles != 0)
+      error($sformatf("axi_rready low for %0d cycles while W had room", rready_low_cycles));
+
+    // W held low: the first two beats fill the W stage and the rest of the lines wait in the buffer
+    dirty_lines(116, 2, first);
+    w_ready_pct = 0;
+    evict_lines(116, 2, first);
+    settle(80);
+    w_ready_pct = 100;
+    wait_quiet(5);
+
+    // W ready at random, so that lines switch from W to the buffer part way through
+    dirty_lines(118, 4, first);
+    w_ready_pct = 40;
+    evict_lines(118, 4, first);
+    wait_quiet(5);
+    fabric_fast();
+
+    // Pseudo-LRU may have kept a stored line through its set's misses, so the sets are missed again
+    // until every stored line has been written back.
+    for (int round = 0; round < 4 && expected_writeback.size() != 0; round++) begin
+      for (int s = 112; s < 122; s++)
+        for (int t = 0; t < 4; t++)
+          load(line_addr(next_tag + t, s), 5);
+      next_tag += 4;
+      wait_quiet(5);
+    end
+    if (expected_writeback.size() != 0)
+      error($sformatf("%0d stored lines were never written back", expected_writeback.size()));
+    expected_writeback.delete();
   endtask
 
   // N4: a store hit makes clean line A dirty, loads of line C of the same set follow on every edge so
