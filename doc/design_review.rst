@@ -197,7 +197,9 @@ named as in "Protocol models".
        Eviction beats now go straight to W while it has room, the eviction
        engine checks one victim while it sends the one before, and after a
        fill the engine pauses for four cycles when a new miss waits and half
-       the miss entries are free. The rate is 0.143.
+       the miss entries are free. Both the pause and the fill order of a set
+       are decided from flops, so neither lengthens the admission path or
+       the fill pick. The rate is 0.145.
      - Bench run miss (``FIGURE dirty_miss_lines_per_cycle``, and the checks
        of its write-back paths with W free, held low and at random), and the
        miss rate printed by workload

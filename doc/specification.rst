@@ -662,7 +662,12 @@ has been sent or found clean and its store buffer entries have drained. Among
 complete lines the oldest goes first, and lines of one set are filled in the
 order in which they missed, so a line whose data came early waits for an older
 line of its set. Since misses that wait for a way also claim in that order,
-their loads are answered in the order in which they missed. The engine drops
+their loads are answered in the order in which they missed. The order is kept
+as one bit for each pair of miss entries. When an entry is taken, it records
+the older entries of its set that still wait for their fill, and a bit is
+cleared at the edge at which that fill enters step 4 or is found failed. The
+pick thus reads only flops, and the next line of the set can still be picked
+during the last write of the one before. The engine drops
 ``req_ready`` and takes the macros once no request is in S1 and no request of
 its set is in S2 or S3, so every lookup that read the old tags has passed S3
 and its store buffer entry exists. It holds the macros for five cycles and
@@ -705,9 +710,11 @@ otherwise waits for ``req_ready`` to fall again.
 Under a stream of misses back-to-back fills would keep ``req_ready`` low until
 the last complete line is written, and the next misses would only then send
 their ARs. So the engine waits four cycles after a fill before it asks for the
-macros again, when a request was refused in the cycle before the fill's last
-step that cannot join a line in refill (its line is compared with every miss
-entry's), and at least four miss entries are free. ``req_ready`` then stays
+macros again, when a request that cannot join a line in refill was refused
+two cycles before the fill's last step, and at least four miss entries are
+free. The refused request's line is registered and compared with every miss
+entry's line in the next cycle, so ``req_addr`` drives only flops for this
+decision and the admission path keeps its load. ``req_ready`` then stays
 high for four cycles and lets up to four requests in, and their refills arrive
 while the engine fills the lines ahead of them. A request for a line that
 waits for its fill does not cause the pause, because it would only join that
@@ -746,7 +753,7 @@ its own mix, in which a quarter of the victims are dirty.
      - Stated
    * - Every victim dirty (``+test=miss``)
      - 0.113 lines a cycle
-     - 0.143 lines a cycle, 7.0 cycles a line
+     - 0.145 lines a cycle, 6.9 cycles a line
      - at least 0.125
    * - Workload mix
      - 0.121
@@ -763,11 +770,16 @@ and misses came in batches of eight whose refills arrived while the fill
 engine stood idle. Sending the beats straight to W took the 153 stalls away
 (0.116), overlapping the victims brought the engine to four cycles a line
 (0.123), and the pause after a fill overlapped the refills of the next misses
-with the fills (0.143). In the same window the write port now carries only the
-508 R beats in 886 cycles, no R beat waits, and all 507 W beats come from the
-staging register. The three changes cost 2,418 cells in synthesis (63,420 to
-65,838) and 191 um2, which moves the starting utilization in the fixed outline
-from 53.0% to 53.5%.
+with the fills (0.143). The three changes cost 2,418 cells in synthesis
+(63,420 to 65,838) and 191 um2. As first built, the pause compared the pins of
+the refused request with every miss line and the fill order compared the sets
+of all miss entries in the cycle of the pick. Both lengthened the admission
+path and the fill pick at placement (worst setup slack -48.5 ps, into
+``ready_q``), so both were moved onto flops, as described in `Refill`_. That
+gave 0.145 (875 cycles for the window) for 22 um2 more, and the starting
+utilization in the fixed outline is now 53.6% (53.0% for the first design). In
+the window the write port carries only the 502 R beats, no R beat waits, and
+all 503 W beats come from the staging register.
 
 Errors
 ======

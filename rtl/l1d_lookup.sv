@@ -1019,19 +1019,34 @@ module l1d_lookup
                     && !(s2_request && s2.addr[12:6] == fill_set) && !(s3_request && s3.addr[12:6] == fill_set);
   assign fill_quiet = !ready_q && !head_valid && !s2_request && !s3_request;
 
-  // a refused request that could not join a line waiting for its fill
-  logic [MISS_ENTRIES-1:0] candidate_line_match;
+  // A refused request that could not join a line waiting for its fill. Its line is registered
+  // before the compare with the miss entries, so req_addr drives only flops here and the admission
+  // path keeps its load.
+  logic                    refused_valid;
+  logic [LINE_W-1:0]       refused_line;
+  logic [MISS_ENTRIES-1:0] refused_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      refused_valid <= 1'b0;
+    else
+      refused_valid <= req_valid && !ready_q;
+  end
+
+  always_ff @(posedge clk) begin
+    refused_line <= req_addr[ADDR_W-1:6];
+  end
 
   always_comb begin
     for (int m = 0; m < MISS_ENTRIES; m++)
-      candidate_line_match[m] = req_addr[ADDR_W-1:6] == miss_line[m];
+      refused_match[m] = refused_line == miss_line[m];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       request_waiting <= 1'b0;
     else
-      request_waiting <= req_valid && !ready_q && (candidate_line_match & miss_joinable) == '0;
+      request_waiting <= refused_valid && (refused_match & miss_joinable) == '0;
   end
 
 endmodule

@@ -477,22 +477,32 @@ module l1d_miss_unit
   logic [1:0]        yield_count;
   logic              yield_start;
 
-  // The next line is picked during the last write of the current one, so fills run back to back.
-  // The oldest complete line goes first, and lines of one set are filled in the order they missed.
-  logic [MISS_ENTRIES-1:0] fill_wanted;
-  logic [MISS_ENTRIES-1:0] unfilled;
+  // Fill order within a set. fill_behind[m][e] is set when entry m is taken while entry e, of the
+  // same set, waits for its fill. The bit is cleared at the edge into the last step of that fill, or
+  // when the fill fails, so entry m can be picked during the last write of e, as the next fill.
+  logic [MISS_ENTRIES-1:0] fill_behind [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] fill_leaving;
+  logic [MISS_ENTRIES-1:0] fill_ahead;
 
   always_comb begin
-    for (int m = 0; m < MISS_ENTRIES; m++)
-      unfilled[m] = valid[m] && refill[m] && !filled[m] && !(fill_last && fill_entry == MISS_W'(m));
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      fill_leaving[e] = ((fill_own && fill_step == 3'd3) || fill_fail) && fill_entry == MISS_W'(e);
+      fill_ahead[e] = valid[e] && refill[e] && !filled[e] && !fill_leaving[e] && !(fill_last && fill_entry == MISS_W'(e))
+                   && line[e][6:0] == s3_line[6:0];
+    end
   end
+
+  // The next line is picked during the last write of the current one, so fills run back to back.
+  // The oldest complete line goes first, and lines of one set are filled in the order they missed
+  // (fill_behind, kept with the entries).
+  logic [MISS_ENTRIES-1:0] fill_wanted;
 
   always_comb begin
     for (int m = 0; m < MISS_ENTRIES; m++)
       fill_wanted[m] = valid[m] && refill[m] && !filled[m] && beats[m] == 3'd4 && !need_evict[m]
                     && (!way_pending[m] || (read_failed[m] && !claim_sent[m] && !(probe_valid && probe_claim && probe_miss == MISS_W'(m))))
                     && !(fill_own && fill_entry == MISS_W'(m))
-                    && (unfilled & same_set[m] & allocated_before[m]) == '0;
+                    && fill_behind[m] == '0;
   end
 
   always_comb begin
@@ -887,6 +897,11 @@ module l1d_miss_unit
         victim_tag[s3_claim_index] <= s3_victim_tag;
         need_evict[s3_claim_index] <= s3_victim_valid;
       end
+
+      for (int m = 0; m < MISS_ENTRIES; m++)
+        fill_behind[m] <= fill_behind[m] & ~fill_leaving;
+      if (s3_allocate)
+        fill_behind[miss_alloc_index] <= fill_ahead;
 
       // allocated_before[m][e]: entry e was taken before entry m
       if (s3_allocate) begin
