@@ -184,4 +184,5 @@ release run's.
 
 The DRC deck ran on 85 of the die's 425 windows. The macros are black
 boxes with typical-only timing, so paths through them are estimates.
-Nothing here was run on the RTL of the miss-path change that followed.
+Nothing here was run on the RTL of the miss-path change that followed
+(merged at ``1a23987``).

@@ -22,7 +22,10 @@ skew. Of the own checks only the clock trunk share fails (118 of 247
 non-leaf nets at 95% on M5 to M7; about 0.3 um of M2 to M4 at each pin's
 via stack). Release 1.0 is the earlier commit `fa750af` with its release
 run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew). Each figure
-below names the commit and the run that gave it.
+below names the commit and the run that gave it. The head of the
+repository also carries a change of the refill and eviction path (see RTL
+freeze), which raises the dirty-miss rate to 0.145 in the sign-off's bench
+and removes its pending row, but has not yet been through a full run.
 
 ![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
@@ -32,7 +35,7 @@ below names the commit and the run that gave it.
 | Hold at SS, TT and FF | >= 0 | +30.3 ps at SS, +18.6 ps at TT, +11.2 ps at FF | `51a1fea`, runs/signoff_reroute |
 | Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `51a1fea`, runs/signoff_reroute, sign-off `bench` |
 | Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `51a1fea`, runs/signoff_reroute, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 (open, pending row) | `51a1fea`, runs/signoff_reroute, sign-off `goals` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 in the full run (open, pending row); 0.145 with the miss-path change, not yet in a full run | `51a1fea`, runs/signoff_reroute, sign-off `goals`; `1a23987`, CI (`signoff run --only lock,design,bench,mutants,coverage`) |
 | Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `51a1fea`, runs/signoff_reroute, sign-off `goals` and `size` |
 | SLVT share of cells | <= 32% | 3.1% of 95,344 cells | `51a1fea`, runs/signoff_reroute, `make do-check-vt-share` |
 | Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 24.3 ps (window 58.8 ps) around their mean of 302.0 ps at SS, 83 pclk port registers within 37.4 ps (window 500 ps), pass; own check: 0 failures | `51a1fea`, runs/signoff_reroute |
@@ -69,8 +72,10 @@ and cause: setup at SS (-8.5 ps, one path), data slew at SS (6 pins up to
 76.0 ps), the dirty-miss rate (0.113 against 0.125), and the clock trunk
 share (118 of 247 nets). The first two are closed after the release by
 the last ECO stage (`f6fb006`, `dd2b9ad`), which the run at `51a1fea`
-took through a full `make signoff` (runs/signoff_reroute). The last two
-stay open, each with a row in `signoff/pending`.
+took through a full `make signoff` (runs/signoff_reroute). The dirty-miss
+rate is met at the head by the change of the refill and eviction path
+(0.145 in the sign-off's bench), which has not yet been through a full
+run. The trunk share stays open, with its row in `signoff/pending`.
 
 The level is flat, so flat timing across a hierarchy does not apply: there is
 one netlist and one set of parasitics, and the sign-off times them whole.
@@ -99,6 +104,24 @@ were the failing setup paths of runs/signoff_turned. Synthesis now gives
 `req_*` steady while `req_valid` is low, and the interconnect the R channel
 while `axi_rvalid` is low, since these flops follow the pins in idle cycles
 (doc/integration.rst).
+
+A third change, after the run at `51a1fea`, reworks the refill and
+eviction path because the bench's dirty-miss rate (0.113) failed its
+goal of 0.125 (`1e63a1b`, `0efe50d`, merged at `1a23987`). Eviction beats
+now go from the staging register straight to W while W has room, so the
+line buffer's write port carries only R beats. The eviction engine checks
+the next victim while it sends the one before, and the fill engine pauses
+for four cycles after a fill when a refused request waits and half the
+miss entries are free. Lines of one set are filled in the order they
+missed. The last point also fixes a fault of the earlier RTL: the bench's
+N6 check in `+test=miss` fails at seeds 2, 8 and 12 of 16 on the RTL of
+release 1.0 and of the run at `51a1fea` (a later miss of a set whose data
+came first was answered ahead of a miss waiting for a way), while the
+sign-off runs seed 1 only, where it passes. With the change every test
+passes at seeds 1 to 16 and the rate is 0.145. Synthesis gives 65,839
+cells (20,449 um2, 53.6% of the fixed core), and at placement setup WNS is
+-3.2 ps against -5.4 ps for the earlier RTL. This RTL has not yet been
+through a full `make signoff`.
 
 ## Tools
 
