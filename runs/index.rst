@@ -196,6 +196,17 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - 0 router markers; deck: no rule beyond stock
      - 24,674 um2 (64%)
+   * - :doc:`signoff_miss_path`
+     - ``0efe50d``, ``fc4408c``
+     - ``make signoff`` of the miss-path change, stopped in the new route
+       of the sizing and buffering ECO: detailed route with 23 markers at
+       the west request pins, ECO repair
+     - +0.3 (ECO repair, extracted and estimated)
+     - 0.0
+     - +10.1 (ECO repair, SS)
+     - 0
+     - 23 router markers after the first detailed route; deck not run
+     - 23,800 um2 (62%) at placement
 
 Records
 -------
@@ -218,3 +229,4 @@ Records
    signoff_eco_route
    signoff_release
    signoff_reroute
+   signoff_miss_path

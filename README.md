@@ -25,7 +25,10 @@ run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew). Each figure
 below names the commit and the run that gave it. The head of the
 repository also carries a change of the refill and eviction path (see RTL
 freeze), which raises the dirty-miss rate to 0.145 in the sign-off's bench
-and removes its pending row, but has not yet been through a full run.
+and removes its pending row, but has not yet been through a full run: the
+one started at `fc4408c` was stopped in its ECO route, after its first
+detailed route had left 23 markers among the west request pins
+(runs/signoff_miss_path).
 
 ![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
