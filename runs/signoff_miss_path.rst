@@ -6,7 +6,7 @@ One ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
 ``51a1fea`` (runs/signoff_reroute). The commit is the flow of ``51a1fea``
 with the refill and eviction change (``1e63a1b``, ``0efe50d``) and the
 pending dirty-miss row removed; it was merged into the main line at
-``1a23987``. The run was stopped at 08:10 in the new route of its sizing and
+``1a23987``. The run was stopped in the new route of its sizing and
 buffering ECO, when the work of the day was handed in, so it has no sign-off. This record keeps what it
 had measured by then.
 
