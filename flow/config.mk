@@ -113,6 +113,9 @@ export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
 export CTS_REPAIR_TNS_PCT = 5
 export CTS_SETUP_ITERATIONS = 200
 export HOLD_MARGIN_PS = 10
+# free sites on either side of each buffer between a port and its first
+# logic cell when the hold and global-route repairs legalize (flow/repair.tcl)
+export PORT_CHAIN_PADDING = 2
 
 # repair on the first global routes' parasitics, before the second global
 # route

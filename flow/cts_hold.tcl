@@ -18,6 +18,9 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_buffer_removal
 
+# the hold buffers of the input ports spread out from the ports (flow/repair.tcl)
+source flow/repair.tcl
+pad_port_chains
 global_connect
 detailed_placement
 optimize_mirroring

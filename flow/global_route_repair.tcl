@@ -49,7 +49,7 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -skip_buffer_remo
   -repair_tns $::env(GRT_REPAIR_TNS_PCT) -max_iterations $::env(GRT_SETUP_ITERATIONS)
 timing_summary "after second setup repair"
 
-legalize_changed $before
+legalize_changed $before 1
 puts "cells added: [expr {[llength [$block getInsts]] - [dict size $before]}]"
 
 # Second global route of the whole block. The incremental router stalled
