@@ -207,6 +207,16 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - 23 router markers after the first detailed route; deck not run
      - 23,800 um2 (62%) at placement
+   * - :doc:`signoff_port_chains`
+     - ``1a23987``, ``446764b``
+     - uninterrupted ``make signoff`` of the miss-path RTL with padded port
+       chains: SIGNOFF FAIL on data transition alone (8 pins, worst 75.8 ps)
+     - +0.3 (sign-off, SS)
+     - 0.0
+     - +11.0 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - 24,973 um2 (65%) in the final database
 
 Records
 -------
@@ -230,3 +240,4 @@ Records
    signoff_release
    signoff_reroute
    signoff_miss_path
+   signoff_port_chains

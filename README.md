@@ -12,50 +12,48 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 The design is **not signed off**. The latest full run is one
 uninterrupted `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
-`51a1fea` with an empty build folder (runs/signoff_reroute, 04:08 to 07:06
-on 15 cores). It gives `SIGNOFF OPEN` with 27 checks passed: every check
-passes but the goal on the sustained miss rate with every victim dirty,
-0.113 against 0.125 lines a cycle, which stands under its pending row.
-Setup (+1.7 ps at SS) and hold pass at every corner, as do data and clock
-slew, routing (0 markers), DRC, LVS, IR drop, power and the port-register
-skew. Of the own checks only the clock trunk share fails (118 of 247
-non-leaf nets at 95% on M5 to M7; about 0.3 um of M2 to M4 at each pin's
-via stack). Release 1.0 is the earlier commit `fa750af` with its release
-run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew). Each figure
-below names the commit and the run that gave it. The head of the
-repository also carries a change of the refill and eviction path (see RTL
-freeze), which raises the dirty-miss rate to 0.145 in the sign-off's bench
-and removes its pending row, but has not yet been through a full run: the
-one started at `fc4408c` was stopped in its ECO route, after its first
-detailed route had left 23 markers among the west request pins
-(runs/signoff_miss_path).
+`446764b` with an empty build folder (runs/signoff_port_chains, 08:57 to
+11:13 on 15 cores), the first full run of the miss-path RTL (see RTL
+freeze). It gives `SIGNOFF FAIL` on one item: data transition, with 8 pins
+over 70 ps at SS (worst 75.8 ps) on four long data nets driven by ECO
+buffers and on one clock branch net to the north macro row; every other
+item passes, among them setup (+0.3 ps at SS), hold, clock slew, routing
+(0 markers), DRC, LVS, IR drop and the goals, now with the dirty-miss rate
+at 0.145. The transition item stands under a pending row with its cause.
+Of the own checks the clock trunk share (116 of 245 non-leaf nets at 95% on
+M5 to M7) and one arc of the fast Liberty view (0.4 ps beyond the check's
+tolerance) fail, each under a pending row. The run before it, at `51a1fea`
+(runs/signoff_reroute), gave `SIGNOFF OPEN` with only the dirty-miss goal
+open on the earlier RTL. Release 1.0 is the earlier commit `fa750af` with
+its release run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew).
+Each figure below names the commit and the run that gave it.
 
 ![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +1.7 ps at SS (`u_core.u_lookup.tag_equal[1]` to `s4_row[46]`), +151.8 ps at TT, +227.5 ps at FF | `51a1fea`, runs/signoff_reroute |
-| Hold at SS, TT and FF | >= 0 | +30.3 ps at SS, +18.6 ps at TT, +11.2 ps at FF | `51a1fea`, runs/signoff_reroute |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `51a1fea`, runs/signoff_reroute, sign-off `bench` |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `51a1fea`, runs/signoff_reroute, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.113 in the full run (open, pending row); 0.145 with the miss-path change, not yet in a full run | `51a1fea`, runs/signoff_reroute, sign-off `goals`; `1a23987`, CI (`signoff run --only lock,design,bench,mutants,coverage`) |
-| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453.3 um2, core 240.570 x 160.380 um, 53.0% at the start | `51a1fea`, runs/signoff_reroute, sign-off `goals` and `size` |
-| SLVT share of cells | <= 32% | 3.1% of 95,344 cells | `51a1fea`, runs/signoff_reroute, `make do-check-vt-share` |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks`: 1,223 clk port registers within 24.3 ps (window 58.8 ps) around their mean of 302.0 ps at SS, 83 pclk port registers within 37.4 ps (window 500 ps), pass; own check: 0 failures | `51a1fea`, runs/signoff_reroute |
-| Max transition, clock | 45 ps | 33.5 ps at TT, 0 of 9,511 clock pins over | `51a1fea`, runs/signoff_reroute |
-| Max transition, data | 70 ps | sign-off: 0 pins over at SS, TT and FF; worst 69.8 ps at SS | `51a1fea`, runs/signoff_reroute |
-| Max fanout | 24 | pass, worst 24 | `51a1fea`, runs/signoff_reroute |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 118 of 247 trunk nets; 94.7% of 6,264 um of trunk wire (open, pending row) | `51a1fea`, runs/signoff_reroute, `make do-check-trunk` |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,505 scan flops in the final netlist | `51a1fea`, runs/signoff_reroute, `make do-scan-shift-sim` |
-| Static IR drop | <= 3% per rail | 1.58% on VSS, 1.04% on VDD (static, supplies at the M9 pins) | `51a1fea`, runs/signoff_reroute, sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `51a1fea`, runs/signoff_reroute |
-| Power | | 63.5 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `51a1fea`, runs/signoff_reroute |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `51a1fea`, runs/signoff_reroute, `make do-xprop-sim` |
-| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs within 2 ps at SS, TT and FF | `51a1fea`, runs/signoff_reroute, `make do-check-liberty` |
-| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 63,412 after synthesis (sign-off `size`), 95,344 in the final netlist | `51a1fea`, runs/signoff_reroute, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `51a1fea`, runs/signoff_reroute, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass, 99.8% and 98.6% | `51a1fea`, runs/signoff_reroute, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass | `51a1fea`, runs/signoff_reroute |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +0.3 ps at SS (`u_core.query_set[8]` to `u_core.u_lookup.line_dirty[107][0]`), +154.8 ps at TT, +212.1 ps at FF | `446764b`, runs/signoff_port_chains |
+| Hold at SS, TT and FF | >= 0 | +27.8 ps at SS, +17.4 ps at TT, +11.0 ps at FF | `446764b`, runs/signoff_port_chains |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `446764b`, runs/signoff_port_chains, sign-off `bench` |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `446764b`, runs/signoff_port_chains, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 (0.113 on the earlier RTL, run at `51a1fea`) | `446764b`, runs/signoff_port_chains, sign-off `goals` |
+| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453 um2, core 240.570 x 160.380 um, 53.6% at the start | `446764b`, runs/signoff_port_chains, sign-off `goals` and `size` |
+| SLVT share of cells | <= 32% | 3.6% of 98,920 cells | `446764b`, runs/signoff_port_chains, `make do-check-vt-share` |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks` pass (port register spread 31.4 ps at SS); own check: 0 failures, clk port registers 288.7 to 330.0 ps at SS | `446764b`, runs/signoff_port_chains |
+| Max transition, clock | 45 ps | 37.8 ps (sign-off); own check: no register clock pin over 45 ps | `446764b`, runs/signoff_port_chains |
+| Max transition, data | 70 ps | **fail**: 8 pins over at SS, 4 at TT and FF; worst 75.8 ps at SS (`wire53042/A`); three of them are macro and group clock buffer inputs on `clknet_5_15_0_clk_regs` (open, pending row) | `446764b`, runs/signoff_port_chains |
+| Max fanout | 24 | pass | `446764b`, runs/signoff_port_chains |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 116 of 245 trunk nets; 94.6% of 6,091 um of trunk wire (open, pending row) | `446764b`, runs/signoff_port_chains, `make do-check-trunk` |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,648 scan flops in the final netlist | `446764b`, runs/signoff_port_chains, `make do-scan-shift-sim` |
+| Static IR drop | <= 3% per rail | 1.50% (static, supplies at the M9 pins) | `446764b`, runs/signoff_port_chains, sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `446764b`, runs/signoff_port_chains |
+| Power | | 63.5 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `446764b`, runs/signoff_port_chains |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `446764b`, runs/signoff_port_chains, `make do-xprop-sim` |
+| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs at SS and TT; 7 of 8 at FF: `axi_arvalid` early clock-to-output 229.1 ps against 231.5 ps, 0.4 ps beyond 2 ps or 1% (open, pending row) | `446764b`, runs/signoff_port_chains, `make do-check-liberty` |
+| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 65,831 after synthesis (sign-off `size`), 98,920 in the final database | `446764b`, runs/signoff_port_chains, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `446764b`, runs/signoff_port_chains, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass | `446764b`, runs/signoff_port_chains, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass (14 of 31,110 compare points rest on 20,000 random cycles) | `446764b`, runs/signoff_port_chains |
 
 ## Release 1.0
 
@@ -123,8 +121,12 @@ came first was answered ahead of a miss waiting for a way), while the
 sign-off runs seed 1 only, where it passes. With the change every test
 passes at seeds 1 to 16 and the rate is 0.145. Synthesis gives 65,839
 cells (20,449 um2, 53.6% of the fixed core), and at placement setup WNS is
--3.2 ps against -5.4 ps for the earlier RTL. This RTL has not yet been
-through a full `make signoff`.
+-3.2 ps against -5.4 ps for the earlier RTL. Its first full run was
+stopped after a detailed route that left 23 markers among the west
+request pins (runs/signoff_miss_path); the hold repairs had packed the
+rows there with the buffers of the input ports. With those buffers padded
+when they are legalized (`446764b`), the run at `446764b` routed to 0
+markers and reached the sign-off (runs/signoff_port_chains).
 
 ## Tools
 
@@ -178,7 +180,8 @@ minutes at `b0a18b6` (runs/signoff_turned), and 2 hours 25 minutes at
 (runs/signoff_eco_route), and 2 hours 15 minutes for the release run at
 `fa750af` (runs/signoff_release), and 2 hours 58 minutes at `51a1fea`
 with the last ECO stage, while another full run shared the machine
-(runs/signoff_reroute); it runs outside CI. `make macro-paths` reports
+(runs/signoff_reroute), and 2 hours 16 minutes at `446764b`
+(runs/signoff_port_chains); it runs outside CI. `make macro-paths` reports
 the setup and hold slack at the macro pins by class and the macro clock
 arrival on the final database. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
 one step on the databases as they stand. The views are listed in
@@ -186,7 +189,8 @@ doc/integration.rst. `make do-views VIEW_INPUT=build/flow/results/3_place.odb
 VIEWS_DIR=build/flow/views_place` writes them from the placement instead, to
 try the scripts without a routed database, and `make check-liberty-underated`
 shows that the Liberty check refuses a model without the derates.
-`scripts/route_detours.py`
+`scripts/paths_excerpt.py` writes the worst setup, hold and transition
+paths of a sign-off run for runs/. `scripts/route_detours.py`
 (under `openroad -python`) measures how far the global routes of a
 database run beyond their nets' half perimeters, and where. The sign-off's
 own checks are not repeated or wrapped by the project.
