@@ -199,7 +199,13 @@ leaves 71.2, 65.2, 62.2 and 61.9 ps on the present wires, above its aim of
 placed and routed in the ECO stage, or a wire-length limit in the repairs
 before the route. The clock net is the branch from ``clkbuf_5_15_0`` to the
 macro clock buffers of the north row, the same net that failed in earlier
-runs; the ECO leaves tree cells alone, so its driver was not touched. Not
+runs; the ECO leaves tree cells alone, so its driver was not touched. On
+the tree's database (``4_1_cts.odb``) its driver sits at 101.9, 75.5 um
+and its five loads at x 107.7 to 114.1 um, y 103.8 to 144.3 um. The
+repeater step of ``flow/cts.tcl`` measures a branch by the spread of its
+loads alone (6.4 + 40.5 = 46.9 um, under ``CTS_MAX_WIRE_UM`` = 60), not
+from the driver (81 um), so it put no repeater on this net; counting the
+driver in that length is the fix to try. Not
 tried in this session: the fix needs a change to the ECO stage and a new
 full run. The item stands in ``signoff/pending`` with these figures.
 
