@@ -202,10 +202,12 @@ macro clock buffers of the north row, the same net that failed in earlier
 runs; the ECO leaves tree cells alone, so its driver was not touched. On
 the tree's database (``4_1_cts.odb``) its driver sits at 101.9, 75.5 um
 and its five loads at x 107.7 to 114.1 um, y 103.8 to 144.3 um. The
-repeater step of ``flow/cts.tcl`` measures a branch by the spread of its
-loads alone (6.4 + 40.5 = 46.9 um, under ``CTS_MAX_WIRE_UM`` = 60), not
-from the driver (81 um), so it put no repeater on this net; counting the
-driver in that length is the fix to try. Not
+repeater step of ``flow/cts.tcl`` serves ``pclk`` branches only, since in
+the balanced ``clk`` tree a repeater would delay its subtree by a stage, so
+this branch, 81 um from the driver to its far loads, has none, and its
+driver is a BUFx12f in LVT that the ECO leaves alone as a tree cell. Its
+fix belongs to the tree: the branch buffer placed nearer its loads, or a
+stronger driver with the tree balanced around it. Not
 tried in this session: the fix needs a change to the ECO stage and a new
 full run. The item stands in ``signoff/pending`` with these figures.
 
