@@ -203,7 +203,7 @@ endef
 define eco_final_stage
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_5_eco_final ECO_SLEW_SWAPS=1 STAGE_INPUT=$(RESULTS)/5_4_eco_repair.odb $(STAGE) eco_final \
 	  --inputs flow/eco.tcl flow/eco_apply.py flow/eco_reroute.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) \
-	  $(RESULTS)/5_4_eco_repair.odb --settings $(ECO_SETTINGS) --outputs $(RESULTS)/5_5_eco_final.odb -- \
+	  $(RESULTS)/5_4_eco_repair.odb --settings $(ECO_SETTINGS) MACRO_HALO --outputs $(RESULTS)/5_5_eco_final.odb -- \
 	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py && \
 	    STAGE_INPUT=$(RESULTS)/5_5_eco_final.odb $(OPENROAD) flow/eco_reroute.tcl'
 endef

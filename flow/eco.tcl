@@ -96,7 +96,7 @@ if {$::env(ECO_SLEW_SWAPS)} {
   dict for {name -} $drivers {
     set inst [$block findInst $name]
     if {[is_clock_cell $inst]} {
-      puts "ECO: $name drives a slow clock net and is left as it is"
+      puts "ECO: $name drives a slow clock net and keeps its master (its place is planned below)"
       continue
     }
     set twin [slvt_twin [[$inst getMaster] getName]]
@@ -193,13 +193,135 @@ proc worst_load_slew {net} {
   return $worst
 }
 
+# Where no stronger cell meets the aim, the wire itself is too long for one
+# driver. The run at 446764b left four such nets of 69 to 87 um (ECO wire
+# buffers, three of them on scan-enable branches across data way 2) and a
+# clock branch of 88.8 um whose driver the tree had left at the south end
+# of the gap between ways 1 and 2, below all of its loads. A data net gets
+# a buffer of its driver's master; a clock net's driver moves instead,
+# since a new stage would delay its subtree against the rest of the tree.
+# Either goes to the legal point (in the core, off every macro and its
+# halo) that makes the longer of the two nets it joins the shortest, each
+# net measured by the half perimeter of its pins. Both are written out and
+# routed by flow/eco_reroute.tcl.
+proc pin_point {object} {
+  if {[string match *dbBTerm* $object]} {
+    lassign [$object getFirstPinLocation] ok x y
+  } else {
+    lassign [$object getAvgXY] ok x y
+  }
+  if {!$ok} {
+    error "ECO: no pin location for [$object getName]"
+  }
+  return [list $x $y]
+}
+
+# pins of a net other than those of inst, and whether they drive it
+proc net_points {net {skip_inst ""}} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {$skip_inst ne "" && [[$iterm getInst] getName] eq $skip_inst} continue
+    lappend points [pin_point $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [pin_point $bterm]
+  }
+  return $points
+}
+
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc balanced_point {upper lower} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set core [$block getCoreArea]
+  set points [concat $upper $lower]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [expr {max([tcl::mathfunc::min {*}$xs], [$core xMin])}]
+  set x1 [expr {min([tcl::mathfunc::max {*}$xs], [$core xMax] - 2000)}]
+  set y0 [expr {max([tcl::mathfunc::min {*}$ys], [$core yMin])}]
+  set y1 [expr {min([tcl::mathfunc::max {*}$ys], [$core yMax] - 1000)}]
+  set step [ord::microns_to_dbu 0.5]
+  set best ""
+  for {set x $x0} {$x <= $x1} {incr x $step} {
+    for {set y $y0} {$y <= $y1} {incr y $step} {
+      set blocked 0
+      foreach box $keepouts {
+        lassign $box bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} continue
+      set cost [expr {max([half_perimeter [concat $upper [list [list $x $y]]]], \
+                          [half_perimeter [concat $lower [list [list $x $y]]]])}]
+      if {$best eq "" || $cost < [lindex $best 2]} {
+        set best [list $x $y $cost]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no legal point between the pins of a slow net"
+  }
+  return $best
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "ECO: [$inst getName] drives no net"
+}
+
+proc input_iterm {inst} {
+  set inputs [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+  }]
+  if {[llength $inputs] != 1} {
+    error "ECO: clock cell [$inst getName] has [llength $inputs] connected inputs"
+  }
+  return [lindex $inputs 0]
+}
+
 if {$::env(ECO_SLEW_SWAPS)} {
   set slew_limit [expr {70.0 * (100 - $::env(ECO_SLEW_MARGIN_PCT)) / 100}]
   set resizes [open $::env(RESULTS_DIR)/${eco_name}_resizes.txt w]
+  set buffers [open $::env(RESULTS_DIR)/${eco_name}_buffers.txt w]
+  set moves [open $::env(RESULTS_DIR)/${eco_name}_moves.txt w]
   dict for {name net} [slow_drivers $::env(RESULTS_DIR)/${eco_name}_slew_left.txt] {
     set inst [$block findInst $name]
     set master [$inst getMaster]
-    if {[is_clock_cell $inst]} continue
+    set below [[output_iterm $inst] getNet]
+    set lower [net_points $below $name]
+    if {[is_clock_cell $inst]} {
+      set above [[input_iterm $inst] getNet]
+      set upper [net_points $above $name]
+      lassign [balanced_point $upper $lower] x y cost
+      lassign [pin_point [output_iterm $inst]] px py
+      set before_cost [expr {max([half_perimeter [concat $upper [list [list $px $py]]]], \
+                                 [half_perimeter [concat $lower [list [list $px $py]]]])}]
+      puts [format "ECO: clock cell %s moves from %.1f %.1f to %.1f %.1f; longer of its nets %.1f um, was %.1f um" \
+        $name [ord::dbu_to_microns $px] [ord::dbu_to_microns $py] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [ord::dbu_to_microns $cost] [ord::dbu_to_microns $before_cost]]
+      puts $moves [list $name [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      continue
+    }
     set chosen ""
     foreach candidate [stronger_masters $master] {
       $inst swapMaster $candidate
@@ -212,10 +334,17 @@ if {$::env(ECO_SLEW_SWAPS)} {
     }
     $inst swapMaster $master
     if {$chosen eq ""} {
-      puts "ECO: $name ([$master getName]) has no stronger cell that meets $slew_limit ps"
+      set upper [list [pin_point [output_iterm $inst]]]
+      lassign [balanced_point $upper $lower] x y cost
+      puts [format "ECO: %s (%s) has no stronger cell that meets %.1f ps; its net %s (%.1f um across) gets a %s at %.1f %.1f, %.1f um to the farther side" \
+        $name [$master getName] $slew_limit [$below getName] [ord::dbu_to_microns [half_perimeter [concat $upper $lower]]] \
+        [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $cost]]
+      puts $buffers [list $name [$below getName] [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       continue
     }
-    puts $resizes "$name [$master getName] [$chosen getName]"
+    puts $resizes [list $name [$master getName] [$chosen getName]]
   }
   close $resizes
+  close $buffers
+  close $moves
 }

@@ -165,8 +165,11 @@ the changed nets over the old wires did not converge. A last swap stage
 the new routes for setup, and swaps the drivers of nets whose loads see
 over 70 ps. A driver that is SLVT already is resized instead, to the
 smallest stronger cell of its family that keeps its loads under 56 ps on
-its present wire, and only the nets of the resized cells are routed again
-(`flow/eco_reroute.tcl`). `make picture-final` draws the
+its present wire. Where no stronger cell meets that, a data net gets a
+buffer of its driver's master, and a clock net's driver moves; either goes
+to the legal point off the macros that makes the longer of the two nets it
+joins the shortest. Only the nets of the resized, new and moved cells are
+routed again (`flow/eco_reroute.tcl`). `make picture-final` draws the
 layout picture from the final database. `make signoff` rebuilds
 everything, then runs the sign-off command and, beside it, the project's
 own checks (`make own-checks`: clock trunk share, SLVT share,
