@@ -104,6 +104,17 @@ if {[info exists ::env(VIEW_RAW_MODEL)]} {
   file copy -force $model $::env(VIEW_RAW_MODEL)
 }
 
+# write_timing_model leaves the timer with other parasitics: timed after
+# it, axi_arvalid's early clock-to-output at FF came 2.4 ps below the block's
+# own timing at 4 fF (229.1 against 231.5 ps, the view of the run at
+# 446764b), and neither the constraints read again nor new delays moved it.
+# With the parasitics read again it is 231.5 ps.
+if {$routed} {
+  read_spef $views/l1d_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+
 # Derated arcs
 #
 # write_timing_model times the block without the derates. Each setup and
