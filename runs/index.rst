@@ -218,6 +218,18 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - 24,973 um2 (65%) in the final database
 
+   * - :doc:`signoff_long_nets`
+     - ``1a23987``, ``2735401``
+     - uninterrupted ``make signoff`` with long nets buffered in the last
+       ECO stage: SIGNOFF PASS (28 checks); own check of the trunk share
+       fails (114 of 245)
+     - +0.4 (sign-off, SS)
+     - 0.0
+     - +10.9 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - 24,839 um2 (64%) of cells and macros, without taps and fill
+
 Records
 -------
 
@@ -241,3 +253,4 @@ Records
    signoff_reroute
    signoff_miss_path
    signoff_port_chains
+   signoff_long_nets

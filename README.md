@@ -10,50 +10,46 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The design is **not signed off**. The latest full run is one
-uninterrupted `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
-`446764b` with an empty build folder (runs/signoff_port_chains, 08:57 to
-11:13 on 15 cores), the first full run of the miss-path RTL (see RTL
-freeze). It gives `SIGNOFF FAIL` on one item: data transition, with 8 pins
-over 70 ps at SS (worst 75.8 ps) on four long data nets driven by ECO
-buffers and on one clock branch net to the north macro row; every other
-item passes, among them setup (+0.3 ps at SS), hold, clock slew, routing
-(0 markers), DRC, LVS, IR drop and the goals, now with the dirty-miss rate
-at 0.145. The transition item stands under a pending row with its cause.
-Of the own checks the clock trunk share (116 of 245 non-leaf nets at 95% on
-M5 to M7) and one arc of the fast Liberty view (0.4 ps beyond the check's
-tolerance) fail, each under a pending row. The run before it, at `51a1fea`
-(runs/signoff_reroute), gave `SIGNOFF OPEN` with only the dirty-miss goal
-open on the earlier RTL. Release 1.0 is the earlier commit `fa750af` with
-its release run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew).
-Each figure below names the commit and the run that gave it.
+The block gives `SIGNOFF PASS` in one uninterrupted
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of `2735401` with an
+empty build folder (runs/signoff_long_nets, 17:30 to 20:50 on 15 cores):
+28 checks pass, among them setup (+0.4 ps at SS), hold, data and clock
+transition, routing (0 markers), DRC, LVS, IR drop and the goals. The
+design is still **not signed off** as a whole, because one of the
+specification's targets that the command does not measure fails: the
+clock trunk share, by the own check `make do-check-trunk` (114 of 245
+non-leaf clock nets at 95% on M5 to M7). Its cause and two trials are in
+runs/trunk_share, and it stands under a pending row. Every other own check
+passes. Release 1.0 is the earlier commit `fa750af` with its release run
+(runs/signoff_release, `SIGNOFF FAIL` on setup and slew). Each figure below
+names the commit and the run that gave it.
 
 ![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +0.3 ps at SS (`u_core.query_set[8]` to `u_core.u_lookup.line_dirty[107][0]`), +154.8 ps at TT, +212.1 ps at FF | `446764b`, runs/signoff_port_chains |
-| Hold at SS, TT and FF | >= 0 | +27.8 ps at SS, +17.4 ps at TT, +11.0 ps at FF | `446764b`, runs/signoff_port_chains |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `446764b`, runs/signoff_port_chains, sign-off `bench` |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `446764b`, runs/signoff_port_chains, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 (0.113 on the earlier RTL, run at `51a1fea`) | `446764b`, runs/signoff_port_chains, sign-off `goals` |
-| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453 um2, core 240.570 x 160.380 um, 53.6% at the start | `446764b`, runs/signoff_port_chains, sign-off `goals` and `size` |
-| SLVT share of cells | <= 32% | 3.6% of 98,920 cells | `446764b`, runs/signoff_port_chains, `make do-check-vt-share` |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks` pass (port register spread 31.4 ps at SS); own check: 0 failures, clk port registers 288.7 to 330.0 ps at SS | `446764b`, runs/signoff_port_chains |
-| Max transition, clock | 45 ps | 37.8 ps (sign-off); own check: no register clock pin over 45 ps | `446764b`, runs/signoff_port_chains |
-| Max transition, data | 70 ps | **fail**: 8 pins over at SS, 4 at TT and FF; worst 75.8 ps at SS (`wire53042/A`); three of them are macro and group clock buffer inputs on `clknet_5_15_0_clk_regs` (open, pending row) | `446764b`, runs/signoff_port_chains |
-| Max fanout | 24 | pass | `446764b`, runs/signoff_port_chains |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | 116 of 245 trunk nets; 94.6% of 6,091 um of trunk wire (open, pending row) | `446764b`, runs/signoff_port_chains, `make do-check-trunk` |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,648 scan flops in the final netlist | `446764b`, runs/signoff_port_chains, `make do-scan-shift-sim` |
-| Static IR drop | <= 3% per rail | 1.50% (static, supplies at the M9 pins) | `446764b`, runs/signoff_port_chains, sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `446764b`, runs/signoff_port_chains |
-| Power | | 63.5 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `446764b`, runs/signoff_port_chains |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `446764b`, runs/signoff_port_chains, `make do-xprop-sim` |
-| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs at SS and TT; 7 of 8 at FF: `axi_arvalid` early clock-to-output 229.1 ps against 231.5 ps, 0.4 ps beyond 2 ps or 1% (open, pending row) | `446764b`, runs/signoff_port_chains, `make do-check-liberty` |
-| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 65,831 after synthesis (sign-off `size`), 98,920 in the final database | `446764b`, runs/signoff_port_chains, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20 (five survivors, each answered in runs/bench_first) | `446764b`, runs/signoff_port_chains, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass | `446764b`, runs/signoff_port_chains, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass (14 of 31,110 compare points rest on 20,000 random cycles) | `446764b`, runs/signoff_port_chains |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +0.4 ps at SS (`u_core.query_set[8]` to `u_core.u_lookup.line_dirty[107][0]`), +153.6 ps at TT, +212.6 ps at FF | `2735401`, runs/signoff_long_nets |
+| Hold at SS, TT and FF | >= 0 | +27.5 ps at SS, +16.6 ps at TT, +10.9 ps at FF | `2735401`, runs/signoff_long_nets |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `2735401`, runs/signoff_long_nets, sign-off `bench` |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `2735401`, runs/signoff_long_nets, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | `2735401`, runs/signoff_long_nets, sign-off `goals` |
+| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453 um2, core 240.570 x 160.380 um, 53.6% at the start | `2735401`, runs/signoff_long_nets, sign-off `goals` and `size` |
+| SLVT share of cells | <= 32% | 3.6% of 98,924 cells | `2735401`, runs/signoff_long_nets, `make do-check-vt-share` |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks` pass (port register spread 26.0 ps of 58.8 ps at SS); own check: 0 failures, clk port registers 288.7 to 329.8 ps at SS | `2735401`, runs/signoff_long_nets |
+| Max transition, clock | 45 ps | 37.1 ps at TT (sign-off); own check: no register clock pin over 45 ps | `2735401`, runs/signoff_long_nets |
+| Max transition, data | 70 ps | 0 pins over at SS, TT and FF; worst 69.7 ps at SS (`_080507_/C2`) | `2735401`, runs/signoff_long_nets |
+| Max fanout | 24 | pass | `2735401`, runs/signoff_long_nets |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | **fail**: 114 of 245 trunk nets; 94.4% of 6,091 um of trunk wire (open, pending row; runs/trunk_share) | `2735401`, runs/signoff_long_nets, `make do-check-trunk` |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,648 scan flops in the final netlist | `2735401`, runs/signoff_long_nets, `make do-scan-shift-sim` |
+| Static IR drop | <= 3% per rail | 1.50% on VSS, 0.98% on VDD (static, supplies at the M9 pins) | `2735401`, runs/signoff_long_nets, sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `2735401`, runs/signoff_long_nets |
+| Power | | 63.5 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `2735401`, runs/signoff_long_nets |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `2735401`, runs/signoff_long_nets, `make do-xprop-sim` |
+| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs at SS, TT and FF, each within 0.05 ps | `2735401`, runs/signoff_long_nets, `make do-check-liberty` |
+| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 65,831 after synthesis (sign-off `size`), 98,924 in the final database | `2735401`, runs/signoff_long_nets, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20; five survivors, one of them (the pause after a fill) in logic that no test sees yet (runs/signoff_long_nets) | `2735401`, runs/signoff_long_nets, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass | `2735401`, runs/signoff_long_nets, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass (14 of 31,110 compare points rest on 20,000 random cycles) | `2735401`, runs/signoff_long_nets |
 
 ## Release 1.0
 
@@ -184,7 +180,8 @@ minutes at `b0a18b6` (runs/signoff_turned), and 2 hours 25 minutes at
 `fa750af` (runs/signoff_release), and 2 hours 58 minutes at `51a1fea`
 with the last ECO stage, while another full run shared the machine
 (runs/signoff_reroute), and 2 hours 16 minutes at `446764b`
-(runs/signoff_port_chains); it runs outside CI. `make macro-paths` reports
+(runs/signoff_port_chains), and 3 hours 20 minutes at `2735401` while
+trials shared the machine (runs/signoff_long_nets); it runs outside CI. `make macro-paths` reports
 the setup and hold slack at the macro pins by class and the macro clock
 arrival on the final database. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
 one step on the databases as they stand. The views are listed in
