@@ -230,6 +230,17 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - 24,839 um2 (64%) of cells and macros, without taps and fill
 
+   * - :doc:`trunk_share`
+     - ``1a23987``, ``2735401``
+     - trials on the databases of the run above: trunk nets routed again
+       with and without their spacing rule; a tree with groups of eight
+     - +12.9 (groups of eight, second global route)
+     - 0.0
+     - +12.3 (same)
+     - 0
+     - 0 router markers after each trial route
+     - not measured
+
 Records
 -------
 
@@ -254,3 +265,4 @@ Records
    signoff_miss_path
    signoff_port_chains
    signoff_long_nets
+   trunk_share

@@ -1,0 +1,142 @@
+Clock trunk share: where the lower-metal wire comes from
+=======================================================
+
+The specification keeps at least 95% of the wire of every clock net above
+the leaf level on M5 to M7. ``make do-check-trunk`` measures each such net
+on the routed database. Every full run so far has failed it, the last
+four by 129 to 131 nets, although the global router gives these nets only M5 to M7
+outside the cells' own GCells. This record reads the wire of the run at
+``2735401`` (runs/signoff_long_nets) and judges two changes by trials on
+its databases. Neither change has been through a full run.
+
+What the wire is
+----------------
+
+On the detailed routes of that run (``5_2_route.odb``) the check gives::
+
+   clock nets 760: 245 trunk, 515 leaf
+   trunk wire 6092.2 um, 94.6% on M5 M6 M7
+   lowest share 0.0% on delaynet_0_clk (1.5 um)
+   trunk check: 112 passed, 133 failed (at least 95% each)
+
+The 245 trunk nets have 1,001 pins and 329 um of wire below M5 (M2 49.4,
+M3 125.5, M4 154.2 um), 0.33 um a pin (``runs/trials/trunk_wire.py``).
+Three kinds of net fail:
+
+* Nets between cells that stand side by side. The net from the register
+  root buffer to the builder's root (``clk_regs``, 0.4 um), the outputs of
+  the AXI and line-buffer clock gates (``u_core.axi_clk``, ``net59635``,
+  ``net59636``, 1.1 to 1.5 um), the first delay buffer's output
+  (``delaynet_0_clk``) and the ``pclk`` port net (2.8 um) are shorter than
+  the via stacks from M1 to M5 at their two pins. No route can put 95% of
+  them on M5.
+* The group nets under each branch (159 of the 245). Each joins up to four
+  leaf buffers, and in the register arrays the leaf buffers stand 3 to 5 um
+  apart. The spanning tree of a group net's pins is 4.0 um a pin at the
+  median (3.2 and 4.8 um at the quartiles), where 0.3 um of lower metal a
+  pin needs 6 um a pin. On that estimate (``runs/trials/trunk_predict.py``
+  on the tree's database) 153 of the 245 trunk nets fail, 138 of them
+  group nets. On the routes 133 fail.
+* Short connections that the detailed router makes below M5 between two
+  pins of one net. On ``clknet_group_103`` it runs 2.5 um of M4 from the
+  group buffer to ``clkbuf_leaf_203_clk_regs`` at y 66.684 um, outside the
+  net's M4 guides, which cover only the GCells of its pins. The router
+  follows guides at a cost, not strictly, and detailed_route has no layer
+  range for single nets.
+
+Trial: the double-spacing rule
+------------------------------
+
+The global route stage gives trunk nets a rule of twice the minimum
+spacing on M5 to M7. Near a pin the router then needs a wider free slot on
+M5 and stays on M4 more often. ``runs/trials/trunk_reroute.tcl`` removes
+the wires of the 245 trunk nets on ``5_2_route.odb`` and routes them again
+with every other wire in place, once with the rule and once without it
+(4 threads, about 20 minutes each, 0 markers after three iterations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk routes
+     - Nets at 95% or more
+     - Wire below M5
+     - Share of all trunk wire
+   * - detailed route of the run
+     - 112 of 245
+     - 329.1 um (0.33 um a pin)
+     - 94.6%
+   * - routed again, with the rule
+     - 113 of 245
+     - 300.8 um (0.30 um a pin)
+     - 95.1%
+   * - routed again, without the rule
+     - 127 of 245
+     - 259.6 um (0.26 um a pin)
+     - 95.7%
+
+Without the rule, 14 more nets pass and a pin costs 0.26 um instead of
+0.30 um. The rule's own purpose, less coupling onto the clock, is not
+measured here; the sign-off's clock slew and skew passed with it.
+
+Trial: larger leaf groups
+-------------------------
+
+A group net with more leaf buffers spans more wire for each pin, because
+its buffers lie farther apart. With ``CTS_LEAF_GROUP`` at 8 instead of 4,
+the tree stage on the run's placement makes 82 group nets instead of 159
+(170 trunk nets instead of 245), with 5.5 um of spanning tree a pin at the
+median (4.8 and 6.5 um at the quartiles). The trial took that tree through
+the flow's own stages to the detailed route (``make do-cts do-route
+CTS_LEAF_GROUP=8 ECO=0``, 6 routing threads, 0 markers after 8
+iterations), and then routed its trunk nets again without the spacing rule
+as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree and trunk routes
+     - Trunk nets
+     - Predicted under 95%
+     - Routed: at 95% or more
+     - Wire below M5
+   * - groups of 4 (the run), with the rule
+     - 245
+     - 153 at 0.30 um a pin
+     - 112
+     - 329.1 um (0.33 um a pin)
+   * - groups of 8, with the rule
+     - 170
+     - 76 at 0.30 um a pin
+     - 90 (80 under)
+     - 283.8 um (0.33 um a pin)
+   * - groups of 8, routed again without the rule
+     - 170
+     - 56 at 0.26 um a pin
+     - 107 (63 under), 96.2% of all trunk wire
+     - 223.3 um (0.26 um a pin)
+
+The larger groups cost the tree. On the first global routes the register
+tree's mean insertion delay at SS rose from 322.5 to 334.1 ps and the gated
+registers' from 318.7 to 340.3 ps, so the two trees, balanced within 4 ps
+in the run, lie 6 ps apart. The macro clock pins, hung one level above the
+leaves, spread from 307.7 to 348.7 ps to 222.5 to 364.2 ps, because with
+eight leaves to a group the level above a leaf is a group net of another
+span. Setup on the second global routes was +12.9 ps and hold +12.3 ps with 28 slew
+misses (the run: +10.9 ps, +11.6 ps and 29). The macro clock buffers would
+need to move with the change before it could go into a full run.
+
+Cause and what is left
+----------------------
+
+A net of n pins holds 95% on M5 to M7 only if it has about 5 to 6 um of
+wire for each pin, since each pin's via stack and its approach cost 0.26
+to 0.33 um below M5. The trunk nets near the leaves join buffers that are
+closer than that, and the nets from a clock gate or a root buffer to the
+cell beside it have no room for an upper-layer wire at all. Larger groups
+and the removal of the spacing rule both help and together leave 63 of 170
+trunk nets under 95%. Meeting the rule for every net needs
+a tree with no trunk net between neighbouring cells: leaf buffers at least
+about 6 um apart, which takes about three times the 20 flops of a leaf
+today (their clock pins reach 37.1 ps at TT in the sign-off, against a
+limit of 45 ps), and clock gates and root buffers placed with room between
+them and the cells they drive. This stays open under the pending row.
