@@ -740,8 +740,9 @@ lines, or 0.148 lines a cycle at best.
 
 The bench run ``+test=miss`` measures the rate with dirty victims between the
 first and the last refill of its window (128 lines, the fabric answering in 1
-to 3 cycles with every ready high), and the workload run prints the rate of
-its own mix, in which a quarter of the victims are dirty.
+to 3 cycles with every ready high) and fails below 0.125, and the workload
+run prints the rate of its own mix, in which a quarter of the victims are
+dirty.
 
 .. list-table::
    :header-rows: 1

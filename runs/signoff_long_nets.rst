@@ -165,5 +165,11 @@ What is left
   reasons for the survivors of earlier draws, on the RTL before the
   miss-path change; these five were not traced against them here.
   Survivor 90 (``yield_count == '0`` stuck at 1, the pause of the fill
-  engine after a fill) lies in logic that the miss-path change added, and
-  no test sees it yet.
+  engine after a fill) lay in logic that the miss-path change added, and
+  no test saw it: ``+test=miss`` printed the dirty-miss rate for the
+  sign-off's goal but did not judge it. After this run the bench fails
+  that test below the specification's 0.125 lines a cycle. It passes on
+  the RTL at seeds 1 to 16 (0.140 to 0.146) and fails on the mutant (0.102),
+  and the sign-off's mutants item on the changed bench (``--only
+  mutants``, not part of this run) catches 28 of 30 and 18 of 20 with
+  survivors 0, 3, 100 and 105.

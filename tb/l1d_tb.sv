@@ -1924,8 +1924,10 @@ module l1d_tb;
       for (int t = 0; t < 4; t++)
         load(line_addr(150 + t, s), 5);
     close_window(unused, miss_rate);
-    // R14: one line per eight cycles at least, judged by the sign-off goal on this figure
+    // R14: one line per eight cycles at least
     $display("FIGURE dirty_miss_lines_per_cycle %.3f", miss_rate);
+    if (miss_rate < 0.125)
+      error($sformatf("dirty miss rate %.3f lines a cycle, below 0.125", miss_rate));
     check_counters();
 
     replacement_order();

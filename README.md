@@ -47,7 +47,7 @@ names the commit and the run that gave it.
 | Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `2735401`, runs/signoff_long_nets, `make do-xprop-sim` |
 | Liberty views | arcs equal to the block's own timing | 8 of 8 arcs at SS, TT and FF, each within 0.05 ps | `2735401`, runs/signoff_long_nets, `make do-check-liberty` |
 | Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 65,831 after synthesis (sign-off `size`), 98,924 in the final database | `2735401`, runs/signoff_long_nets, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20; five survivors, one of them (the pause after a fill) in logic that no test sees yet (runs/signoff_long_nets) | `2735401`, runs/signoff_long_nets, sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 28 of 30 and 17 of 20; at the head, with the dirty-miss rate judged in `+test=miss`, 28 of 30 and 18 of 20 (`signoff run --only mutants`, runs/signoff_long_nets) | `2735401`, runs/signoff_long_nets, sign-off `mutants` |
 | RTL coverage | 90% lines and branches | pass | `2735401`, runs/signoff_long_nets, sign-off `coverage` |
 | Netlist against RTL | equal | sign-off `rtl` and `equiv` pass (14 of 31,110 compare points rest on 20,000 random cycles) | `2735401`, runs/signoff_long_nets |
 
