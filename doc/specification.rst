@@ -1165,6 +1165,13 @@ non-leaf clock net stays on M5 to M7. The nets that drive the macro clock
 pins are routed on the trunk layers down to the via stack at the pin as well,
 so they meet the rule whether or not they count as leaves.
 
+The trunk nets are routed first and alone, with M2 to M4 blocked except within
+0.15 um of their pins, so that between the via stacks at their pins they run
+on M5 to M7; the other nets are then routed round them. A tree cell that is
+the only load of a net stands about 5 um (at least 4 um) from that net's
+driver, so that the net has wire on the trunk layers between its two via
+stacks.
+
 The placed and routed runs report the measured share of every non-leaf net,
 and it is handed over with the layout.
 

@@ -100,6 +100,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_LEAF_GROUP = 4
 export CTS_MAX_WIRE_UM = 60
+# least distance from a tree cell to the driver of a net that it alone loads
+# (flow/cts.tcl), so that the net has wire on M5 to M7 between its via stacks
+export CTS_MIN_TRUNK_UM = 5
 # Macro clock pins hang this many levels above the flops' leaf buffers: the
 # macro buffer is a sibling of the leaf's parent (a group buffer), so a
 # near macro's pin is driven one buffer ahead of the flops (R8). A far
@@ -147,6 +150,11 @@ export ROUTING_ADJUSTMENT = 0.25
 # seven and lost a tenth an iteration; from the tenth on, an iteration
 # takes about three minutes, so twenty bounds the stage to under two hours.
 export ROUTE_ITERATIONS = 20
+# the clock trunk's own first pass (flow/detail_route.tcl): M2 to M4 are
+# blocked but within this distance of a trunk pin
+export TRUNK_ROUTE_ITERATIONS = 5
+export TRUNK_PIN_WINDOW_UM = 0.15
+export TRUNK_BLOCKED_LAYERS = M2 M3 M4
 
 # fill and GDS
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

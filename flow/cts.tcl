@@ -762,8 +762,122 @@ puts "clock nets: $clock_nets"
 find_clock_cells
 puts "tree buffers added later and moved off macros: [move_out_of_macros]"
 
+# A trunk net between two cells that stand side by side can't keep 95% of
+# its wire on M5 to M7: the via stacks at its two pins are as long as the
+# wire between them. On the run at 2735401 six such nets held 0 to 83%:
+# the register tree's two root buffers (0.4 um apart), the AXI and line
+# buffer clock gates beside the buffers they drive (1.1 to 1.5 um), the
+# builder's two delay buffers (1.5 um) and the pclk port beside its first
+# root buffer (2.8 um). A tree cell that is the only load of its input net,
+# and stands nearer than 80% of CTS_MIN_TRUNK_UM to the driver of that net,
+# moves from the driver towards the centre of its own loads until it is
+# CTS_MIN_TRUNK_UM away; the 20% leave room for legalisation. A cell whose
+# loads are nearer than that stays. This runs after the last move off the
+# macros, which put the two line-buffer macro buffers beside their clock
+# gates, and once more after legalisation.
+proc spread_from_drivers {} {
+  set min_trunk [ord::microns_to_dbu $::env(CTS_MIN_TRUNK_UM)]
+  find_clock_cells
+  set spread 0
+  foreach name [lsort [dict keys $::clock_cells]] {
+    set inst [$::block findInst $name]
+    set input [$inst findITerm A]
+    set above [$input getNet]
+    set below [output_net $inst]
+    if {$above eq "NULL" || $below eq "NULL"} continue
+    set sole 1
+    foreach iterm [$above getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $input} {
+        set sole 0
+      }
+    }
+    if {!$sole} continue
+    set driver [$above getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] - dx dy
+    } elseif {[llength [$above getBTerms]] == 1} {
+      set box [[lindex [$above getBTerms] 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      continue
+    }
+    lassign [$input getAvgXY] - ax ay
+    if {abs($ax - $dx) + abs($ay - $dy) >= 0.8 * $min_trunk} continue
+    set sx 0
+    set sy 0
+    set loads 0
+    foreach load [$below getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] - lx ly
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+        incr loads
+      }
+    }
+    if {!$loads} continue
+    set cx [expr {$sx / $loads}]
+    set cy [expr {$sy / $loads}]
+    set reach [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$reach <= $min_trunk} {
+      puts "[$inst getName]: its loads stand within [ord::dbu_to_microns $min_trunk] um of [$above getName]'s driver; not moved"
+      continue
+    }
+    # The point that far on the way to the loads, or else the one of eight
+    # points that far round the driver that lies nearest the loads, inside
+    # the core by a micron (a port's first buffer on the top row was taken
+    # 35 um away by the legaliser) and off the macros and their halos.
+    set share [expr {double($min_trunk) / $reach}]
+    set half [expr {$min_trunk / 2}]
+    set candidates [list [list [expr {round($dx + ($cx - $dx) * $share)}] [expr {round($dy + ($cy - $dy) * $share)}]]]
+    foreach {ox oy} [list $min_trunk 0 -$min_trunk 0 0 $min_trunk 0 -$min_trunk $half $half $half -$half -$half $half -$half -$half] {
+      lappend candidates [list [expr {$dx + $ox}] [expr {$dy + $oy}]]
+    }
+    set inset [ord::microns_to_dbu 1.0]
+    set core [$::block getCoreArea]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate px py
+      if {$px < [$core xMin] + $inset || $px > [$core xMax] - $inset || $py < [$core yMin] + $inset || $py > [$core yMax] - $inset} continue
+      set blocked 0
+      foreach box $::halo_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1} {
+          set blocked 1
+        }
+      }
+      if {$blocked} continue
+      set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "[$inst getName]: no free point [ord::dbu_to_microns $min_trunk] um from [$above getName]'s driver; not moved"
+      continue
+    }
+    lassign $best nx ny
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $nx - $ax}] [expr {$y + $ny - $ay}]
+    puts [format "%s: moved %.1f um from the driver of %s towards its %d loads" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($nx - $ax) + abs($ny - $ay)}]] [$above getName] $loads]
+    incr spread
+  }
+  return $spread
+}
+puts "tree cells moved away from their drivers: [spread_from_drivers]"
+
+
 global_connect
 detailed_placement
+# Legalisation took the AXI gate's first buffer from a macro's edge to the
+# gate's side (trial on the placement of the run at 2735401), so the pass
+# runs once more on the legal places.
+if {[set spread [spread_from_drivers]]} {
+  puts "tree cells moved away from their drivers after legalisation: $spread"
+  detailed_placement
+}
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/4_1_cts.odb

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database with sizing and buffering, after the
 # threshold-voltage swaps: slew, setup and hold repair on the extracted
-# wires, then a new detailed route from the updated guides
+# wires; flow/eco_repair_route.tcl then routes every net again from the
+# updated guides
 source flow/load.tcl
 source flow/extract.tcl
 set block [ord::get_db_block]
@@ -92,18 +93,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route \
-  -output_drc $reports/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -verbose 1
-check_antennas -report_file $reports/5_4_eco_antennas.txt
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO"
-}
-write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
-
-l1d_extract
-unset ::l1d_scan_free
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-timing_summary "after the ECO route, extracted" $summary_file
+# The route runs in a session of its own (flow/eco_repair_route.tcl): after
+# the extractor had run in a session, the router took existing wires for
+# violations (flow/eco_reroute.tcl), and the trunk pass leaves wires for
+# the route after it.
+write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb

@@ -11,7 +11,7 @@ source flow/extract.tcl
 source flow/repair.tcl
 set block [ord::get_db_block]
 # A moved clock cell's nets are routed again, the trunk on its layers as in
-# flow/global_route.tcl (its rule is kept in the database).
+# flow/global_route.tcl.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set eco_name $::env(ECO_NAME)
