@@ -168,9 +168,10 @@ endef
 
 define route_stages
 	$(grt_stages)
-	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_1_grt.odb $(STAGE) detail_route \
+	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_1_grt.odb TRUNK_OUTPUT=$(RESULTS)/5_2_route_trunk.odb $(STAGE) detail_route \
 	  --inputs flow/detail_route.tcl flow/trunk_route.tcl $(LOAD) $(SDC) $(RESULTS)/5_1_grt.odb --settings $(ROUTE_SETTINGS) \
-	  --outputs $(RESULTS)/5_2_route.odb -- $(OPENROAD) flow/detail_route.tcl
+	  --outputs $(RESULTS)/5_2_route.odb -- \
+	  bash -c '$(OPENROAD) flow/trunk_route.tcl && STAGE_INPUT=$(RESULTS)/5_2_route_trunk.odb $(OPENROAD) flow/detail_route.tcl'
 	$(if $(filter 1,$(ECO)),$(eco_stage))
 endef
 
@@ -191,7 +192,9 @@ define eco_repair_stage
 	@THREADS=$(ROUTE_THREADS) STAGE_INPUT=$(RESULTS)/5_3_eco.odb $(STAGE) eco_repair \
 	  --inputs flow/eco_repair.tcl flow/eco_repair_route.tcl flow/trunk_route.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) \
 	    $(RESULTS)/5_3_eco.odb --settings $(ECO_SETTINGS) ECO_MAX_NETS --outputs $(RESULTS)/5_4_eco_repair.odb -- \
-	  bash -c '$(OPENROAD) flow/eco_repair.tcl && STAGE_INPUT=$(RESULTS)/5_4_eco_unrouted.odb $(OPENROAD) flow/eco_repair_route.tcl'
+	  bash -c '$(OPENROAD) flow/eco_repair.tcl && \
+	    STAGE_INPUT=$(RESULTS)/5_4_eco_unrouted.odb TRUNK_OUTPUT=$(RESULTS)/5_4_eco_trunk.odb $(OPENROAD) flow/trunk_route.tcl && \
+	    STAGE_INPUT=$(RESULTS)/5_4_eco_trunk.odb $(OPENROAD) flow/eco_repair_route.tcl'
 	$(eco_final_stage)
 endef
 

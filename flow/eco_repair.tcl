@@ -93,8 +93,9 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-# The route runs in a session of its own (flow/eco_repair_route.tcl): after
-# the extractor had run in a session, the router took existing wires for
-# violations (flow/eco_reroute.tcl), and the trunk pass leaves wires for
-# the route after it.
+# The route runs in sessions of their own, the trunk first
+# (flow/trunk_route.tcl, flow/eco_repair_route.tcl): after the extractor
+# had run in a session, the router took existing wires for violations
+# (flow/eco_reroute.tcl), and the trunk pass leaves wires for the route
+# after it.
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb

@@ -1,22 +1,15 @@
 # Route of the sizing and buffering ECO (flow/eco_repair.tcl), every net
-# from its guides, the clock trunk first as in flow/detail_route.tcl
-#
-# The database is read fresh: after the extractor had run in the same
-# session, the router took existing wires for violations
-# (flow/eco_reroute.tcl), and the trunk pass leaves wires for the second.
+# from its guides round the clock trunk routed by flow/trunk_route.tcl
 source flow/load.tcl
 source flow/extract.tcl
 source flow/repair.tcl
 set reports $::env(REPORTS_DIR)
 set summary_file $reports/5_4_eco_repair.txt
 
-source flow/trunk_route.tcl
-route_trunk_first 5_4_eco
 detailed_route \
   -output_drc $reports/5_4_eco_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
-restore_guides 5_4_eco
 check_antennas -report_file $reports/5_4_eco_antennas.txt
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"

@@ -6,8 +6,9 @@ the leaf level on M5 to M7. ``make do-check-trunk`` measures each such net
 on the routed database. Every full run so far has failed it, the last
 four by 129 to 131 nets, although the global router gives these nets only M5 to M7
 outside the cells' own GCells. This record reads the wire of the run at
-``2735401`` (runs/signoff_long_nets) and judges two changes by trials on
-its databases. Neither change has been through a full run.
+``2735401`` (runs/signoff_long_nets) and judges changes by trials on its
+databases. The last section gives the change that went into the flow at
+``ddd89c1``.
 
 What the wire is
 ----------------
@@ -140,3 +141,65 @@ about 6 um apart, which takes about three times the 20 flops of a leaf
 today (their clock pins reach 37.1 ps at TT in the sign-off, against a
 limit of 45 ps), and clock gates and root buffers placed with room between
 them and the cells they drive. This stays open under the pending row.
+
+Trial: the trunk routed alone
+-----------------------------
+
+The stretches below M5 are not forced by the signals. With the trunk nets
+routed alone on the run's global routes (``runs/trials/trunk_alone.tcl``,
+every other net without guides, 3 threads), the router still joins pins up
+to about 5 um apart on M2 to M4. On ``clknet_group_135`` it ran 1.15 um of
+M2 between two pins whose GCells have M2 guides only at the pins. A hop
+over M5 and M6 costs it four more vias each way.
+
+The later trials block M2 to M4 for this pass everywhere but in
+a window round each trunk pin (the pin's box grown by the margin), so that
+only the via stacks stay below M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk nets routed alone
+     - At 95% or more
+     - Wire below M5
+     - Route time
+   * - spacing rule, no blockages
+     - 125 of 245
+     - 280.4 um (0.28 um a pin)
+     - 9 min
+   * - spacing rule, windows of 0.4 um
+     - 152 of 245
+     - 208.4 um (0.21 um a pin)
+     - 14 min
+   * - spacing rule, windows of 0.15 um
+     - 216 of 245
+     - 94.1 um (0.09 um a pin)
+     - 20 min
+   * - no spacing rule, windows of 0.15 um
+     - 224 of 245
+     - 85.1 um (0.09 um a pin)
+     - 10 min
+
+Within a 0.4 um window the router still took up to 0.57 um of M4 at a pin.
+With 0.15 um it builds the stacks, and what is left below M5 sits where two
+pins' windows touch (a group buffer legalised beside one of its leaf
+buffers, 0.54 um of M2 on ``clknet_group_88``) or along the 0.64 um wide
+output pin of a group buffer. Four of the 21 nets left are nets between
+neighbouring cells.
+
+``runs/trials/trunk_alone_rest.tcl`` then routed every other net round the
+trunk wires of the first trial, from the saved global routes.
+
+The change in the flow
+----------------------
+
+From ``ddd89c1`` the detailed route stage routes the trunk nets first and
+alone with M2 to M4 blocked outside 0.15 um of their pins
+(``flow/trunk_route.tcl``) and then every other net round them; the ECO
+repair, whose route takes every net again, does the same in a session of
+its own. The trunk nets have no spacing rule. The clock tree stage moves a
+tree cell that alone loads a net to about 5 um from the net's driver, so
+the six nets between neighbouring cells get upper-layer wire. On the run's
+placement it moved the register tree's root buffer, the AXI gate's first
+buffer, the two line-buffer macro buffers, ``pclk``'s first root buffer and
+the builder's second delay buffer.
