@@ -1014,7 +1014,10 @@ every order that the table allows must be accepted by a testbench.
        the line is found clean or its write-back's B response has arrived,
        so it returns the latest data.
    * - WAY_DISABLE bit cleared
-     - The empty way is used again by later misses.
+     - The empty way is used again by later misses. A miss that was accepted
+       before the write and still waits for a way claims only a way of its
+       own request's mask, which the bench run ``+test=way_disable`` checks
+       with the waiting miss in each miss entry.
    * - Requests during a reset of either domain
      - See `Resets`_.
    * - R error

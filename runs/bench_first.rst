@@ -85,3 +85,54 @@ was written after the reset, and the tag-read qualifier of the parity check
 only lets a value refresh in cycles when nothing uses it. The third, an
 errored replay's tag read, is the one described above. Two survivors of the
 first draw remain in the default draw.
+
+Survivors after the miss-path change
+------------------------------------
+
+The run at ``2735401`` left five survivors. Survivor 90 is answered by the
+dirty-miss rate that ``+test=miss`` now judges (``66787b4``). The other four
+were traced on the mutated netlist of the sign-off's draw. The bench was built
+against it, and every output port was hashed at every ``clk`` and ``pclk``
+edge over the 11 tests at seeds 1 to 3.
+
+=========  ===============================================  ==========================
+mutant     change                                           outcome
+=========  ===============================================  ==========================
+0          the way mask of a miss entry is written in       caught by
+           every cycle, not only at allocation              ``+test=way_disable``
+3          a store buffer entry in its last drained cycle   no port changes
+           stays a forwarding candidate
+100        an errored replay reads the tags                 no port changes
+105        the parity result is registered every cycle      no port changes
+=========  ===============================================  ==========================
+
+Mutant 0 matters only when all eight miss entries are busy, because the
+index then falls back to entry 0. If entry 0 holds a miss that waits for a
+way, its mask is overwritten with that of the newest request, and the miss
+can claim a way that was enabled after it was accepted. The line in its
+only allowed way is then never evicted and never written back. The new task
+``enable_under_way_pending_miss`` puts the waiting miss in each of the
+eight entries in turn (its ``axi_arid`` shows that the case was reached) and
+checks that the dirty line is written back exactly once. It passes on the RTL
+at seeds 1 to 16 and fails on the mutant at all 16.
+
+Mutants 3, 100 and 105 gave the same port hashes as the RTL in all 33 runs,
+and we hold them equivalent for these reasons:
+
+* Mutant 3. A lookup in S3 one cycle after the entry is freed read the data
+  macro in the cycle after the drain, and nothing can write that row in
+  between, since the lookup held the macros that cycle and the earliest fill
+  write into the way comes two cycles later. The entry's image therefore
+  equals the macro row. The condition occurs about 200 times in the bench.
+* Mutant 100. The extra tag read refreshes only the tag, compare and parity
+  registers, which the errored replay's S3 ignores, and every later pass
+  reads its own tags first. A read inside a fill gap lands after the fill's
+  tag write. The bench has about 86 errored replays, none in a fill gap, so
+  that case rests on the timing argument alone.
+* Mutant 105. Every reader of the parity result is qualified by a valid,
+  error-free pass, and every such pass reads the tags in S1. A probe on the
+  RTL counted no such pass without a tag read in its S2 cycle.
+
+``signoff run --only mutants`` on the changed bench catches 29 of 30 and, in
+control logic, 18 of 20 with one more proved equivalent. Survivors 3, 100
+and 105 stay on the list.

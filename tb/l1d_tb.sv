@@ -581,6 +581,7 @@ module l1d_tb;
   int reads_in_flight [logic [33:0]];
   int writes_in_flight [logic [33:0]];
   int writes_of_line [logic [33:0]];
+  logic [3:0] read_id_of_line [logic [33:0]];
   bit read_id_busy [16];
   bit write_id_busy [16];
   longint reads_issued = 0;
@@ -683,6 +684,7 @@ module l1d_tb;
       burst.error_code = rnd() % 2 == 0 ? 2'd2 : 2'd3;
       read_bursts.push_back(burst);
       read_id_busy[axi_arid] = 1'b1;
+      read_id_of_line[line] = axi_arid;
       reads_in_flight[line] = reads_in_flight.exists(line) ? reads_in_flight[line] + 1 : 1;
       reads_issued++;
       progress_cycle = cycle;
@@ -2323,6 +2325,74 @@ module l1d_tb;
     wait_walk_done();
   endtask
 
+  // A miss that waits for a way keeps the way mask of its own request. With only way 0 enabled, a
+  // dirty line A holds way 0 of its set while its refill is held back, and a miss to line B of the
+  // same set waits for a way in miss entry m. Every way is then enabled again, and slow misses to
+  // other sets take the remaining miss entries. B may still claim only way 0, so it evicts A once
+  // A's load has replayed, and A is written back. Round m puts B in miss entry m.
+  task automatic enable_under_way_pending_miss();
+    logic [39:0] a, b, c, line;
+    int set, blockers, fillers;
+    core_reset();
+    settle(8);
+    fabric_fast();
+    apb_write(REG_WAY_DISABLE, 32'hE);
+    wait_walk_done();
+
+    for (int m = 0; m < 8; m++) begin
+      set = 32 + m;
+      a = line_addr(next_tag, set);
+      b = line_addr(next_tag + 1, set);
+      c = line_addr(next_tag, 48 + m);
+      next_tag += 2;
+      line_latency[a[39:6]] = 500;
+
+      // Slow misses, and A in round 7, take the entries below m. A fast miss takes entry m and retires
+      // before B, which then gets that entry.
+      blockers = m == 7 ? 6 : m;
+      fillers = m == 7 ? 0 : 6 - m;
+      if (m == 7)
+        load(a, 5);
+      for (int k = 0; k < blockers; k++) begin
+        line = line_addr(next_tag, 64 + 6 * m + k);
+        next_tag++;
+        line_latency[line[39:6]] = 300;
+        load(line, 5);
+      end
+      load(c, 5);
+      if (m < 7)
+        load(a, 5);
+      while (!line_answered.exists(c[39:6]))
+        @(posedge clk);
+      settle(10);
+      store(a + 40'd8, 3);
+      load(b + 40'd16, 3);
+      wait_idle_requests();
+
+      apb_write(REG_WAY_DISABLE, 32'h0);
+      for (int k = 0; k < fillers; k++) begin
+        line = line_addr(next_tag, 64 + 6 * m + blockers + k);
+        next_tag++;
+        line_latency[line[39:6]] = 200;
+        load(line, 5);
+      end
+      wait_quiet(5);
+
+      if (!read_id_of_line.exists(b[39:6]) || read_id_of_line[b[39:6]] != 4'(m))
+        error($sformatf("way-pending miss round %0d: line %010h not refilled through miss entry %0d, case not reached",
+                        m, b, m));
+      if (!writes_of_line.exists(a[39:6]) || writes_of_line[a[39:6]] != 1)
+        error($sformatf("way-pending miss in entry %0d: dirty line %010h in its only way written back %0d times, expected 1",
+                        m, a, writes_of_line.exists(a[39:6]) ? writes_of_line[a[39:6]] : 0));
+
+      apb_write(REG_WAY_DISABLE, 32'hE);
+      wait_walk_done();
+    end
+    apb_write(REG_WAY_DISABLE, 32'h0);
+    wait_walk_done();
+    check_counters();
+  endtask
+
   // N10: way 2 is disabled again while the walk still runs for way 3. Way 2 holds a dirty line in every
   // set and W is slowed, so the walk is seen at the port through its write-backs. Way 2 is enabled
   // again once the walk has passed set 8, a miss to set 5 is taken into way 2, and way 2 is disabled
@@ -2481,6 +2551,7 @@ module l1d_tb;
     check_counters();
 
     disable_under_way_pending_miss();
+    enable_under_way_pending_miss();
     walk_with_one_free_entry();
     redisable_during_walk();
   endtask
