@@ -187,13 +187,35 @@ buffers, 0.54 um of M2 on ``clknet_group_88``) or along the 0.64 um wide
 output pin of a group buffer. Four of the 21 nets left are nets between
 neighbouring cells.
 
-``runs/trials/trunk_alone_rest.tcl`` then routed every other net round the
-trunk wires of the first trial, from the saved global routes.
+The other nets were then routed round the trunk wires from the saved global
+routes, 20 iterations at most on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route of the other nets
+     - Markers left
+     - Trunk nets at 95% or more
+   * - same session order, trunk nets without guides, on the first trial
+       (``runs/trials/trunk_alone_rest.tcl``)
+     - 3 after 20 iterations
+     - not counted
+   * - fresh session, trunk nets with their guides, on the last trial
+       (``runs/trials/trunk_alone_fresh.tcl``)
+     - 0 after 7 iterations, 27 min
+     - 223 of 245, 88.6 um below M5
+
+Without guides the router kept the trunk wires but could not move them: two
+of the three markers were spacing markers inside ``clknet_3_3_0_clk_regs``
+left from the unfinished trunk pass, and the third a short on M2 between the
+line-buffer gate's net ``net59635`` and a signal net. With the guides it
+cleared every marker, and 223 trunk nets stayed at 95% or more (224 after
+the trunk pass).
 
 The change in the flow
 ----------------------
 
-From ``ddd89c1`` the detailed route stage routes the trunk nets first and
+From ``ddd89c1`` and ``11efc16`` the detailed route stage routes the trunk nets first and
 alone with M2 to M4 blocked outside 0.15 um of their pins
 (``flow/trunk_route.tcl``) and then every other net round them; the ECO
 repair, whose route takes every net again, does the same in a session of
@@ -202,4 +224,5 @@ tree cell that alone loads a net to about 5 um from the net's driver, so
 the six nets between neighbouring cells get upper-layer wire. On the run's
 placement it moved the register tree's root buffer, the AXI gate's first
 buffer, the two line-buffer macro buffers, ``pclk``'s first root buffer and
-the builder's second delay buffer.
+the builder's second delay buffer. The route of the other nets reads the
+trunk pass's database in a session of its own, with every net's guides.
