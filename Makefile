@@ -210,10 +210,24 @@ define eco_final_stage
 	  $(RESULTS)/5_4_eco_repair.odb --settings $(ECO_SETTINGS) MACRO_HALO --outputs $(RESULTS)/5_5_eco_final.odb -- \
 	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py && \
 	    STAGE_INPUT=$(RESULTS)/5_5_eco_final.odb $(OPENROAD) flow/eco_reroute.tcl'
+	$(eco_swap_stage)
+endef
+
+# Threshold-voltage swaps once more, for the setup that the route of the
+# last stage's nets gives back, to ECO_SWAP_MARGIN_PS. On the run at
+# 11efc16 the swaps of the last stage brought setup at SS from -11.3 to
+# +0.2 ps, the route of its ten nets then left it at -0.0 ps, and the
+# sign-off timed -0.2 fs. A swap needs no routing.
+define eco_swap_stage
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_6_eco_swaps ECO_SLEW_SWAPS=0 SETUP_MARGIN_PS=$(ECO_SWAP_MARGIN_PS) \
+	  STAGE_INPUT=$(RESULTS)/5_5_eco_final.odb $(STAGE) eco_swaps \
+	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_5_eco_final.odb \
+	  --settings $(ECO_SETTINGS) ECO_SWAP_MARGIN_PS --outputs $(RESULTS)/5_6_eco_swaps.odb -- \
+	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.
-ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),5_5_eco_final.odb,5_3_eco.odb),5_2_route.odb)
+ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),5_6_eco_swaps.odb,5_3_eco.odb),5_2_route.odb)
 
 # fill, the final database, DEF, netlist and constraints, then the GDS
 define final_stages

@@ -137,6 +137,9 @@ ECO ?= 1
 # (net67755 of the run at f0e4934: 48.2 um apart, 60.6 um routed), so the ECO
 # repairs slew with the margin of the global-route repair.
 export ECO_SLEW_MARGIN_PCT = 20
+# setup margin of the last threshold-voltage swaps, for the difference
+# between the flow's extraction and the sign-off's (Makefile, eco_swaps)
+export ECO_SWAP_MARGIN_PS = 2
 export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_ITERATIONS = 150
 # more changed nets than this are not routed again in the ECO
