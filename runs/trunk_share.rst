@@ -226,3 +226,36 @@ placement it moved the register tree's root buffer, the AXI gate's first
 buffer, the two line-buffer macro buffers, ``pclk``'s first root buffer and
 the builder's second delay buffer. The route of the other nets reads the
 trunk pass's database in a session of its own, with every net's guides.
+
+Trial: group buffers with a narrower output pin
+-----------------------------------------------
+
+After the trunk pass most of the wire left below M5 lies along the output
+pin of a group buffer. The BUFx12f output pin is 0.64 um wide on M1, its
+window then spans about 0.94 um, and the router runs up to 0.5 um of M4 or
+M2 along it (``clknet_group_150``: 0.50 um of M4 at the pin of
+``clkbuf_group_150``). A group buffer drives four leaf buffers over about
+15 um of wire, which a smaller buffer can do. ``runs/trials/trunk_group_buffer.sh``
+builds the tree of the flow with another cell for the group buffers, on
+the placement of the run at ``11efc16`` (runs/signoff_trunk_first), and
+runs the first global route and the trunk pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group buffer (output pin width)
+     - Trunk nets at 95% or more after the trunk pass
+   * - BUFx12f (0.64 um), the run at ``11efc16``
+     - 225 of 245
+   * - BUFx8 (0.43 um)
+     - 232 of 245
+   * - BUFx6f (0.32 um)
+     - 234 of 245
+
+With BUFx6f the 11 nets left hold 86.9 to 94.7%. Nine are group nets with
+2.0 to 4.1 um of spanning tree a pin (``clknet_group_3`` among them, whose
+buffer stands beside one of its leaf buffers), and two are driven by a
+BUFx16f with a 0.86 um output pin (``clknet_0_clk`` and the builder's
+delay buffer net ``delaynet_0_clk``). The clock slew and insertion delay
+of the smaller group buffers have not been timed, and the change is not in
+the flow.
