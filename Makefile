@@ -217,7 +217,7 @@ endef
 # last stage's nets gives back, to ECO_SWAP_MARGIN_PS. On the run at
 # 11efc16 the swaps of the last stage brought setup at SS from -11.3 to
 # +0.2 ps, the route of its ten nets then left it at -0.0 ps, and the
-# sign-off timed -0.2 fs. A swap needs no routing.
+# sign-off timed -0.24 ps. A swap needs no routing.
 define eco_swap_stage
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_6_eco_swaps ECO_SLEW_SWAPS=0 SETUP_MARGIN_PS=$(ECO_SWAP_MARGIN_PS) \
 	  STAGE_INPUT=$(RESULTS)/5_5_eco_final.odb $(STAGE) eco_swaps \
