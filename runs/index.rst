@@ -233,13 +233,28 @@ tree the clocks are ideal and the parasitics are placement estimates.
    * - :doc:`trunk_share`
      - ``1a23987``, ``2735401``
      - trials on the databases of the run above: trunk nets routed again
-       with and without their spacing rule; a tree with groups of eight
+       with and without their spacing rule; a tree with groups of eight;
+       the trunk routed alone, with M2 to M4 blocked outside its pins
+       (224 of 245); later, smaller group buffers (up to 234 of 245)
      - +12.9 (groups of eight, second global route)
      - 0.0
      - +12.3 (same)
      - 0
      - 0 router markers after each trial route
      - not measured
+
+   * - :doc:`signoff_trunk_first`
+     - ``1a23987``, ``11efc16`` then ``eec7564``
+     - ``make signoff`` with the trunk routed first: SIGNOFF FAIL on setup
+       at SS (-0.24 ps); taken on from the last ECO with one more swap
+       stage: SIGNOFF PASS (28 checks); own check of the trunk share fails
+       (224 of 245)
+     - +3.9 (sign-off, SS)
+     - 0.0
+     - +8.3 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - 24,852 um2 (65%) of cells and macros, without taps and fill
 
 Records
 -------
@@ -266,3 +281,4 @@ Records
    signoff_port_chains
    signoff_long_nets
    trunk_share
+   signoff_trunk_first

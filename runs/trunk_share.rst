@@ -238,7 +238,8 @@ M2 along it (``clknet_group_150``: 0.50 um of M4 at the pin of
 15 um of wire, which a smaller buffer can do. ``runs/trials/trunk_group_buffer.sh``
 builds the tree of the flow with another cell for the group buffers, on
 the placement of the run at ``11efc16`` (runs/signoff_trunk_first), and
-runs the first global route and the trunk pass:
+runs the first global route on the tree stage's database (without the
+repair stages after it) and the trunk pass:
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +260,7 @@ BUFx16f with a 0.86 um output pin (``clknet_0_clk`` and the builder's
 delay buffer net ``delaynet_0_clk``). The clock slew and insertion delay
 of the smaller group buffers have not been timed, and the change is not in
 the flow.
+
+In the run at ``11efc16`` (runs/signoff_trunk_first) the own check on the
+final database passes 224 of 245 trunk nets, with 98.5% of all trunk wire
+on M5 to M7 (114 of 245 and 94.4% in the run at ``2735401``).
