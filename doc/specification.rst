@@ -1168,9 +1168,13 @@ so they meet the rule whether or not they count as leaves.
 The trunk nets are routed first and alone, with M2 to M4 blocked except within
 0.15 um of their pins, so that between the via stacks at their pins they run
 on M5 to M7; the other nets are then routed round them. A tree cell that is
-the only load of a net stands about 5 um (at least 4 um) from that net's
-driver, so that the net has wire on the trunk layers between its two via
-stacks.
+the only load of a net stands about 10 um (at least 8 um) from that net's
+driver, or at the centre of its own loads where they are nearer, so that
+the net has wire on the trunk layers between its two via stacks: each via
+stack leaves up to about 0.2 um of wire below M5, and a 4.4 um net between
+two delay buffers held 91% on M5 to M7. The buffers that drive the leaf
+buffers of a branch net in groups of four are BUFx6f, whose 0.32 um output
+pin gives the router less room below M5 than the 0.64 um pin of a BUFx12f.
 
 The placed and routed runs report the measured share of every non-leaf net,
 and it is handed over with the layout.

@@ -86,6 +86,12 @@ export SLVT_LIMIT_PCT = 32
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+# The group level's buffer (flow/cts.tcl) drives four leaf buffers over a
+# few microns. With BUFx12f, whose output pin is 0.64 um long, 19 of the 21
+# group nets that missed 95% of their wire on M5 to M7 in the run at 11efc16
+# ran along that pin on M2 to M4; with BUFx6f, on that run's placement
+# after the trunk pass, 234 of 245 trunk nets held 95% (runs/trunk_share).
+export CTS_GROUP_BUFFER = BUFx6f_ASAP7_75t_L
 # the builder's root of the register tree, and the delay that balances it
 # against the gated trees
 export CTS_REGISTER_ROOT = clkbuf_regs_0_clk
@@ -101,8 +107,10 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_LEAF_GROUP = 4
 export CTS_MAX_WIRE_UM = 60
 # least distance from a tree cell to the driver of a net that it alone loads
-# (flow/cts.tcl), so that the net has wire on M5 to M7 between its via stacks
-export CTS_MIN_TRUNK_UM = 5
+# (flow/cts.tcl), so that the net has wire on M5 to M7 between its via
+# stacks. Each stack leaves up to about 0.2 um below M5: at 5 um the
+# builder's delay-buffer net held 91.4% of 4.4 um (runs/trunk_share).
+export CTS_MIN_TRUNK_UM = 10
 # Macro clock pins hang this many levels above the flops' leaf buffers: the
 # macro buffer is a sibling of the leaf's parent (a group buffer), so a
 # near macro's pin is driven one buffer ahead of the flops (R8). A far

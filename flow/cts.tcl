@@ -239,6 +239,7 @@ proc split_by_place {iterms size} {
     [split_by_place [lrange $sorted $half end] $size]]
 }
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set group_master [[ord::get_db] findMaster $::env(CTS_GROUP_BUFFER)]
 set branch_nets {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $leaf_master || ![dict exists $::clock_cells [$inst getName]]} continue
@@ -286,7 +287,7 @@ dict for {name leaf_inputs} $branch_nets {
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
     }
-    set buffer [odb::dbInst_create $block $leaf_master clkbuf_group_$group_index]
+    set buffer [odb::dbInst_create $block $group_master clkbuf_group_$group_index]
     set net [odb::dbNet_create $block clknet_group_$group_index]
     $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
     $buffer setPlacementStatus PLACED
@@ -771,8 +772,9 @@ puts "tree buffers added later and moved off macros: [move_out_of_macros]"
 # root buffer (2.8 um). A tree cell that is the only load of its input net,
 # and stands nearer than 80% of CTS_MIN_TRUNK_UM to the driver of that net,
 # moves from the driver towards the centre of its own loads until it is
-# CTS_MIN_TRUNK_UM away; the 20% leave room for legalisation. A cell whose
-# loads are nearer than that stays. This runs after the last move off the
+# CTS_MIN_TRUNK_UM away, or to that centre if it is nearer; the 20% leave
+# room for legalisation. A cell whose loads are no farther from the driver
+# than the cell itself stays. This runs after the last move off the
 # macros, which put the two line-buffer macro buffers beside their clock
 # gates, and once more after legalisation.
 proc spread_from_drivers {} {
@@ -819,15 +821,15 @@ proc spread_from_drivers {} {
     set cx [expr {$sx / $loads}]
     set cy [expr {$sy / $loads}]
     set reach [expr {abs($cx - $dx) + abs($cy - $dy)}]
-    if {$reach <= $min_trunk} {
-      puts "[$inst getName]: its loads stand within [ord::dbu_to_microns $min_trunk] um of [$above getName]'s driver; not moved"
+    if {$reach <= abs($ax - $dx) + abs($ay - $dy)} {
+      puts "[$inst getName]: its loads stand no farther from [$above getName]'s driver than it does; not moved"
       continue
     }
     # The point that far on the way to the loads, or else the one of eight
     # points that far round the driver that lies nearest the loads, inside
     # the core by a micron (a port's first buffer on the top row was taken
     # 35 um away by the legaliser) and off the macros and their halos.
-    set share [expr {double($min_trunk) / $reach}]
+    set share [expr {min(1.0, double($min_trunk) / $reach)}]
     set half [expr {$min_trunk / 2}]
     set candidates [list [list [expr {round($dx + ($cx - $dx) * $share)}] [expr {round($dy + ($cy - $dy) * $share)}]]]
     foreach {ox oy} [list $min_trunk 0 -$min_trunk 0 0 $min_trunk 0 -$min_trunk $half $half $half -$half -$half $half -$half -$half] {

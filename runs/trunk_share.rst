@@ -264,3 +264,85 @@ the flow.
 In the run at ``11efc16`` (runs/signoff_trunk_first) the own check on the
 final database passes 224 of 245 trunk nets, with 98.5% of all trunk wire
 on M5 to M7 (114 of 245 and 94.4% in the run at ``2735401``).
+
+Trial: narrower pin windows
+---------------------------
+
+Inside the 0.15 um window the router still jogs on M4 along a pin to reach
+the M5 track that the rest of the net uses (``clknet_group_100`` with
+BUFx6f: 0.47 um of M4 at its buffer's output pin). The trunk pass was run
+with narrower windows (``TRUNK_PIN_WINDOW_UM``, 4 threads) on the global
+routes of the BUFx6f trial above and, for 0.05 um, on those of the run at
+``11efc16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Markers after each iteration of the trunk pass
+   * - 0.15 um (the flow)
+     - 66, 3, 1, 0
+   * - 0.10 um
+     - 324, 189, 171, 149, 145, 144 (stopped at the flow's iteration limit)
+   * - 0.05 um
+     - 5,394, 2,827, 2,573 (stopped by hand; 5,889, 2,916, 2,835 with
+       BUFx12f)
+
+At 0.05 um with BUFx6f, the 2,573 markers of the third iteration are mostly M4 spacing (1,447), end-of-line keep-out (495),
+end-of-line spacing (318) and shorts (286) against the blockage edges: the
+window leaves no room for the M4 enclosures of the via stack. Neither
+narrower window converges, so the flow keeps 0.15 um.
+
+Trial: BUFx6f group buffers and cells 10 um from their drivers
+--------------------------------------------------------------
+
+From the same placement (the run at ``11efc16``), the clock tree stage
+with BUFx6f group buffers (``CTS_GROUP_BUFFER``) and with a tree cell that
+alone loads a net moved about 10 um from that net's driver, or to the
+centre of its own loads where they are nearer (``CTS_MIN_TRUNK_UM`` 10,
+was 5), then the setup and hold repair after the tree, both global route
+stages and the trunk pass of the flow, at 4 threads (6 for the trunk
+pass). Against the same stages of the run at ``3fafd59`` (runs/signoff_head):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``3fafd59``
+     - trial
+   * - setup WNS, second global routes, SS
+     - +3.9 ps
+     - +11.1 ps
+   * - hold worst, second global routes
+     - +6.9 ps
+     - +11.1 ps
+   * - slew misses, second global routes
+     - 40
+     - 34
+   * - register tree / gated registers, mean at SS (second global routes)
+     - 330.1 / 321.1 ps
+     - 326.3 / 328.3 ps
+   * - the same at FF
+     - 204.3 / 200.7 ps
+     - 199.5 / 201.9 ps
+   * - macro clock pins, mean at SS
+     - 347.9 ps
+     - 340.8 ps
+   * - hold buffers, tree stage and global route stage
+     - 4,146 and 2,624
+     - 5,048 and 2,223
+   * - worst clock-pin slew, first global routes
+     - 81.2 ps (``clkbuf_macro_6/A``)
+     - 71.8 ps (``clkbuf_macro_6/A``)
+   * - trunk pass markers
+     - 74, 3, 1, 0
+     - 80, 2, 1, 0
+   * - trunk nets at 95% after the trunk pass
+     - 225 of 245
+     - 230 of 245
+
+The slew figure is the largest slew on any input pin of a clock net with
+the first global routes' parasitics, before the repair stage that fixes
+it. In the trial every net left under 95% is a group net (87.1 to 94.9%,
+4.4 to 12.6 um); ``delaynet_0_clk`` and ``clknet_0_clk`` pass. The flow
+takes both changes from the next commit.
