@@ -346,3 +346,40 @@ the first global routes' parasitics, before the repair stage that fixes
 it. In the trial every net left under 95% is a group net (87.1 to 94.9%,
 4.4 to 12.6 um); ``delaynet_0_clk`` and ``clknet_0_clk`` pass. The flow
 takes both changes from the next commit.
+
+Coupling onto the trunk without the double-spacing rule
+-------------------------------------------------------
+
+The trunk nets lost their rule of twice the minimum spacing with the trunk
+pass (``11efc16``). ``runs/trials/trunk_coupling.py`` sums the ground and
+coupling capacitance of the 245 trunk nets in the sign-off's extracted
+SPEF and divides it by their routed wire from the own check's list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunk wire
+     - Ground
+     - Coupling
+     - Coupling share
+     - Coupling a micron
+   * - ``2735401`` (rule, 94.4% on M5 to M7), runs/signoff_long_nets
+     - 6,091.8 um
+     - 595.2 fF
+     - 163.2 fF
+     - 21.5%
+     - 0.0268 fF
+   * - ``11efc16`` (no rule, 98.5% on M5 to M7), runs/signoff_trunk_first
+     - 6,167.3 um
+     - 582.3 fF
+     - 291.5 fF
+     - 33.4%
+     - 0.0473 fF
+
+The SS and FF SPEF give the same sums. Without the rule the trunk carries
+77% more coupling capacitance a micron, 128 fF more in all, and its total
+capacitance is 15% higher. The sign-off's clock slew, skew and hold pass
+on these wires, but no crosstalk delay or noise analysis was run on the
+clock, so the effect of an aggressor switching beside a trunk wire is not
+known.
