@@ -1,11 +1,15 @@
 # Resizes, new buffers and moved clock cells of the last ECO stage (planned
-# by flow/eco.tcl) on the routed database, with a route of their nets alone
+# by flow/eco.tcl) on the routed database, with the wires of their nets
+# removed for a route of those nets alone (flow/eco_reroute_route.tcl)
 #
-# The database is read without extraction. After the extractor had run in
-# the same session, the detailed route took every existing wire for a
-# violation (1.38 million markers at 30% of its first pass, then a crash);
-# on a database read fresh it kept the wires and resolved its 17 markers in
-# one more pass.
+# The route runs in a session of its own on the database written here.
+# After the extractor had run in the same session, the detailed route took
+# every existing wire for a violation (1.38 million markers at 30% of its
+# first pass, then a crash); on a database read fresh it kept the wires and
+# resolved its 17 markers in one more pass. Run in this session after the
+# legalisation of the moved cells, on the run at aa55982, it stopped in its
+# first pass with DRT-1231 (a flop's scan-enable pin without an access
+# point, far from every changed cell).
 source flow/load.tcl
 source flow/extract.tcl
 source flow/repair.tcl
@@ -16,7 +20,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set eco_name $::env(ECO_NAME)
 set summary_file $::env(REPORTS_DIR)/${eco_name}_reroute.txt
-file delete $summary_file
+set unrouted_file $::env(RESULTS_DIR)/${eco_name}_unrouted.odb
+file delete $summary_file $unrouted_file
 
 # plans written by flow/eco.tcl, one Tcl list a line
 proc read_plan {suffix size} {
@@ -112,23 +117,6 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/${eco_name}_reroute_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/${eco_name}_reroute_antennas.txt
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO route"
-}
-write_db $::env(RESULTS_DIR)/${eco_name}.odb
-
-# timing on the new wires
-l1d_extract
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-set ::l1d_port_latency [l1d_port_latency_at slow]
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 set file [open $summary_file a]
 foreach resize $resizes {
   puts $file "resized [join $resize { }]"
@@ -144,4 +132,4 @@ foreach move $moves {
 puts $file "cells resized: [llength $resizes], buffers inserted: [llength $buffers], cells moved: [llength $moves],\
   nets routed again: [dict size $changed]"
 close $file
-timing_summary "after the route of the resized cells, extracted" $summary_file
+write_db $unrouted_file
