@@ -204,15 +204,17 @@ endef
 # route left setup at -7.4 ps on one path and four loads over 70 ps.
 # Drivers that are SLVT already are then resized, and only their nets are
 # routed again, in a session of their own (flow/eco_reroute.tcl,
-# flow/eco_reroute_route.tcl).
+# flow/eco_reroute_route.sh). A net whose pin has lost its access point is
+# routed again too, up to ECO_RIP_LIMIT nets.
 define eco_final_stage
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_5_eco_final ECO_SLEW_SWAPS=1 STAGE_INPUT=$(RESULTS)/5_4_eco_repair.odb $(STAGE) eco_final \
-	  --inputs flow/eco.tcl flow/eco_apply.py flow/eco_reroute.tcl flow/eco_reroute_route.tcl flow/repair.tcl flow/extract.tcl \
-	  $(LOAD) $(SDC) $(RESULTS)/5_4_eco_repair.odb --settings $(ECO_SETTINGS) MACRO_HALO --outputs $(RESULTS)/5_5_eco_final.odb -- \
+	  --inputs flow/eco.tcl flow/eco_apply.py flow/eco_reroute.tcl flow/eco_reroute_route.sh flow/eco_reroute_route.tcl \
+	    flow/eco_rip_pin.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_4_eco_repair.odb \
+	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_RIP_LIMIT --outputs $(RESULTS)/5_5_eco_final.odb -- \
 	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py && \
 	    STAGE_INPUT=$(RESULTS)/5_5_eco_final.odb $(OPENROAD) flow/eco_reroute.tcl && \
 	    if [ -f $(RESULTS)/5_5_eco_final_unrouted.odb ]; then \
-	      STAGE_INPUT=$(RESULTS)/5_5_eco_final_unrouted.odb $(OPENROAD) flow/eco_reroute_route.tcl; fi'
+	      STAGE_INPUT=$(RESULTS)/5_5_eco_final_unrouted.odb flow/eco_reroute_route.sh $(OPENROAD); fi'
 	$(eco_swap_stage)
 endef
 

@@ -152,6 +152,10 @@ export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_ITERATIONS = 150
 # more changed nets than this are not routed again in the ECO
 export ECO_MAX_NETS = 3000
+# nets that the last ECO stage's route takes again when one of their pins
+# has lost its access point (flow/eco_reroute_route.sh); one did in the run
+# at aa55982
+export ECO_RIP_LIMIT = 10
 
 # routing
 export MIN_CLOCK_TRUNK_LAYER = M5
