@@ -255,6 +255,17 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - 24,852 um2 (65%) of cells and macros, without taps and fill
+   * - :doc:`signoff_head`
+     - ``1a23987``, ``3fafd59``
+     - ``make signoff`` uninterrupted from a clean clone: SIGNOFF PASS (28
+       checks), every figure equal to the resumed run above; own check of
+       the trunk share fails (224 of 245)
+     - +3.9 (sign-off, SS)
+     - 0.0
+     - +8.3 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - 24,852 um2 (65%) of cells and macros, without taps and fill
 
 Records
 -------
@@ -282,3 +293,4 @@ Records
    signoff_long_nets
    trunk_share
    signoff_trunk_first
+   signoff_head

@@ -10,51 +10,50 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The flow at the head routes the clock trunk first (runs/trunk_share). Its
-run started as `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
-`11efc16` with an empty build folder and ended in `SIGNOFF FAIL` on setup
-at SS by 0.24 ps. After a last threshold-voltage swap stage (`ef7de76`)
-the same build folder was taken on from the ECO at `eec7564` and gives
-`SIGNOFF PASS`: 28 checks pass, among them setup (+3.9 ps at SS), hold,
-data and clock transition, routing (0 markers), DRC, LVS, IR drop and the
-goals (runs/signoff_trunk_first, 23:55 to 03:20 on 15 cores). That run is
-resumed, not uninterrupted; the last uninterrupted `SIGNOFF PASS` is the
-run at `2735401` with the earlier flow (runs/signoff_long_nets). The
-design is still **not signed off** as a whole, because one of the
+The flow that routes the clock trunk first (runs/trunk_share) was taken
+through one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a fresh
+clone of `3fafd59` with an empty build folder, 03:47 to 07:04 on 15 cores.
+It gives `SIGNOFF PASS`: 28 checks pass, among them setup (+3.9 ps at SS),
+hold, data and clock transition, routing (0 markers), DRC, LVS, IR drop
+and the goals (runs/signoff_head). Its record and worst paths equal those
+of the earlier, resumed run of the same flow (runs/signoff_trunk_first).
+The design is still **not signed off** as a whole, because one of the
 specification's targets that the command does not measure fails: the
 clock trunk share, by the own check `make do-check-trunk` (224 of 245
-non-leaf clock nets at 95% on M5 to M7, up from 114). It stands under a
-pending row. Every other own check passes. Release 1.0 is the earlier
-commit `fa750af` with its release run (runs/signoff_release, `SIGNOFF
-FAIL` on setup and slew). Each figure below names the commit and the run
-that gave it; `eec7564` stands for the run that began at `11efc16`.
+non-leaf clock nets at 95% on M5 to M7 in that run, up from 114 with the
+earlier flow). It stands under a pending row. Every other own check
+passes. The head's flow has smaller group buffers, tree cells farther from
+their drivers and a retried route in the last ECO stage
+(runs/signoff_group6). Release 1.0 is the earlier commit `fa750af` with
+its release run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew).
+Each figure below names the commit and the run that gave it.
 
 ![Routed l1d: the four data ways along the north edge with the tags centred between ways 1 and 2, the line buffer in the south centre, clock trunks in red over the cells](runs/l1d_routed.png)
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +3.9 ps at SS (`u_core.query_set[13]` to `u_core.u_lookup.line_dirty[88][1]`), +147.2 ps at TT, +224.4 ps at FF | `eec7564`, runs/signoff_trunk_first |
-| Hold at SS, TT and FF | >= 0 | +31.3 ps at SS, +16.3 ps at TT, +8.3 ps at FF | `eec7564`, runs/signoff_trunk_first |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `eec7564`, runs/signoff_trunk_first, sign-off `bench` |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `eec7564`, runs/signoff_trunk_first, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | `eec7564`, runs/signoff_trunk_first, sign-off `goals` |
-| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453 um2, core 240.570 x 160.380 um, 53.6% at the start | `eec7564`, runs/signoff_trunk_first, sign-off `goals` and `size` |
-| SLVT share of cells | <= 32% | 3.5% of 99,152 cells | `eec7564`, runs/signoff_trunk_first, `make do-check-vt-share` |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks` pass (port register spread 32.8 ps of 58.8 ps at SS); own check: 0 failures | `eec7564`, runs/signoff_trunk_first |
-| Max transition, clock | 45 ps | 37.7 ps at TT (sign-off); own check: no register clock pin over 45 ps | `eec7564`, runs/signoff_trunk_first |
-| Max transition, data | 70 ps | 0 pins over at SS, TT and FF; worst 68.5 ps at SS (`place36401/A`) | `eec7564`, runs/signoff_trunk_first |
-| Max fanout | 24 | pass | `eec7564`, runs/signoff_trunk_first |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | **fail**: 224 of 245 trunk nets; 98.5% of 6,168 um of trunk wire (open, pending row; runs/trunk_share) | `eec7564`, runs/signoff_trunk_first, `make do-check-trunk` |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,648 scan flops in the final netlist | `eec7564`, runs/signoff_trunk_first, `make do-scan-shift-sim` |
-| Static IR drop | <= 3% per rail | 1.50% on VSS, 0.98% on VDD (static, supplies at the M9 pins) | `eec7564`, runs/signoff_trunk_first, sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `eec7564`, runs/signoff_trunk_first |
-| Power | | 63.5 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `eec7564`, runs/signoff_trunk_first |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `eec7564`, runs/signoff_trunk_first, `make do-xprop-sim` |
-| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs at SS, TT and FF | `eec7564`, runs/signoff_trunk_first, `make do-check-liberty` |
-| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 65,831 after synthesis (sign-off `size`), 99,152 in the final database | `eec7564`, runs/signoff_trunk_first, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 29 of 30 and 18 of 20 (one more equivalent); survivors 3, 100 and 105 traced as equivalent in runs/bench_first | `eec7564`, runs/signoff_trunk_first, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass, 99.9% of lines and 98.9% of branches | `eec7564`, runs/signoff_trunk_first, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass (14 of 31,110 compare points rest on 20,000 random cycles) | `eec7564`, runs/signoff_trunk_first |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +3.9 ps at SS (`u_core.query_set[13]` to `u_core.u_lookup.line_dirty[88][1]`), +147.2 ps at TT, +224.4 ps at FF | `3fafd59`, runs/signoff_head |
+| Hold at SS, TT and FF | >= 0 | +31.3 ps at SS, +16.3 ps at TT, +8.3 ps at FF | `3fafd59`, runs/signoff_head |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `3fafd59`, runs/signoff_head, sign-off `bench` |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `3fafd59`, runs/signoff_head, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | `3fafd59`, runs/signoff_head, sign-off `goals` |
+| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453 um2, core 240.570 x 160.380 um, 53.6% at the start | `3fafd59`, runs/signoff_head, sign-off `goals` and `size` |
+| SLVT share of cells | <= 32% | 3.5% of 99,152 cells | `3fafd59`, runs/signoff_head, `make do-check-vt-share` |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks` pass (port register spread 32.8 ps of 58.8 ps at SS); own check: 0 failures | `3fafd59`, runs/signoff_head |
+| Max transition, clock | 45 ps | 37.7 ps at TT (sign-off); own check: no register clock pin over 45 ps | `3fafd59`, runs/signoff_head |
+| Max transition, data | 70 ps | 0 pins over at SS, TT and FF; worst 68.5 ps at SS (`place36401/A`) | `3fafd59`, runs/signoff_head |
+| Max fanout | 24 | pass | `3fafd59`, runs/signoff_head |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | **fail**: 224 of 245 trunk nets; 98.5% of 6,168 um of trunk wire (open, pending row; runs/trunk_share) | `3fafd59`, runs/signoff_head, `make do-check-trunk` |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,648 scan flops in the final netlist | `3fafd59`, runs/signoff_head, `make do-scan-shift-sim` |
+| Static IR drop | <= 3% per rail | 1.50% on VSS, 0.98% on VDD (static, supplies at the M9 pins) | `3fafd59`, runs/signoff_head, sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `3fafd59`, runs/signoff_head |
+| Power | | 63.5 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `3fafd59`, runs/signoff_head |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `3fafd59`, runs/signoff_head, `make do-xprop-sim` |
+| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs at SS, TT and FF | `3fafd59`, runs/signoff_head, `make do-check-liberty` |
+| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 65,831 after synthesis (sign-off `size`), 99,152 in the final database | `3fafd59`, runs/signoff_head, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 29 of 30 and 18 of 20 (one more equivalent); survivors 3, 100 and 105 traced as equivalent in runs/bench_first | `3fafd59`, runs/signoff_head, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass, 99.9% of lines and 98.9% of branches | `3fafd59`, runs/signoff_head, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass (14 of 31,110 compare points rest on 20,000 random cycles) | `3fafd59`, runs/signoff_head |
 
 ## Release 1.0
 
@@ -173,7 +172,11 @@ its present wire. Where no stronger cell meets that, a data net gets a
 buffer of its driver's master, and a clock net's driver moves; either goes
 to the legal point off the macros that makes the longer of the two nets it
 joins the shortest. Only the nets of the resized, new and moved cells are
-routed again (`flow/eco_reroute.tcl`). A final swap stage (`eco_swaps`)
+routed again, in a session of their own (`flow/eco_reroute.tcl`,
+`flow/eco_reroute_route.sh`); when that route stops on a pin that has lost
+its access point, the net on that pin is routed again too, up to
+`ECO_RIP_LIMIT` nets. The moved clock cell's nets are not routed by the
+trunk pass. A final swap stage (`eco_swaps`)
 swaps cells to SLVT once more for setup, to a margin of 2 ps, since that
 route gives back some of what the swaps won. `make picture-final` draws the
 layout picture from the final database. `make signoff` rebuilds
@@ -192,8 +195,9 @@ with the last ECO stage, while another full run shared the machine
 (runs/signoff_reroute), and 2 hours 16 minutes at `446764b`
 (runs/signoff_port_chains), and 3 hours 20 minutes at `2735401` while
 trials shared the machine (runs/signoff_long_nets), and 2 hours 37 minutes
-at `11efc16` with the trunk routed first (runs/signoff_trunk_first); it
-runs outside CI. `make macro-paths` reports
+at `11efc16` with the trunk routed first (runs/signoff_trunk_first), and
+3 hours 17 minutes at `3fafd59` while another full run and trials shared
+the machine (runs/signoff_head); it runs outside CI. `make macro-paths` reports
 the setup and hold slack at the macro pins by class and the macro clock
 arrival on the final database. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
 one step on the databases as they stand. The views are listed in
