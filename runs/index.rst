@@ -267,6 +267,19 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - 24,852 um2 (65%) of cells and macros, without taps and fill
 
+   * - :doc:`signoff_group6`
+     - ``1a23987``, ``aa55982`` then ``c8b127a`` and ``fa4cdaf``
+     - ``make signoff`` with BUFx6f group buffers: the last ECO stage's
+       route stopped twice on a pin without access point (DRT-1231); taken
+       on with that stage routing such nets again: SIGNOFF PASS (28
+       checks); trunk share 229 of 245, fails
+     - +3.4 (sign-off, SS)
+     - 0.0
+     - +9.0 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - not taken
+
 Records
 -------
 
@@ -294,3 +307,4 @@ Records
    trunk_share
    signoff_trunk_first
    signoff_head
+   signoff_group6

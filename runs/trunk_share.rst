@@ -383,3 +383,9 @@ capacitance is 15% higher. The sign-off's clock slew, skew and hold pass
 on these wires, but no crosstalk delay or noise analysis was run on the
 clock, so the effect of an aggressor switching beside a trunk wire is not
 known.
+
+In the full run at ``aa55982``/``fa4cdaf`` with both changes
+(runs/signoff_group6) the own check on the final database passes 229 of
+245 trunk nets (98.5% of 6,161 um on M5 to M7); 230 did after the trunk
+pass. The net lost is ``clknet_3_3_0_clk_regs``, which the last ECO stage
+routes again without the trunk pass.

@@ -22,9 +22,13 @@ specification's targets that the command does not measure fails: the
 clock trunk share, by the own check `make do-check-trunk` (224 of 245
 non-leaf clock nets at 95% on M5 to M7 in that run, up from 114 with the
 earlier flow). It stands under a pending row. Every other own check
-passes. The head's flow has smaller group buffers, tree cells farther from
-their drivers and a retried route in the last ECO stage
-(runs/signoff_group6). Release 1.0 is the earlier commit `fa750af` with
+passes. The head's flow has BUFx6f group buffers, tree cells farther
+from their drivers and a last ECO stage that routes again a net whose pin
+lost its access point. Its run from a clean clone of `aa55982` stopped
+twice in that stage and was taken on from it at `fa4cdaf`; it gives
+`SIGNOFF PASS` (28 checks, setup +3.4 ps at SS, hold +9.0 ps at FF) and
+229 of 245 trunk nets at 95% (runs/signoff_group6). It is resumed, not
+uninterrupted. The layout picture is that run's. Release 1.0 is the earlier commit `fa750af` with
 its release run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew).
 Each figure below names the commit and the run that gave it.
 
@@ -43,7 +47,7 @@ Each figure below names the commit and the run that gave it.
 | Max transition, clock | 45 ps | 37.7 ps at TT (sign-off); own check: no register clock pin over 45 ps | `3fafd59`, runs/signoff_head |
 | Max transition, data | 70 ps | 0 pins over at SS, TT and FF; worst 68.5 ps at SS (`place36401/A`) | `3fafd59`, runs/signoff_head |
 | Max fanout | 24 | pass | `3fafd59`, runs/signoff_head |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | **fail**: 224 of 245 trunk nets; 98.5% of 6,168 um of trunk wire (open, pending row; runs/trunk_share) | `3fafd59`, runs/signoff_head, `make do-check-trunk` |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | **fail**: 229 of 245 trunk nets; 98.5% of 6,161 um of trunk wire (open, pending row; runs/trunk_share). 224 of 245 at `3fafd59` (runs/signoff_head) | `fa4cdaf`, runs/signoff_group6 (resumed), `make do-check-trunk` |
 | Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,648 scan flops in the final netlist | `3fafd59`, runs/signoff_head, `make do-scan-shift-sim` |
 | Static IR drop | <= 3% per rail | 1.50% on VSS, 0.98% on VDD (static, supplies at the M9 pins) | `3fafd59`, runs/signoff_head, sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `3fafd59`, runs/signoff_head |
