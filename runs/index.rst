@@ -280,6 +280,19 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - not taken
 
+   * - :doc:`clock_coupling`
+     - ``1a23987``, ``fa4cdaf`` and ``2735401``
+     - trial on the final databases of runs/signoff_group6 and
+       runs/signoff_long_nets: the clock nets' coupling capacitance scaled
+       for early and late paths; at 0.5 / 1.5 setup at SS fails in both
+       and hold at FF fails without the trunk's spacing rule
+     - -14.6 (0.5 / 1.5, fa4cdaf)
+     - -1.3
+     - -10.2 between registers at FF (same)
+     - not run
+     - not run
+     - not measured
+
 Records
 -------
 
@@ -308,3 +321,4 @@ Records
    signoff_trunk_first
    signoff_head
    signoff_group6
+   clock_coupling

@@ -382,7 +382,9 @@ The SS and FF SPEF give the same sums. Without the rule the trunk carries
 capacitance is 15% higher. The sign-off's clock slew, skew and hold pass
 on these wires, but no crosstalk delay or noise analysis was run on the
 clock, so the effect of an aggressor switching beside a trunk wire is not
-known.
+known. runs/clock_coupling bounds it: with the clock's coupling counted
+at 0.5 on early and 1.5 on late paths, hold at FF keeps +1.8 ps with the
+rule and fails by 10.2 ps on 128 register endpoints without it.
 
 In the full run at ``aa55982``/``fa4cdaf`` with both changes
 (runs/signoff_group6) the own check on the final database passes 229 of
