@@ -391,3 +391,46 @@ In the full run at ``aa55982``/``fa4cdaf`` with both changes
 245 trunk nets (98.5% of 6,161 um on M5 to M7); 230 did after the trunk
 pass. The net lost is ``clknet_3_3_0_clk_regs``, which the last ECO stage
 routes again without the trunk pass.
+
+Trial: the double-spacing rule ahead of the trunk pass
+------------------------------------------------------
+
+``runs/trials/trunk_spacing_rule.tcl`` gives the 245 trunk nets of the
+global routes of the run at ``fa4cdaf`` (``5_1_grt.odb``,
+runs/signoff_group6) the rule of twice the minimum spacing on M5 to M7,
+and the flow's trunk pass (``flow/trunk_route.tcl``, 3 threads) then routes
+them on that database. The pass's markers fell 121, 38, 16, 6, 6, 0 over
+its iterations. 228 of 245 trunk nets keep 95% of their wire on M5 to M7
+(230 in the same pass without the rule), and 98.6% of the 6,201.8 um of
+trunk wire is there. The 17 nets that fail are group nets; the lowest,
+``clknet_group_153``, keeps 87.7%. The rule costs two nets and keeps the
+trunk's coupling at the level of runs/signoff_long_nets, which
+runs/clock_coupling shows to matter for hold at FF. The flow with the rule
+(``fbf78cb``, on a branch of its own) has not yet been through a full run.
+
+Trial: M2 to M4 open only at the stored access points
+-----------------------------------------------------
+
+The nets that fail after the trunk pass have their wire below M5 along
+their buffers' pins, inside the 0.15 um windows that the pass leaves open
+on M2 to M4. ``runs/trials/trunk_access_points.py`` writes the stored
+access point of each pin of the 15 such nets of the run at ``fa4cdaf``
+(53 pins; the points are stored from the instance's location, with no
+orientation transform, and each one lies inside its pin), and
+``runs/trials/trunk_fix.tcl`` removes these nets' wires from
+``5_2_route_trunk.odb`` and routes them again with M2 to M4 open only in a
+box round each access point: ``FIX_ALONG_UM`` along the layer's direction
+and ``FIX_ACROSS_UM`` across it. The wires of the other 230 trunk nets
+stay. Its search for the trunk nets and its blockage code repeat those of
+``flow/trunk_route.tcl``.
+
+With 0.075 um along and 0.15 um across, the markers went 238, 249, 272,
+201, 165 and 162 when the iteration limit stopped the route, so it does
+not converge. The markers are mostly metal spacing (84), shorts (50),
+end-of-line keep-out (18) and end-of-line spacing (10) between these nets'
+wires and the edges of the blockages, with a few on the stubs of passing
+clock nets (``clknet_5_17_0``, ``clknet_5_23_0``). A box that is narrower
+than a wire's end-of-line keep-out leaves the router no legal way into the
+pin, as with the narrower windows above. A trial with 0.12 um along was
+stopped at 69 markers after its first iteration, before it ended; its
+result is not known.
