@@ -293,6 +293,19 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - not run
      - not measured
 
+   * - :doc:`signoff_trunk_spacing`
+     - ``1a23987``, ``fbf78cb`` (branch)
+     - ``make signoff`` with the trunk's double-spacing rule restored,
+       stopped in the ECO repair stage: second global routes -0.7 ps,
+       174 slew misses after the detailed route (66 without the rule),
+       trunk share 226 of 245 after it
+     - +6.7 (routed, extracted, before the ECO)
+     - 0.0
+     - -73.1 (before hold repair)
+     - 0
+     - detailed route 0 markers; sign-off not reached
+     - not taken
+
 Records
 -------
 
@@ -322,3 +335,4 @@ Records
    signoff_head
    signoff_group6
    clock_coupling
+   signoff_trunk_spacing
