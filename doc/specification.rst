@@ -1167,7 +1167,9 @@ so they meet the rule whether or not they count as leaves.
 
 The trunk nets are routed first and alone, with M2 to M4 blocked except within
 0.15 um of their pins, so that between the via stacks at their pins they run
-on M5 to M7; the other nets are then routed round them. A tree cell that is
+on M5 to M7; the other nets are then routed round them. They keep twice the
+minimum spacing on M5 to M7, which cuts the coupling capacitance a micron
+that the signals beside them add to the clock by about 40%. A tree cell that is
 the only load of a net stands about 10 um (at least 8 um) from that net's
 driver, or at the centre of its own loads where they are nearer, so that
 the net has wire on the trunk layers between its two via stacks: each via
