@@ -125,6 +125,10 @@ handed off for tape-out it needs a windowed crosstalk analysis of the clock, and
 spacing rule or shields back on the trunk, where the trunk share would
 then have to be met with them (216 of 245 trunk nets after the trunk pass
 with the rule, against 224 without, in the trial of runs/trunk_share).
+A full run with the rule back in the global route stage
+(runs/signoff_trunk_spacing) was stopped in its ECO repair stage: the
+rule cost 11.8 ps of setup on the second global routes and 108 more slew
+misses after the detailed route, and kept 226 of 245 trunk nets at 95%.
 This stays open.
 
 Commands

@@ -406,7 +406,10 @@ trunk wire is there. The 17 nets that fail are group nets; the lowest,
 ``clknet_group_153``, keeps 87.7%. The rule costs two nets and keeps the
 trunk's coupling at the level of runs/signoff_long_nets, which
 runs/clock_coupling shows to matter for hold at FF. The flow with the rule
-(``fbf78cb``, on a branch of its own) has not yet been through a full run.
+(``fbf78cb``, on a branch of its own) was stopped in its ECO repair
+stage (runs/signoff_trunk_spacing): there, with the rule in the global
+route stage, 227 of 245 trunk nets passed after the trunk pass and 226
+after the detailed route.
 
 Trial: M2 to M4 open only at the stored access points
 -----------------------------------------------------
