@@ -306,6 +306,19 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - detailed route 0 markers; sign-off not reached
      - not taken
 
+   * - :doc:`signoff_eco_retry`
+     - ``1a23987``, ``83e6b5f`` (flow of ``fa4cdaf``)
+     - ``make signoff`` uninterrupted from a clean clone of the head flow:
+       the last ECO stage routed two nets again for pin access by itself;
+       SIGNOFF PASS (28 checks), every figure equal to runs/signoff_group6;
+       own check of the trunk share fails (229 of 245)
+     - +3.4 (sign-off, SS)
+     - 0.0
+     - +9.0 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - not taken
+
 Records
 -------
 
@@ -336,3 +349,4 @@ Records
    signoff_group6
    clock_coupling
    signoff_trunk_spacing
+   signoff_eco_retry

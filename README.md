@@ -10,25 +10,27 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The flow that routes the clock trunk first (runs/trunk_share) was taken
-through one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a fresh
-clone of `3fafd59` with an empty build folder, 03:47 to 07:04 on 15 cores.
-It gives `SIGNOFF PASS`: 28 checks pass, among them setup (+3.9 ps at SS),
-hold, data and clock transition, routing (0 markers), DRC, LVS, IR drop
-and the goals (runs/signoff_head). Its record and worst paths equal those
-of the earlier, resumed run of the same flow (runs/signoff_trunk_first).
-The design is still **not signed off** as a whole, because one of the
-specification's targets that the command does not measure fails: the
-clock trunk share, by the own check `make do-check-trunk` (224 of 245
-non-leaf clock nets at 95% on M5 to M7 in that run, up from 114 with the
-earlier flow). It stands under a pending row. Every other own check
-passes. The head's flow has BUFx6f group buffers, tree cells farther
-from their drivers and a last ECO stage that routes again a net whose pin
-lost its access point. Its run from a clean clone of `aa55982` stopped
-twice in that stage and was taken on from it at `fa4cdaf`; it gives
-`SIGNOFF PASS` (28 checks, setup +3.4 ps at SS, hold +9.0 ps at FF) and
-229 of 245 trunk nets at 95% (runs/signoff_group6). It is resumed, not
-uninterrupted. The layout picture is that run's. Release 1.0 is the earlier commit `fa750af` with
+The head's flow was taken through one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` from a fresh clone of `83e6b5f` (RTL and flow of
+`fa4cdaf`) with an empty build folder, 12:26 to 18:36 on 15 cores. It
+gives `SIGNOFF PASS`: 28 checks pass, among them setup (+3.4 ps at SS),
+hold (+9.0 ps at FF), data and clock transition, routing (0 markers), DRC,
+LVS, IR drop and the goals (runs/signoff_eco_retry). Its last ECO stage
+found two pins without an access point and routed their nets again by
+itself, where the run of runs/signoff_group6 had to be taken on twice;
+every stage report and the sign-off's figures equal that run's. The design
+is still **not signed off** as a whole, because one of the specification's
+targets that the command does not measure fails: the clock trunk share,
+by the own check `make do-check-trunk` (229 of 245 non-leaf clock nets at
+95% on M5 to M7). It stands under a pending row. Every other own check
+passes. One weakness is open beside it: the trunk has no double-spacing
+rule in this flow, and no crosstalk analysis with timing windows was run.
+With the clock nets' coupling capacitance counted at 0.5 on early and 1.5
+on late paths, setup at SS would miss by 14.6 ps and hold at FF by
+10.2 ps (runs/clock_coupling). A run with the rule restored (`fbf78cb`)
+lost 11.8 ps of setup on the global routes and was stopped in its ECO
+repair stage (runs/signoff_trunk_spacing). The layout picture is the
+head run's. Release 1.0 is the earlier commit `fa750af` with
 its release run (runs/signoff_release, `SIGNOFF FAIL` on setup and slew).
 Each figure below names the commit and the run that gave it.
 
@@ -36,28 +38,28 @@ Each figure below names the commit and the run that gave it.
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +3.9 ps at SS (`u_core.query_set[13]` to `u_core.u_lookup.line_dirty[88][1]`), +147.2 ps at TT, +224.4 ps at FF | `3fafd59`, runs/signoff_head |
-| Hold at SS, TT and FF | >= 0 | +31.3 ps at SS, +16.3 ps at TT, +8.3 ps at FF | `3fafd59`, runs/signoff_head |
-| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `3fafd59`, runs/signoff_head, sign-off `bench` |
-| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `3fafd59`, runs/signoff_head, sign-off `bench` |
-| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | `3fafd59`, runs/signoff_head, sign-off `goals` |
-| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453 um2, core 240.570 x 160.380 um, 53.6% at the start | `3fafd59`, runs/signoff_head, sign-off `goals` and `size` |
-| SLVT share of cells | <= 32% | 3.5% of 99,152 cells | `3fafd59`, runs/signoff_head, `make do-check-vt-share` |
-| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks` pass (port register spread 32.8 ps of 58.8 ps at SS); own check: 0 failures | `3fafd59`, runs/signoff_head |
-| Max transition, clock | 45 ps | 37.7 ps at TT (sign-off); own check: no register clock pin over 45 ps | `3fafd59`, runs/signoff_head |
-| Max transition, data | 70 ps | 0 pins over at SS, TT and FF; worst 68.5 ps at SS (`place36401/A`) | `3fafd59`, runs/signoff_head |
-| Max fanout | 24 | pass | `3fafd59`, runs/signoff_head |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | **fail**: 229 of 245 trunk nets; 98.5% of 6,161 um of trunk wire (open, pending row; runs/trunk_share). 224 of 245 at `3fafd59` (runs/signoff_head) | `fa4cdaf`, runs/signoff_group6 (resumed), `make do-check-trunk` |
-| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,648 scan flops in the final netlist | `3fafd59`, runs/signoff_head, `make do-scan-shift-sim` |
-| Static IR drop | <= 3% per rail | 1.50% on VSS, 0.98% on VDD (static, supplies at the M9 pins) | `3fafd59`, runs/signoff_head, sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `3fafd59`, runs/signoff_head |
-| Power | | 63.5 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `3fafd59`, runs/signoff_head |
-| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `3fafd59`, runs/signoff_head, `make do-xprop-sim` |
-| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs at SS, TT and FF | `3fafd59`, runs/signoff_head, `make do-check-liberty` |
-| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 65,831 after synthesis (sign-off `size`), 99,152 in the final database | `3fafd59`, runs/signoff_head, sign-off `size` |
-| Mutants caught | 85% of 30, 70% of 20 | pass, 29 of 30 and 18 of 20 (one more equivalent); survivors 3, 100 and 105 traced as equivalent in runs/bench_first | `3fafd59`, runs/signoff_head, sign-off `mutants` |
-| RTL coverage | 90% lines and branches | pass, 99.9% of lines and 98.9% of branches | `3fafd59`, runs/signoff_head, sign-off `coverage` |
-| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass (14 of 31,110 compare points rest on 20,000 random cycles) | `3fafd59`, runs/signoff_head |
+| Core clock at SS, 0.63 V, 100 C, derated | 1.176 ns, WNS >= 0 | sign-off: +3.4 ps at SS (`u_core.query_set[10]` to `u_core.u_lookup.line_dirty[25][2]`), +164.6 ps at TT, +236.5 ps at FF | `83e6b5f`, runs/signoff_eco_retry |
+| Hold at SS, TT and FF | >= 0 | +24.8 ps at SS, +14.2 ps at TT, +9.0 ps at FF | `83e6b5f`, runs/signoff_eco_retry |
+| Hit throughput, 1:1 256-bit loads and stores | >= 27.0 GB/s | 27.18 GB/s | `83e6b5f`, runs/signoff_eco_retry, sign-off `bench` |
+| Load-hit latency, west pins to east pins | <= 5 cycles | 5 | `83e6b5f`, runs/signoff_eco_retry, sign-off `bench` |
+| Sustained miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | `83e6b5f`, runs/signoff_eco_retry, sign-off `goals` |
+| Outline, fixed at RTL freeze | die 242.730 x 162.540 um (39,400 to 39,460 um2) | 39,453 um2, core 240.570 x 160.380 um, 53.6% at the start | `83e6b5f`, runs/signoff_eco_retry, sign-off `goals` and `size` |
+| SLVT share of cells | <= 32% | 3.5% of 99,103 cells | `83e6b5f`, runs/signoff_eco_retry, `make do-check-vt-share` |
+| Skew and insertion delay at port registers | within the sign-off's window around the mean arrival | sign-off `clocks` pass (port register spread 33.7 ps of 58.8 ps at SS); own check: 0 failures | `83e6b5f`, runs/signoff_eco_retry |
+| Max transition, clock | 45 ps | 39.2 ps at TT (sign-off); own check: no register clock pin over 45 ps | `83e6b5f`, runs/signoff_eco_retry |
+| Max transition, data | 70 ps | 0 pins over at SS, TT and FF; worst 68.3 ps at SS (`u_core.u_sleep_ctrl.idle_cycles[3]` SE) | `83e6b5f`, runs/signoff_eco_retry |
+| Max fanout | 24 | pass | `83e6b5f`, runs/signoff_eco_retry |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf clock net | **fail**: 229 of 245 trunk nets; 98.5% of 6,161 um of trunk wire (open, pending row; runs/trunk_share). 226 of 245 after the detailed route with the double-spacing rule (runs/signoff_trunk_spacing, stopped) | `83e6b5f`, runs/signoff_eco_retry, `make do-check-trunk` |
+| Scan | 16 chains, each shifts | 16 of 16 chains shift through 9,648 scan flops in the final netlist | `83e6b5f`, runs/signoff_eco_retry, `make do-scan-shift-sim` |
+| Static IR drop | <= 3% per rail | 1.50% on VSS, 0.98% on VDD (static, supplies at the M9 pins) | `83e6b5f`, runs/signoff_eco_retry, sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's; clean | sign-off `drc` and `lvs` pass: no rule beyond a stock block's on the 85 of 425 windows the check drew; metal traced to the cells' pins; `routing`: 0 markers | `83e6b5f`, runs/signoff_eco_retry |
+| Power | | 63.1 mW at TT on the workload run (sign-off `power`; see doc/integration.rst for its macro group) | `83e6b5f`, runs/signoff_eco_retry |
+| Four-state simulation | no control output unknown after reset | 187 samples of 9 control outputs, none unknown | `83e6b5f`, runs/signoff_eco_retry, `make do-xprop-sim` |
+| Liberty views | arcs equal to the block's own timing | 8 of 8 arcs at SS, TT and FF | `83e6b5f`, runs/signoff_eco_retry, `make do-check-liberty` |
+| Standard cells | about 48,000 (planned); 63,570 at RTL freeze | 65,831 after synthesis (sign-off `size`), 99,103 in the final database | `83e6b5f`, runs/signoff_eco_retry, sign-off `size` |
+| Mutants caught | 85% of 30, 70% of 20 | pass, 29 of 30 and 18 of 20 (one more equivalent); survivors 3, 100 and 105 traced as equivalent in runs/bench_first | `83e6b5f`, runs/signoff_eco_retry, sign-off `mutants` |
+| RTL coverage | 90% lines and branches | pass, 99.9% of lines and 98.9% of branches | `83e6b5f`, runs/signoff_eco_retry, sign-off `coverage` |
+| Netlist against RTL | equal | sign-off `rtl` and `equiv` pass (14 of 31,110 compare points rest on 20,000 random cycles) | `83e6b5f`, runs/signoff_eco_retry |
 
 ## Release 1.0
 
@@ -201,7 +203,10 @@ with the last ECO stage, while another full run shared the machine
 trials shared the machine (runs/signoff_long_nets), and 2 hours 37 minutes
 at `11efc16` with the trunk routed first (runs/signoff_trunk_first), and
 3 hours 17 minutes at `3fafd59` while another full run and trials shared
-the machine (runs/signoff_head); it runs outside CI. `make macro-paths` reports
+the machine (runs/signoff_head), and 6 hours 10 minutes at `83e6b5f`, of
+which 54 minutes for the sign-off, while another full run shared the
+machine for its first 3 hours 40 minutes (runs/signoff_eco_retry); it runs
+outside CI. `make macro-paths` reports
 the setup and hold slack at the macro pins by class and the macro clock
 arrival on the final database. `make do-eco`, `do-final`, `do-views` and `do-signoff` repeat
 one step on the databases as they stand. The views are listed in
