@@ -147,6 +147,14 @@ named as in "Protocol models".
        hold. Closed with the level arrival for the data
        and tag macros and the early one for the line buffer, whose
        write-data setup still passes.
+       In the run at ``83e6b5f`` (runs/signoff_eco_retry, ``make
+       macro-paths``, runs/signoff_eco_retry_macros.txt) the line buffer
+       is no longer early: it arrives +27.6 to +38.2 ps after the
+       registers' mean at SS, the data and tag macros -11.4 to +16.4 ps.
+       Its ``wdata_in`` keeps 237.7 ps of setup and every macro input
+       keeps 5.6 ps or more of hold at FF. Which tree change between
+       ``f0e4934`` and ``83e6b5f`` moved the line buffer's arrival was not
+       traced.
    * - R9
      - serious
      - One operation won both the tag and the data macros at S1, so a

@@ -31,8 +31,8 @@ Clocks
 
 Insertion delay from the clock pin to the port registers, mean (and range)
 of the clock arrival, from the own check ``make do-check-port-skew`` on the
-final database of the release run at ``fa750af`` (runs/signoff_release),
-with the sign-off's derates and the extracted parasitics:
+final database of the run at ``83e6b5f`` (runs/signoff_eco_retry), with the
+sign-off's derates and the extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -45,50 +45,66 @@ with the sign-off's derates and the extracted parasitics:
      - FF (ps)
    * - west inputs (``req_*``)
      - ``clk``
-     - 308
-     - 309.6 (297.8 to 313.9)
-     - 186.2 (178.2 to 189.1)
+     - 343
+     - 318.5 (307.3 to 323.0)
+     - 188.3 (181.0 to 191.5)
+   * - west output (``req_ready``)
+     - ``clk``
+     - 2
+     - 317.8 (314.6 to 321.1)
+     - 187.3 (185.4 to 189.2)
    * - east outputs (``rsp_*``)
      - ``clk``
      - 264
-     - 299.3 (296.8 to 301.8)
-     - 178.9 (177.0 to 180.6)
+     - 306.7 (302.9 to 312.8)
+     - 180.9 (178.7 to 184.4)
    * - south inputs (``axi_*``)
      - ``clk``
      - 621
-     - 299.5 (289.3 to 312.7)
-     - 179.2 (171.4 to 187.9)
+     - 328.1 (311.3 to 342.3)
+     - 195.7 (185.3 to 206.9)
    * - south outputs (``axi_*``)
      - ``clk``
      - 209
-     - 301.5 (291.1 to 311.9)
-     - 180.5 (173.6 to 187.8)
+     - 325.1 (319.2 to 340.1)
+     - 193.3 (189.2 to 204.5)
    * - north inputs (``apb_*``)
      - ``pclk``
      - 66
-     - 165.8 (129.1 to 179.0)
-     - 98.4 (74.8 to 107.9)
+     - 192.8 (160.5 to 212.2)
+     - 113.8 (94.5 to 129.7)
    * - north outputs (``apb_*``)
      - ``pclk``
      - 34
-     - 173.4 (170.1 to 177.7)
-     - 103.3 (100.8 to 106.5)
+     - 195.5 (192.9 to 197.7)
+     - 115.0 (113.2 to 116.3)
    * - every register
      - ``clk``
-     - 9,418
-     - 301.8 (284.7 to 326.9)
-     - 180.5 (167.8 to 201.1)
+     - 9,561
+     - 314.7 (297.9 to 343.3)
+     - 186.3 (175.7 to 209.6)
    * - every register
      - ``pclk``
      - 93
-     - 166.4 (129.1 to 179.2)
-     - 98.9 (74.8 to 108.0)
+     - 194.2 (160.5 to 212.2)
+     - 114.6 (94.5 to 129.7)
 
-The macros' clock pins are not in these figures; in the run at ``f0e4934``,
-whose clock tree the release run shares, the data and tag macros arrived
--11.0 to +29.2 ps against the registers' mean at SS and the line buffer
-104 ps early (runs/signoff_eco_route_macros.txt). Figures that rest
-on the macros' typical-only models are estimates.
+The macros' clock pins are not in these figures. In the same run
+(runs/signoff_eco_retry_macros.txt, ``make macro-paths``) the data and tag
+macros arrived -11.4 to +16.4 ps against the registers' mean at SS and the
+line-buffer halves +27.6 to +38.2 ps, so none is clocked early. Figures
+that rest on the macros' typical-only models are estimates.
+
+No crosstalk analysis with timing windows was run on this release, and the
+``clk`` trunk on M5 to M7 has no double-spacing rule. The timer takes each
+extracted coupling capacitance as one to ground at its nominal value, so
+the sign-off's slacks assume quiet neighbours on average. As a bound,
+runs/clock_coupling scaled the coupling capacitance of every clock net by
+0.5 on early and 1.5 on late paths on the final database of the flow of
+``fa4cdaf``, which is the flow of this release: setup at SS then fails by
+14.6 ps and hold at FF by 10.2 ps on 128 register endpoints. The margin of
+the block against clock crosstalk is therefore not known, and the chip
+should route no aggressor over the block (see Power for the keep-outs).
 
 The block's port budgets count from the mean arrival of its own clock at its
 port registers, so the chip times a path to or from the block with the
@@ -212,22 +228,22 @@ the supply, counted from its M9 pins at the workload's power, so the chip grid
 above them must meet its own share on top of it. The power run's figure and
 the measured drop are in the run records.
 
-In the run at ``51a1fea`` (runs/signoff_reroute) the sign-off's power run
-gave 63.5 mW at TT on the workload test, as in the release run, and its
-static drop was 1.04% on VDD (7.28 mV) and 1.58% on VSS (11.1 mV), both
-worst at the line buffer's upper half in the south centre. The block
-therefore takes about half of its 3% and leaves the chip grid the rest.
+In the run at ``83e6b5f`` (runs/signoff_eco_retry) the sign-off's power run
+gave 63.1 mW at TT on the workload test, and its static drop was 0.98% on
+VDD (6.89 mV) and 1.50% on VSS (10.5 mV), both worst at the upper
+line-buffer macro in the south centre. The block therefore takes about half
+of its 3% and leaves the chip grid the rest.
 
-The 63.5 mW is the sum of the report's groups (clock 6.3, sequential 8.7,
-combinational 8.7 and macro 39.8 mW). Its internal, switching and leakage
-figures add up to 42.5 mW (33.0, 8.3 and 1.2 mW), and so does its
-per-instance table, in which the eight macros take 18.8 mW (2.45 to 2.48
-mW for a data way, 2.43 mW for a tag macro, 2.01 mW for a line-buffer
-half). The 21.0 mW between the two totals lies entirely in the macro
-group, which reads 39.8 mW against the 18.8 mW of its instances. We read
-these figures from that run's power report and table; the cause
+The 63.1 mW is the sum of the report's groups (clock 6.0, sequential 8.7,
+combinational 9.0 and macro 39.5 mW). Its internal, switching and leakage
+figures add up to 42.1 mW (32.5, 8.4 and 1.2 mW), and so does its
+per-instance table, in which the eight macros take 18.5 mW (2.45 to 2.49
+mW for a data way, 2.43 to 2.44 mW for a tag macro, 1.86 mW for a
+line-buffer half). The 21.0 mW between the two totals lies entirely in the
+macro group, which reads 39.5 mW against the 18.5 mW of its instances. We
+read these figures from that run's power report and table. The cause
 inside the sign-off's power run was not traced, so the chip budget should
-carry 63.5 mW until it is. All of them rest on the macros' typical-only
+carry 63.1 mW until it is. All of them rest on the macros' typical-only
 models and the internal power that those models state, so they are
 estimates.
 
@@ -359,27 +375,28 @@ passes only if the check refuses it.
 What the sign-off ran and what it did not
 =========================================
 
-From the sign-off's notes in the release run at ``fa750af``
-(runs/signoff_release):
+From the sign-off's notes in the run at ``83e6b5f``
+(runs/signoff_eco_retry):
 
-- DRC ran the deck on 85 of the die's 425 windows, drawn by the check;
-  the other windows were not checked in that run. Markers of the 15
-  rules that stock blocks also break are not judged.
+- DRC ran the deck on 85 of the die's 425 windows, drawn by the check.
+  The other windows were not checked in that run. Markers of the 16 rules
+  that stock blocks also break (39,738) are not judged.
 - LVS: the kit has no LVS deck. The GDS's metal and vias were traced to
-  the cells' pins and compared with the netlist's connections; no device
-  was extracted. The macros are black boxes taken as their LEF pins.
+  the cells' pins and compared with the netlist's connections, and no
+  device was extracted. The macros are black boxes taken as their LEF pins.
 - Antenna: the kit has no antenna rules, so none were checked.
 - Timing: the macros have typical-only timing models, so every path that
   touches a macro is an estimate at SS and FF (the 1.10 corner factor is
   in the macro derate). One set of extraction rules serves both corners.
+  No crosstalk analysis was run (see Clocks).
 - Power and IR drop are static, with glitch power left out, and the
-  macros' power is what their models state: estimates.
+  macros' power is what their models state, so both are estimates.
 - Equivalence of the netlist to the RTL was proved with ``scan_en`` low
-  only; 7 of 30,669 compare points rest on 20,000 random cycles instead
-  of a proof. The scan chains were shown to shift by the own scan
+  only, and 14 of 31,110 compare points rest on 20,000 random cycles
+  instead of a proof. The scan chains were shown to shift by the own scan
   simulation.
 - Clock-domain crossings were checked for structure only, and in mode
-  ``func``; mode ``shift`` was not searched.
+  ``func``. Mode ``shift`` was not searched.
 
 Scan
 ====

@@ -305,8 +305,9 @@ of the placed runs.
      - 446 ps
 
 The address path is the tight one. It carries the arbitration between six
-sources and a 200 um run to the far data macro, and it gives up 50 ps to the
-early macro clock (see `Clock tree`_). The read cycle S1 to S2 has time to
+sources and a 200 um run to the far data macro. The plan gave up 50 ps of it
+to an early macro clock. As built, the data and tag macros are clocked at
+the registers' level and only the line buffer is early (see `Clock tree`_). The read cycle S1 to S2 has time to
 spare, so the tag compare sits in front of the S2 flops. This takes 150 ps off
 both the S3 path and the wake path to the clock gates, and the estimate of the
 macro's clock-to-output can still be off by several hundred picoseconds before
@@ -1096,7 +1097,8 @@ narrowest passage. The keep-outs are:
      - Placement density at most 60%
    * - Foot of the gap under the tags, 16.7 um wide
      - None: the placer's target density (62%)
- Below the row a band about 76 um tall runs
+
+Below the row a band about 76 um tall runs
 from west to east. It holds the request flops and store aligner at the west
 edge, the store buffer and the S3 merge in the middle, the aligner and output
 flops at the east edge, and in the south centre the miss path, the line
@@ -1180,11 +1182,37 @@ The placed and routed runs report the measured share of every non-leaf net,
 and it is handed over with the layout.
 
 The macro clock pins are at the top of each macro's pin edge, close to the
-north edge, and are taken from one tree level higher than the flops. They are
-clocked about 50 ps early at SS (about 30 ps at FF). This covers their 50 ps
-input hold by skew instead of about 2,500 delay cells on 1,494 address, enable
-and write-data pins. The cost falls on the address and write-data paths, which
-keep about 200 ps of slack, and the read paths gain the same time.
+north edge. The plan took them from one tree level higher than the flops, to
+clock them about 50 ps early and cover their 50 ps input hold by skew. As
+built, each macro's own buffer hangs beside the parent of the leaf buffer
+nearest its pin, so the pin is clocked at the level of the register clock
+pins and not early. Two levels up overloaded the quarter-die trunk nets, and
+an early clock takes its lead from the setup slack of the address and
+write-data inputs, which are the tight side of the macros at this floorplan
+("Blantyre-L1D design review", finding R8). The arrivals against the
+registers' mean on the final database of the run at ``83e6b5f``
+(runs/signoff_eco_retry, ``make macro-paths``) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros
+     - SS (ps)
+     - FF (ps)
+   * - data ways 0 to 3
+     - +3.9 to +16.4
+     - +6.6 to +22.2
+   * - tags 0 and 1
+     - -11.4 to +16.1
+     - -1.8 to +21.8
+   * - line buffer, both halves
+     - +27.6 to +38.2
+     - +15.7 to +26.2
+
+The registers' mean is 314.7 ps at SS and 186.3 ps at FF. The macros' input
+hold at FF keeps 5.6 ps or more, and their inputs keep 48.7 ps or more of
+setup at SS.
 
 Each macro clock pin gets a buffer of its own on the input net of the tree
 buffer one level above the leaf buffer nearest the pin, placed beside that
@@ -1444,3 +1472,51 @@ changed with the RTL, so for these points the bench runs are the check.
   this case, so it is covered by the bench runs ``miss``, ``store_buffer``,
   ``errors`` and ``way_disable``, including the cases N3, N6 and N9 of
   "Blantyre-L1D design review".
+
+Changes after RTL freeze
+========================
+
+The RTL is frozen at commit ``172d023`` (the last change under ``rtl/``, which
+set ``SB_ENTRIES`` to 5). Its synthesis with the flow of ``fd62f40``, which
+maps register arrays to flops first (runs/rtl_names), has 63,570 cells
+(sign-off ``size``), 8,086 um2 of standard cells and 12,362 um2 of macros.
+At the starting utilization of 53% this gives a core of 240.570 x 160.380 um
+and, with the 1.08 um margin, a die of 242.730 x 162.540 um: 1.50 to 1,
+wider than tall (floorplan stage, runs/signoff_full). The first synthesis
+of the same RTL had 64,922 cells and gave a core of 241.164 x 160.650 um.
+The outline is fixed from here on (``CORE_SIZE`` in flow/config.mk), and the
+sign-off holds the die area to it. Later RTL changes need a reason from a
+report, a review or a failing test, named in their commit. Two have been
+made since. ``e3450c2`` loads the request word under the registered ready
+alone, because ``req_valid`` drove the enables of the whole word and was the
+worst setup path of runs/signoff_clean. ``e06ec1b`` does the same for the R
+beat registers (only their valid bits follow ``axi_rvalid``) and forms the
+ready decision for no request, a store and a load ahead, with the request
+pins selecting last, because ``axi_rvalid`` and ``req_addr`` into these flops
+were the failing setup paths of runs/signoff_turned. Synthesis now gives
+63,420 cells and 8,082 um2 (53.0% of the fixed core). The core should hold
+``req_*`` steady while ``req_valid`` is low, and the interconnect the R channel
+while ``axi_rvalid`` is low, since these flops follow the pins in idle cycles
+(doc/integration.rst).
+
+A third change, after the run at ``51a1fea``, reworks the refill and
+eviction path because the bench's dirty-miss rate (0.113) failed its
+goal of 0.125 (``1e63a1b``, ``0efe50d``, merged at ``1a23987``). Eviction beats
+now go from the staging register straight to W while W has room, so the
+line buffer's write port carries only R beats. The eviction engine checks
+the next victim while it sends the one before, and the fill engine pauses
+for four cycles after a fill when a refused request waits and half the
+miss entries are free. Lines of one set are filled in the order they
+missed. The last point also fixes a fault of the earlier RTL: the bench's
+N6 check in ``+test=miss`` fails at seeds 2, 8 and 12 of 16 on the RTL of
+release 1.0 and of the run at ``51a1fea`` (a later miss of a set whose data
+came first was answered ahead of a miss waiting for a way), while the
+sign-off runs seed 1 only, where it passes. With the change every test
+passes at seeds 1 to 16 and the rate is 0.145. Synthesis gives 65,839
+cells (20,449 um2, 53.6% of the fixed core), and at placement setup WNS is
+-3.2 ps against -5.4 ps for the earlier RTL. Its first full run was
+stopped after a detailed route that left 23 markers among the west
+request pins (runs/signoff_miss_path); the hold repairs had packed the
+rows there with the buffers of the input ports. With those buffers padded
+when they are legalized (``446764b``), the run at ``446764b`` routed to 0
+markers and reached the sign-off (runs/signoff_port_chains).

@@ -319,6 +319,156 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - not taken
 
+Flow
+----
+
+``make place`` takes the block through detailed placement, and ``make cts``,
+``make grt``, ``make route``, ``make final`` and ``make views`` continue to
+the clock tree, global routing, detailed routing, GDS and the hand-off views.
+Global routing runs twice: slew, setup and hold are repaired on the
+parasitics of the first routes, read back from SPEF, and the block is routed
+again. Each tree's insertion delay is reported on both routes
+(``build/flow/reports/5_*_clock_trees.txt``).
+
+The detailed route takes the clock trunk nets first and alone, with M2 to M4
+blocked outside 0.15 um of their pins (``flow/trunk_route.tcl``), and then
+routes every other net round them in a session of its own.
+
+Four ECO stages follow on the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What it does
+   * - ``5_3_eco``
+     - Swaps cells between LVT and SLVT where setup fails. It needs no new
+       routing. ``ECO=0`` leaves it out.
+   * - ``5_4_eco_repair``
+     - Slew, setup and hold repair, then a new detailed route of every
+       signal net from updated guides, the trunk first, because routing
+       only the changed nets over the old wires did not converge.
+       ``ECO_REPAIR=0`` leaves it out.
+   * - ``5_5_eco_final``
+     - Swaps cells to SLVT on the new routes for setup and swaps the drivers
+       of nets whose loads see over 70 ps. A driver that is SLVT already is
+       resized to the smallest stronger cell of its family that keeps its
+       loads under 56 ps on its present wire. Where no cell does, a data net
+       gets a buffer of its driver's master and a clock net's driver moves,
+       to the legal point off the macros that makes the longer of the two
+       nets it joins the shortest. Only the nets of the resized, new and
+       moved cells are routed again (``flow/eco_reroute.tcl``,
+       ``flow/eco_reroute_route.sh``). When that route stops on a pin that
+       has lost its access point, the net on that pin is routed again too,
+       up to ``ECO_RIP_LIMIT`` nets. The moved clock cell's nets are not
+       routed by the trunk pass.
+   * - ``5_6_eco_swaps``
+     - Swaps cells to SLVT once more for setup, to a margin of 2 ps, since
+       the route of the stage before gives back some of what its swaps won.
+
+``make picture-final`` draws the layout picture from the final database.
+``make signoff`` rebuilds everything, runs the sign-off command and, beside
+it, the own checks (``make own-checks``: clock trunk share, SLVT share,
+port-register skew and insertion delay, the scan shift simulation through
+every chain, the four-state simulation, the Liberty views against the
+block's own timing at each corner, and the floorplan checks).
+``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``. ``make do-eco``,
+``do-final``, ``do-views`` and ``do-signoff`` repeat one step on the
+databases as they stand. ``make macro-paths`` reports the setup and hold
+slack at the macro pins by class and the macro clock arrival on the final
+database. ``make do-views VIEW_INPUT=build/flow/results/3_place.odb
+VIEWS_DIR=build/flow/views_place`` writes the views from the placement, to
+try the scripts without a routed database, and ``make
+check-liberty-underated`` shows that the Liberty check refuses a model
+without the derates. ``scripts/paths_excerpt.py`` writes the worst setup,
+hold and transition paths of a sign-off run for this folder, and
+``scripts/route_detours.py`` (under ``openroad -python``) measures how far
+the global routes of a database run beyond their nets' half perimeters.
+
+Run times
+---------
+
+Wall-clock times of ``make signoff`` on this machine's 15 cores:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - Commit
+     - Record
+     - Time
+     - Note
+   * - ``f74f4dc``
+     - :doc:`signoff_clean`
+     - 2 h 54 min
+     -
+   * - ``b0a18b6``
+     - :doc:`signoff_turned`
+     - 1 h 57 min
+     -
+   * - ``f0e4934``
+     - :doc:`signoff_eco_route`
+     - 2 h 25 min
+     - new route of every net in the ECO stage
+   * - ``fa750af``
+     - :doc:`signoff_release`
+     - 2 h 15 min
+     - release 1.0
+   * - ``51a1fea``
+     - :doc:`signoff_reroute`
+     - 2 h 58 min
+     - last ECO stage; another full run shared the machine
+   * - ``446764b``
+     - :doc:`signoff_port_chains`
+     - 2 h 16 min
+     -
+   * - ``2735401``
+     - :doc:`signoff_long_nets`
+     - 3 h 20 min
+     - trials shared the machine
+   * - ``11efc16``
+     - :doc:`signoff_trunk_first`
+     - 2 h 37 min
+     - trunk routed first
+   * - ``3fafd59``
+     - :doc:`signoff_head`
+     - 3 h 17 min
+     - another full run and trials shared the machine
+   * - ``83e6b5f``
+     - :doc:`signoff_eco_retry`
+     - 6 h 10 min
+     - 54 min of it the sign-off; another full run shared the machine for
+       its first 3 h 40 min
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``fa750af``, taken through its release run
+(runs/signoff_release). It contains the RTL (frozen at ``172d023``, with the
+input-path changes ``e3450c2`` and ``e06ec1b``), the testbench, reference and
+Murphi models, the constraints of modes ``func`` and ``shift``, the flow from
+synthesis to the hand-off views, the sign-off configuration with the
+specification's locked limits, and the integration notes. ``make views``
+builds the hand-off views from a clean checkout: GDS with fill, the final
+netlist with and without supply pins, the LEF abstract, Liberty models at
+SS, TT and FF with their derates, SPEF per corner, the SDC of each mode and
+the trunk-share list (doc/integration.rst). None of them is committed.
+
+The block is not signed off in this release. Open, each with its figure
+and cause: setup at SS (-8.5 ps, one path), data slew at SS (6 pins up to
+76.0 ps), the dirty-miss rate (0.113 against 0.125), and the clock trunk
+share (118 of 247 nets). The first two are closed after the release by
+the last ECO stage (``f6fb006``, ``dd2b9ad``), which the run at ``51a1fea``
+took through a full ``make signoff`` (runs/signoff_reroute). The dirty-miss
+rate is met by the change of the refill and eviction path (0.145 in the
+sign-off's bench), first taken through a full run in
+runs/signoff_port_chains. The trunk share stays open, with its row in
+``signoff/pending``.
+
+The level is flat, so flat timing across a hierarchy does not apply: there is
+one netlist and one set of parasitics, and the sign-off times them whole.
+
 Records
 -------
 
