@@ -372,6 +372,13 @@ macro-paths:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; STAGE_INPUT=$(MACRO_PATHS_INPUT) MACRO_PATHS_SDC=$(SDC_FUNC) \
 	  $(OPENROAD) scripts/macro_paths.tcl | tee $(REPORTS_DIR)/macro_paths.txt
+# Cells that each stage adds and removes, by kind, with their area and their
+# power on the sign-off's workload run. A report, not a check.
+.PHONY: cell-origin
+cell-origin:
+	@mkdir -p $(REPORTS_DIR)
+	$(OPENROAD_PYTHON) scripts/cell_origin.py $(RESULTS) $(SIGNOFF_OUT)/power/instances.tsv \
+	  --output $(REPORTS_DIR)/cell_origin.rst
 do-scan-shift-sim:
 	@mkdir -p $(REPORTS_DIR)
 	set -o pipefail; python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(SCAN_CHAIN_REPORT) --models $(MACRO_MODELS) \

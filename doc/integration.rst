@@ -31,8 +31,9 @@ Clocks
 
 Insertion delay from the clock pin to the port registers, mean (and range)
 of the clock arrival, from the own check ``make do-check-port-skew`` on the
-final database of the run at ``83e6b5f`` (runs/signoff_eco_retry), with the
-sign-off's derates and the extracted parasitics:
+final database of the run at ``83e6b5f`` (runs/signoff_eco_retry, whose
+databases the release run of 1.1 in runs/signoff_release_1_1 equals), with
+the sign-off's derates and the extracted parasitics:
 
 .. list-table::
    :header-rows: 1

@@ -319,6 +319,29 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - not taken
 
+   * - :doc:`signoff_release_1_1`
+     - ``1a23987``, ``9228cec`` (flow of ``fa4cdaf``)
+     - release run of 1.1: ``make signoff`` uninterrupted from a clean
+       clone, every database equal to runs/signoff_eco_retry; SIGNOFF PASS
+       (28 checks); ``--release``: SIGNOFF PASS (29 checks, record equal); own trunk check fails (229 of 245)
+     - +3.4 (sign-off, SS)
+     - 0.0
+     - +9.0 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - not taken
+   * - :doc:`trunk_structure`
+     - ``1a23987``, ``dc47496`` (branch ``trunk-structure-ndr``)
+     - group buffers stand back to 6 um a pin, with the trunk's spacing
+       rule: tree, global routes and trunk pass only; 245 of 247 trunk
+       nets at 95% after the trunk pass
+     - +12.3 (second global routes)
+     - 0.0
+     - +10.0 (second global routes)
+     - 0
+     - trunk pass 0 markers; detailed route not run
+     - not taken
+
 Flow
 ----
 
@@ -500,3 +523,5 @@ Records
    clock_coupling
    signoff_trunk_spacing
    signoff_eco_retry
+   signoff_release_1_1
+   trunk_structure

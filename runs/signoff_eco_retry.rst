@@ -63,14 +63,18 @@ of runs/signoff_group6, as the fixed thread counts make them:
    * - swap stage
      - no swap needed; +3.4 ps
    * - setup at SS, TT, FF (sign-off)
-     - +3.4, +164.6, +236.5 ps (worst at SS ``u_core.query_set[10]`` to
-       ``u_core.u_lookup.line_dirty[25][2]``)
+     - +3.4, +161.6, +215.6 ps (``setup_slack_func_*_ns``; worst at SS
+       ``u_core.query_set[10]`` to ``u_core.u_lookup.line_dirty[25][2]``,
+       at TT and FF the output port ``axi_rready``). An earlier version of
+       this row gave +164.6 and +236.5 ps, the worst slack at a register
+       endpoint at TT and FF, which are not the command's figures.
    * - hold at SS, TT, FF (sign-off)
      - +24.8, +14.2, +9.0 ps
    * - data pins over 70 ps (worst, SS)
      - 0 (68.3 ps, ``u_core.u_sleep_ctrl.idle_cycles[3]`` SE)
-   * - clock slew, port-register skew (sign-off ``clocks``)
-     - 39.2 ps, 33.7 ps
+   * - clock slew, port-register skew at SS (sign-off ``clocks``)
+     - 39.2 ps; ``clk`` 28.3 ps (at most 58.8 ps), ``pclk`` 33.7 ps (at
+       most 500 ps)
    * - IR drop (VSS, VDD), power
      - 1.50%, 0.98%, 63.1 mW
    * - cells, wire

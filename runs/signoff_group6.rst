@@ -101,8 +101,10 @@ the views and the sign-off ran from the build folder at ``fa4cdaf``
      - this run
    * - setup at SS, TT, FF
      - +3.9, +147.2, +224.4 ps
-     - +3.4, +164.6, +236.5 ps (worst at SS ``u_core.query_set[10]`` to
-       ``u_core.u_lookup.line_dirty[25][2]``)
+     - +3.4, +161.6, +215.6 ps (``setup_slack_func_*_ns``; worst at SS
+       ``u_core.query_set[10]`` to ``u_core.u_lookup.line_dirty[25][2]``;
+       +164.6 and +236.5 ps, given here before, are the worst register
+       endpoints at TT and FF)
    * - hold at SS, TT, FF
      - +31.3, +16.3, +8.3 ps
      - +24.8, +14.2, +9.0 ps

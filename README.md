@@ -20,9 +20,11 @@ below the table.
 
 ## Targets and results
 
-Unless a row says otherwise, every figure is the sign-off command's, from one
-uninterrupted `make signoff SIGNOFF_ARGS=--record` of commit `83e6b5f` (RTL
-and flow of `fa4cdaf`) from a clean clone (runs/signoff_eco_retry).
+Unless a row says otherwise, every figure is the sign-off command's, from
+the release run: one uninterrupted `make signoff SIGNOFF_ARGS=--record` of
+commit `9228cec` from a clean clone (runs/signoff_release_1_1). Every
+database and figure of that run equals the run at `83e6b5f`
+(runs/signoff_eco_retry).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -66,14 +68,23 @@ and flow of `fa4cdaf`) from a clean clone (runs/signoff_eco_retry).
 
 ## Release
 
-Release 1.1 is the design of `fa4cdaf` with the documents of this commit.
-It contains the RTL, the testbench, the reference and Murphi models, the
-constraints of modes `func` and `shift`, the flow from synthesis to the
-hand-off views (`make views`, listed in doc/integration.rst), the sign-off
-configuration with the specification's locked limits, and the integration
-notes. No view is committed. Release 1.0 (`fa750af`) and the run history
-are in runs/index.rst, and the RTL changes after the freeze in the
-specification's section Changes after RTL freeze.
+Release 1.1 is commit `9228cec`: the RTL and flow of `fa4cdaf` with the
+documents of that commit. It contains the RTL, the testbench, the
+reference and Murphi models, the constraints of modes `func` and `shift`,
+the flow from synthesis to the hand-off views (`make views`, listed in
+doc/integration.rst), the sign-off configuration with the specification's
+locked limits, and the integration notes. No view is committed. Its
+release run gives `SIGNOFF PASS`, and `signoff run --release` on the same
+build gives `SIGNOFF PASS` too (29 checks, its figures equal to `runs/signoff.csv`), since the trunk share is not one of its checks (runs/signoff_release_1_1). The open items
+above stay open in this release, so it is not signed off as a whole.
+Release 1.0 (`fa750af`) and the run history are in runs/index.rst, and the
+RTL changes after the freeze in the specification's section Changes after
+RTL freeze.
+
+The flow of the next release, with group buffers that stand back from
+their leaves and the trunk's spacing rule, is on the branch
+`trunk-structure-ndr` and has been taken through the global routes and the
+trunk pass only (runs/trunk_structure).
 
 ## Tools
 
