@@ -105,6 +105,12 @@ export CTS_MAX_DELAY_BUFFERS = 0
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_LEAF_GROUP = 4
+# Spanning length a pin that a group net needs to keep 95% of its wire on
+# M5 to M7, from the 0.26 to 0.33 um below M5 at each pin of a trunk net
+# (runs/trunk_share), and how far a group buffer may stand back away from
+# its branch driver to get it (flow/cts.tcl)
+export CTS_TRUNK_UM_PER_PIN = 6
+export CTS_STAND_BACK_UM = 30
 export CTS_MAX_WIRE_UM = 60
 # least distance from a tree cell to the driver of a net that it alone loads
 # (flow/cts.tcl), so that the net has wire on M5 to M7 between its via

@@ -238,6 +238,162 @@ proc split_by_place {iterms size} {
   return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
     [split_by_place [lrange $sorted $half end] $size]]
 }
+# A group net that joins leaf buffers standing 3 to 5 um apart has as
+# much wire below M5 at its via stacks as it needs to stay above 95% on
+# M5 to M7 (15 of 245 trunk nets in runs/signoff_eco_retry, 4.4 to
+# 12.6 um). Its buffer therefore stands back from the group's centre
+# towards the branch driver, until the spanning tree of its pins is
+# CTS_TRUNK_UM_PER_PIN long for each pin. Where that leaves the branch
+# net shorter than the same measure, and shorter than it was, the
+# buffers of that branch stand back away from the driver instead, which
+# lengthens both nets.
+proc spanning_length {points} {
+  set count [llength $points]
+  set inside [lrepeat $count 0]
+  set distance [lrepeat $count 1e18]
+  lset distance 0 0
+  set total 0
+  for {set step 0} {$step < $count} {incr step} {
+    set nearest -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {![lindex $inside $index] && ($nearest < 0 || [lindex $distance $index] < [lindex $distance $nearest])} {
+        set nearest $index
+      }
+    }
+    lset inside $nearest 1
+    set total [expr {$total + [lindex $distance $nearest]}]
+    lassign [lindex $points $nearest] nx ny
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $inside $index]} continue
+      lassign [lindex $points $index] px py
+      set step_length [expr {abs($px - $nx) + abs($py - $ny)}]
+      if {$step_length < [lindex $distance $index]} {
+        lset distance $index $step_length
+      }
+    }
+  }
+  return $total
+}
+
+proc point_between {from to fraction} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+}
+
+# nearest point on the way from centre to target at which the group net is
+# long enough, or "" if there is none inside the core and off the macros
+proc stand_back {centre target points need} {
+  set far [point_between $centre $target 1.0]
+  if {[spanning_length [concat [list $far] $points]] < $need} {
+    return ""
+  }
+  set low 0.0
+  set high 1.0
+  for {set step 0} {$step < 14} {incr step} {
+    set middle [expr {($low + $high) / 2}]
+    if {[spanning_length [concat [list [point_between $centre $target $middle]] $points]] >= $need} {
+      set high $middle
+    } else {
+      set low $middle
+    }
+  }
+  set place [point_between $centre $target $high]
+  lassign $place px py
+  set inset [ord::microns_to_dbu 1.0]
+  set core [$::block getCoreArea]
+  if {$px < [$core xMin] + $inset || $px > [$core xMax] - $inset || $py < [$core yMin] + $inset || $py > [$core yMax] - $inset} {
+    return ""
+  }
+  foreach box $::halo_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1} {
+      return ""
+    }
+  }
+  return $place
+}
+
+# Towards the branch driver, at most 80% of the way, where that is enough
+# and the branch net stays long, or else the nearest of eight directions
+# up to CTS_STAND_BACK_UM away.
+proc stand_back_groups {driver groups} {
+  set per_pin [ord::microns_to_dbu $::env(CTS_TRUNK_UM_PER_PIN)]
+  set reach [ord::microns_to_dbu $::env(CTS_STAND_BACK_UM)]
+  set diagonal [expr {$reach / 2}]
+  set centres {}
+  set leaf_points {}
+  foreach group $groups {
+    set points [lmap iterm $group {lrange [$iterm getAvgXY] 1 2}]
+    set sx 0
+    set sy 0
+    foreach point $points {
+      lassign $point x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    lappend centres [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+    lappend leaf_points $points
+  }
+
+  set towards {}
+  set aside {}
+  foreach centre $centres points $leaf_points {
+    set need [expr {$per_pin * ([llength $points] + 1)}]
+    if {[spanning_length [concat [list $centre] $points]] >= $need} {
+      lappend towards $centre
+      lappend aside $centre
+      continue
+    }
+    lassign $centre cx cy
+    set best ""
+    foreach {ox oy} [list $reach 0 -$reach 0 0 $reach 0 -$reach $diagonal $diagonal $diagonal -$diagonal -$diagonal $diagonal -$diagonal -$diagonal] {
+      set place [stand_back $centre [list [expr {$cx + $ox}] [expr {$cy + $oy}]] $points $need]
+      if {$place eq ""} continue
+      lassign $place px py
+      set moved [expr {abs($px - $cx) + abs($py - $cy)}]
+      if {$best eq "" || $moved < $best_moved} {
+        set best $place
+        set best_moved $moved
+      }
+    }
+    if {$best eq ""} {
+      puts "group at ([ord::dbu_to_microns $cx], [ord::dbu_to_microns $cy]): no place within [ord::dbu_to_microns $reach] um gives its net [ord::dbu_to_microns $need] um"
+      set best $centre
+    }
+    set place [stand_back $centre [point_between $centre $driver 0.8] $points $need]
+    lappend towards [expr {$place eq "" ? $best : $place}]
+    lappend aside $best
+  }
+
+  set branch_need [expr {$per_pin * ([llength $groups] + 1)}]
+  set before [spanning_length [concat [list $driver] $centres]]
+  if {[spanning_length [concat [list $driver] $towards]] >= min($before, $branch_need)} {
+    report_stand_back "towards the driver where it can" $driver $centres $towards
+    return $towards
+  }
+  report_stand_back "aside from the driver" $driver $centres $aside
+  return $aside
+}
+
+proc report_stand_back {way driver centres places} {
+  set moved 0
+  set distance 0
+  foreach centre $centres place $places {
+    lassign $centre cx cy
+    lassign $place px py
+    if {$cx != $px || $cy != $py} {
+      incr moved
+      set distance [expr {$distance + abs($px - $cx) + abs($py - $cy)}]
+    }
+  }
+  if {$moved} {
+    puts [format "group buffers standing back %s at (%.1f, %.1f): %d of %d, %.1f um in all" $way \
+      [ord::dbu_to_microns [lindex $driver 0]] [ord::dbu_to_microns [lindex $driver 1]] $moved [llength $places] \
+      [ord::dbu_to_microns $distance]]
+  }
+}
+
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 set group_master [[ord::get_db] findMaster $::env(CTS_GROUP_BUFFER)]
 set branch_nets {}
@@ -279,17 +435,14 @@ dict for {name leaf_inputs} $branch_nets {
     $flop connect [output_net [$nearest getInst]]
     incr moved_flops
   }
-  foreach group [split_by_place $leaf_inputs $::env(CTS_LEAF_GROUP)] {
-    set sx 0
-    set sy 0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] - x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
+  set groups [split_by_place $leaf_inputs $::env(CTS_LEAF_GROUP)]
+  set driver [$branch_net getFirstOutput]
+  lassign [$driver getAvgXY] - dx dy
+  set places [stand_back_groups [list $dx $dy] $groups]
+  foreach group $groups place $places {
     set buffer [odb::dbInst_create $block $group_master clkbuf_group_$group_index]
     set net [odb::dbNet_create $block clknet_group_$group_index]
-    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $branch_net
     [$buffer findITerm Y] connect $net

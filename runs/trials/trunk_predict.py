@@ -29,32 +29,37 @@ def spanning_length(points):
     return total
 
 
-database = odb.dbDatabase.create()
-odb.read_db(database, sys.argv[1])
-block = database.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron()
-per_pin = float(sys.argv[2]) if len(sys.argv) > 2 and sys.argv[2] != "-v" else 0.3
-nets = [net for net, trunk in check_trunk.clock_nets(block, ["clk", "pclk"]) if trunk]
+def main():
+    database = odb.dbDatabase.create()
+    odb.read_db(database, sys.argv[1])
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    per_pin = float(sys.argv[2]) if len(sys.argv) > 2 and sys.argv[2] != "-v" else 0.3
+    nets = [net for net, trunk in check_trunk.clock_nets(block, ["clk", "pclk"]) if trunk]
 
-failing = collections.Counter()
-counted = collections.Counter()
-rows = []
-for net in nets:
-    points = [tuple(value / dbu for value in iterm.getAvgXY()[1:]) for iterm in net.getITerms()]
-    points += [tuple(value / dbu for value in bterm.getFirstPinLocation()[1:]) for bterm in net.getBTerms()]
-    length = spanning_length(points)
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    driver = drivers[0].getInst().getName() if drivers else "port"
-    kind = re.sub(r"\d+", "N", driver)
-    share = 100.0 * (1 - per_pin * len(points) / length) if length > 0 else 0.0
-    counted[kind] += 1
-    if share < 95.0:
-        failing[kind] += 1
-    rows.append((share, net.getName(), driver, len(points), length))
+    failing = collections.Counter()
+    counted = collections.Counter()
+    rows = []
+    for net in nets:
+        points = [tuple(value / dbu for value in iterm.getAvgXY()[1:]) for iterm in net.getITerms()]
+        points += [tuple(value / dbu for value in bterm.getFirstPinLocation()[1:]) for bterm in net.getBTerms()]
+        length = spanning_length(points)
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        driver = drivers[0].getInst().getName() if drivers else "port"
+        kind = re.sub(r"\d+", "N", driver)
+        share = 100.0 * (1 - per_pin * len(points) / length) if length > 0 else 0.0
+        counted[kind] += 1
+        if share < 95.0:
+            failing[kind] += 1
+        rows.append((share, net.getName(), driver, len(points), length))
 
-print(f"trunk nets {len(nets)}, {sum(failing.values())} predicted under 95% at {per_pin} um of lower metal a pin")
-for kind in sorted(counted):
-    print(f"  {kind:40s} {failing[kind]:4d} of {counted[kind]:4d}")
-if "-v" in sys.argv:
-    for share, name, driver, pins, length in sorted(rows)[:60]:
-        print(f"  {share:6.1f}% {name:32s} {driver:32s} pins {pins:3d} span {length:7.1f} um")
+    print(f"trunk nets {len(nets)}, {sum(failing.values())} predicted under 95% at {per_pin} um of lower metal a pin")
+    for kind in sorted(counted):
+        print(f"  {kind:40s} {failing[kind]:4d} of {counted[kind]:4d}")
+    if "-v" in sys.argv:
+        for share, name, driver, pins, length in sorted(rows)[:60]:
+            print(f"  {share:6.1f}% {name:32s} {driver:32s} pins {pins:3d} span {length:7.1f} um")
+
+
+if __name__ == "__main__":
+    main()
