@@ -9,21 +9,26 @@ file mkdir $reports
 # Trunk nets are the clock nets that drive another buffer or inverter of
 # the tree. The global router gives the clock layer range only to clock
 # nets that are not leaves, and the detailed route takes these nets first
-# (flow/trunk_route.tcl). They have no spacing rule: twice the minimum
-# spacing on M5 to M7 kept the router on M4 near the pins more often
-# (trunk nets routed again on the run at 2735401: 113 of 245 at 95% on
-# M5 to M7 with the rule, 127 without, runs/trunk_share), and routed
-# alone with M2 to M4 blocked it took longer and left more markers. A rule
-# of twice the width failed on ASAP7's M4 to M7, which take no width that
+# (flow/trunk_route.tcl). They keep twice the minimum spacing on M5 to M7,
+# against the coupling of the signals beside them: without the rule, the
+# clock's coupling counted at 0.5 on early and 1.5 on late paths failed
+# hold at FF by 10.2 ps on 128 register endpoints in the run at fa4cdaf,
+# and with it the run at 2735401 kept +1.8 ps (runs/clock_coupling). On
+# the global routes of the run at fa4cdaf the trunk pass with the rule left
+# 228 of 245 trunk nets at 95% on M5 to M7, against 230 without it, and
+# cleared its markers in six iterations (runs/trunk_share). A rule of
+# twice the width failed on ASAP7's M4 to M7, which take no width that
 # is an even multiple of the minimum and no bend in a wide wire: 1,234
 # router markers after seven iterations and 596 deck markers
 # (runs/route_first, runs/signoff_first).
 set trunk_layers $::env(MIN_CLOCK_TRUNK_LAYER):$::env(MAX_ROUTING_LAYER)
+create_ndr -name clock_trunk -spacing [list $trunk_layers *2]
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
       incr trunk_nets
       break
     }
