@@ -650,27 +650,32 @@ foreach sink $early_sinks {
   lassign $sink pin root_name
   lassign [$pin getAvgXY] - x y
 
-  # The tree buffer MACRO_CLOCK_LEVELS above a leaf that stands nearest to
-  # the pin, whose input net the macro buffer taps
-  set best ""
-  set best_distance 1e18
+  # The tree buffer MACRO_CLOCK_LEVELS above the leaf that stands nearest
+  # to the pin, whose input net the macro buffer taps. The leaf is chosen
+  # by its own place, since a group buffer may stand well back from its
+  # leaves: chosen by the tree buffer's place, the line buffer's gates
+  # went to a delay buffer at the root and came 113 ps early at SS.
+  set nearest ""
+  set nearest_distance 1e18
   foreach leaf [dict get $leaves $root_name] {
-    set driver $leaf
-    for {set level 0} {$level < $levels} {incr level} {
-      set upper [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
-      if {![is_tree_cell $upper]} break
-      set driver $upper
-    }
-    lassign [$driver getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
     }
   }
-  if {$best eq ""} {
+  if {$nearest eq ""} {
     error "no leaf buffer under $root_name for [[$pin getInst] getName]"
   }
+  set best $nearest
+  for {set level 0} {$level < $levels} {incr level} {
+    set upper [[[[$best findITerm A] getNet] getFirstOutput] getInst]
+    if {![is_tree_cell $upper]} break
+    set best $upper
+  }
+  lassign [$best getLocation] bx by
+  set best_distance [expr {abs($bx - $x) + abs($by - $y)}]
   set upper_net [[$best findITerm A] getNet]
 
   # The buffer stands beside that tree buffer, which its input net reaches
