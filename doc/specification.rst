@@ -1178,6 +1178,16 @@ two delay buffers held 91% on M5 to M7. The buffers that drive the leaf
 buffers of a branch net in groups of four are BUFx6f, whose 0.32 um output
 pin gives the router less room below M5 than the 0.64 um pin of a BUFx12f.
 
+Leaf buffers in the register arrays stand 3 to 5 um apart, so a group net
+that only joins its four leaves is too short to outweigh the wire below M5
+at its five via stacks. Each group buffer therefore stands back from the
+centre of its leaves until the spanning tree of its net is 6 um long for
+each pin: towards the branch driver where the branch net stays as long as
+it was, or as 6 um a pin, and otherwise in the nearest free direction, at
+most 30 um away. The trunk nets keep twice the minimum spacing on M5 to
+M7 from the global route on, against the coupling of the signals beside
+them.
+
 The placed and routed runs report the measured share of every non-leaf net,
 and it is handed over with the layout.
 

@@ -106,9 +106,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_LEAF_GROUP = 4
 # Spanning length a pin that a group net needs to keep 95% of its wire on
-# M5 to M7, from the 0.26 to 0.33 um below M5 at each pin of a trunk net
-# (runs/trunk_share), and how far a group buffer may stand back away from
-# its branch driver to get it (flow/cts.tcl)
+# M5 to M7, and how far its buffer may stand back to get it (flow/cts.tcl).
+# The routed trunk nets of runs/signoff_eco_retry had 0.07 um (median) to
+# 0.31 um of wire below M5 a pin; at 0.3 um a pin a net needs 6 um a pin.
 export CTS_TRUNK_UM_PER_PIN = 6
 export CTS_STAND_BACK_UM = 30
 export CTS_MAX_WIRE_UM = 60

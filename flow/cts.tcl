@@ -242,11 +242,8 @@ proc split_by_place {iterms size} {
 # much wire below M5 at its via stacks as it needs to stay above 95% on
 # M5 to M7 (15 of 245 trunk nets in runs/signoff_eco_retry, 4.4 to
 # 12.6 um). Its buffer therefore stands back from the group's centre
-# towards the branch driver, until the spanning tree of its pins is
-# CTS_TRUNK_UM_PER_PIN long for each pin. Where that leaves the branch
-# net shorter than the same measure, and shorter than it was, the
-# buffers of that branch stand back away from the driver instead, which
-# lengthens both nets.
+# until the spanning tree of its pins is CTS_TRUNK_UM_PER_PIN long for
+# each pin (flow/config.mk gives the figure).
 proc spanning_length {points} {
   set count [llength $points]
   set inside [lrepeat $count 0]
