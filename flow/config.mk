@@ -109,7 +109,7 @@ export CTS_LEAF_GROUP = 4
 # M5 to M7, and how far its buffer may stand back to get it (flow/cts.tcl).
 # The routed trunk nets of runs/signoff_eco_retry had 0.07 um (median) to
 # 0.31 um of wire below M5 a pin; at 0.3 um a pin a net needs 6 um a pin.
-export CTS_TRUNK_UM_PER_PIN = 6
+export CTS_TRUNK_UM_PER_PIN = 7
 export CTS_STAND_BACK_UM = 30
 export CTS_MAX_WIRE_UM = 60
 # least distance from a tree cell to the driver of a net that it alone loads
