@@ -142,6 +142,14 @@ if {$l1d_mode eq "func"} {
   set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n presetn}]
   # Hold is meaningless on an asynchronous assertion.
   set_false_path -hold -from [get_ports {rst_n presetn}]
+
+  # rst_n also turns a completing STATUS or counter read into an error with
+  # zero data, through the clear of the pclk-side core reset synchroniser.
+  # A reset that asserts within the APB output budget of the sampling edge
+  # cannot be seen in that transfer anyway, so the wire from rst_n to the
+  # pins gets one core period on top of that budget.
+  set_max_delay -ignore_clock_latency [expr {5000 + 1176}] -from [get_ports rst_n] \
+    -to [get_ports {apb_pslverr apb_prdata[*]}]
 } else {
   # every functional data port at half the shift period
   set_input_delay {*}$core -max [l1d_in clk max $core_half] [l1d_inputs {req_* axi_*}]

@@ -4,8 +4,8 @@
 # latency. Each handshake toggle is sampled two receiving edges after its
 # held data were written, so this bound on the data paths is enough.
 # Registers go by their names in the flat netlist, where a register that
-# drives a port of its module takes the name of the net above it (the APB
-# side's u_apb.prdata_q is apb_prdata, u_config.policy is cfg_policy).
+# drives a port of its module takes the name of the net above it
+# (u_config.policy is cfg_policy).
 
 # Configuration request toggle, pclk to clk, caught by its synchroniser
 set_max_delay -ignore_clock_latency 1176 -from [get_cells config_request*] -to [get_cells u_config.u_request_sync.first_stage*]
@@ -38,6 +38,6 @@ set_max_delay -ignore_clock_latency 1176 -from [get_cells snapshot_select*] -to 
 set_false_path -hold -from [get_cells snapshot_select*] -to [get_cells snapshot_data*]
 
 # Held snapshot, clk to pclk, stable while the acknowledge toggle crosses
-set_max_delay -ignore_clock_latency 1176 -from [get_cells snapshot_data*] -to [get_cells apb_prdata*]
+set_max_delay -ignore_clock_latency 1176 -from [get_cells snapshot_data*] -to [get_cells u_apb.prdata_q*]
 # Held snapshot: no hold check across asynchronous clocks
-set_false_path -hold -from [get_cells snapshot_data*] -to [get_cells apb_prdata*]
+set_false_path -hold -from [get_cells snapshot_data*] -to [get_cells u_apb.prdata_q*]

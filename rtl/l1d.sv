@@ -1,6 +1,6 @@
 // Blantyre-L1D: 32 KiB four-way write-back L1 data cache
 module l1d #(
-  parameter int SB_ENTRIES = 5
+  parameter int SB_ENTRIES = 7
 ) (
   // clocks and resets
   input  logic         clk,

@@ -4,7 +4,9 @@
 // completes once the copy acknowledges. A STATUS or counter read toggles a snapshot request to the
 // core side and takes the held data when the acknowledge returns, or gives up with pslverr once the
 // core is seen in reset. A transfer starts on psel alone, so one whose setup phase fell in reset is
-// still served, and penable is not needed. All APB outputs come from flops.
+// still served, and penable is not needed. The APB outputs come from flops, except that the core
+// reset on pclk, which asserts asynchronously, turns a completing STATUS or counter read into an
+// error with zero data.
 module l1d_apb_slave
   import l1d_pkg::*;
 (
@@ -75,6 +77,8 @@ module l1d_apb_slave
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
+  logic        snapshot_done_q;
+  logic        snapshot_killed;
 
   // handshake acknowledges
   l1d_sync u_config_ack_sync (
@@ -192,11 +196,13 @@ module l1d_apb_slave
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= '0;
+      snapshot_done_q <= 1'b0;
     end else begin
       state <= state_next;
       pready_q <= finish;
       pslverr_q <= finish_error;
       prdata_q <= finish_data;
+      snapshot_done_q <= finish && !finish_error && state == SNAPSHOT_WAIT;
     end
   end
 
@@ -232,8 +238,13 @@ module l1d_apb_slave
 
   // pready is not gated by the reset itself. A path from presetn to the pin could not meet a bound of
   // one core period behind the 5 ns APB output budget, so pready falls at the first edge in reset.
-  assign prdata = prdata_q;
+  // A STATUS or counter read that completes while the core reset on pclk is asserted fails with zero
+  // data. core_running sees that reset one edge too late for the registered outcome, and the held
+  // snapshot keeps its value in reset, so the reset itself gates the outputs here; its path to the
+  // pins has a bound of its own in the constraints.
+  assign snapshot_killed = snapshot_done_q && !core_reset_n;
+  assign prdata = snapshot_killed ? '0 : prdata_q;
   assign pready = pready_q;
-  assign pslverr = pslverr_q;
+  assign pslverr = pslverr_q || snapshot_killed;
 
 endmodule

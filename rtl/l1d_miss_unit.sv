@@ -219,7 +219,11 @@ module l1d_miss_unit
   // An entry taken while its set had no free way asks for a claim probe as soon as one of its
   // enabled ways is no longer held by another entry. The oldest such entry of a set goes first, and
   // S3 makes new misses of the set wait behind it, so a freed way cannot be taken from it for ever.
-  // An entry whose refill has failed claims nothing.
+  // A younger entry sends no probe while an older entry of its set still waits for a way, even one
+  // whose enabled ways are all held: their enabled ways differ once a WAY_DISABLE bit is cleared or
+  // the APB side is reset, and a way taken by the younger entry could be the only one the older
+  // entry may use, while lines of a set are filled in the order in which they missed. An entry
+  // whose refill has failed claims nothing and holds no younger entry back.
   logic [MISS_ENTRIES-1:0] allocated_before [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] same_set [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] claim_wanted;
@@ -248,7 +252,7 @@ module l1d_miss_unit
     claim_entry = '0;
     for (int m = MISS_ENTRIES - 1; m >= 0; m--) begin
       if (claim_wanted[m] && !claim_sent[m] && !(probe_grant && probe_claim && probe_miss == MISS_W'(m))
-          && (claim_wanted & same_set[m] & allocated_before[m]) == '0) begin
+          && (miss_pending & same_set[m] & allocated_before[m]) == '0) begin
         claim_pick = 1'b1;
         claim_entry = MISS_W'(m);
       end

@@ -408,9 +408,10 @@ module l1d_store_buffer
         if (drop_valid && valid[e] && !full[e] && miss[e] == drop_miss)
           valid[e] <= 1'b0;
 
-        // new entry of a store commit
+        // new entry of a store commit; a waiting entry of the miss entry whose refill fails at this
+        // edge is dropped with the others, since that miss entry counts its store as dropped
         if (commit_valid && commit_new && alloc_select[e]) begin
-          valid[e] <= 1'b1;
+          valid[e] <= !(drop_valid && !commit_full && commit_miss == drop_miss);
           full[e] <= commit_full;
           open[e] <= 1'b1;
           drained[e] <= 2'd0;

@@ -94,6 +94,16 @@ macro_mw.fakeregfile_64x64 = 1.0
 figure = "bench_hit_gbps"
 min = 27.0
 
+# one 256-bit load or store a cycle on hits: loads alone and stores alone
+# (FIGURE load_hit_gbps, FIGURE store_hit_gbps)
+[[goal]]
+figure = "bench_load_hit_gbps"
+min = 27.0
+
+[[goal]]
+figure = "bench_store_hit_gbps"
+min = 27.0
+
 # load-hit latency from the west pins to the east pins (FIGURE hit_latency_cycles)
 [[goal]]
 figure = "bench_hit_latency_cycles"

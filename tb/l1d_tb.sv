@@ -1210,7 +1210,8 @@ module l1d_tb;
 
   // workload: figures, misses, evictions, sleep and wake
   task automatic test_workload();
-    real mix_gbps, load_gbps, store_gbps, miss_rate, unused;
+    real mix_gbps, load_gbps, store_gbps, random_mix_gbps, pattern_gbps, miss_rate, unused;
+    string pattern_names[6] = '{"random_rows", "every_row", "one_row", "one_line", "two_lines", "alternate_halves"};
     logic [31:0] sleeps;
     logic [39:0] row;
 
@@ -1218,6 +1219,7 @@ module l1d_tb;
     apb_write(REG_CTRL, 1);
     fabric_fast();
     warm(1, 0, 64);
+    warm(12, 9, 1);
 
     // R9: 1:1 mix of 256-bit loads and stores that hit
     open_window();
@@ -1235,10 +1237,38 @@ module l1d_tb;
       load(line_addr(1, rnd_range(0, 63)) + 40'(32 * (rnd() % 2)), 5, 0, 1'b1);
     close_window(load_gbps, unused);
 
+    // 256-bit stores alone: random rows, every row in turn, one row, one line, two lines of one set,
+    // and the halves of one line in turn
+    store_gbps = 0.0;
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      open_window();
+      for (int i = 0; i < 1000; i++) begin
+        case (pattern)
+          0: row = line_addr(1, rnd_range(0, 63)) + 40'(32 * (rnd() % 2));
+          1: row = line_addr(1, (i / 2) % 64) + 40'(32 * (i % 2));
+          2: row = line_addr(1, 7);
+          3: row = line_addr(1, 9) + 40'(32 * (rnd() % 2));
+          4: row = line_addr(i % 2 == 0 ? 1 : 12, 9);
+          default: row = line_addr(1, 9) + 40'(32 * (i % 2));
+        endcase
+        store(row, 5, 0, 1'b1);
+      end
+      close_window(pattern_gbps, unused);
+      $display("FIGURE store_hit_%s_gbps %.2f", pattern_names[pattern], pattern_gbps);
+      if (pattern == 0 || pattern_gbps < store_gbps)
+        store_gbps = pattern_gbps;
+    end
+
+    // 256-bit loads and stores in random order
     open_window();
-    for (int i = 0; i < 1000; i++)
-      store(line_addr(1, rnd_range(0, 63)) + 40'(32 * (rnd() % 2)), 5, 0, 1'b1);
-    close_window(store_gbps, unused);
+    for (int i = 0; i < 1000; i++) begin
+      row = line_addr(1, rnd_range(0, 63)) + 40'(32 * (rnd() % 2));
+      if (rnd() % 2 == 0)
+        load(row, 5, 0, 1'b1);
+      else
+        store(row, 5, 0, 1'b1);
+    end
+    close_window(random_mix_gbps, unused);
     settle(100);
 
     // R14: sustained misses, a quarter of them evicting dirty lines
@@ -1269,10 +1299,14 @@ module l1d_tb;
     $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
     $display("FIGURE load_hit_gbps %.2f", load_gbps);
     $display("FIGURE store_hit_gbps %.2f", store_gbps);
+    $display("FIGURE random_mix_hit_gbps %.2f", random_mix_gbps);
     $display("FIGURE miss_lines_per_cycle %.3f", miss_rate);
     $display("FIGURE sleep_events %0d", sleeps);
     if (mix_gbps < 27.0)
       error($sformatf("hit throughput %.2f GB/s, below 27.0", mix_gbps));
+    if (load_gbps < 27.0 || store_gbps < 27.0 || random_mix_gbps < 27.0)
+      error($sformatf("hit throughput below 27.0 GB/s: loads %.2f, stores %.2f, random mix %.2f",
+                      load_gbps, store_gbps, random_mix_gbps));
     if (known_hit_loads == 0 || max_hit_latency > 5)
       error($sformatf("load hit latency %0d cycles over %0d hits, limit 5", max_hit_latency, known_hit_loads));
   endtask
