@@ -1211,6 +1211,7 @@ module l1d_tb;
   // workload: figures, misses, evictions, sleep and wake
   task automatic test_workload();
     real mix_gbps, load_gbps, store_gbps, random_mix_gbps, pattern_gbps, miss_rate, unused;
+    real partial_rate[2];
     string pattern_names[6] = '{"random_rows", "every_row", "one_row", "one_line", "two_lines", "alternate_halves"};
     logic [31:0] sleeps;
     logic [39:0] row;
@@ -1269,6 +1270,20 @@ module l1d_tb;
         store(row, 5, 0, 1'b1);
     end
     close_window(random_mix_gbps, unused);
+
+    // loads alternating with 8-byte stores, then 8-byte stores alone, to random rows
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      open_window();
+      for (int i = 0; i < 1000; i++) begin
+        row = line_addr(1, rnd_range(0, 63)) + 40'(32 * (rnd() % 2));
+        if (pattern == 0 && i % 2 == 0)
+          load(row, 5, 0, 1'b1);
+        else
+          store(row + 40'(8 * rnd_range(0, 3)), 3, 0, 1'b1);
+      end
+      close_window(unused, unused);
+      partial_rate[pattern] = real'(window_accepts) / real'(window_last_response - window_first);
+    end
     settle(100);
 
     // R14: sustained misses, a quarter of them evicting dirty lines
@@ -1300,6 +1315,8 @@ module l1d_tb;
     $display("FIGURE load_hit_gbps %.2f", load_gbps);
     $display("FIGURE store_hit_gbps %.2f", store_gbps);
     $display("FIGURE random_mix_hit_gbps %.2f", random_mix_gbps);
+    $display("FIGURE partial_store_mix_requests_per_cycle %.3f", partial_rate[0]);
+    $display("FIGURE partial_store_requests_per_cycle %.3f", partial_rate[1]);
     $display("FIGURE miss_lines_per_cycle %.3f", miss_rate);
     $display("FIGURE sleep_events %0d", sleeps);
     if (mix_gbps < 27.0)
@@ -1417,14 +1434,17 @@ module l1d_tb;
     one_way_row_identity();
     check_counters();
 
-    // 256-bit store hits to rows that repeat only every 16 stores, so each one opens an entry. Five
-    // entries give five stores in six cycles (the bound sits just under 5/6), and a 1:1 mix with
-    // loads runs at one a cycle.
+    // 256-bit store hits to rows that repeat only every 16 stores, so each one opens an entry, then
+    // to one row, where each merges into the open entry or opens the next
     fabric_fast();
     warm(1, 0, 8);
     for (int i = 0; i < 600; i++)
       store(line_addr(1, i % 8) + 40'(32 * ((i / 8) % 2)), 5, 0, 1'b1);
-    expect_rate("256-bit store hits to changing rows", 600, 0.82);
+    expect_full_rate("256-bit store hits to changing rows", 600);
+    wait_quiet(5);
+    for (int i = 0; i < 600; i++)
+      store(line_addr(1, 3) + 40'd32, 5, 0, 1'b1);
+    expect_full_rate("256-bit store hits to one row", 600);
     wait_quiet(5);
     for (int i = 0; i < 600; i++)
       push(i % 2, 5, line_addr(1, (i / 2) % 8) + 40'(32 * ((i / 16) % 2)), 0, 1'b1);
@@ -2932,6 +2952,7 @@ module l1d_tb;
     single_miss(9, 61, latency);
     settle(40);
     expect_awake(1'b0, "time-based, threshold 0");
+    load_miss_example();
 
     // three sleeps shorter than BREAK_EVEN and three long ones
     apb_read(REG_SLEEP_EVENTS, events_before);
@@ -2950,6 +2971,51 @@ module l1d_tb;
     settle(20);
     expect_awake(1'b1, "policy 0 again");
     check_counters();
+  endtask
+
+  // Example: a load miss, edge by edge from the acceptance of the load at edge n, with the miss
+  // path asleep and the fabric of the example (AR taken at n+5, R beats at n+8 to n+11)
+  longint example_accept = -1;
+  longint example_ar = -1;
+  longint example_beats [$];
+  longint example_ready_low [$];
+  longint example_response = -1;
+  bit example_watch = 1'b0;
+
+  always @(posedge clk) begin
+    if (example_watch) begin
+      if (req_valid && req_ready)
+        example_accept = cycle;
+      if (axi_arvalid && axi_arready)
+        example_ar = cycle;
+      if (axi_rvalid && axi_rready)
+        example_beats.push_back(cycle);
+      if (!req_ready)
+        example_ready_low.push_back(cycle);
+      if (rsp_valid)
+        example_response = cycle;
+    end
+  end
+
+  task automatic load_miss_example();
+    longint n;
+    string seen;
+    fabric_fixed(2);
+    example_beats.delete();
+    example_ready_low.delete();
+    example_watch = 1'b1;
+    load(40'h00_0004_1A48, 3);
+    wait_idle();
+    example_watch = 1'b0;
+    n = example_accept;
+    seen = $sformatf("AR at n+%0d, beats n+%0d to n+%0d, req_ready low n+%0d to n+%0d (%0d edges), response n+%0d",
+                     example_ar - n, example_beats[0] - n, example_beats[$] - n, example_ready_low[0] - n,
+                     example_ready_low[$] - n, example_ready_low.size(), example_response - n);
+    $display("load miss example: %s", seen);
+    if (example_ar - n != 5 || example_beats.size() != 4 || example_beats[0] - n != 8 || example_beats[3] - n != 11
+        || example_ready_low.size() != 7 || example_ready_low[0] - n != 15 || example_ready_low[$] - n != 21
+        || example_response - n != 26)
+      error($sformatf("load miss example: %s, expected AR at n+5, beats n+8 to n+11, req_ready low n+15 to n+21, response n+26", seen));
   endtask
 
   // four lines into ways 0 to 3 of an empty set, then the first made least recently used
