@@ -2595,6 +2595,9 @@ module l1d_tb;
     logic [31:0] value;
     longint accepted_before;
     int waited;
+    bit slverr;
+    int waits;
+    int late_cuts;
 
     apb_write(REG_WAY_DISABLE, 32'h2);
     apb_write(REG_CTRL, 1);
@@ -2652,6 +2655,54 @@ module l1d_tb;
     core_reset();
     scan_mode = 1'b0;
     settle(6);
+
+    // counter reads that rst_n cuts late
+    // The assertion moves by 2.1 ns a read, which drifts against both clocks, so that several reads
+    // meet it in their last two pclk cycles, where the outcome is already registered.
+    fabric_fast();
+    late_cuts = 0;
+    for (int step = 0; step < 16; step++) begin
+      real reset_at, sampled_at;
+
+      for (int s = 0; s < 3; s++)
+        load(line_addr(5, 60 + s), 5);
+      wait_quiet(5);
+
+      fork
+        apb_transfer(1'b0, REG_LOAD_MISSES, '0, 4'h0, value, slverr, waits);
+        begin
+          wait (apb_psel);
+          #(28.0 + 2.1 * step);
+          core_reset_assert();
+          reset_at = $realtime;
+        end
+        begin
+          wait (apb_psel);
+          do
+            @(posedge pclk);
+          while (!(apb_penable && apb_pready));
+          sampled_at = $realtime;
+        end
+      join
+
+      if (reset_at < sampled_at) begin
+        if (sampled_at - reset_at < 20.0)
+          late_cuts++;
+        if (!slverr || value != 0)
+          error($sformatf("LOAD_MISSES read cut by rst_n %.2f pclk cycles before it completed: pslverr %b data %0d",
+                          (sampled_at - reset_at) / 10.0, slverr, value));
+      end else if (reset_at > sampled_at && (slverr || value != 3)) begin
+        error($sformatf("LOAD_MISSES read done before rst_n: pslverr %b data %0d, expected 3", slverr, value));
+      end
+
+      settle(3);
+      core_reset_release();
+      settle(10);
+      repeat (4) @(posedge pclk);
+    end
+    if (late_cuts < 4)
+      error($sformatf("only %0d counter reads met rst_n in their last two pclk cycles", late_cuts));
+    check_counters();
   endtask
 
   // APB reset alone
