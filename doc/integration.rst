@@ -105,7 +105,8 @@ runs/clock_coupling scaled the coupling capacitance of every clock net by
 ``fa4cdaf``, which is the flow of this release: setup at SS then fails by
 14.6 ps and hold at FF by 10.2 ps on 128 register endpoints. The margin of
 the block against clock crosstalk is therefore not known, and the chip
-should route no aggressor over the block (see Power for the keep-outs).
+must route no aggressor over the block, on M9 included (see Power for the
+keep-outs).
 
 The block's port budgets count from the mean arrival of its own clock at its
 port registers, so the chip times a path to or from the block with the
@@ -201,7 +202,13 @@ zero outside delay.
 ``rst_n`` reaches ``req_ready`` and the AXI valid and ready outputs through
 the clear of its reset synchroniser. That path is bounded so that, together
 with the port's outside budget, it fits in one core period (1.176 ns), so the
-far side sees these outputs low within one period of the assertion.
+far side sees these outputs low within one period of the assertion. It also
+reaches ``apb_pslverr`` and ``apb_prdata`` through the clear of the
+``pclk``-side core reset synchroniser, so that a STATUS or counter read that
+completes while the core is in reset fails with zero data. That path has one
+core period on top of the 5 ns APB output budget. A reset that asserts closer
+than that to the edge at which ``apb_pready`` is sampled may not be seen in
+that access, and may leave some data bits already at 0.
 ``presetn`` has no combinational path to any output.
 
 The request flops load at every ``clk`` edge at which ``req_ready`` is high,
@@ -250,7 +257,10 @@ estimates.
 
 Keep-outs: the standard-cell rows stop 1.0 um (the macro halo) short of
 every macro, and the LEF abstract obstructs M1 to M8 over the whole block,
-so the chip places nothing inside the outline and routes no signal over it.
+so the chip places nothing inside the outline. The abstract leaves M9 open
+between the supply straps (1.6 um straps on an 8 um pitch, so 6.4 um
+channels over the whole outline), so the chip must keep its own signals off
+M9 over the block.
 
 Hand-off views
 ==============
@@ -416,9 +426,10 @@ Programming
 After ``presetn`` the miss path is always awake (policy 0), every way is
 enabled and the thresholds are IDLE_THRESHOLD = 16 and BREAK_EVEN = 8. Every
 configuration write completes only when the core side uses the new value, so
-software needs no delay after it. A configuration read has no wait state, a
-configuration write and a read of STATUS or a counter take about four, and no
-access takes more than eight ``pclk`` cycles while ``clk`` runs.
+software needs no delay after it. A configuration read has no wait state,
+and a configuration write and a read of STATUS or a counter take about four.
+The bound that holds while ``clk`` runs is given in "Blantyre-L1D interface",
+section Access timing.
 
 Enable a sleep policy
 ---------------------

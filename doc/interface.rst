@@ -50,10 +50,11 @@ Clocks and resets
      - APB reset, active low. At least one ``pclk`` period long.
 
 ``clk`` must run while either reset is asserted, because the flops behind
-the reset synchronisers have synchronous resets, and while an APB access is in
-progress, because the registers cross into the ``clk`` domain. ``pclk`` may be
-stopped between APB accesses, and the cache then keeps the configuration it
-has.
+the reset synchronisers have synchronous resets. ``clk`` may be stopped
+between APB accesses. A configuration write or a read of STATUS or a counter
+started while ``clk`` is stopped waits for it, because the registers cross
+into the ``clk`` domain. ``pclk`` may be stopped between APB accesses, and the
+cache then keeps the configuration it has.
 
 Requests (west)
 ---------------
@@ -384,8 +385,9 @@ that hit, presented in every cycle, therefore runs at these rates:
    * - State of the miss path
      - Requests a cycle
    * - At most four miss entries busy
-     - 1, for any mix of loads and stores, also when every request hits one
-       row or one line
+     - 1 for 256-bit loads and stores in any order, also when every request
+       hits one row or one line. Loads alternating with partial stores run
+       at about two in three cycles (see below)
    * - Five miss entries busy
      - 0.75
    * - Six miss entries busy
@@ -410,11 +412,13 @@ stores have merged or been dropped, and its victim has been written out or
 found clean, and after that until the B response of its write-back. A
 way-disable walk takes a miss entry for each line that it removes.
 
-The store buffer adds a limit of its own. A stream of stores alone runs at
-about five requests in six cycles, and a 1:1 mix of loads and stores at one a
-cycle. ``req_ready`` is also low for a few cycles while a line is written into
-the cache, and when the miss path needs a macro slot that the requests have
-not left free.
+A store that writes fewer than 32 bytes reads its row for the merge, so it
+takes a macro slot of its own. Loads alternating with 8-byte stores to random
+rows run at 0.675 requests a cycle, and 8-byte stores alone at 0.510
+(``FIGURE partial_store_mix_requests_per_cycle`` and
+``FIGURE partial_store_requests_per_cycle`` of the workload run). ``req_ready``
+is also low for a few cycles while a line is written into the cache, and when
+the miss path needs a macro slot that the requests have not left free.
 
 Every request gets exactly one response, with ``rsp_valid`` high for one cycle.
 There is at most one response a cycle and no ``rsp_ready``, so the core must
@@ -528,8 +532,10 @@ Each miss entry fetches one line with one AR: ``axi_arid`` is the miss entry
 beats. An ID is used for a new AR only after all four beats of its previous
 burst have arrived, also when a beat carried an error. A miss that takes a new
 miss entry at S3 (edge *n*\+3 of its load or store) raises ``axi_arvalid``
-after edge *n*\+4, asleep or awake, unless an earlier AR is still waiting for
-``axi_arready`` or the line waits for a B response. This holds also for a miss
+after edge *n*\+4, asleep or awake, unless another AR is on the pins in that
+cycle, or the line waits for its victim check or a B response. The cache sends
+one AR a cycle, the lowest miss entry first, so a new miss's AR comes later
+when a held refill of a lower entry is released in the same cycle. This holds also for a miss
 whose set has no free way, which claims its way later. A miss that joins an
 entry issues no AR. At most eight reads are outstanding. R beats of different
 IDs may interleave, and the beats of one ID come in order with ``axi_rlast``
@@ -538,7 +544,10 @@ write-back's beat is then written into the line buffer and uses its write port
 (see "Blantyre-L1D specification", section Eviction). W is busy while an
 earlier write-back still has beats in the buffer or the cache holds two W
 beats that the fabric has not taken. So while the fabric keeps ``axi_wready``
-high, ``axi_rready`` stays high.
+high, ``axi_rready`` stays high. After ``rst_n`` is released, ``axi_rready``
+and ``axi_bready`` stay low until the miss-path clock first runs, which under
+policy 1 with IDLE_THRESHOLD = 0 is the next wake. Nothing is outstanding
+then, so no beat waits.
 
 A refill of a line is held from the moment that line is chosen as a victim
 until it is found clean or its write-back has had its B response, so a read
@@ -596,9 +605,9 @@ Example: a load miss
 
 The load of the previous example misses. Set 0x69 has an invalid way 0, so no
 eviction is needed, and the miss path is asleep. The fabric in this example
-answers the AR three cycles after taking it. Edges up to *n*\+5 are fixed by
-the design. The later ones show the fill engine's current schedule, and a
-testbench must accept any later response.
+answers the AR three cycles after taking it. The edges are those of the design
+as built, which the bench's sleep run checks. Only those up to *n*\+5 are
+part of the interface, so a testbench must accept any later response.
 
 .. list-table::
    :header-rows: 1
@@ -630,14 +639,14 @@ testbench must accept any later response.
      - Four R beats, ``axi_rid`` = 0, ``axi_rresp`` = 0, ``axi_rlast`` on
        the last. The load's bytes are bytes 8 to 15 of beat 0.
      - Beats written into the fill buffer.
-   * - about *n*\+12 to *n*\+17
-     - ``req_ready`` is low for several cycles.
+   * - *n*\+15 to *n*\+21
+     - ``req_ready`` is 0 at these seven edges.
      - The fill engine takes the macros for five cycles, reads the tag row
        of set 0x69, writes rows 0xD2 and 0xD3 of way 0 and the tag, then
        sets valid and touches the LRU. REFILLS counted.
-   * - about *n*\+18 to *n*\+21
-     - ``rsp_valid`` = 1, ``rsp_id`` = 5, data as in the hit example, after
-       the replay's S4.
+   * - *n*\+26
+     - The core samples ``rsp_valid`` = 1, ``rsp_id`` = 5, data as in the
+       hit example, after the replay's S4.
      - The load replays through S1 and hits.
 
 Registers
@@ -819,10 +828,10 @@ is not in the core reset, so such a write also completes while ``rst_n`` is
 asserted. A read of STATUS or a counter takes a snapshot from the ``clk``
 domain through a handshake.
 
-With ``clk`` running, every access completes within eight ``pclk`` cycles of
-its setup cycle, and a testbench may check that bound. The figures of about
-four depend on the phase of the two clocks. While ``clk`` is stopped, writes
-to the configuration and reads of STATUS and the counters wait.
+With ``clk`` running, every access has at most six wait states, and a
+testbench may check that bound. The figures of about four depend on the
+phase of the two clocks. While ``clk`` is stopped, writes to the configuration
+and reads of STATUS and the counters wait, and complete once it runs again.
 
 APB errors
 ----------
@@ -856,8 +865,10 @@ Sleep control
 The miss-path clock is stopped in a cycle when its gate enable is low in that
 cycle, so the miss path misses the edge at its end. STATUS.AWAKE shows the
 enable. A cycle is idle when the miss path is not busy and no wake is raised.
-A wake is a miss found at S3, a walk probe that takes a line, or the write of
-a new WAY_DISABLE bit.
+A load miss keeps the miss path busy until the cycle in which its last
+response is presented, which is then the first idle cycle if nothing else is
+busy. A wake is a miss found at S3, a walk probe that takes a line, or the
+write of a new WAY_DISABLE bit.
 
 .. list-table::
    :header-rows: 1
@@ -918,7 +929,10 @@ each may be asserted alone.
      - Kept.
    * - AXI
      - Valid and ready outputs fall as ``rst_n`` asserts. Transactions in
-       flight are abandoned, and the fabric is reset with the cache.
+       flight are abandoned, and the fabric is reset with the cache. After
+       the release, ``axi_rready`` and ``axi_bready`` stay low until the
+       miss-path clock first runs, which under policy 1 with IDLE_THRESHOLD
+       = 0 is the next wake.
      - Unaffected.
    * - Configuration
      - Registers and their ``clk``-side copy kept.

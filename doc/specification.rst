@@ -10,10 +10,9 @@ load hit and every store five cycles later, and fetches and writes back
 64-byte lines over a 128-bit AXI4 master. The refill, eviction and AXI logic
 sits behind clock gates and sleeps between misses under a policy set over
 APB4. The block is one flat level on ASAP7 at 850 MHz (``clk``, 1.176 ns),
-with eight SRAM macros. It was planned at about 48,000 standard cells, and
-the planned size is now that of the synthesis at RTL freeze: 63,570 cells with
-the five store buffer entries that the design uses (the first synthesis gave
-67,979 with six, see `Sizing`_ and `Area and outline`_).
+with eight SRAM macros. It was planned at about 48,000 standard cells. The
+synthesis of the RTL as it is now, with the seven store buffer entries that
+the design uses, has 69,459 cells (see `Sizing`_ and `Area and outline`_).
 
 The core has no snoop port, so coherence with the other cores is left to
 software. What the block shows at its ports and registers, cycle by cycle, is
@@ -59,7 +58,8 @@ profile. They only tighten the ASAP7 kit, so its decks still apply.
    * - Load-hit latency
      - at most 5 cycles from the west pins to the east pins
    * - Hit throughput
-     - at least 27.0 GB/s on a 1:1 mix of 256-bit loads and stores
+     - at least 27.0 GB/s on 256-bit hits: loads alone, stores alone and any
+       mix of them
 
 Address and storage
 ===================
@@ -324,45 +324,46 @@ arbiters give. One request a cycle moves 32 bytes, so the hit throughput is
 
     32 bytes / 1.176 ns = 27.2 GB/s
 
-which is 0.8% above the target of 27.0 GB/s. The workload run measures this mix
-for ``FIGURE hit_gbps`` and also prints the load-only and store-only rates.
-Its window runs from the first acceptance to the last response, so 4,000
-requests at one a cycle take 4,004 cycles and give 27.18 GB/s. The margin is
+which is 0.8% above the target of 27.0 GB/s. The target holds for 256-bit hits
+of any kind: loads alone, stores alone and any mix of them. The workload run
+measures each of them. Its window runs from the first acceptance to the last
+response, so 4,000 requests at one a cycle take 4,004 cycles and give 27.18
+GB/s, and 1,000 requests take 1,004 cycles and give 27.10 GB/s. The margin is
 small, so any cycle in which ``req_ready`` falls during the hit phase shows up
-in the figure.
+in the figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 26 26
+   :widths: 46 14 40
 
-   * - Workload phase
+   * - Workload phase, 256-bit hits
      - Requests
-     - Best possible, ``SB_ENTRIES`` = 5
-     - First run, ``SB_ENTRIES`` = 6
-   * - 1:1 mix (``FIGURE hit_gbps``)
+     - Figure
+   * - Loads and stores in turn
      - 4,000
-     - 27.18 GB/s
-     - 27.18 GB/s
-   * - Loads only
+     - ``FIGURE hit_gbps``
+   * - Loads alone
      - 1,000
-     - 27.10 GB/s
-     - 27.05 GB/s
-   * - Stores only
+     - ``FIGURE load_hit_gbps``
+   * - Stores alone, in six row patterns (random rows, every row in turn,
+       one row, one line, two lines of one set, the two halves of a line
+       in turn)
+     - 1,000 each
+     - ``FIGURE store_hit_PATTERN_gbps``, and the lowest as
+       ``FIGURE store_hit_gbps``
+   * - Loads and stores in random order
      - 1,000
-     - 22.60 GB/s
-     - 26.89 GB/s
+     - ``FIGURE random_mix_hit_gbps``
 
-With five entries a stream of stores alone runs at five requests in six
-cycles, so 1,000 stores take 1,204 cycles (see `Sizing`_). Only the 1:1 mix is
-a target. The first run, with six entries, lost about eight cycles in 1,000
-stores, because six entries leave a store stream no spare and every drain
-that waits a cycle, for example behind a store to its own row in S2 or S3,
-costs a request slot.
+Every figure must reach 27.0 GB/s, and the workload run fails otherwise. A
+store of fewer than 32 bytes reads its row for the merge and so takes a data
+slot of its own. Partial stores are therefore slower, and their rates are
+given in "Blantyre-L1D interface", section Transfers.
 
 Store buffer
 ============
 
-The store buffer holds ``SB_ENTRIES`` entries (5 in this design). Each holds a
+The store buffer holds ``SB_ENTRIES`` entries (7 in this design). Each holds a
 256-bit row image, a 32-bit byte mask, the set and half line of its row, the
 line that it belongs to and its age. An entry of a valid line, called a full
 entry, names its line by way. A waiting entry holds the bytes of stores that
@@ -413,7 +414,10 @@ youngest older waiting entry's bytes and mask and then merges its own bytes.
 When the line is written into the data macro, each waiting entry takes the
 fill row under its own mask and the way of the fill, and then drains like any
 other. If the refill fails, the waiting entries are dropped, counted and
-flagged in STATUS, so the buffer never blocks.
+flagged in STATUS, so the buffer never blocks. A store whose S3 falls on the
+edge at which the fill engine takes the refill as failed still joins the miss
+entry, so a waiting entry that it opens at that edge is dropped with the
+others.
 
 A load that waits in a miss entry records which buffer entries are older than
 itself and closes the open waiting entry of its miss entry and half, so a
@@ -446,48 +450,67 @@ earliest. From the next decision on, admission counts the entry as free,
 although it stays visible to forwarding until *n*\+6, because a store admitted
 on that count is accepted at *n*\+6 at the earliest and reaches S3 at *n*\+9.
 The entry is therefore counted in six admission decisions (edges *n*\-1 to
-*n*\+4), so one store a cycle needs six entries and five entries give five
-stores in six cycles. In a stream of 256-bit stores the data macros are free
-every cycle, so each entry drains in the cycle after it is filled. In a 1:1
-mix only every other request is a store, and five entries are enough.
+*n*\+4), so one store a cycle needs six entries when every entry drains in the
+cycle after it is filled. A drain waits, however, while a store to the same
+set and half is in S2 or S3, whatever its line, and its entry is then counted
+in a seventh decision. Streams that stay in one set and half, such as stores
+to one line or to two lines of a set, meet this at most drains.
 
-Each entry costs about 330 flops plus its forwarding compares and merge. The
-cell counts below are those of the first synthesis, with the core as first
-written, and the rates were measured on that core in short simulations of the
-core alone, outside the bench runs, in requests per cycle and converted at
-27.2 GB/s for one request a cycle. Only the 1:1 figure for five entries is
-checked by the workload run.
+The workload run gives these rates for 256-bit stores alone with each size,
+in GB/s. They were measured by ``scripts/store_buffer_sweep.sh`` at
+``2b68b0a``, which runs the bench's workload run on copies of the RTL with
+``SB_ENTRIES`` changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 32 32
+   :widths: 40 15 15 15 15
 
-   * - ``SB_ENTRIES``
-     - Cells, first synthesis
-     - Store-only stream
-     - 1:1 load and store mix
-   * - 4
-     - 61,343
-     - 4 stores in 6 cycles, 18.1 GB/s
-     - 0.857, 23.3 GB/s
-   * - 5 (chosen)
-     - 64,958
-     - 5 stores in 6 cycles, 22.7 GB/s
-     - 27.2 GB/s
-   * - 6
-     - 67,979
-     - 27.2 GB/s with no spare
-     - 27.2 GB/s
-   * - 8
-     - 73,416
-     - 27.2 GB/s, spares for partial stores
-     - 27.2 GB/s
+   * - Stores alone
+     - 5
+     - 6
+     - 7 (chosen)
+     - 8
+   * - Random rows
+     - 22.58
+     - 26.91
+     - 27.10
+     - 27.10
+   * - Every row in turn
+     - 22.62
+     - 27.10
+     - 27.10
+     - 27.10
+   * - One row
+     - 21.72
+     - 27.10
+     - 27.10
+     - 27.10
+   * - One line
+     - 21.01
+     - 24.71
+     - 27.10
+     - 27.10
+   * - Two lines of one set
+     - 16.32
+     - 21.72
+     - 27.10
+     - 27.10
+   * - Halves of one line in turn
+     - 19.41
+     - 23.26
+     - 27.10
+     - 27.10
+   * - Loads and stores in random order
+     - 25.96
+     - 27.08
+     - 27.10
+     - 27.10
 
-An entry adds about 2,700 to 3,600 cells. The requirements accept 4 to 8
-entries after trial synthesis, and the throughput target on the 1:1 mix needs
-at least 5. The synthesized cell count is well above the estimate of 48,000,
-so we take the smallest size that meets the target. A stream of stores alone
-then runs at about five requests in six cycles, which no target asks for.
+The requirements accept 4 to 8 entries after trial synthesis. Seven is the
+smallest size at which every pattern runs at one store a cycle, so we take
+seven. Each entry costs about 330 flops plus its forwarding compares and merge,
+about 1,800 cells: the flow's synthesis has 69,459 cells with seven entries,
+against 65,831 with five.
 
 Miss handling
 =============
@@ -566,7 +589,12 @@ at once and its R beats are kept in the line buffer.
 
 While one of its enabled ways is not held by another miss entry of the set,
 the oldest way-pending entry of the set sends a claim probe through S1 in a
-free slot. The probe carries the way mask of the original request, sampled
+free slot. A younger way-pending entry sends none while an older one with a
+good refill waits, even when the older one's ways are all held. Their way
+masks differ once a WAY_DISABLE bit has been cleared or ``presetn`` has
+returned the mask to every way, and a way that the younger entry took could
+be the only one the older entry may use, while the fills of a set go in miss
+order. The probe carries the way mask of the original request, sampled
 when that request passed S1, which is also the mask of the wait condition. It
 reads the set's tags, and its S3 chooses the victim by the rules above and
 claims it. A probe that finds no way free at S3 is sent again only once the
@@ -925,7 +953,11 @@ a plain two-flop synchroniser with no asynchronous clear, so that both its
 assertion and its release are synchronous to ``clk``. The shortest
 ``presetn`` pulse is one ``pclk`` period. ``rst_n`` also passes a reset
 synchroniser on ``pclk`` and one more flop, which tell the APB slave that the
-core is in reset. Registers that hold only data qualified by a valid bit have
+core is in reset. That flop decides one edge ahead of the registered APB
+outcome, so the synchroniser's output also forces ``apb_pslverr`` and zero
+``apb_prdata`` on a STATUS or counter read that completes while it is
+asserted. Its asynchronous clear makes this a path from ``rst_n`` to the two
+ports, bounded by a core period on top of the APB output budget. Registers that hold only data qualified by a valid bit have
 no reset.
 
 .. list-table::
@@ -1029,13 +1061,19 @@ site. The macro sizes come from their LEF views.
      - 240.57 x 160.38
      -
      - 38,583
+   * - Standard cells and taps, synthesis of the RTL as it is now (69,459
+       cells, seven store buffer entries), 54.4% of the fixed core
+     -
+     -
+     - 8,641
 
 Each 1,000 um2 of cells more or less moves the outline by about 6 um in width
 and 4 um in height. The synthesis at RTL freeze came out about 60% above the
 cell estimate, so the outline is 240.57 x 160.38 um (die 242.73 x 162.54 um)
 rather than 222 x 148 um. It stays fixed from here on: later netlists are
 placed in it, and their utilization is reported against 53% (the request
-capture change of `Lookup pipeline`_ gave 63,451 cells and 8,080 um2, 53.0%).
+capture change of `Lookup pipeline`_ gave 63,451 cells and 8,080 um2, 53.0%,
+and the RTL as it is now 69,459 cells and 8,641 um2, 54.4%).
 The band below
 the macro row is 76.4 um tall.
 
@@ -1520,3 +1558,13 @@ request pins (runs/signoff_miss_path); the hold repairs had packed the
 rows there with the buffers of the input ports. With those buffers padded
 when they are legalized (``446764b``), the run at ``446764b`` routed to 0
 markers and reached the sign-off (runs/signoff_port_chains).
+
+The fourth change (``588dd09``) mends three faults found at the block's ports
+and sizes the store buffer for stores alone. A store whose S3 met the edge at
+which its line's refill was taken as failed left a waiting entry that later
+drained into another line. A younger way-pending entry with a wider way mask
+could take the only way that an older one may use, which hung the set. A
+STATUS or counter read that ``rst_n`` met in its last two ``pclk`` cycles
+returned the count from before the reset. Each has a bench check that fails on
+the earlier RTL. ``SB_ENTRIES`` went from 5 to 7 (see `Sizing`_). Synthesis
+gives 69,459 cells (21,003 um2, 54.4% of the fixed core).
