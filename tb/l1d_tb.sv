@@ -2132,7 +2132,7 @@ module l1d_tb;
   // error responses and parity
   task automatic test_errors();
     logic [39:0] line;
-    logic [31:0] status;
+    logic [31:0] status, dropped_before;
     longint reads_before, writes_before;
 
     fabric_random();
@@ -2285,6 +2285,27 @@ module l1d_tb;
       load(line_addr(91, 24 + i), 5, 0, 1'b1);
       load(line_addr(91, 24 + i) + 40'd32, 5, 0, 1'b1);
     end
+
+    // A 256-bit store to a failing line is accepted a few cycles either side of the edge that takes
+    // its last R beat, so one of them reaches S3 as the refill is found failed. The next miss of the
+    // set takes the same miss entry, and its line must not pick up the dropped bytes.
+    fabric_fixed(1);
+    wait_quiet(5);
+    apb_read(REG_DROPPED_STORES, dropped_before);
+    for (int offset = 0; offset < 8; offset++) begin
+      line = line_addr(read_error_tag(20 + offset), 60 + offset);
+      load(line, 5);
+      store(line, 5, 5 + offset);
+      wait_quiet(5);
+      line = line_addr(350, 60 + offset);
+      load(line, 5);
+      wait_idle();
+      load(line, 5, 0, 1'b1);
+      load(line + 40'd32, 5, 0, 1'b1);
+      wait_idle();
+    end
+    wait_quiet(5);
+    apb_expect(REG_DROPPED_STORES, dropped_before + 32'd8);
     check_counters();
 
     failed_way_pending_miss();
