@@ -6,8 +6,10 @@ read_sdc $::env(SDC_FUNC)
 # buffers by location. Keeping them cost over ten minutes in rebuffering.
 remove_buffers
 
-# One timing-driven pass, at 40% overflow, keeps the stage to minutes.
-global_placement -timing_driven -timing_driven_net_reweight_overflow {40} \
+# Three timing-driven passes. With one, at 40% overflow, the store buffer's
+# forwarding path from the hit way to s4_row crossed the block twice, and
+# placement repair ended at -105.9 ps against +1.1 ps with three.
+global_placement -timing_driven -timing_driven_net_reweight_overflow {60 40 20} \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 global_connect
