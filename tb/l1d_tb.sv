@@ -606,6 +606,7 @@ module l1d_tb;
   logic [33:0] slow_line = '1;
   int slow_latency = 0;
   int line_latency [logic [33:0]];
+  int line_error_beat [logic [33:0]];
   longint last_beat_cycle [logic [33:0]];
   logic [33:0] finished_reads [$];
   logic [33:0] written_lines [$];
@@ -682,6 +683,8 @@ module l1d_tb;
       burst.ready = cycle + latency;
       burst.error_beat = read_error_line(axi_araddr) ? rnd_range(0, 3) : -1;
       burst.error_code = rnd() % 2 == 0 ? 2'd2 : 2'd3;
+      if (burst.error_beat >= 0 && line_error_beat.exists(line))
+        burst.error_beat = line_error_beat[line];
       read_bursts.push_back(burst);
       read_id_busy[axi_arid] = 1'b1;
       read_id_of_line[line] = axi_arid;
@@ -2489,6 +2492,150 @@ module l1d_tb;
     check_counters();
   endtask
 
+  // cycles since the oldest outstanding request was accepted
+  function automatic longint oldest_wait();
+    longint age;
+    age = 0;
+    for (int id = 0; id < 64; id++)
+      if (pending[id].busy && cycle - pending[id].accepted > age)
+        age = cycle - pending[id].accepted;
+    return age;
+  endfunction
+
+  // Waits until every queued request has been answered. A request left waiting past the bound is an
+  // error, and a core reset then clears the hang so that the run can go on.
+  task automatic expect_answered(input string what, input int bound, output bit answered);
+    answered = 1'b1;
+    while (!traffic_idle()) begin
+      @(negedge clk);
+      if (oldest_wait() > bound) begin
+        error($sformatf("%s: %0d requests unanswered, the oldest after %0d cycles", what, outstanding, bound));
+        answered = 1'b0;
+        request_queue.delete();
+        core_reset();
+        settle(8);
+        return;
+      end
+    end
+  endtask
+
+  // release cycle of a read burst that the fabric still holds
+  function automatic longint burst_release(logic [33:0] line);
+    foreach (read_bursts[i])
+      if (read_bursts[i].line == line)
+        return read_bursts[i].ready;
+    return -1;
+  endfunction
+
+  // With only way 0 enabled, a failing refill of line A holds way 0 of its set and a load of line B
+  // waits for that way. Every way is then enabled. As the last beat of A fails, loads of four new
+  // lines C1 to C4 of the set and a second load of A arrive. B may use only way 0 and lines of a set
+  // are filled in miss order, so a C that claims way 0 ahead of B hangs the set. The first of the
+  // loads is taken from three edges before the failing beat to three edges after it.
+  task automatic claim_order_after_enable();
+    logic [39:0] old_line, a, b, line;
+    logic [33:0] later [$];
+    logic [31:0] mask;
+    longint release_cycle;
+    int set, overtaken;
+    bit answered, toggling;
+
+    fabric_fast();
+    for (int offset = -5; offset <= 1; offset++) begin
+      set = 104 + offset;
+      apb_write(REG_WAY_DISABLE, 32'hE);
+      wait_walk_done();
+      old_line = line_addr(next_tag, set);
+      a = line_addr(read_error_tag(40 + offset), set);
+      b = line_addr(next_tag + 1, set);
+      next_tag += 2;
+      load(old_line, 5);
+      wait_quiet(5);
+
+      // A takes way 0 and B waits for it
+      line_latency[a[39:6]] = 150;
+      line_error_beat[a[39:6]] = 3;
+      load(a, 3);
+      load(b + 40'd8, 3);
+      wait_idle_requests();
+      do
+        @(negedge clk);
+      while (burst_release(a[39:6]) < 0);
+      release_cycle = burst_release(a[39:6]);
+
+      apb_write(REG_WAY_DISABLE, 32'h0);
+      @(negedge clk);
+      if (!last_beat_cycle.exists(b[39:6]) || cycle + 10 > release_cycle + longint'(offset)) begin
+        error($sformatf("set %0d: B not refilled or A released before every way was enabled, case not reached", set));
+        continue;
+      end
+
+      // The last beat of A is taken at edge release_cycle + 4, and a load pushed at the falling edge
+      // of cycle c is taken at edge c + 2.
+      while (cycle < release_cycle + longint'(offset))
+        @(negedge clk);
+      later.delete();
+      for (int k = 0; k < 4; k++) begin
+        line = line_addr(next_tag + k, set);
+        later.push_back(line[39:6]);
+        load(line, 3);
+      end
+      next_tag += 4;
+      load(a + 40'd16, 3);
+
+      // B waits for the 150 cycles of A and then for its own claim and fill
+      expect_answered($sformatf("set %0d with every way enabled again", set), 400, answered);
+      wait_quiet(5);
+      if (answered) begin
+        overtaken = 0;
+        foreach (later[k])
+          if (line_answered[later[k]] < line_answered[b[39:6]])
+            overtaken++;
+        if (overtaken != 0)
+          error($sformatf("set %0d: %0d later misses answered ahead of the miss waiting for way 0", set, overtaken));
+      end
+    end
+
+    // random loads and stores to eight lines of one set while WAY_DISABLE alternates
+    fabric_fast();
+    read_latency_min = 0;
+    read_latency_max = 40;
+    write_latency_min = 0;
+    write_latency_max = 40;
+    for (int i = 0; i < 1000; i++) begin
+      line = line_addr(next_tag + rnd_range(0, 7), 90);
+      if (rnd_range(0, 99) < 30)
+        store(line + 40'(8 * rnd_range(0, 7)), 3);
+      else
+        load(line + 40'(32 * rnd_range(0, 1)), 5);
+    end
+    next_tag += 8;
+    mask = 32'hC;
+    toggling = 1'b1;
+    fork
+      begin
+        while (toggling) begin
+          settle(rnd_range(20, 300));
+          if (toggling) begin
+            apb_write(REG_WAY_DISABLE, mask);
+            mask = mask ^ 32'h2;
+          end
+        end
+      end
+      begin
+        // A request can queue behind the seven other miss entries, each waiting for a refill and a
+        // write-back of up to 40 cycles, so the bound is wide but still ahead of the watchdog.
+        expect_answered("one set with WAY_DISABLE alternating", 1000, answered);
+        toggling = 1'b0;
+      end
+    join
+
+    fabric_fast();
+    apb_write(REG_WAY_DISABLE, 32'h0);
+    wait_walk_done();
+    check_counters();
+  endtask
+
   // way disable
   task automatic test_way_disable();
     logic [31:0] status;
@@ -2588,6 +2735,7 @@ module l1d_tb;
     enable_under_way_pending_miss();
     walk_with_one_free_entry();
     redisable_during_walk();
+    claim_order_after_enable();
   endtask
 
   // core reset alone
