@@ -36,9 +36,10 @@ named as in "Protocol models".
        returns the old row. A store in its place builds a new entry from the
        old row and later overwrites the first store.
      - A drained entry stays visible to forwarding for two cycles after its
-       write. Admission counts an entry in six decisions, so a store stream
-       at full rate needs six entries. The buffer has five, the fewest that
-       keep the 1:1 mix at one request a cycle.
+       write. Admission counts an entry in six decisions, and in seven when
+       its drain waits behind a store to its set and half, so the buffer has
+       seven entries, the fewest that keep every 256-bit store stream of the
+       workload run at one request a cycle.
      - Bench runs store_buffer and protocol, model run ``window_0``
    * - R2
      - serious
@@ -162,8 +163,9 @@ named as in "Protocol models".
        mix ran at 18.1 GB/s and a store stream at 13.6 GB/s.
      - Tag and data macros are arbitrated separately, so a drain shares the
        cycle of a tag-only store lookup.
-     - Bench run workload (``FIGURE hit_gbps`` on the 1:1 mix, 27.18 GB/s in
-       the first run, and the load-only and store-only rates)
+     - Bench run workload (``FIGURE hit_gbps`` on the 1:1 mix, 27.18 GB/s,
+       and the load-only, store-only and random-order rates, each judged
+       against 27.0 GB/s)
    * - R10
      - minor
      - A store that misses holds up every later drain under strict age order.
