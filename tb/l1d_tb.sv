@@ -2154,7 +2154,8 @@ module l1d_tb;
 
   // error responses and parity
   task automatic test_errors();
-    logic [39:0] line;
+    logic [39:0] line, failing_early, failing_late;
+    logic [39:0] slow [6];
     logic [31:0] status, dropped_before;
     longint reads_before, writes_before;
 
@@ -2330,6 +2331,58 @@ module l1d_tb;
     wait_quiet(5);
     apb_expect(REG_DROPPED_STORES, dropped_before + 32'd8);
     check_counters();
+
+    // A refill with four waiting stores fails in miss entry 7. Six slow refills hold entries 0 to 5,
+    // and a failing line with one store holds entry 6 until its own failure, so the last three
+    // stores can join entry 7 only after that.
+    fabric_fast();
+    wait_quiet(5);
+    apb_read(REG_DROPPED_STORES, dropped_before);
+    for (int i = 0; i < 6; i++) begin
+      slow[i] = line_addr(360 + i, 80 + i);
+      line_latency[slow[i][39:6]] = 220;
+      load(slow[i], 5);
+    end
+    store(slow[0] + 40'd8, 3);
+    store(slow[1] + 40'd40, 3);
+    failing_early = line_addr(read_error_tag(30), 86);
+    failing_late = line_addr(read_error_tag(31), 87);
+    line_latency[failing_early[39:6]] = 30;
+    line_latency[failing_late[39:6]] = 120;
+    store(failing_early + 40'd16, 3);
+    store(failing_late, 3);
+    store(failing_late + 40'd8, 3);
+    store(failing_late + 40'd32, 4);
+    store(failing_late + 40'd48, 2);
+
+    // every request answered within the slow refill time
+    for (int i = 0; i < 500 && !traffic_idle(); i++)
+      @(posedge clk);
+    if (!traffic_idle())
+      error($sformatf("%0d requests still unanswered 500 cycles after a failed refill in miss entry 7", outstanding));
+    if (!read_id_of_line.exists(failing_late[39:6]) || read_id_of_line[failing_late[39:6]] != 4'd7)
+      error("the refill with four waiting stores did not go out on AR id 7");
+    wait_quiet(5);
+    apb_expect(REG_DROPPED_STORES, dropped_before + 32'd5);
+    read_status(status);
+    if (!status[STATUS_STORE_DROPPED] || status[STATUS_BUSY])
+      error($sformatf("STATUS %08h after the stores of miss entries 6 and 7 were dropped", status));
+
+    // both failing lines fetched again, and the slow lines keep their merged stores
+    line_latency.delete(failing_early[39:6]);
+    line_latency.delete(failing_late[39:6]);
+    reads_before = reads_issued;
+    load(failing_early + 40'd16, 3);
+    load(failing_late + 40'd32, 5);
+    wait_idle();
+    if (reads_issued != reads_before + 2)
+      error($sformatf("%0d refetches of the two failed lines, expected 2", reads_issued - reads_before));
+    for (int i = 0; i < 6; i++) begin
+      load(slow[i], 5, 0, 1'b1);
+      load(slow[i] + 40'd32, 5, 0, 1'b1);
+    end
+    wait_quiet(5);
+    apb_expect(REG_DROPPED_STORES, dropped_before + 32'd5);
 
     failed_way_pending_miss();
     check_counters();
