@@ -150,8 +150,10 @@ export ECO_SLEW_MARGIN_PCT = 20
 export ECO_SWAP_MARGIN_PS = 2
 export ECO_REPAIR_TNS_PCT = 100
 export ECO_SETUP_ITERATIONS = 150
-# more changed nets than this are not routed again in the ECO
-export ECO_MAX_NETS = 3000
+# more changed nets than this stop the ECO as a runaway repair; the
+# seven-entry store buffer's repair changed 3,130 (626 slew misses, 226
+# hold buffers), and the ECO route takes every signal net again anyway
+export ECO_MAX_NETS = 4000
 # nets that the last ECO stage's route takes again when one of their pins
 # has lost its access point (flow/eco_reroute_route.sh); one did in the run
 # at aa55982
