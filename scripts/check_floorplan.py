@@ -123,8 +123,13 @@ def main():
     if cell_area is not None:
         utilization = (cell_area + macro_area) / (core_width * core_height)
         print(f"starting utilization {utilization:.1%}")
-        check.expect(abs(utilization - 0.53) <= 0.01,
-                     f"utilization: starting utilization {utilization:.1%} is not 53%")
+        if config.get("CORE_SIZE"):
+            # The outline was fixed at RTL freeze from 53%, and the die area is a locked limit, so a later
+            # netlist fills the same outline to whatever its cells need. That figure is reported, not judged.
+            print(f"note: utilization {utilization:.1%} of the outline frozen at 53% (CORE_SIZE), not judged")
+        else:
+            check.expect(abs(utilization - 0.53) <= 0.01,
+                         f"utilization: starting utilization {utilization:.1%} is not 53%")
     else:
         check.expect(False, f"utilization: no cell area in {report}")
 
