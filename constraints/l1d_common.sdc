@@ -145,11 +145,9 @@ if {$l1d_mode eq "func"} {
 
   # rst_n also turns a completing STATUS or counter read into an error with
   # zero data, through the clear of the pclk-side core reset synchroniser.
-  # A reset that asserts within the APB output budget of the sampling edge
-  # cannot be seen in that transfer anyway, so the wire from rst_n to the
-  # pins gets one core period on top of that budget.
-  set_max_delay -ignore_clock_latency [expr {5000 + 1176}] -from [get_ports rst_n] \
-    -to [get_ports {apb_pslverr apb_prdata[*]}]
+  # The timer does not trace a clear-to-output arc as a data path, so no
+  # exception can name it. From the synchroniser's output on, the path to
+  # apb_pslverr and apb_prdata is a pclk path under the APB output budget.
 } else {
   # every functional data port at half the shift period
   set_input_delay {*}$core -max [l1d_in clk max $core_half] [l1d_inputs {req_* axi_*}]

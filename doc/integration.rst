@@ -205,9 +205,11 @@ with the port's outside budget, it fits in one core period (1.176 ns), so the
 far side sees these outputs low within one period of the assertion. It also
 reaches ``apb_pslverr`` and ``apb_prdata`` through the clear of the
 ``pclk``-side core reset synchroniser, so that a STATUS or counter read that
-completes while the core is in reset fails with zero data. That path has one
-core period on top of the 5 ns APB output budget. A reset that asserts closer
-than that to the edge at which ``apb_pready`` is sampled may not be seen in
+completes while the core is in reset fails with zero data. The timer does
+not follow a flop's clear to its output, so that path has no bound of its own.
+From the synchroniser's output to the pins it is timed as a ``pclk`` path
+under the 5 ns APB output budget. A reset that asserts within a few hundred
+picoseconds of the edge at which ``apb_pready`` is sampled may not be seen in
 that access, and may leave some data bits already at 0.
 ``presetn`` has no combinational path to any output.
 

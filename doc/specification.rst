@@ -957,7 +957,8 @@ core is in reset. That flop decides one edge ahead of the registered APB
 outcome, so the synchroniser's output also forces ``apb_pslverr`` and zero
 ``apb_prdata`` on a STATUS or counter read that completes while it is
 asserted. Its asynchronous clear makes this a path from ``rst_n`` to the two
-ports, bounded by a core period on top of the APB output budget. Registers that hold only data qualified by a valid bit have
+ports, which the timer does not follow through the clear. From the
+synchroniser's output on it is a ``pclk`` path under the APB output budget. Registers that hold only data qualified by a valid bit have
 no reset.
 
 .. list-table::
