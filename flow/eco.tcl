@@ -334,12 +334,22 @@ if {$::env(ECO_SLEW_SWAPS)} {
     }
     $inst swapMaster $master
     if {$chosen eq ""} {
+      # The new cell repeats the driver's output. A buffer driver is copied,
+      # and an inverter or a gate gets a BUFx6f of its threshold voltage:
+      # a copy of an inverter inverted every load behind it.
+      set buffer_master $master
+      if {![string match BUF* [$master getName]]} {
+        if {![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+          error "ECO: no threshold-voltage flavour in [$master getName]"
+        }
+        set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+      }
       set upper [list [pin_point [output_iterm $inst]]]
       lassign [balanced_point $upper $lower] x y cost
       puts [format "ECO: %s (%s) has no stronger cell that meets %.1f ps; its net %s (%.1f um across) gets a %s at %.1f %.1f, %.1f um to the farther side" \
         $name [$master getName] $slew_limit [$below getName] [ord::dbu_to_microns [half_perimeter [concat $upper $lower]]] \
-        [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $cost]]
-      puts $buffers [list $name [$below getName] [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        [$buffer_master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $cost]]
+      puts $buffers [list $name [$below getName] [$buffer_master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       continue
     }
     puts $resizes [list $name [$master getName] [$chosen getName]]
