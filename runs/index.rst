@@ -330,6 +330,18 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - not taken
+   * - :doc:`signoff_rtl_mends`
+     - ``588dd09``, ``81615f4``
+     - three RTL mends and seven store buffer entries, from synthesis to
+       the sign-off in three starts; SIGNOFF FAIL: the last ECO stage
+       inverted one net (equiv, rtl, gatesim), setup -11.8 ps at SS, hold
+       -7.2 ps at FF, slew and port skew at the AXI clock gate
+     - -11.8 (sign-off, SS)
+     - -0.025
+     - -7.2 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - 25,591 um2 (66%)
    * - :doc:`trunk_structure`
      - ``1a23987``, ``dc47496`` (branch ``trunk-structure-ndr``)
      - group buffers stand back to 6 um a pin, with the trunk's spacing
@@ -525,3 +537,4 @@ Records
    signoff_eco_retry
    signoff_release_1_1
    trunk_structure
+   signoff_rtl_mends

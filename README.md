@@ -12,54 +12,83 @@ block is one flat level on ASAP7 at 850 MHz, with eight SRAM macros.
 
 ## Status
 
-The sign-off command gives `SIGNOFF PASS` (28 checks) on the flow of this
-release, but the block is **not signed off as a whole**. The clock trunk
-share, a target of the specification that the command does not measure,
-fails by the own check `make do-check-trunk`. The open items are listed
-below the table.
+The head carries three RTL mends and seven store buffer entries (`588dd09`,
+see the specification's section Changes after RTL freeze), with their bench
+checks. Its first layout (runs/signoff_rtl_mends, flow of `81615f4`) ran
+from synthesis to the views, but the sign-off command gives `SIGNOFF FAIL`:
+the last ECO stage inverted one net (fixed in the flow at `90dd41a`, not yet
+run through), setup misses by 11.8 ps at SS, hold by up to 7.2 ps on scan
+paths at FF, and the AXI clock gate drives its root buffer at 102 ps. So
+the head is **not signed off**. Release 1.1 (`9228cec`), with the RTL before
+the mends, is the last release, and the table gives its figures beside the
+head run's. The clock trunk share fails by the own check in both.
 
 ## Targets and results
 
-Unless a row says otherwise, every figure is the sign-off command's, from
-the release run: one uninterrupted `make signoff SIGNOFF_ARGS=--record` of
-commit `9228cec` from a clean clone (runs/signoff_release_1_1). Every
-database and figure of that run equals the run at `83e6b5f`
-(runs/signoff_eco_retry).
+Every figure is the sign-off command's unless a row says otherwise. The
+release 1.1 column is its release run: one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
+(runs/signoff_release_1_1). The head column is the run of the RTL of
+`588dd09` with the flow of `81615f4` (runs/signoff_rtl_mends), whose final
+netlist has one inverted net, so its gate-level and equivalence figures
+fail and its power and IR drop were not computed.
 
-| Target | Specification | Measured | Source |
-| --- | --- | --- | --- |
-| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 ps at TT, +215.6 ps at FF | `setup_slack_func_*_ns` |
-| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 ps at TT, +9.0 ps at FF | `hold_slack_func_*_ns` |
-| Hit throughput, 1:1 loads and stores | >= 27.0 GB/s | 27.18 GB/s | `bench` |
-| Load-hit latency | <= 5 cycles | 5 | `bench` |
-| Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | `goals` |
-| Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | `goals` |
-| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8 ps), `pclk` 33.7 ps (at most 500 ps) at SS | `clocks` |
-| Clock transition | <= 45 ps | 39.2 ps | `clocks` |
-| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | `electrical` |
-| Fanout | <= 24 | 0 pins over | `electrical` |
-| Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | `ir` |
-| DRC, LVS, routing | clean | pass, 0 router markers | `drc`, `lvs`, `routing` |
-| Mutants caught | 85% of all, 70% of control | 96.7%, 90.0% | `mutants` |
-| RTL coverage | 90% lines and branches | 99.9% lines, 98.9% branches | `coverage` |
-| Netlist against RTL | equal | pass (14 of 31,110 points by 20,000 random cycles) | `rtl`, `equiv` |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | own check `make do-check-trunk` |
-| SLVT share | <= 32% | 3.5% of 99,103 cells | own check `make do-check-vt-share` |
-| Scan | 16 chains shift | 16 of 16 | own check `make do-scan-shift-sim` |
-| Power | (budgeted) | 63.1 mW at TT on the workload | `power` |
-| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | `size`, `placement` |
+| Target | Specification | Release 1.1 (`9228cec`) | Head run (`81615f4`) | Source |
+| --- | --- | --- | --- | --- |
+| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | **-11.8 ps at SS**, +127.4 at TT, +196.5 at FF | `setup_slack_func_*_ns` |
+| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +1.4 ps at SS, **-2.8 at TT, -7.2 at FF** (scan paths) | `hold_slack_func_*_ns` |
+| Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s | `bench`, `goals` |
+| Load-hit latency | <= 5 cycles | 5 | 5 | `bench` |
+| Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | 0.145 | `goals` |
+| Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | `goals` |
+| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | **`clk` 63.6 ps** (167 AXI registers over), `pclk` 3.7 ps at SS | `clocks` |
+| Clock transition | <= 45 ps | 39.2 ps | 35.8 ps | `clocks` |
+| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | **3 pins over**: AXI clock gate output 102 ps at SS, line buffer `wclk` 84 ps at TT | `electrical` |
+| Fanout | <= 24 | 0 pins over | 0 pins over | `electrical` |
+| Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | not computed (workload fails on the netlist) | `ir` |
+| DRC, LVS, routing | clean | pass, 0 router markers | pass, 0 router markers | `drc`, `lvs`, `routing` |
+| Mutants caught | 85% of all, 70% of control | 96.7%, 90.0% | 96.7%, 90.0% | `mutants` |
+| RTL coverage | 90% lines and branches | 99.9%, 98.9% | 99.9%, 98.9% | `coverage` |
+| Netlist against RTL | equal | pass | **fail**: 411 registers, 16 tag macro inputs | `rtl`, `equiv`, `gatesim` |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 247 of 273 nets | own check `make do-check-trunk` |
+| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.3% of 102,931 cells | own check `make do-check-vt-share` |
+| Scan | 16 chains shift | 16 of 16 | 16 of 16 (10,402 scan flops) | own check `make do-scan-shift-sim` |
+| Power | (budgeted) | 63.1 mW at TT on the workload | not computed | `power` |
+| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 102,931 final | `size`, `placement` |
 
 ## Open items
 
+- **Head layout** (runs/signoff_rtl_mends): the sign-off fails, so issues
+  of the RTL mends and the store rate stay open until a new run passes.
+  - The last ECO stage split a slow net behind an inverter with a copy of
+    the inverter, which inverted its loads (equiv, rtl, gatesim, and the
+    workload behind power and IR). The stage now adds a buffer
+    (`90dd41a`). No run has been made with it.
+  - Setup misses by 11.8 ps at SS, from `u_core.probe_claim` on the
+    miss-path clock to `u_core.u_lookup.ready_q`. The gated trees came
+    out 18 ps later than the register tree on average (within 3 ps in
+    release 1.1), and this pair 71 ps.
+  - Hold misses by up to 7.2 ps at FF on 8 scan paths into
+    `u_core.u_axi_master.spare_data`, and 167 AXI port registers are
+    outside the skew window at SS. Both follow from the AXI gate's tree,
+    whose `ICGx1` drives its root buffer 29 um away at 102 ps.
+  - The line buffer's low macro sees 84 ps at its write clock at TT.
 - **Clock trunk share**: 229 of 245 non-leaf clock nets hold 95% of their
-  wire on M5 to M7. Fifteen are group nets of 4.4 to 12.6 um between leaf
-  buffers 3 to 5 um apart, too short to outweigh the M2 to M4 at their pins.
-  The sixteenth is a branch net that the last ECO stage moved and routed
-  without the trunk pass (runs/trunk_share, signoff/pending).
+  wire on M5 to M7 in release 1.1, and 247 of 273 in the head run
+  (runs/trunk_share, signoff/pending).
 - **Clock coupling is not analysed**: the trunk has no spacing rule, and no
   crosstalk analysis with timing windows was run. With the clock nets'
-  coupling counted at 0.5 early and 1.5 late, setup at SS would miss by
-  14.6 ps and hold at FF by 10.2 ps (runs/clock_coupling).
+  coupling counted at 0.5 early and 1.5 late, release 1.1 would miss setup
+  at SS by 14.6 ps and hold at FF by 10.2 ps (runs/clock_coupling). The
+  head run was not measured.
+- **Utilization**: the seven-entry store buffer fills the outline frozen
+  at 53% to 55.0% by the floorplan check's count, which now reports that
+  figure instead of judging it, since the die area is a locked limit.
+- **Bench**: the checks of the RTL mends have the weaknesses listed in
+  runs/signoff_rtl_mends (allocation order, sweep windows, the random
+  phase of `way_disable` at 5 of 7 seeds, input C by `presetn` run only
+  outside the bench). Mutants 3, 102 and 107 survive and are held
+  equivalent (runs/bench_first, there numbered 3, 100 and 105).
 - The detailed router loses the access point of a few pins in the last ECO
   stage (DRT-1231). The stage routes those nets again, and the cause is not
   known.
@@ -75,16 +104,21 @@ the flow from synthesis to the hand-off views (`make views`, listed in
 doc/integration.rst), the sign-off configuration with the specification's
 locked limits, and the integration notes. No view is committed. Its
 release run gives `SIGNOFF PASS`, and `signoff run --release` on the same
-build gives `SIGNOFF PASS` too (29 checks, its figures equal to `runs/signoff.csv`), since the trunk share is not one of its checks (runs/signoff_release_1_1). The open items
-above stay open in this release, so it is not signed off as a whole.
-Release 1.0 (`fa750af`) and the run history are in runs/index.rst, and the
-RTL changes after the freeze in the specification's section Changes after
-RTL freeze.
+build gives `SIGNOFF PASS` too (29 checks, its figures equal to
+`runs/signoff.csv`), since the trunk share is not one of its checks
+(runs/signoff_release_1_1). Its store-only hit rate (22.53 GB/s) is below
+the 27.0 GB/s that the specification now asks of stores alone, and it has
+the three RTL faults that the head mends, so it is not signed off as a
+whole. No release contains the mends yet. Release 1.0 (`fa750af`) and the
+run history are in runs/index.rst, and the RTL changes after the freeze in
+the specification's section Changes after RTL freeze.
 
-The flow of the next release, with group buffers that stand back from
+The flow of a later release, with group buffers that stand back from
 their leaves and the trunk's spacing rule, is on the branch
 `trunk-structure-ndr` and has been taken through the global routes and the
-trunk pass only (runs/trunk_structure).
+trunk pass only (runs/trunk_structure). The scripts under runs/trials ran
+on the databases of the commits that their records name, and neither the
+flow nor CI runs them.
 
 ## Tools
 
