@@ -305,3 +305,14 @@ The worst paths of the sign-off are in runs/signoff_rtl_mends_paths.txt
 database is runs/l1d_routed_rtl_mends.png (``make do-picture``). The cell
 origin table, the coupling bound and the macro clock arrivals were not
 made for this run, since its netlist is not the design's.
+
+The ECO fix on this run's database
+----------------------------------
+
+The last ECO stage of ``90dd41a`` and the stages after it were run again
+on this run's ``5_4_eco_repair.odb`` in a separate build folder, at six
+routing threads from 17:46 to 18:25, beside the sign-off above. The stage planned the same 21 new cells, now
+with a ``BUFx6f_ASAP7_75t_SL`` behind ``_071442_``, routed 62 nets again,
+and ended at setup -11.8 ps on the same endpoint with 3 slew misses.
+``signoff run --only equiv`` on its final database: PASS, 6 of 6. No other
+sign-off check was run on it.

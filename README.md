@@ -63,7 +63,9 @@ fail and its power and IR drop were not computed.
   - The last ECO stage split a slow net behind an inverter with a copy of
     the inverter, which inverted its loads (equiv, rtl, gatesim, and the
     workload behind power and IR). The stage now adds a buffer
-    (`90dd41a`). No run has been made with it.
+    (`90dd41a`). Run again from the ECO repair's database, that stage
+    gives a final netlist that `equiv` finds equal to synthesis, with setup
+    still at -11.8 ps; no other check was run on it.
   - Setup misses by 11.8 ps at SS, from `u_core.probe_claim` on the
     miss-path clock to `u_core.u_lookup.ready_q`. The gated trees came
     out 18 ps later than the register tree on average (within 3 ps in
@@ -135,7 +137,7 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what it needs (about 10 minutes). It
+which `.ci/run` calls after installing what it needs (about 20 minutes). It
 runs the sign-off's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks, the reference model's tests, and the flow through global placement
 with its floorplan, constraint and supply checks. `make signoff` builds the
