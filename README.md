@@ -16,8 +16,8 @@ The head carries three RTL mends and seven store buffer entries (`588dd09`,
 see the specification's section Changes after RTL freeze), with their bench
 checks. Its first layout (runs/signoff_rtl_mends, flow of `81615f4`) ran
 from synthesis to the views, but the sign-off command gives `SIGNOFF FAIL`:
-the last ECO stage inverted one net (fixed in the flow at `90dd41a`, not yet
-run through), setup misses by 11.8 ps at SS, hold by up to 7.2 ps on scan
+the last ECO stage inverted one net (fixed at `90dd41a`, whose stage run
+again gives a netlist equal to synthesis), setup misses by 11.8 ps at SS, hold by up to 7.2 ps on scan
 paths at FF, and the AXI clock gate drives its root buffer at 102 ps. So
 the head is **not signed off**. Release 1.1 (`9228cec`), with the RTL before
 the mends, is the last release, and the table gives its figures beside the
