@@ -119,6 +119,9 @@ export CTS_MIN_TRUNK_UM = 10
 export MACRO_CLOCK_LEVELS = 1
 export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_L
+# the clock gates of registers (flow/cts.tcl)
+export CTS_GATE = ICGx4_ASAP7_75t_L
+export CTS_GATE_BALANCE_PS = 32
 
 # timing repair after the tree
 export CTS_REPAIR_TNS_PCT = 5

@@ -64,6 +64,22 @@ foreach sink $early_sinks {
 }
 puts "early clock sinks taken off the tree: [llength $early_sinks]"
 
+# The clock gates of registers (the miss path and the AXI master) drive
+# the root buffer of their own tree, which the trunk rule below stands
+# about CTS_MIN_TRUNK_UM away. The RTL's ICGx1 drove the AXI root over
+# 21 um with 102 ps of slew at SS in the run of the RTL mends
+# (runs/signoff_rtl_mends), and its registers came 44 ps after the
+# register tree: the setup, hold and port skew misses of that run. Each
+# such gate is sized to CTS_GATE; the gates of macros are sized below.
+set register_gate_master [[ord::get_db] findMaster $::env(CTS_GATE)]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  # a macro gate's clock pin is off the net until it is hung again below
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  puts "[$inst getName]: [[$inst getMaster] getName] sized to $::env(CTS_GATE)"
+  $inst swapMaster $register_gate_master
+}
+
 # The tree is built without non-default rules. The trunk gets its own
 # rule before global routing, because repair_timing after the tree stops
 # with ODB-0445 on the builder's rules.
@@ -550,23 +566,27 @@ foreach sink $early_sinks {
     incr index
   } else {
     # A clock gate that clocks two macros takes the place of that buffer,
-    # sized up and followed by a buffer between the two macro pins, so the
-    # line buffer is clocked with the flops.
+    # sized up and followed by a buffer at each macro pin, so the line
+    # buffer is clocked with the flops. One buffer between the two pins of
+    # the line buffer, 16.7 um apart, drove 67 um of routed wire in the run
+    # of the RTL mends (runs/signoff_rtl_mends), 84 ps of slew at TT at
+    # one pin; a buffer at the pin leaves a few microns.
     $inst swapMaster $gate_master
     $pin connect $upper_net
     set gated [output_net $inst]
-    set xs {}
-    set ys {}
+    set part 0
     foreach load [$gated getITerms] {
-      if {[$load isInputSignal]} {
-        lassign [$load getAvgXY] - load_x load_y
-        lappend xs $load_x
-        lappend ys $load_y
-      }
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] - load_x load_y
+      set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_${index}_$part"]
+      set net [odb::dbNet_create $block "clknet_macro_${index}_$part"]
+      $buffer setLocation $load_x $load_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm Y] connect $net
+      $load connect $net
+      incr part
     }
-    set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    insert_buffer -net [$gated getName] -buffer_cell $::env(MACRO_CLOCK_BUFFER) -buffer_name clkbuf_macro_$index \
-      -location [lmap value $middle {ord::dbu_to_microns $value}]
     incr index
   }
   puts [format "%s/%s from %s (input of %s, %.1f um away)" [$inst getName] [[$pin getMTerm] getName] \
@@ -726,6 +746,50 @@ for {set index 0} {$index < $::env(CTS_MAX_DELAY_BUFFERS)} {incr index} {
   [$buffer findITerm Y] connect $net
   $input connect $net
   estimate_parasitics -placement
+}
+# A clock gate of registers whose registers come more than
+# CTS_GATE_BALANCE_PS after the register tree's on average at SS moves its
+# clock pin one tree cell up, and a tree cell left without loads goes. In
+# the run of the RTL mends (runs/signoff_rtl_mends) the AXI gate hung
+# below three delay buffers of the builder and a leaf buffer of its own:
+# on this stage's estimates its registers came 35 ps after the register
+# tree, and 44 ps after it on the first global routes (port skew of clk
+# 63.6 ps at SS, hold misses into the AXI master). The miss-path gate's
+# registers came 27 ps after on estimates and 10 ps on the routes, and
+# stay: an enable path to either gate was then 170 to 220 ps short of a
+# cycle before repair, so a gate only moves up where its tree is a stage
+# late.
+set register_mean [mean_arrival $ungated_sinks]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set gated_net [output_net $inst]
+  if {[$clock_pin getNet] eq "NULL" || $gated_net eq "NULL"} continue
+  set sinks [register_sinks $gated_net 1]
+  if {![llength $sinks]} continue
+  set gap [expr {[mean_arrival $sinks] - $register_mean}]
+  puts [format "%s: %d registers %.1f ps after the register tree (SS)" [$inst getName] [llength $sinks] $gap]
+  if {$gap <= $::env(CTS_GATE_BALANCE_PS)} continue
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} continue
+  set driver [$driver getInst]
+  set upper [[$driver findITerm A] getNet]
+  $clock_pin connect $upper
+  set left 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      incr left
+    }
+  }
+  if {!$left} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "%s: clock pin moved up to %s, registers now %.1f ps after the register tree" [$inst getName] \
+    [$upper getName] [expr {[mean_arrival $sinks] - [mean_arrival $ungated_sinks]}]]
 }
 unset_propagated_clock [all_clocks]
 estimate_parasitics -placement
