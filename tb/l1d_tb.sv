@@ -2625,70 +2625,128 @@ module l1d_tb;
   // waits for that way. Every way is then enabled. As the last beat of A fails, loads of four new
   // lines C1 to C4 of the set and a second load of A arrive. B may use only way 0 and lines of a set
   // are filled in miss order, so a C that claims way 0 ahead of B hangs the set. The first of the
-  // loads is taken from three edges before the failing beat to three edges after it.
-  task automatic claim_order_after_enable();
+  // loads is taken from seven edges to one edge before the failing beat.
+  //
+  // With reset_periods above 0 a presetn pulse of that many pclk periods enables the ways in place
+  // of the write. It is asserted reset_lead cycles before the loads are presented, so with a short
+  // lead presetn is still asserted as they are taken, which the request port must not notice.
+  task automatic claim_order_case(int set, int offset, int reset_periods = 0, int reset_lead = 0);
     logic [39:0] old_line, a, b, line;
     logic [33:0] later [$];
-    logic [31:0] mask;
+    logic [31:0] rdata;
     longint release_cycle;
-    int set, overtaken;
-    bit answered, toggling;
+    int overtaken, waits;
+    bit answered, slverr, reached;
 
-    fabric_fast();
-    for (int offset = -5; offset <= 1; offset++) begin
-      set = 104 + offset;
-      apb_write(REG_WAY_DISABLE, 32'hE);
-      wait_walk_done();
-      old_line = line_addr(next_tag, set);
-      a = line_addr(read_error_tag(40 + offset), set);
-      b = line_addr(next_tag + 1, set);
-      next_tag += 2;
-      load(old_line, 5);
-      wait_quiet(5);
+    apb_write(REG_WAY_DISABLE, 32'hE);
+    wait_walk_done();
+    old_line = line_addr(next_tag, set);
+    a = line_addr(read_error_tag(40 + offset), set);
+    b = line_addr(next_tag + 1, set);
+    next_tag += 2;
+    load(old_line, 5);
+    wait_quiet(5);
 
-      // A takes way 0 and B waits for it
-      line_latency[a[39:6]] = 150;
-      line_error_beat[a[39:6]] = 3;
-      load(a, 3);
-      load(b + 40'd8, 3);
-      wait_idle_requests();
-      do
-        @(negedge clk);
-      while (burst_release(a[39:6]) < 0);
-      release_cycle = burst_release(a[39:6]);
+    // A takes way 0 and B waits for it
+    line_latency[a[39:6]] = 150;
+    line_error_beat[a[39:6]] = 3;
+    load(a, 3);
+    load(b + 40'd8, 3);
+    wait_idle_requests();
+    do
+      @(negedge clk);
+    while (burst_release(a[39:6]) < 0);
+    release_cycle = burst_release(a[39:6]);
 
+    if (reset_periods == 0) begin
       apb_write(REG_WAY_DISABLE, 32'h0);
       @(negedge clk);
-      if (!last_beat_cycle.exists(b[39:6]) || cycle + 10 > release_cycle + longint'(offset)) begin
-        error($sformatf("set %0d: B not refilled or A released before every way was enabled, case not reached", set));
-        continue;
-      end
-
-      // The last beat of A is taken at edge release_cycle + 4, and a load pushed at the falling edge
-      // of cycle c is taken at edge c + 2.
-      while (cycle < release_cycle + longint'(offset))
+      reached = cycle + 10 <= release_cycle + longint'(offset);
+    end else begin
+      reached = cycle + reset_lead + 10 <= release_cycle + longint'(offset);
+      while (cycle < release_cycle + longint'(offset - reset_lead))
         @(negedge clk);
-      later.delete();
-      for (int k = 0; k < 4; k++) begin
-        line = line_addr(next_tag + k, set);
-        later.push_back(line[39:6]);
-        load(line, 3);
-      end
-      next_tag += 4;
-      load(a + 40'd16, 3);
-
-      // B waits for the 150 cycles of A and then for its own claim and fill
-      expect_answered($sformatf("set %0d with every way enabled again", set), 400, answered);
-      wait_quiet(5);
-      if (answered) begin
-        overtaken = 0;
-        foreach (later[k])
-          if (line_answered[later[k]] < line_answered[b[39:6]])
-            overtaken++;
-        if (overtaken != 0)
-          error($sformatf("set %0d: %0d later misses answered ahead of the miss waiting for way 0", set, overtaken));
-      end
     end
+    if (!reached || !last_beat_cycle.exists(b[39:6])) begin
+      error($sformatf("set %0d: B not refilled or A released before every way was enabled, case not reached", set));
+      return;
+    end
+
+    // presetn asserted just after a falling clk edge, at no fixed phase of pclk
+    if (reset_periods > 0) begin
+      #0.2;
+      presetn = 1'b0;
+      fork
+        begin
+          #(10.0 * reset_periods);
+          presetn = 1'b1;
+        end
+      join_none
+    end
+
+    // The last beat of A is taken at edge release_cycle + 4, and a load pushed at the falling edge
+    // of cycle c is taken at edge c + 2.
+    while (cycle < release_cycle + longint'(offset))
+      @(negedge clk);
+    later.delete();
+    for (int k = 0; k < 4; k++) begin
+      line = line_addr(next_tag + k, set);
+      later.push_back(line[39:6]);
+      load(line, 3);
+    end
+    next_tag += 4;
+    load(a + 40'd16, 3);
+
+    // first APB access after the release, which may wait for the APB side to leave reset
+    if (reset_periods > 0) begin
+      wait (presetn === 1'b1);
+      apb_leaving_reset = 1'b1;
+      apb_transfer(1'b0, REG_WAY_DISABLE, '0, 4'h0, rdata, slverr, waits);
+      apb_leaving_reset = 1'b0;
+      if (slverr || rdata != 0)
+        error($sformatf("set %0d: first WAY_DISABLE read after presetn gave %08h, pslverr %b", set, rdata, slverr));
+    end
+
+    // B waits for the 150 cycles of A and then for its own claim and fill
+    expect_answered($sformatf("set %0d with every way enabled again%s", set,
+                              reset_periods > 0 ? $sformatf(" by a presetn of %0d pclk periods", reset_periods) : ""),
+                    400, answered);
+    wait_quiet(5);
+    if (answered) begin
+      overtaken = 0;
+      foreach (later[k])
+        if (line_answered[later[k]] < line_answered[b[39:6]])
+          overtaken++;
+      if (overtaken != 0)
+        error($sformatf("set %0d: %0d later misses answered ahead of the miss waiting for way 0", set, overtaken));
+    end
+
+    // the set still serves misses, hits and stores
+    if (reset_periods > 0) begin
+      line_latency.delete(a[39:6]);
+      store(b + 40'd8, 3);
+      foreach (later[k])
+        load({later[k], 6'd0}, 5);
+      load(b, 5);
+      load(a + 40'd32, 3);
+      expect_answered($sformatf("set %0d after the presetn case", set), 200, answered);
+      wait_quiet(5);
+    end
+  endtask
+
+  task automatic claim_order_after_enable();
+    logic [39:0] line;
+    logic [31:0] mask;
+    bit answered, toggling;
+    int reset_leads [7] = '{6, 40, 12, 60, 8, 24, 30};
+
+    fabric_fast();
+    for (int offset = -5; offset <= 1; offset++)
+      claim_order_case(104 + offset, offset);
+
+    // the same with presetn in place of the write, at pulses of one to three pclk periods
+    for (int offset = -5; offset <= 1; offset++)
+      claim_order_case(112 + offset, offset, 1 + (offset + 5) % 3, reset_leads[offset + 5]);
 
     // random loads and stores to eight lines of one set while WAY_DISABLE alternates
     fabric_fast();
