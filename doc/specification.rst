@@ -1266,7 +1266,15 @@ would delay its subtree by a stage against the balanced register tree.
 The miss-path clock gates sit in the south centre, each driving a leaf tree of
 the miss path. Their flops must be clocked with the ungated ones on the routed
 wires, not only on placement estimates, so each tree's insertion delay is
-measured on the first global routes at SS and FF. The ``pclk`` tree is small
+measured on the first global routes at SS and FF. The RTL instantiates the
+gates as ``ICGx1``, and the tree stage sizes the two register gates (miss path
+and AXI master) to ``ICGx4``, because each drives its own root buffer about
+10 um away. Once the tree is built, a register gate whose flops come more than
+32 ps after the register tree's on average at SS, on placement estimates, has
+its clock pin moved up by one tree cell. The enable of either gate is a
+critical path, so a gate is moved only when its tree is a whole stage late.
+The line buffer's write gate drives a buffer at each of its two macro pins,
+which stand 16.7 um apart. The ``pclk`` tree is small
 and follows the APB domain, whose flops stand in channel A and, for the
 configuration copies and the reset synchronisers, in channel B.
 Clock transitions stay within 45 ps and fanout within 24 at SS. Gated clocks
