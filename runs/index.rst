@@ -342,6 +342,18 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - 25,591 um2 (66%)
+   * - :doc:`signoff_clock_gates`
+     - ``588dd09``, ``e2497cd``
+     - register clock gates sized and the AXI gate's tree moved up a cell;
+       global placement to the sign-off; SIGNOFF FAIL, 25 checks pass:
+       setup on the clock gate enables, one hold path at FF, two slews at
+       70.15 ps, one router marker
+     - -22.0 (sign-off, SS)
+     - -0.073
+     - -2.0 (sign-off, FF)
+     - 0
+     - sign-off ``drc`` and ``lvs`` pass, ``routing`` 1 marker
+     - 25,473 um2 (66%)
    * - :doc:`trunk_structure`
      - ``1a23987``, ``dc47496`` (branch ``trunk-structure-ndr``)
      - group buffers stand back to 6 um a pin, with the trunk's spacing
@@ -538,3 +550,4 @@ Records
    signoff_release_1_1
    trunk_structure
    signoff_rtl_mends
+   signoff_clock_gates
