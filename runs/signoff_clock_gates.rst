@@ -11,10 +11,10 @@ synthesis and the floorplan from the run of the RTL mends
 (runs/signoff_rtl_mends), whose inputs are unchanged; global placement
 ran again, because the constraints changed at ``9f40f9e``, and gave a
 database byte-equal to that run's (``3_place.odb``, same MD5). One
-``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=13`` ran from 18:56 to
-21:58, was stopped at the views for about two minutes while a trial ECO
-(below) started, and ran again from there to 23:11, taking every earlier
-stage from the build folder. The bench of ``b9e3eb0`` (input C of
+``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=13`` ran from 18:56, was
+stopped in the views at 22:04 while a trial ECO (below) was set up,
+started again at once, and ran to 23:11, taking every earlier stage from
+the build folder. The bench of ``b9e3eb0`` (input C of
 the way-disable fault) was merged into the checkout while the layout ran;
 it is no input of a flow stage.
 
