@@ -229,10 +229,33 @@ define eco_swap_stage
 	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_5_eco_final.odb \
 	  --settings $(ECO_SETTINGS) ECO_SWAP_MARGIN_PS --outputs $(RESULTS)/5_6_eco_swaps.odb -- \
 	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
+	$(if $(filter 1,$(ECO_PATHS)),$(eco_paths_stage))
+endef
+
+# Clock-gate enable copies and a repair with a margin on the routed
+# database after the swaps, with only the changed nets routed again
+# (flow/eco_paths.tcl), then threshold-voltage swaps once more for what
+# that route gives back (ECO_PATHS=0 leaves both out). Markers that the
+# last ECO route left name nets that are routed again too.
+ECO_PATHS ?= 1
+export ECO_PATHS_MARKERS = $(REPORTS_DIR)/5_5_eco_final_reroute_drc.rpt
+define eco_paths_stage
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_7_eco_paths STAGE_INPUT=$(RESULTS)/5_6_eco_swaps.odb $(STAGE) eco_paths \
+	  --inputs flow/eco_paths.tcl flow/eco_reroute_route.sh flow/eco_reroute_route.tcl flow/eco_rip_pin.tcl flow/repair.tcl \
+	    flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_6_eco_swaps.odb $(ECO_PATHS_MARKERS) \
+	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_RIP_LIMIT ECO_MAX_NETS ECO_PATHS_SETUP_MARGIN_PS ECO_PATHS_SLEW_MARGIN_PCT \
+	    ECO_GATE_CONE_RADIUS_UM ECO_GATE_CONE_DEPTH ECO_PATHS_MARKERS --outputs $(RESULTS)/5_7_eco_paths.odb -- \
+	  bash -c '$(OPENROAD) flow/eco_paths.tcl && \
+	    STAGE_INPUT=$(RESULTS)/5_7_eco_paths_unrouted.odb flow/eco_reroute_route.sh $(OPENROAD)'
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_8_eco_paths_swaps ECO_SLEW_SWAPS=0 SETUP_MARGIN_PS=$(ECO_SWAP_MARGIN_PS) \
+	  STAGE_INPUT=$(RESULTS)/5_7_eco_paths.odb $(STAGE) eco_paths_swaps \
+	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_7_eco_paths.odb \
+	  --settings $(ECO_SETTINGS) ECO_SWAP_MARGIN_PS --outputs $(RESULTS)/5_8_eco_paths_swaps.odb -- \
+	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.
-ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),5_6_eco_swaps.odb,5_3_eco.odb),5_2_route.odb)
+ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),$(if $(filter 1,$(ECO_PATHS)),5_8_eco_paths_swaps.odb,5_6_eco_swaps.odb),5_3_eco.odb),5_2_route.odb)
 
 # fill, the final database, DEF, netlist and constraints, then the GDS
 define final_stages
@@ -245,7 +268,7 @@ define final_stages
 	    -rd def_file=$(RESULTS)/6_final.def -rd gds_files="$(CELL_GDS)" -rd gds_out=$(RESULTS)/6_final.gds
 endef
 
-.PHONY: cts grt route final gds do-cts do-grt do-route do-eco do-eco-repair do-eco-final do-final
+.PHONY: cts grt route final gds do-cts do-grt do-route do-eco do-eco-repair do-eco-final do-eco-paths do-final
 grt: cts
 	$(grt_stages)
 do-grt:
@@ -264,6 +287,8 @@ do-eco-repair:
 	$(eco_repair_stage)
 do-eco-final:
 	$(eco_final_stage)
+do-eco-paths:
+	$(eco_paths_stage)
 final: route
 	$(final_stages)
 do-final:

@@ -157,6 +157,19 @@ export ECO_SETUP_ITERATIONS = 150
 # seven-entry store buffer's repair changed 3,130 (626 slew misses, 226
 # hold buffers), and the ECO route takes every signal net again anyway
 export ECO_MAX_NETS = 4000
+# Path ECO after the swaps (flow/eco_paths.tcl). Its setup margin covers
+# the routes of the nets it changes: on the trial of the clock-gate sizing
+# on the run at d13c5a1 the swaps' estimate of -2.6 ps came to -12.1 ps
+# once the changed nets were routed. At 30 ps the repair on the run at
+# e2497cd reached +9.5 ps and changed 1,873 nets. A clock gate whose enable has less
+# slack than the margin gets a copy of its enable's gates that lie farther
+# than the radius from it, at most the depth of them; on the run at e2497cd
+# the four far gates stood 130 to 170 um from their clock gates, the
+# nearest gate before them 57 um.
+export ECO_PATHS_SETUP_MARGIN_PS = 20
+export ECO_PATHS_SLEW_MARGIN_PCT = 5
+export ECO_GATE_CONE_RADIUS_UM = 80
+export ECO_GATE_CONE_DEPTH = 8
 # nets that the last ECO stage's route takes again when one of their pins
 # has lost its access point (flow/eco_reroute_route.sh); one did in the run
 # at aa55982
