@@ -199,18 +199,22 @@ A load above 4 fF or a driver weaker than ``BUFx4_ASAP7_75t_R`` must be
 buffered at the chip level next to the pin. Hold is met inside the block with
 zero outside delay.
 
-``rst_n`` reaches ``req_ready`` and the AXI valid and ready outputs through
-the clear of its reset synchroniser. That path is bounded so that, together
-with the port's outside budget, it fits in one core period (1.176 ns), so the
-far side sees these outputs low within one period of the assertion. It also
-reaches ``apb_pslverr`` and ``apb_prdata`` through the clear of the
-``pclk``-side core reset synchroniser, so that a STATUS or counter read that
-completes while the core is in reset fails with zero data. The timer does
-not follow a flop's clear to its output, so that path has no bound of its own.
-From the synchroniser's output to the pins it is timed as a ``pclk`` path
-under the 5 ns APB output budget. A reset that asserts within a few hundred
-picoseconds of the edge at which ``apb_pready`` is sampled may not be seen in
-that access, and may leave some data bits already at 0.
+With ``scan_mode`` at 0, ``rst_n`` reaches ``req_ready`` and the AXI valid
+and ready outputs only through the clear of the ``clk``-side reset
+synchroniser, which drops them as the reset asserts. It reaches
+``apb_pslverr`` and ``apb_prdata`` through the clear of the ``pclk``-side core
+reset synchroniser, so that a STATUS or counter read that completes while the
+core is in reset fails with zero data. The timer does not follow a flop's
+clear to its output, so no check times either path as a whole, and the
+sign-off gives no figure for the delay from the assertion to these outputs.
+Two parts of each path are timed. The path from ``rst_n`` to the clear pins of
+both synchronisers is bounded by 1.176 ns. From the synchronisers' outputs,
+the path to ``req_ready`` and the AXI outputs is a ``clk`` path under the
+port's outside budget (470 ps and 640 ps), and the path to ``apb_pslverr`` and
+``apb_prdata`` is a ``pclk`` path under the 5 ns APB output budget. A reset
+that asserts shortly before an edge at which the far side samples these
+outputs may therefore not be seen at that edge. In an APB access it may also
+leave some bits of ``apb_prdata`` already at 0.
 ``presetn`` has no combinational path to any output.
 
 The request flops load at every ``clk`` edge at which ``req_ready`` is high,

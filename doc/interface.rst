@@ -917,8 +917,9 @@ each may be asserted alone.
      - During and after ``rst_n`` alone
      - During and after ``presetn`` alone
    * - ``req_ready``
-     - Falls as ``rst_n`` asserts, before the next edge. Rises a few cycles
-       after the release.
+     - Falls as ``rst_n`` asserts, with no bound on the delay from the
+       assertion to the pin (see "Blantyre-L1D integration notes", section
+       Port budgets, drive and load). Rises a few cycles after the release.
      - Unaffected.
    * - Requests in flight
      - A response already presented when ``rst_n`` asserts may be sampled at
