@@ -200,21 +200,18 @@ buffered at the chip level next to the pin. Hold is met inside the block with
 zero outside delay.
 
 With ``scan_mode`` at 0, ``rst_n`` reaches ``req_ready`` and the AXI valid
-and ready outputs only through the clear of the ``clk``-side reset
-synchroniser, which drops them as the reset asserts. It reaches
-``apb_pslverr`` and ``apb_prdata`` through the clear of the ``pclk``-side core
-reset synchroniser, so that a STATUS or counter read that completes while the
-core is in reset fails with zero data. The timer does not follow a flop's
-clear to its output, so no check times either path as a whole, and the
-sign-off gives no figure for the delay from the assertion to these outputs.
-Two parts of each path are timed. The path from ``rst_n`` to the clear pins of
-both synchronisers is bounded by 1.176 ns. From the synchronisers' outputs,
-the path to ``req_ready`` and the AXI outputs is a ``clk`` path under the
-port's outside budget (470 ps and 640 ps), and the path to ``apb_pslverr`` and
-``apb_prdata`` is a ``pclk`` path under the 5 ns APB output budget. A reset
-that asserts shortly before an edge at which the far side samples these
-outputs may therefore not be seen at that edge. In an APB access it may also
-leave some bits of ``apb_prdata`` already at 0.
+and ready outputs only through the clear of its synchroniser on ``clk``. It
+reaches ``apb_pslverr`` and ``apb_prdata`` only through the clear of its
+synchroniser on ``pclk``, so that a STATUS or counter read that completes
+while the core is in reset fails with zero data. Each path is timed in two
+parts. The path from ``rst_n`` to the clear pins is bounded by 1.176 ns. From
+the synchroniser's output, the path to the pins is a ``clk`` path under the
+port's outside budget or a ``pclk`` path under the APB output budget. Because
+the timer does not follow a clear through its flop, no check covers the whole
+path, and no figure is given for the delay from the assertion to the pins. A
+reset that asserts shortly before a sampling edge may therefore be missed at
+that edge, and an APB read that completes there may return some bits of
+``apb_prdata`` already at 0.
 ``presetn`` has no combinational path to any output.
 
 The request flops load at every ``clk`` edge at which ``req_ready`` is high,

@@ -77,8 +77,9 @@ Requests (west)
      - out
      - 1
      - ``clk``
-     - The cache takes the presented request at the next rising edge. Driven
-       from a flop, and low while ``rst_n`` is asserted.
+     - The cache takes the presented request at the next rising edge. The
+       AND of a flop (``ready_q``) and the synchronised ``rst_n``, so it is
+       low while that reset is asserted.
    * - ``req_write``
      - in
      - 1
@@ -917,9 +918,9 @@ each may be asserted alone.
      - During and after ``rst_n`` alone
      - During and after ``presetn`` alone
    * - ``req_ready``
-     - Falls as ``rst_n`` asserts, with no bound on the delay from the
-       assertion to the pin (see "Blantyre-L1D integration notes", section
-       Port budgets, drive and load). Rises a few cycles after the release.
+     - Falls as ``rst_n`` asserts, after a delay for which no figure is
+       given (see "Blantyre-L1D integration notes", section Port budgets,
+       drive and load). Rises a few cycles after the release.
      - Unaffected.
    * - Requests in flight
      - A response already presented when ``rst_n`` asserts may be sampled at

@@ -240,9 +240,9 @@ module l1d_apb_slave
   // one core period behind the 5 ns APB output budget, so pready falls at the first edge in reset.
   // A STATUS or counter read that completes while the core reset on pclk is asserted fails with zero
   // data. core_running sees that reset one edge too late for the registered outcome, and the held
-  // snapshot keeps its value in reset, so the reset itself gates the outputs here. The timer does not
-  // follow the synchroniser's clear to these pins. Only the path from rst_n to the clear (1.176 ns)
-  // and the pclk path from the synchroniser's output under the APB output budget are timed.
+  // snapshot keeps its value in reset, so the reset itself gates the outputs here. Only rst_n to the
+  // synchroniser's clear (1.176 ns) and the pclk path from its output under the APB output budget are
+  // timed, because the timer does not follow a clear through its flop.
   assign snapshot_killed = snapshot_done_q && !core_reset_n;
   assign prdata = snapshot_killed ? '0 : prdata_q;
   assign pready = pready_q;
