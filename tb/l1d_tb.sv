@@ -1331,6 +1331,63 @@ module l1d_tb;
       error($sformatf("load hit latency %0d cycles over %0d hits, limit 5", max_hit_latency, known_hit_loads));
   endtask
 
+  // 256-bit store hits among the rows of up to four lines of set 9 (tags 1, 12, 13 and 14), and
+  // every row in turn for comparison. The rates are printed and not judged, because the drain
+  // stall holds most of these streams below one store a cycle. The data is judged.
+  task automatic test_store_streams();
+    string stream_names[7] = '{"two_lines_by_line", "four_lines_random", "three_lines_half0_random",
+                               "two_lines_by_half", "two_lines_random", "two_lines_half0", "every_row"};
+    int tags[4] = '{1, 12, 13, 14};
+    bit touched [logic [39:0]];
+    logic [31:0] misses_before, misses_after;
+    logic [39:0] row;
+    longint refused_before, cycles;
+    real gbps, unused;
+
+    apb_write(REG_IDLE_THRESHOLD, 8);
+    apb_write(REG_CTRL, 1);
+    fabric_fast();
+    warm(1, 0, 64);
+    for (int t = 1; t < 4; t++)
+      warm(tags[t], 9, 1);
+    apb_read(REG_STORE_MISSES, misses_before);
+
+    for (int stream = 0; stream < 7; stream++) begin
+      touched.delete();
+      refused_before = refused_cycles;
+      open_window();
+      for (int i = 0; i < 1000; i++) begin
+        case (stream)
+          0: row = line_addr(tags[(i / 2) % 2], 9) + 40'(32 * (i % 2));
+          1: row = line_addr(tags[rnd_range(0, 3)], 9) + 40'(32 * (rnd() % 2));
+          2: row = line_addr(tags[rnd_range(0, 2)], 9);
+          3: row = line_addr(tags[i % 2], 9) + 40'(32 * ((i / 2) % 2));
+          4: row = line_addr(tags[rnd_range(0, 1)], 9) + 40'(32 * (rnd() % 2));
+          5: row = line_addr(tags[i % 2], 9);
+          default: row = line_addr(1, (i / 2) % 64) + 40'(32 * (i % 2));
+        endcase
+        store(row, 5, 0, 1'b1);
+        touched[row] = 1'b1;
+      end
+      close_window(gbps, unused);
+      cycles = window_last_response - window_first;
+      $display("FIGURE store_stream_%s_gbps %.2f", stream_names[stream], gbps);
+      $display("FIGURE store_stream_%s_cycles %0d", stream_names[stream], cycles);
+      $display("store stream %s: %0d cycles, req_ready low at %0d edges", stream_names[stream], cycles,
+               refused_cycles - refused_before);
+
+      // every touched row must hold its youngest store
+      foreach (touched[r])
+        load(r, 5, 0, 1'b1);
+      wait_idle();
+    end
+
+    apb_read(REG_STORE_MISSES, misses_after);
+    if (misses_after != misses_before)
+      error($sformatf("%0d store misses in the store streams, expected none", misses_after - misses_before));
+    check_counters();
+  endtask
+
   // random traffic against the shadow memory
   task automatic test_random();
     logic [31:0] hits, last_hits;
@@ -3624,6 +3681,7 @@ module l1d_tb;
     power_on();
     case (test_name)
       "workload": test_workload();
+      "store_streams": test_store_streams();
       "random": test_random();
       "store_buffer": test_store_buffer();
       "miss": test_miss();
