@@ -365,6 +365,17 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - trunk pass 0 markers; detailed route not run
      - not taken
+   * - :doc:`store_streams`
+     - ``588dd09``, bench of ``ba81bc8``
+     - testbench only: 256-bit store hits that move among the rows of two
+       or more lines of one set run at 21.06 to 24.76 GB/s (A0 A1 B0 B1 in
+       turn 21.13) against the 27.0 GB/s target; A0 B0 in turn 27.10
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
 
 Flow
 ----
@@ -551,3 +562,4 @@ Records
    trunk_structure
    signoff_rtl_mends
    signoff_clock_gates
+   store_streams

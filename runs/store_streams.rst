@@ -1,0 +1,113 @@
+Store hit streams among the lines of one set
+============================================
+
+The workload run keeps its six 256-bit store patterns at 27.10 GB/s with
+seven store buffer entries. Stores that move among the rows of two or more
+lines of one set were not among them, and at the ports they run well below
+one a cycle. We added ``+test=store_streams`` to the testbench
+(``ba81bc8``) to measure them. A, B, C and D are tags 1, 12, 13 and 14 of
+set 9, and A0 and A1 are the two halves of A. Every stream is 1,000 256-bit
+stores that hit, presented in every cycle with every ready high, timed with
+the workload's window (first acceptance to last response, 32 bytes a store,
+1.176 ns). After each stream the run loads every row it stored to and checks
+the youngest store's data, and it fails if any store missed.
+
+Commands, at ``ba81bc8``::
+
+    signoff run signoff/l1d.toml -j 4 --only design,bench --out build/signoff_bench
+    build/signoff_bench/bench/obj/bench +test=store_streams +seed=1 +period_ns=1.176
+
+The second line runs the sign-off's own Verilator build of the bench. The
+sign-off passed design and all twelve bench runs. From the run::
+
+    FIGURE store_stream_two_lines_by_line_gbps 21.13
+    store stream two_lines_by_line: 1288 cycles, req_ready low at 284 edges
+    FIGURE store_stream_four_lines_random_gbps 21.06
+    store stream four_lines_random: 1292 cycles, req_ready low at 288 edges
+    BENCH PASS
+
+Results
+-------
+
+The 8-entry column and the column without the stall come from bench builds
+on copies of the RTL, with ``SB_ENTRIES`` set to 8 in one and
+``store_conflict`` tied to 0 in the other, built with the Verilator options
+of ``scripts/store_buffer_sweep.sh``. Neither is a design change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream (``FIGURE store_stream_NAME_gbps``)
+     - 7 entries, cycles
+     - GB/s
+     - 8 entries, cycles
+     - No stall, cycles
+   * - A0 A1 B0 B1 in turn (``two_lines_by_line``)
+     - 1,288
+     - **21.13**
+     - 1,170
+     - 1,004
+   * - Random rows of A, B, C and D (``four_lines_random``)
+     - 1,292
+     - **21.06**
+     - 1,183
+     - 1,004
+   * - Random lines of A, B and C, half 0 (``three_lines_half0_random``)
+     - 1,252
+     - **21.73**
+     - 1,004
+     - 1,004
+   * - A0 B0 A1 B1 in turn (``two_lines_by_half``)
+     - 1,128
+     - **24.12**
+     - 1,004
+     - 1,004
+   * - Random rows of A and B (``two_lines_random``)
+     - 1,099
+     - **24.76**
+     - 1,028
+     - 1,004, data lost
+   * - A0 B0 in turn, the workload's two-line pattern (``two_lines_half0``)
+     - 1,004
+     - 27.10
+     - 1,004
+     - 1,004
+   * - Every row of 64 sets in turn (``every_row``)
+     - 1,004
+     - 27.10
+     - 1,004
+     - 1,004
+
+Seeds 1 to 8 move the random streams a little: 1,263 to 1,293 cycles for
+four lines, 1,251 to 1,253 for three and 1,099 to 1,118 for two. In the
+first stream the block settles into a cycle of nine edges, seven stores
+taken back to back and ``req_ready`` low at two.
+
+Cause
+-----
+
+A drain is held while a store of its set and half is in S2 or S3, whatever
+its line. In ``rtl/l1d_store_buffer.sv``, ``store_conflict`` compares only
+the set and half of the stores in S1 and S2 with each entry's next row, and
+``ready`` holds every entry that matches. The specification's sizing
+counted this as one more admission decision an entry, which holds only when
+the stall is short. In a stream over the rows of several lines of one set, a
+store of the same set and half is in flight in most cycles, so the entries
+of the other lines cannot drain, the buffer fills and admission holds
+``req_ready`` low. The workload's two-line pattern alternates A0 and B0, so
+its stalls stay short. Eight entries help only some streams. With the stall
+removed every stream runs at 1,004 cycles, but the check after the random
+two-line stream read old data for A1 and B0, which is the merge race that the
+stall prevents.
+
+The RTL is left as it is, since a change needs a new layout. The target
+stays at 27.0 GB/s, and the miss is listed in ``signoff/pending`` and in the
+specification's Throughput and Sizing sections.
+
+Not run
+-------
+
+``store_streams`` is not one of the bench runs in ``design.json``, which are
+at the sign-off's limit of twelve, so CI, ``gatesim``, ``mutants`` and
+``coverage`` do not run it. It was run on the RTL only. The 8-entry and
+no-stall builds were not synthesized.
