@@ -4,9 +4,9 @@ Blantyre-L1D specification
 
 Blantyre-L1D (level and top module ``l1d``) is the 32 KiB, four-way,
 write-back and write-allocate L1 data cache of one application core in an ADAS
-processor that carries eight such cores. It takes one load or store of up to
-256 bits per cycle from the core's address-generation units, answers every
-load hit and every store five cycles later, and fetches and writes back
+processor that carries eight such cores. It takes at most one load or store of
+up to 256 bits per cycle from the core's address-generation units, answers
+every load hit and every store five cycles later, and fetches and writes back
 64-byte lines over a 128-bit AXI4 master. The refill, eviction and AXI logic
 sits behind clock gates and sleeps between misses under a policy set over
 APB4. The block is one flat level on ASAP7 at 850 MHz (``clk``, 1.176 ns),
@@ -59,7 +59,9 @@ profile. They only tighten the ASAP7 kit, so its decks still apply.
      - at most 5 cycles from the west pins to the east pins
    * - Hit throughput
      - at least 27.0 GB/s on 256-bit hits: loads alone, stores alone and any
-       mix of them
+       mix of them. The block misses it for 256-bit stores that move among
+       three or more rows of one set, down to 21.06 GB/s in the testbench
+       run store_streams at ``ba81bc8`` (see `Throughput`_)
 
 Address and storage
 ===================
@@ -213,12 +215,13 @@ the set compares and a few gates.
 
 In a stream of hits the request in S3 always hits and is not counted. The
 decision then needs one free miss entry for each of S2, S1, the candidate and
-the request at *n*, so hit streams run at one request a cycle with at most four
-busy miss entries and slow down beyond that. The rates that follow for a
-testbench are listed in "Blantyre-L1D interface", section Transfers. With
-four loads waiting on a joinable line, ``req_ready`` stays low until that line
-is filled, because the address of the next request is not known at the
-decision and it could be a fifth load to the line.
+the request at *n*, so the miss entries hold hit streams at one request a
+cycle with at most four of them busy and slow them down beyond that. The store
+buffer can slow 256-bit store streams further (see `Sizing`_). The rates that
+follow for a testbench are listed in "Blantyre-L1D interface", section
+Transfers. With four loads waiting on a joinable line, ``req_ready`` stays low
+until that line is filled, because the address of the next request is not
+known at the decision and it could be a fifth load to the line.
 
 ``req_ready`` also falls while the fill engine wants or holds the macros (see
 `Refill`_), and when a replay, a probe, an eviction row read or a drain that
@@ -324,13 +327,14 @@ arbiters give. One request a cycle moves 32 bytes, so the hit throughput is
 
     32 bytes / 1.176 ns = 27.2 GB/s
 
-which is 0.8% above the target of 27.0 GB/s. The target holds for 256-bit hits
-of any kind: loads alone, stores alone and any mix of them. The workload run
-measures each of them. Its window runs from the first acceptance to the last
-response, so 4,000 requests at one a cycle take 4,004 cycles and give 27.18
-GB/s, and 1,000 requests take 1,004 cycles and give 27.10 GB/s. The margin is
-small, so any cycle in which ``req_ready`` falls during the hit phase shows up
-in the figures.
+which is 0.8% above the target of 27.0 GB/s. The target applies to 256-bit
+hits of any kind: loads alone, stores alone and any mix of them. The workload
+run measures the cases in the table below, and the block reaches it in all of
+them. Its window runs from the first acceptance to the last response, so 4,000
+requests at one a cycle take 4,004 cycles and give 27.18 GB/s, and 1,000
+requests take 1,004 cycles and give 27.10 GB/s. The margin is small, so any
+cycle in which ``req_ready`` falls during the hit phase shows up in the
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -359,6 +363,55 @@ Every figure must reach 27.0 GB/s, and the workload run fails otherwise. A
 store of fewer than 32 bytes reads its row for the merge and so takes a data
 slot of its own. Partial stores are therefore slower, and their rates are
 given in "Blantyre-L1D interface", section Transfers.
+
+The block misses the target for 256-bit stores that hit and move among three
+or more rows of one set, which belong to two or more lines. A drain waits
+while a store of its set and half is in S2 or S3, whatever its line, so in
+such a stream the entries of every row in use stay valid, and admission runs
+out of entries for the stores in flight (see `Sizing`_). ``req_ready`` then
+falls until the stores have left S3 and the entries drain. The testbench run
+store_streams measures seven streams of 1,000 such stores with the workload's
+window. In the table, A, B, C and D are four lines of set 9, and A0 and A1 are
+the two halves of A. The figures are those of ``ba81bc8`` at seed 1
+(runs/store_streams).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Stores alone, 256-bit hits
+     - Cycles
+     - GB/s
+   * - A0 A1 B0 B1 in turn
+     - 1,288
+     - **21.13**
+   * - Random rows of A, B, C and D
+     - 1,292
+     - **21.06**
+   * - Random lines of A, B and C, half 0 only
+     - 1,252
+     - **21.73**
+   * - A0 B0 A1 B1 in turn
+     - 1,128
+     - **24.12**
+   * - Random rows of A and B
+     - 1,099
+     - **24.76**
+   * - A0 B0 in turn, the workload's two lines of one set
+     - 1,004
+     - 27.10
+   * - Every row of 64 sets in turn
+     - 1,004
+     - 27.10
+
+In the first stream the block settles into a cycle of nine edges. Seven stores
+are taken at consecutive edges with the entries of A0, A1, B0 and B1 held,
+``req_ready`` is low at the next two, and three entries drain once the last
+stores have left S3. Other seeds (2 to 8) move the random streams by up to 30
+cycles. The A0 B0 stream does not drain at all while it runs, but its stores
+merge into two entries, which leaves enough free. This is why the workload
+run, whose two-line pattern it is, does not see the miss. The run checks the
+data of every row it stored to and prints the rates without judging them.
 
 Store buffer
 ============
@@ -452,9 +505,15 @@ on that count is accepted at *n*\+6 at the earliest and reaches S3 at *n*\+9.
 The entry is therefore counted in six admission decisions (edges *n*\-1 to
 *n*\+4), so one store a cycle needs six entries when every entry drains in the
 cycle after it is filled. A drain waits, however, while a store to the same
-set and half is in S2 or S3, whatever its line, and its entry is then counted
-in a seventh decision. Streams that stay in one set and half, such as stores
-to one line or to two lines of a set, meet this at most drains.
+set and half is in S2 or S3, whatever its line, and its entry is counted in
+one more decision for every cycle that it waits. In a stream whose stores all
+fall in the set and halves of the waiting entries, that stall lasts as long
+as the stream. Each row of the stream then keeps one valid entry, which its
+stores merge into, and admission still keeps an entry for every store that
+may open one: the stores in S1, S2 and S3, the one taken at the edge and the
+next, five at one store a cycle. Seven entries thus hold one store a cycle
+with two rows in use, such as one line or A0 B0 in turn, but not with three or
+more rows of one set, such as A0 A1 B0 B1 in turn (see `Throughput`_).
 
 The workload run gives these rates for 256-bit stores alone with each size,
 in GB/s. They were measured by ``scripts/store_buffer_sweep.sh`` at
@@ -507,10 +566,14 @@ in GB/s. They were measured by ``scripts/store_buffer_sweep.sh`` at
      - 27.10
 
 The requirements accept 4 to 8 entries after trial synthesis. Seven is the
-smallest size at which every pattern runs at one store a cycle, so we take
-seven. Each entry costs about 330 flops plus its forwarding compares and merge,
-about 1,800 cells: the flow's synthesis has 69,459 cells with seven entries,
-against 65,831 with five.
+smallest size at which every pattern of the workload run runs at one store a
+cycle, so we take seven. Eight entries would not mend the streams of
+`Throughput`_ either. In a bench build on a copy of the RTL with eight
+entries, the three lines in half 0 and A0 B0 A1 B1 in turn reach 1,004 cycles,
+but A0 A1 B0 B1 in turn still takes 1,170, random rows of four lines 1,183 and
+random rows of A and B 1,028 (runs/store_streams). Each entry costs about 330
+flops plus its forwarding compares and merge, about 1,800 cells: the flow's
+synthesis has 69,459 cells with seven entries, against 65,831 with five.
 
 Miss handling
 =============
@@ -1569,11 +1632,12 @@ when they are legalized (``446764b``), the run at ``446764b`` routed to 0
 markers and reached the sign-off (runs/signoff_port_chains).
 
 The fourth change (``588dd09``) mends three faults found at the block's ports
-and sizes the store buffer for stores alone. A store whose S3 met the edge at
-which its line's refill was taken as failed left a waiting entry that later
-drained into another line. A younger way-pending entry with a wider way mask
-could take the only way that an older one may use, which hung the set. A
-STATUS or counter read that ``rst_n`` met in its last two ``pclk`` cycles
-returned the count from before the reset. Each has a bench check that fails on
-the earlier RTL. ``SB_ENTRIES`` went from 5 to 7 (see `Sizing`_). Synthesis
-gives 69,459 cells (21,003 um2, 54.4% of the fixed core).
+and sizes the store buffer for the store patterns of the workload run. A store
+whose S3 met the edge at which its line's refill was taken as failed left a
+waiting entry that later drained into another line. A younger way-pending
+entry with a wider way mask could take the only way that an older one may use,
+which hung the set. A STATUS or counter read that ``rst_n`` met in its last
+two ``pclk`` cycles returned the count from before the reset. Each has a bench
+check that fails on the earlier RTL. ``SB_ENTRIES`` went from 5 to 7 (see
+`Sizing`_). Synthesis gives 69,459 cells (21,003 um2, 54.4% of the fixed
+core).
