@@ -2,9 +2,8 @@ Store hit streams among the lines of one set
 ============================================
 
 The workload run keeps its six 256-bit store patterns at 27.10 GB/s with
-seven store buffer entries. Stores that move among the rows of two or more
-lines of one set were not among them, and at the ports they run well below
-one a cycle. We added ``+test=store_streams`` to the testbench
+seven store buffer entries. Stores that move among three or more rows of one
+set were not among them, and at the ports they run well below one a cycle. We added ``+test=store_streams`` to the testbench
 (``ba81bc8``) to measure them. A, B, C and D are tags 1, 12, 13 and 14 of
 set 9, and A0 and A1 are the two halves of A. Every stream is 1,000 256-bit
 stores that hit, presented in every cycle with every ready high, timed with
@@ -32,7 +31,7 @@ Results
 The 8-entry column and the column without the stall come from bench builds
 on copies of the RTL, with ``SB_ENTRIES`` set to 8 in one and
 ``store_conflict`` tied to 0 in the other, built with the Verilator options
-of ``scripts/store_buffer_sweep.sh``. Neither is a design change.
+of ``scripts/store_buffer_sweep.sh`` and the sign-off's cell models. Neither is a design change.
 
 .. list-table::
    :header-rows: 1
@@ -91,18 +90,43 @@ its line. In ``rtl/l1d_store_buffer.sv``, ``store_conflict`` compares only
 the set and half of the stores in S1 and S2 with each entry's next row, and
 ``ready`` holds every entry that matches. The specification's sizing
 counted this as one more admission decision an entry, which holds only when
-the stall is short. In a stream over the rows of several lines of one set, a
-store of the same set and half is in flight in most cycles, so the entries
-of the other lines cannot drain, the buffer fills and admission holds
-``req_ready`` low. The workload's two-line pattern alternates A0 and B0, so
-its stalls stay short. Eight entries help only some streams. With the stall
-removed every stream runs at 1,004 cycles, but the check after the random
-two-line stream read old data for A1 and B0, which is the merge race that the
-stall prevents.
+the stall is short.
+
+To see where the entries go we printed the buffer's ``valid``, ``open``,
+``drained``, ``store_conflict``, ``ready`` and ``drain_grant`` at each edge of
+the first stream, in a copy of the bench with a monitor on the store buffer
+(built like the sign-off's, not committed, since the bench may not reach
+inside ``dut``). One period of the cycle of nine, entries 0 to 3 holding A0,
+A1, B0 and B1::
+
+    P 1115 rdy=0 acc=0 valid=0001111 open=0001111 drained=0000000 conflict=0001111 ready=0000000 grant=0
+    P 1116 rdy=1 acc=1 valid=0001111 open=0001111 drained=0000000 conflict=0000110 ready=0001001 grant=1
+    P 1117 rdy=1 acc=1 valid=0001111 open=0001110 drained=0000001 conflict=0000000 ready=0001110 grant=1
+    P 1118 rdy=1 acc=1 valid=0001111 open=0001010 drained=0000102 conflict=0001001 ready=0000010 grant=1
+    P 1119 rdy=1 acc=1 valid=0001110 open=0001000 drained=0000210 conflict=0001111 ready=0000000 grant=0
+    ...
+    P 1122 rdy=1 acc=1 valid=0001011 open=0001011 drained=0000000 conflict=0001111 ready=0000000 grant=0
+    P 1123 rdy=0 acc=0 valid=0001111 open=0001111 drained=0000000 conflict=0001111 ready=0000000 grant=0
+    P 1124 rdy=0 acc=0 valid=0001111 open=0001111 drained=0000000 conflict=0001111 ready=0000000 grant=0
+
+With stores back to back every entry is in conflict, so nothing drains, and
+each of the four rows keeps one valid entry that its stores merge into.
+Admission keeps a free entry for every store that may still open one (S1,
+S2, S3, the one taken at the edge and the next), five in all, and four held
+plus five exceed seven, so ``req_ready`` falls. Two edges without stores
+clear the conflicts, three entries drain, and the stream goes on. The
+workload's two-line pattern, A0 B0 in turn, never drains during the stream
+either, but it holds only two entries, and two plus five fit in seven. The
+8-entry column agrees: the three rows of half 0 fit in eight, while A0 A1 B0
+B1 in turn (four rows) and random rows of four lines (up to eight) do not.
+
+With the stall removed every stream runs at 1,004 cycles, but the check
+after the random two-line stream read old data for A1 and B0, which is the
+merge race that the stall prevents.
 
 The RTL is left as it is, since a change needs a new layout. The target
 stays at 27.0 GB/s, and the miss is listed in ``signoff/pending`` and in the
-specification's Throughput and Sizing sections.
+specification's sections Targets, Throughput and Sizing.
 
 Not run
 -------
@@ -110,4 +134,5 @@ Not run
 ``store_streams`` is not one of the bench runs in ``design.json``, which are
 at the sign-off's limit of twelve, so CI, ``gatesim``, ``mutants`` and
 ``coverage`` do not run it. It was run on the RTL only. The 8-entry and
-no-stall builds were not synthesized.
+no-stall builds and the monitor copy were not synthesized, and only the
+first and the A0 B0 streams were traced.

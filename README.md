@@ -38,7 +38,7 @@ SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
 | --- | --- | --- | --- | --- |
 | Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | **-22.0 ps at SS** (6 endpoints, clock gate enables), +128.6 at TT, +200.6 at FF | `setup_slack_func_*_ns` |
 | Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +13.2 ps at SS, +4.1 at TT, **-2.0 at FF** (one scan path) | `hold_slack_func_*_ns` |
-| Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among the rows of two or more lines of one set **21.06** GB/s at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `ba81bc8` | `bench`, `goals`; `store_streams` run (runs/store_streams) |
+| Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **21.06** GB/s at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `ba81bc8` | `bench`, `goals`; `store_streams` run (runs/store_streams) |
 | Load-hit latency | <= 5 cycles | 5 | 5 | `bench` |
 | Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | 0.145 | `goals` |
 | Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | `goals` |
@@ -77,16 +77,17 @@ SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
     -12.1 ps and was not signed off.
 - **Store hit throughput** (runs/store_streams, signoff/pending): the
   requirement is 27 GB/s on hits, one 256-bit store a cycle. Stores that hit
-  and move among the rows of two or more lines of one set run slower. In the
-  testbench run `store_streams` at `ba81bc8`, 1,000 stores take 1,288 cycles
-  (21.13 GB/s) in the order A0 A1 B0 B1 (A and B two lines of one set, 0 and 1
-  their halves) and 1,292 cycles (21.06 GB/s) over random rows of four lines,
-  while the workload's six store patterns keep 27.10 GB/s. A drain waits while
-  any store of its set and half is in S2 or S3, whatever its line. In these
-  streams such a store is in flight in most cycles, so the other lines'
-  entries cannot drain, the seven entries fill and admission holds `req_ready`
-  low. A trial with eight entries still took 1,170 and 1,183 cycles. The RTL
-  is not changed for it, because a change needs a new layout.
+  and move among three or more rows of one set run slower. In the testbench
+  run `store_streams` at `ba81bc8`, 1,000 stores take 1,288 cycles (21.13
+  GB/s) in the order A0 A1 B0 B1 (A and B two lines of one set, 0 and 1 their
+  halves) and 1,292 cycles (21.06 GB/s) over random rows of four lines, while
+  the workload's six store patterns keep 27.10 GB/s. A drain waits while any
+  store of its set and half is in S2 or S3, whatever its line. In these
+  streams that holds in almost every cycle, so each row in use keeps a valid
+  entry, and admission, which keeps five entries free for the stores in
+  flight, runs short of the seven and holds `req_ready` low. A trial with
+  eight entries still took 1,170 and 1,183 cycles. The RTL is not changed for
+  it, because a change needs a new layout.
 - **Clock trunk share**: 229 of 245 non-leaf clock nets hold 95% of their
   wire on M5 to M7 in release 1.1, and 240 of 272 in the head run
   (runs/trunk_share, signoff/pending).
