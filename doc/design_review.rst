@@ -36,11 +36,16 @@ named as in "Protocol models".
        returns the old row. A store in its place builds a new entry from the
        old row and later overwrites the first store.
      - A drained entry stays visible to forwarding for two cycles after its
-       write. Admission counts an entry in six decisions, and in seven when
-       its drain waits behind a store to its set and half, so the buffer has
-       seven entries, the fewest that keep every 256-bit store stream of the
-       workload run at one request a cycle.
-     - Bench runs store_buffer and protocol, model run ``window_0``
+       write. Admission counts an entry in six decisions, and in one more
+       for every cycle that its drain waits behind a store to its set and
+       half. The buffer has seven entries, the fewest that keep every
+       256-bit store pattern of the workload run at one request a cycle.
+       Stores that move among three or more rows of one set keep their
+       entries waiting and run slower, down to 21.06 GB/s, which misses the
+       27.0 GB/s target (open, see the specification's section
+       Throughput).
+     - Bench runs store_buffer and protocol, model run ``window_0``; rates
+       of the slower stores in bench run store_streams at ``ba81bc8``
    * - R2
      - serious
      - A store to the chosen dirty victim, already in S2, still hits and
