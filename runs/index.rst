@@ -367,9 +367,9 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - not taken
    * - :doc:`store_streams`
      - ``588dd09``, bench of ``ba81bc8``
-     - testbench only: 256-bit store hits that move among the rows of two
-       or more lines of one set run at 21.06 to 24.76 GB/s (A0 A1 B0 B1 in
-       turn 21.13) against the 27.0 GB/s target; A0 B0 in turn 27.10
+     - testbench only: 256-bit store hits that move among three or more
+       rows of one set run at 21.06 to 24.76 GB/s (A0 A1 B0 B1 in turn
+       21.13) against the 27.0 GB/s target; A0 B0 in turn 27.10
      - not timed
      - not timed
      - not timed
