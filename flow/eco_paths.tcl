@@ -1,8 +1,9 @@
 # Path ECO on the routed database after the swaps: the enable logic of a
 # register clock gate that misses setup is cloned beside the gate, then
-# slew, setup and hold are repaired with a margin on the extracted wires,
-# and only the nets whose pins changed lose their wires, for a route of
-# those nets alone (flow/eco_reroute_route.sh).
+# slew, setup and hold are repaired with a margin on the extracted wires.
+# The changes are written out and made on a fresh copy of the database,
+# where only the nets whose pins changed lose their wires, for a route of
+# those nets alone (flow/eco_paths_apply.py, flow/eco_reroute_route.sh).
 #
 # On the routed run at e2497cd (runs/signoff_clock_gates) the miss-path
 # and line-buffer gates at about (128, 46) and (152, 64) took their enable
@@ -20,8 +21,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set eco_name $::env(ECO_NAME)
 set summary_file $::env(REPORTS_DIR)/${eco_name}_reroute.txt
-set unrouted_file $::env(RESULTS_DIR)/${eco_name}_unrouted.odb
-file delete $summary_file $unrouted_file
+file delete $summary_file $::env(RESULTS_DIR)/${eco_name}_changes.txt
 set margin $::env(ECO_PATHS_SETUP_MARGIN_PS)
 set radius [ord::microns_to_dbu $::env(ECO_GATE_CONE_RADIUS_UM)]
 
@@ -37,7 +37,27 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 timing_summary "routed, extracted" $summary_file
 
+# signal connections of every cell, as pin and net pairs
+proc connections {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+    dict set result [$inst getName] $pins
+  }
+  return $result
+}
+
 set before [cell_masters]
+set connections_before [connections]
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [$inst getLocation]
+}
 set pins_before {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -347,34 +367,45 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -skip_buffer_removal
 timing_summary "after hold repair, scan free" $summary_file
 
-legalize_changed $before
-
-# nets whose pins changed, or that touch a cell that was added or resized
-# A swap between threshold-voltage twins keeps outline and pins, and its
-# nets keep their wires.
+# A swap between threshold-voltage twins keeps outline and pins, so such a
+# cell stays where it is and its nets keep their wires.
 proc vt_base {master} {
   regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
   return $base
 }
-set changed {}
+set unmoved $before
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [vt_base [dict get $before $name]] eq [vt_base [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
+  if {[dict exists $before $name] && [vt_base [dict get $before $name]] eq [vt_base [[$inst getMaster] getName]]} {
+    dict set unmoved $name [[$inst getMaster] getName]
+  }
+}
+legalize_changed $unmoved
+
+# cells added, resized, moved or connected anew, and nets to route again
+set after [connections]
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [vt_base [dict get $before $name]] ne [vt_base [[$inst getMaster] getName]] \
+        || [dict get $places_before $name] ne [$inst getLocation] \
+        || [dict get $connections_before $name] ne [dict get $after $name]} {
+    dict set changed_cells $name 1
+  }
+}
+set changed {}
+dict for {name -} $changed_cells {
+  foreach {pin net} [dict get $after $name] {
+    dict set changed $net 1
+  }
+  if {[dict exists $connections_before $name]} {
+    foreach {pin net} [dict get $connections_before $name] {
+      if {[$block findNet $net] ne "NULL"} {
+        dict set changed $net 1
+      }
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
-    dict set changed [$net getName] 1
-  }
-}
-# nets named by a marker that the last route left
 foreach name [marker_nets $::env(ECO_PATHS_MARKERS)] {
   if {[$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
     dict set changed $name 1
@@ -382,18 +413,49 @@ foreach name [marker_nets $::env(ECO_PATHS_MARKERS)] {
   }
 }
 global_route -end_incremental
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# The changes are written one to a line, with tabs between the fields, and
+# made on a fresh copy of the routed database (flow/eco_paths_apply.py). A
+# database written from this session, where the extractor had run, gave the
+# router 1.56 million violations on its first pass over the kept wires.
+set file [open $::env(RESULTS_DIR)/${eco_name}_changes.txt w]
+foreach net [$block getNets] {
+  if {![dict exists $pins_before [$net getName]]} {
+    puts $file [join [list net [$net getName]] \t]
   }
 }
+dict for {name -} $connections_before {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $file [join [list remove $name] \t]
+  }
+}
+dict for {name -} $pins_before {
+  if {[$block findNet $name] eq "NULL"} {
+    puts $file [join [list drop $name] \t]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $master && ![dict exists $changed_cells $name]} continue
+  lassign [$inst getLocation] x y
+  puts $file [join [list cell $name $master $x $y [$inst getOrient]] \t]
+  if {[dict exists $changed_cells $name]} {
+    foreach {pin net} [dict get $after $name] {
+      puts $file [join [list pin $name $pin $net] \t]
+    }
+  }
+}
+dict for {name -} $changed {
+  puts $file [join [list route $name] \t]
+}
+close $file
+
 set cells_added [expr {[llength [$block getInsts]] - [dict size $before]}]
 set file [open $summary_file a]
 puts $file "enable cells copied: $clones, buffers removed: $removed, cells added in all: $cells_added,\
-  nets routed again: [dict size $changed]"
+  cells placed or connected anew: [dict size $changed_cells], nets routed again: [dict size $changed]"
 close $file
 if {[dict size $changed] > $::env(ECO_MAX_NETS)} {
   error "ECO: [dict size $changed] nets to route again, more than ECO_MAX_NETS ($::env(ECO_MAX_NETS))"
 }
-write_db $unrouted_file
