@@ -241,12 +241,17 @@ ECO_PATHS ?= 1
 export ECO_PATHS_MARKERS = $(REPORTS_DIR)/5_5_eco_final_reroute_drc.rpt
 define eco_paths_stage
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_7_eco_paths STAGE_INPUT=$(RESULTS)/5_6_eco_swaps.odb $(STAGE) eco_paths \
-	  --inputs flow/eco_paths.tcl flow/eco_paths_apply.py flow/eco_reroute_route.sh flow/eco_reroute_route.tcl flow/eco_rip_pin.tcl flow/repair.tcl \
-	    flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_6_eco_swaps.odb $(ECO_PATHS_MARKERS) \
-	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_RIP_LIMIT ECO_MAX_NETS ECO_PATHS_SETUP_MARGIN_PS ECO_PATHS_SLEW_MARGIN_PCT \
-	    ECO_GATE_CONE_RADIUS_UM ECO_GATE_CONE_DEPTH ECO_PATHS_MARKERS --outputs $(RESULTS)/5_7_eco_paths.odb -- \
-	  bash -c '$(OPENROAD) flow/eco_paths.tcl && $(OPENROAD_PYTHON) flow/eco_paths_apply.py && \
-	    STAGE_INPUT=$(RESULTS)/5_7_eco_paths_unrouted.odb flow/eco_reroute_route.sh $(OPENROAD)'
+	  --inputs flow/eco_paths.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_6_eco_swaps.odb $(ECO_PATHS_MARKERS) \
+	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_MAX_NETS ECO_PATHS_SETUP_MARGIN_PS ECO_PATHS_SLEW_MARGIN_PCT \
+	    ECO_GATE_CONE_RADIUS_UM ECO_GATE_CONE_DEPTH ECO_PATHS_MARKERS --outputs $(RESULTS)/5_7_eco_paths_changes.txt -- \
+	  $(OPENROAD) flow/eco_paths.tcl
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_7_eco_paths STAGE_INPUT=$(RESULTS)/5_6_eco_swaps.odb $(STAGE) eco_paths_route \
+	  --inputs flow/eco_paths_apply.tcl flow/eco_apply.py flow/eco_reroute_route.sh flow/eco_reroute_route.tcl flow/eco_rip_pin.tcl \
+	    flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_6_eco_swaps.odb $(RESULTS)/5_7_eco_paths_changes.txt \
+	  --settings $(ECO_SETTINGS) ECO_RIP_LIMIT --outputs $(RESULTS)/5_7_eco_paths.odb -- \
+	  bash -c '$(OPENROAD) flow/eco_paths_apply.tcl && \
+	    ECO_NAME=5_7_eco_paths_vt STAGE_INPUT=$(RESULTS)/5_7_eco_paths_unrouted.odb $(OPENROAD_PYTHON) flow/eco_apply.py && \
+	    STAGE_INPUT=$(RESULTS)/5_7_eco_paths_vt.odb flow/eco_reroute_route.sh $(OPENROAD)'
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_8_eco_paths_swaps ECO_SLEW_SWAPS=0 SETUP_MARGIN_PS=$(ECO_SWAP_MARGIN_PS) \
 	  STAGE_INPUT=$(RESULTS)/5_7_eco_paths.odb $(STAGE) eco_paths_swaps \
 	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_7_eco_paths.odb \

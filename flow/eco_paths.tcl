@@ -3,7 +3,7 @@
 # slew, setup and hold are repaired with a margin on the extracted wires.
 # The changes are written out and made on a fresh copy of the database,
 # where only the nets whose pins changed lose their wires, for a route of
-# those nets alone (flow/eco_paths_apply.py, flow/eco_reroute_route.sh).
+# those nets alone (flow/eco_paths_apply.tcl, flow/eco_reroute_route.sh).
 #
 # On the routed run at e2497cd (runs/signoff_clock_gates) the miss-path
 # and line-buffer gates at about (128, 46) and (152, 64) took their enable
@@ -415,7 +415,7 @@ foreach name [marker_nets $::env(ECO_PATHS_MARKERS)] {
 global_route -end_incremental
 
 # The changes are written one to a line, with tabs between the fields, and
-# made on a fresh copy of the routed database (flow/eco_paths_apply.py). A
+# made on a fresh copy of the routed database (flow/eco_paths_apply.tcl). A
 # database written from this session, where the extractor had run, gave the
 # router 1.56 million violations on its first pass over the kept wires.
 set file [open $::env(RESULTS_DIR)/${eco_name}_changes.txt w]
