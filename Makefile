@@ -243,7 +243,8 @@ define eco_paths_stage
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_7_eco_paths STAGE_INPUT=$(RESULTS)/5_6_eco_swaps.odb $(STAGE) eco_paths \
 	  --inputs flow/eco_paths.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_6_eco_swaps.odb $(ECO_PATHS_MARKERS) \
 	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_MAX_NETS ECO_PATHS_SETUP_MARGIN_PS ECO_PATHS_SLEW_MARGIN_PCT \
-	    ECO_GATE_CONE_RADIUS_UM ECO_GATE_CONE_DEPTH ECO_PATHS_MARKERS --outputs $(RESULTS)/5_7_eco_paths_changes.txt -- \
+	    ECO_GATE_CONE_RADIUS_UM ECO_GATE_CONE_DEPTH ECO_PATHS_MARKERS ECO_PATHS_SKEW_BELOW_PS ECO_PATHS_SKEW_PS ECO_PATHS_SKEW_LIMIT \
+	    CTS_DELAY_BUFFER --outputs $(RESULTS)/5_7_eco_paths_changes.txt -- \
 	  $(OPENROAD) flow/eco_paths.tcl
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_7_eco_paths STAGE_INPUT=$(RESULTS)/5_6_eco_swaps.odb $(STAGE) eco_paths_route \
 	  --inputs flow/eco_paths_apply.tcl flow/eco_apply.py flow/eco_reroute_route.sh flow/eco_reroute_route.tcl flow/eco_rip_pin.tcl \

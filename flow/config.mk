@@ -170,6 +170,12 @@ export ECO_PATHS_SETUP_MARGIN_PS = 20
 export ECO_PATHS_SLEW_MARGIN_PCT = 5
 export ECO_GATE_CONE_RADIUS_UM = 80
 export ECO_GATE_CONE_DEPTH = 8
+# useful skew in the path ECO: registers under this setup slack after its
+# repair, at most the limit of them, get a CTS_DELAY_BUFFER on their clock
+# pin, taken as this much delay
+export ECO_PATHS_SKEW_BELOW_PS = 10
+export ECO_PATHS_SKEW_PS = 15
+export ECO_PATHS_SKEW_LIMIT = 8
 # nets that the last ECO stage's route takes again when one of their pins
 # has lost its access point (flow/eco_reroute_route.sh); one did in the run
 # at aa55982

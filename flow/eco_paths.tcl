@@ -285,9 +285,21 @@ dict for {root_name gates} $groups {
     }
   }
 }
-# The copies' nets get placement estimates and the rest their extracted
-# wires again: repair_design stopped with EST-0104 (inconsistent parasitics
-# state) on the parasitics of before the copies.
+# The nets whose pins the copies changed lose their wires in this session,
+# which writes no database, so that they get placement estimates and the
+# rest their extracted wires again. Timed on their old wires, the side
+# inputs of the copies kept their short routes and came out of the route
+# at up to 219 ps of slew. On the parasitics of before the copies,
+# repair_design stopped with EST-0104 (inconsistent parasitics state).
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 estimate_parasitics -placement
 l1d_extract
 read_sdc $::env(SDC_FUNC)
@@ -360,6 +372,61 @@ timing_summary "after the drivers of slow loads" $summary_file
 repair_timing -setup -setup_margin $margin -skip_buffer_removal \
   -repair_tns $::env(ECO_REPAIR_TNS_PCT) -max_iterations $::env(ECO_SETUP_ITERATIONS)
 timing_summary "after setup repair" $summary_file
+
+# Useful skew: a register that still has less than ECO_PATHS_SKEW_BELOW_PS
+# of setup gets a delay buffer on its clock pin, where the paths that it
+# launches keep the margin and twice the buffer's delay, and its data and
+# scan inputs keep the hold margin and the buffer's delay at SS, which is
+# more than at FF. On the run at
+# e2497cd the repair left ready_q at +6.0 ps on estimates, -2.9 ps once
+# routed, with 257 ps of setup after it and 53 ps of hold before it.
+set skew_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set skewed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $master] || [$inst findITerm CLK] eq "NULL"} continue
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  set slack [pin_slack $data]
+  if {$slack >= $::env(ECO_PATHS_SKEW_BELOW_PS)} continue
+  set name [$inst getName]
+  set launch INF
+  foreach pin {Q QN} {
+    if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      set launch [get_property [get_pins $name/$pin] slack_max]
+    }
+  }
+  set hold INF
+  foreach pin {D SI} {
+    if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      set hold [expr {min($hold, [get_property [get_pins $name/$pin] slack_min])}]
+    }
+  }
+  if {$launch < $margin + 2 * $::env(ECO_PATHS_SKEW_PS) || $hold < $::env(HOLD_MARGIN_PS) + $::env(ECO_PATHS_SKEW_PS) \
+        || $skewed >= $::env(ECO_PATHS_SKEW_LIMIT)} {
+    puts [format "ECO: %s has %.1f ps of setup, but %.1f ps after it and %.1f ps of hold: no clock delay" $name $slack $launch $hold]
+    continue
+  }
+  while {[$block findInst eco_skew_$skewed] ne "NULL" || [$block findNet eco_skew_net_$skewed] ne "NULL"} {
+    incr skewed
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $skew_master eco_skew_$skewed]
+  set delayed [odb::dbNet_create $block eco_skew_net_$skewed]
+  $delayed setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $delayed
+  $clock_pin connect $delayed
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "ECO: %s (%.1f ps of setup, %.1f ps after it, %.1f ps of hold) gets %s on its clock pin" \
+    $name $slack $launch $hold [$buffer getName]]
+  incr skewed
+}
+timing_summary "after $skewed clock delays" $summary_file
 unset ::l1d_port_latency
 set ::l1d_scan_free 1
 read_sdc $::env(SDC_FUNC)
@@ -393,17 +460,31 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name 1
   }
 }
+# A cell that is new, resized or moved has every net routed again; one
+# that only changed connections has the nets of those pins, so that a
+# flop's new hold buffer does not take its scan enable net along.
 set changed {}
 dict for {name -} $changed_cells {
+  set inst [$block findInst $name]
+  set whole [expr {![dict exists $before $name] || [dict get $places_before $name] ne [$inst getLocation] \
+    || [vt_base [dict get $before $name]] ne [vt_base [[$inst getMaster] getName]]}]
+  set old_pins [expr {[dict exists $connections_before $name] ? [dict get $connections_before $name] : {}}]
   foreach {pin net} [dict get $after $name] {
-    dict set changed $net 1
-  }
-  if {[dict exists $connections_before $name]} {
-    foreach {pin net} [dict get $connections_before $name] {
-      if {[$block findNet $net] ne "NULL"} {
-        dict set changed $net 1
-      }
+    if {$whole || ![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+      dict set changed $net 1
     }
+  }
+  foreach {pin net} $old_pins {
+    if {[$block findNet $net] eq "NULL"} continue
+    if {$whole || ![dict exists [dict get $after $name] $pin] || [dict get [dict get $after $name] $pin] ne $net} {
+      dict set changed $net 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    dict set changed [$net getName] 1
   }
 }
 foreach name [marker_nets $::env(ECO_PATHS_MARKERS)] {

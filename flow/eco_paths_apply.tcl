@@ -45,24 +45,24 @@ foreach net [$block getNets] {
   }
 }
 
-# A threshold-voltage swap of a cell that keeps its place and pins waits
-# for a session without the router (flow/eco_apply.py): under the
-# incremental route a swapped cell's nets lost their wires (590 of them).
-set connected {}
-foreach change $changes {
-  if {[lindex $change 0] eq "pin"} {
-    dict set connected [lindex $change 1] 1
-  }
+# A threshold-voltage swap of a cell that keeps its place waits for a
+# session without the router (flow/eco_apply.py): under the incremental
+# route a swapped cell's nets lost their wires (590 of them).
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+  return $base
 }
 set swaps [open $::env(RESULTS_DIR)/${eco_name}_vt_swaps.txt w]
 set kept {}
 foreach change $changes {
   lassign $change kind name master_name x y orient
   set inst [$block findInst $name]
-  if {$kind eq "cell" && $inst ne "NULL" && ![dict exists $connected $name] \
-        && [$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient} {
-    puts $swaps "$name [[$inst getMaster] getName] $master_name"
-    continue
+  if {$kind eq "cell" && $inst ne "NULL" && [$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient} {
+    set old_master [[$inst getMaster] getName]
+    if {$old_master ne $master_name && [vt_base $old_master] eq [vt_base $master_name]} {
+      puts $swaps "$name $old_master $master_name"
+    }
+    if {[vt_base $old_master] eq [vt_base $master_name]} continue
   }
   lappend kept $change
 }
@@ -101,9 +101,11 @@ foreach change $changes {
     } elseif {[[$inst getMaster] getName] ne $master_name} {
       $inst swapMaster $master
     }
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    if {[$inst getOrient] ne $orient || [$inst getLocation] ne [list $x $y] || [$inst getPlacementStatus] ne "PLACED"} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 foreach change $changes {
