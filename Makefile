@@ -234,9 +234,13 @@ endef
 
 # Clock-gate enable copies and a repair with a margin on the routed
 # database after the swaps, with only the changed nets routed again
-# (flow/eco_paths.tcl), then threshold-voltage swaps once more for what
-# that route gives back (ECO_PATHS=0 leaves both out). Markers that the
-# last ECO route left name nets that are routed again too.
+# (flow/eco_paths.tcl), in two passes, the second on the routes of the
+# first; then the swaps and slew fixes of the last ECO stage and the swaps
+# once more (ECO_PATHS=0 leaves them out). Markers that the route before a
+# pass left name nets that it routes again. On the run at e2497cd the route
+# of the first pass's 313 nets left three loads of one buffer at up to
+# 73.7 ps, and a buffer that the slew fix then put into that net cost 17.5
+# ps of setup, which the second pass's repair weighs.
 ECO_PATHS ?= 1
 export ECO_PATHS_MARKERS = $(REPORTS_DIR)/5_5_eco_final_reroute_drc.rpt
 define eco_paths_stage
@@ -253,15 +257,38 @@ define eco_paths_stage
 	  bash -c '$(OPENROAD) flow/eco_paths_apply.tcl && \
 	    ECO_NAME=5_7_eco_paths_vt STAGE_INPUT=$(RESULTS)/5_7_eco_paths_unrouted.odb $(OPENROAD_PYTHON) flow/eco_apply.py && \
 	    STAGE_INPUT=$(RESULTS)/5_7_eco_paths_vt.odb flow/eco_reroute_route.sh $(OPENROAD)'
-	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_8_eco_paths_swaps ECO_SLEW_SWAPS=0 SETUP_MARGIN_PS=$(ECO_SWAP_MARGIN_PS) \
-	  STAGE_INPUT=$(RESULTS)/5_7_eco_paths.odb $(STAGE) eco_paths_swaps \
-	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_7_eco_paths.odb \
-	  --settings $(ECO_SETTINGS) ECO_SWAP_MARGIN_PS --outputs $(RESULTS)/5_8_eco_paths_swaps.odb -- \
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_8_eco_paths2 STAGE_INPUT=$(RESULTS)/5_7_eco_paths.odb \
+	  ECO_PATHS_MARKERS=$(REPORTS_DIR)/5_7_eco_paths_reroute_drc.rpt $(STAGE) eco_paths2 \
+	  --inputs flow/eco_paths.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_7_eco_paths.odb $(REPORTS_DIR)/5_7_eco_paths_reroute_drc.rpt \
+	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_MAX_NETS ECO_PATHS_SETUP_MARGIN_PS ECO_PATHS_SLEW_MARGIN_PCT \
+	    ECO_GATE_CONE_RADIUS_UM ECO_GATE_CONE_DEPTH ECO_PATHS_MARKERS ECO_PATHS_SKEW_BELOW_PS ECO_PATHS_SKEW_PS ECO_PATHS_SKEW_LIMIT \
+	    CTS_DELAY_BUFFER --outputs $(RESULTS)/5_8_eco_paths2_changes.txt -- \
+	  $(OPENROAD) flow/eco_paths.tcl
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_8_eco_paths2 STAGE_INPUT=$(RESULTS)/5_7_eco_paths.odb $(STAGE) eco_paths2_route \
+	  --inputs flow/eco_paths_apply.tcl flow/eco_apply.py flow/eco_reroute_route.sh flow/eco_reroute_route.tcl flow/eco_rip_pin.tcl \
+	    flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_7_eco_paths.odb $(RESULTS)/5_8_eco_paths2_changes.txt \
+	  --settings $(ECO_SETTINGS) ECO_RIP_LIMIT --outputs $(RESULTS)/5_8_eco_paths2.odb -- \
+	  bash -c '$(OPENROAD) flow/eco_paths_apply.tcl && \
+	    ECO_NAME=5_8_eco_paths2_vt STAGE_INPUT=$(RESULTS)/5_8_eco_paths2_unrouted.odb $(OPENROAD_PYTHON) flow/eco_apply.py && \
+	    STAGE_INPUT=$(RESULTS)/5_8_eco_paths2_vt.odb flow/eco_reroute_route.sh $(OPENROAD)'
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_9_eco_paths_final ECO_SLEW_SWAPS=1 STAGE_INPUT=$(RESULTS)/5_8_eco_paths2.odb \
+	  $(STAGE) eco_paths_final \
+	  --inputs flow/eco.tcl flow/eco_apply.py flow/eco_reroute.tcl flow/eco_reroute_route.sh flow/eco_reroute_route.tcl \
+	    flow/eco_rip_pin.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_8_eco_paths2.odb \
+	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_RIP_LIMIT --outputs $(RESULTS)/5_9_eco_paths_final.odb -- \
+	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py && \
+	    STAGE_INPUT=$(RESULTS)/5_9_eco_paths_final.odb $(OPENROAD) flow/eco_reroute.tcl && \
+	    if [ -f $(RESULTS)/5_9_eco_paths_final_unrouted.odb ]; then \
+	      STAGE_INPUT=$(RESULTS)/5_9_eco_paths_final_unrouted.odb flow/eco_reroute_route.sh $(OPENROAD); fi'
+	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_10_eco_paths_swaps ECO_SLEW_SWAPS=0 SETUP_MARGIN_PS=$(ECO_SWAP_MARGIN_PS) \
+	  STAGE_INPUT=$(RESULTS)/5_9_eco_paths_final.odb $(STAGE) eco_paths_swaps \
+	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_9_eco_paths_final.odb \
+	  --settings $(ECO_SETTINGS) ECO_SWAP_MARGIN_PS --outputs $(RESULTS)/5_10_eco_paths_swaps.odb -- \
 	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.
-ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),$(if $(filter 1,$(ECO_PATHS)),5_8_eco_paths_swaps.odb,5_6_eco_swaps.odb),5_3_eco.odb),5_2_route.odb)
+ROUTED = $(RESULTS)/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_REPAIR)),$(if $(filter 1,$(ECO_PATHS)),5_10_eco_paths_swaps.odb,5_6_eco_swaps.odb),5_3_eco.odb),5_2_route.odb)
 
 # fill, the final database, DEF, netlist and constraints, then the GDS
 define final_stages

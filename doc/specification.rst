@@ -1336,6 +1336,19 @@ and AXI master) to ``ICGx4``, because each drives its own root buffer about
 32 ps after the register tree's on average at SS, on placement estimates, has
 its clock pin moved up by one tree cell. The enable of either gate is a
 critical path, so a gate is moved only when its tree is a whole stage late.
+
+The miss-path, AXI and line-buffer gates take their enable from
+``status_awake``, which the status logic at the APB pins reads as well. The
+placer puts the last four gates of that signal beside the status logic,
+about 130 um from the clock gates, and the enable then runs out to them and
+back through six buffers. After the last threshold-voltage swaps on the
+routed database, a clock gate whose enable has less than 20 ps of setup gets
+a copy of those four gates of its own, placed at the median of their inputs
+and the clock gates, and the status logic keeps the originals. A register
+that the repair after the copy still leaves under 10 ps of setup gets a
+``BUFx4`` on its clock pin, provided that the paths it launches keep 50 ps and
+its inputs 25 ps of hold. In the run at ``e2497cd`` that was ``ready_q``,
+with 261 ps of setup after it and 28 ps of hold before it.
 The line buffer's write gate drives a buffer at each of its two macro pins,
 which stand 16.7 um apart. The ``pclk`` tree is small
 and follows the APB domain, whose flops stand in channel A and, for the
