@@ -172,7 +172,8 @@ export ECO_GATE_CONE_RADIUS_UM = 80
 export ECO_GATE_CONE_DEPTH = 8
 # useful skew in the path ECO: registers under this setup slack after its
 # repair, at most the limit of them, get a CTS_DELAY_BUFFER on their clock
-# pin, taken as this much delay
+# pin, taken as this much delay in the launch and hold checks; on ready_q
+# in the run at e2497cd it gave 30 ps at SS
 export ECO_PATHS_SKEW_BELOW_PS = 10
 export ECO_PATHS_SKEW_PS = 15
 export ECO_PATHS_SKEW_LIMIT = 8
