@@ -1347,8 +1347,9 @@ a copy of those four gates of its own, placed at the median of their inputs
 and the clock gates, and the status logic keeps the originals. A register
 that the repair after the copy still leaves under 10 ps of setup gets a
 ``BUFx4`` on its clock pin, provided that the paths it launches keep 50 ps and
-its inputs 25 ps of hold. In the run at ``e2497cd`` that was ``ready_q``,
-with 261 ps of setup after it and 28 ps of hold before it.
+its inputs 25 ps of hold. In the signed-off layout (runs/signoff_enable_copies)
+that was ``ready_q``, with 261 ps of setup after it and 28 ps of hold before
+it, and the buffer clocks it 30 ps later at SS.
 The line buffer's write gate drives a buffer at each of its two macro pins,
 which stand 16.7 um apart. The ``pclk`` tree is small
 and follows the APB domain, whose flops stand in channel A and, for the

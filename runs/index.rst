@@ -376,6 +376,17 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - not run
      - not run
      - not measured
+   * - :doc:`signoff_enable_copies`
+     - ``588dd09``, ``d91ee5c`` (signed off at ``6c02610``)
+     - path ECO on the routed database of the run at ``e2497cd``: the
+       clock gates' own copy of their enable's last four gates, a 30 ps
+       clock delay on ``ready_q``, two passes; SIGNOFF PASS, 28 checks
+     - +17.6 (sign-off, SS)
+     - 0.0
+     - +10.3 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass, 0 markers
+     - 25,486 um2 (66%)
 
 Flow
 ----
@@ -563,3 +574,4 @@ Records
    signoff_rtl_mends
    signoff_clock_gates
    store_streams
+   signoff_enable_copies

@@ -9,72 +9,72 @@ Policy, way disable and event counters sit behind an APB4 slave on its own
 clock. The block is one flat level on ASAP7 at 850 MHz, with eight SRAM
 macros.
 
-<img src="runs/l1d_routed_clock_gates.png" width="480" alt="Routed l1d of the head run: the four data ways along the north edge, the tags between ways 1 and 2, the line buffer in the south centre, clock trunks in red">
+<img src="runs/l1d_routed_enable_copies.png" width="480" alt="Routed l1d of the head run: the four data ways along the north edge, the tags between ways 1 and 2, the line buffer in the south centre, clock trunks in red">
 
 ## Status
 
 The head carries three RTL mends and seven store buffer entries (`588dd09`,
 see the specification's section Changes after RTL freeze), with their bench
-checks, and the clock tree of `e2497cd`, which sizes the miss-path and AXI
-clock gates to `ICGx4` and balances the AXI gate's tree. Its layout
-(runs/signoff_clock_gates) gives `SIGNOFF FAIL` with 25 checks passing:
-setup misses by 22.0 ps at SS on the enables of the clock gates, hold by
-2.0 ps on one scan path at FF, two data pins by 0.15 ps of slew, and the
-route keeps one spacing marker. The clock port skew, the clock gate and
-line-buffer slews and the inverted net of the previous run are mended. So
-the head is **not signed off**. Release 1.1 (`9228cec`), with the RTL before
-the mends, is the last release, and the table gives its figures beside the
-head run's. The clock trunk share fails by the own check in both.
+checks, the clock tree of `e2497cd`, and a path ECO on the routed database
+(`d91ee5c`). The ECO gives the miss-path, AXI and line-buffer clock gates a
+copy of the last four gates of their enable beside them, and clocks
+`ready_q` 30 ps later. Its layout (runs/signoff_enable_copies) gives
+**`SIGNOFF PASS`** with 28 checks passing: setup +17.6 ps at SS and hold
++10.3 ps at FF. That layout was built in steps on the build folder of the
+run at `e2497cd`, whose stages up to its last swaps it keeps, and not in one
+run from a clean clone, and no release has been cut from it. The clock
+trunk share fails by the own check, and 256-bit stores among three or more
+rows of one set run below the hit throughput target (runs/store_streams).
+Release 1.1 (`9228cec`), with the RTL before the mends, is the last release,
+and the table gives its figures beside the head run's.
 
 ## Targets and results
 
 Every figure is the sign-off command's unless a row says otherwise. The
 release 1.1 column is its release run: one uninterrupted `make signoff
 SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
-(runs/signoff_release_1_1). The head column is the run of `e2497cd`
-(RTL of `588dd09`, bench of `b9e3eb0`), runs/signoff_clock_gates.
+(runs/signoff_release_1_1). The head column is the sign-off at `6c02610`
+of the layout of runs/signoff_enable_copies (RTL of `588dd09`, clock tree
+of `e2497cd`, path ECO of `d91ee5c`).
 
-| Target | Specification | Release 1.1 (`9228cec`) | Head run (`e2497cd`) | Source |
+| Target | Specification | Release 1.1 (`9228cec`) | Head run (`6c02610`) | Source |
 | --- | --- | --- | --- | --- |
-| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | **-22.0 ps at SS** (6 endpoints, clock gate enables), +128.6 at TT, +200.6 at FF | `setup_slack_func_*_ns` |
-| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +13.2 ps at SS, +4.1 at TT, **-2.0 at FF** (one scan path) | `hold_slack_func_*_ns` |
+| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | `setup_slack_func_*_ns` |
+| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | `hold_slack_func_*_ns` |
 | Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **21.06** GB/s at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `ba81bc8` | `bench`, `goals`; `store_streams` run (runs/store_streams) |
 | Load-hit latency | <= 5 cycles | 5 | 5 | `bench` |
 | Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | 0.145 | `goals` |
 | Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | `goals` |
-| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | `clk` 46.2 ps, `pclk` 3.6 ps at SS, no register over | `clocks` |
-| Clock transition | <= 45 ps | 39.2 ps | 39.1 ps at TT (own check at SS: **45.0 ps**) | `clocks`, own check `make do-check-port-skew` |
-| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | **2 pins over** at SS: 70.15 and 70.10 ps | `electrical` |
+| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | `clk` 45.9 ps (at most 58.8), `pclk` 3.6 ps at SS, no register over | `clocks` |
+| Clock transition | <= 45 ps | 39.2 ps | 39.1 ps at TT (own check at SS: 45.0 ps, passes) | `clocks`, own check `make do-check-port-skew` |
+| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | 0 pins over, worst 69.6 ps at SS | `electrical` |
 | Fanout | <= 24 | 0 pins over | 0 pins over | `electrical` |
 | Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | 1.11% VSS, 0.73% VDD | `ir` |
-| DRC, LVS, routing | clean | pass, 0 router markers | `drc` and `lvs` pass, **1 router marker** (M3 spacing) | `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | pass, 0 router markers | pass, 0 router markers | `drc`, `lvs`, `routing` |
 | Mutants caught | 85% of all, 70% of control | 96.7%, 90.0% | 96.7%, 90.0% | `mutants` |
 | RTL coverage | 90% lines and branches | 99.9%, 98.9% | 99.9%, 98.9% | `coverage` |
 | Netlist against RTL | equal | pass | pass | `rtl`, `equiv`, `gatesim` |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 240 of 272 nets | own check `make do-check-trunk` |
-| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.4% of 103,145 cells | own check `make do-check-vt-share` |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 240 of 273 nets | own check `make do-check-trunk` |
+| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.7% of 103,255 cells | own check `make do-check-vt-share` |
 | Scan | 16 chains shift | 16 of 16 | 16 of 16 (10,402 scan flops) | own check `make do-scan-shift-sim` |
 | Power | (budgeted) | 63.1 mW at TT on the workload | 62.1 mW at TT on the workload | `power` |
-| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 103,145 final | `size`, `placement` |
+| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 103,255 final | `size`, `placement` |
 
 ## Open items
 
-- **Head layout** (runs/signoff_clock_gates): the sign-off fails, so the
-  issue of the RTL mends stays open until a run passes.
-  - Setup misses by 22.0 ps at SS on the enables of the line buffer's and
-    the miss path's clock gates, and on three more endpoints (72.8 ps in
-    all). The enable logic runs from the miss registers through about 30
-    SLVT cells, and the gates hang near the root, so the capture edge comes
-    about 230 ps before the launch. In the previous run the same endpoint
-    arrived 123 ps earlier at the same stage. Next: keep the gates' enable
-    paths in the repairs after the tree with margin, or move the gate
-    clock pins down and balance their trees by delay.
-  - Hold misses by 2.0 ps at FF on one scan path in the store buffer, two
-    data pins exceed 70 ps by 0.15 ps, and one M3 spacing marker is left
-    by the last ECO stage's route.
-  - A trial ECO on the previous run's database (sizing the two gates,
-    `runs/trials/eco_gates.tcl`, for the flow of `d13c5a1`) left setup at
-    -12.1 ps and was not signed off.
+- **Head layout, built in steps** (runs/signoff_enable_copies): the
+  signed-off layout took every stage up to the last threshold-voltage swaps
+  from the build folder of the run at `e2497cd` and added the path ECO of
+  `d91ee5c`, which ran in several tries before the one that passed. A
+  single `make signoff` from a clean clone of the head, as for a release,
+  has not been run (about five hours). It also brings in the sign-off's
+  equivalence and bench checks on the head's files, which differ from the
+  run's only by a comment in `rtl/l1d_apb_slave.sv` and the testbench's
+  `store_streams` run.
+- **Useful skew on `ready_q`**: the path ECO clocks `ready_q` 30 ps later
+  through a `BUFx4` on its clock pin. Its leaf net then drives a buffer, so
+  the trunk check counts that 48.6 um leaf net as a non-leaf net at 0% on
+  M5 to M7, and it is one of the 33 nets that fail there.
 - **Store hit throughput** (runs/store_streams, signoff/pending): the
   requirement is 27 GB/s on hits, one 256-bit store a cycle. Stores that hit
   and move among three or more rows of one set run slower. In the testbench
@@ -89,13 +89,14 @@ SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
   eight entries still took 1,170 and 1,183 cycles. The RTL is not changed for
   it, because a change needs a new layout.
 - **Clock trunk share**: 229 of 245 non-leaf clock nets hold 95% of their
-  wire on M5 to M7 in release 1.1, and 240 of 272 in the head run
+  wire on M5 to M7 in release 1.1, and 240 of 273 in the head run
   (runs/trunk_share, signoff/pending).
 - **Clock coupling is not analysed**: the trunk has no spacing rule, and no
   crosstalk analysis with timing windows was run. With the clock nets'
   coupling counted at 0.5 early and 1.5 late, release 1.1 would miss setup
   at SS by 14.6 ps and hold at FF by 10.2 ps (runs/clock_coupling). The
-  head run was not measured.
+  head run was not measured, and its margins are smaller (+17.6 ps setup,
+  +10.3 ps hold).
 - **Utilization**: the seven-entry store buffer fills the outline frozen
   at 53% to 55.0% by the floorplan check's count, which now reports that
   figure instead of judging it, since the die area is a locked limit.
@@ -103,8 +104,9 @@ SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
   runs/signoff_rtl_mends and runs/signoff_clock_gates (allocation order,
   sweep windows, the random phase of `way_disable`, which catches the old
   hang at 29 of 32 seeds and not at seed 1 that the sign-off runs, and
-  input C reaching the hang at three of seven offsets). Mutants 3, 102 and 107 survive and are held
-  equivalent (runs/bench_first, there numbered 3, 100 and 105).
+  input C reaching the hang at three of seven offsets). Mutants 3, 102 and
+  107 survive and are held equivalent (runs/bench_first, there numbered 3,
+  100 and 105).
 - The detailed router loses the access point of a few pins in the last ECO
   stage (DRT-1231). The stage routes those nets again, and the cause is not
   known.
