@@ -131,6 +131,43 @@ rule cost 11.8 ps of setup on the second global routes and 108 more slew
 misses after the detailed route, and kept 226 of 245 trunk nets at 95%.
 This stays open.
 
+The head layout
+---------------
+
+The same trial on the signed-off layout of runs/signoff_enable_copies
+(sign-off at ``6c02610``), whose trunk has no spacing rule and whose 820
+clock nets with wire carry 1,538.6 fF of coupling capacitance. The 1 / 1
+reading equals the sign-off's figures to 0.1 ps. Slack in ps, failing
+endpoints in brackets, register-to-register figures after the semicolon:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock coupling early / late
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+     - Clock latency at SS, early to late
+   * - 1 / 1 (sign-off)
+     - +17.6
+     - +25.7
+     - +16.4
+     - +10.3
+     - 220.8 to 398.5
+   * - 0.5 / 1.5
+     - -21.4 (205); -20.2 (62)
+     - -10.6 (6); -4.9 (4)
+     - -17.2 (96); -11.7 (81)
+     - -18.4 (400); -15.9 (333)
+     - 202.7 to 428.4
+
+Setup at TT and FF keeps +110.1 and +185.7 ps at 0.5 / 1.5. Half the
+Miller bound takes 39.0 ps of setup at SS and 28.7 ps of hold at FF here,
+against 18.0 and 19.2 ps at ``fa4cdaf``, so the head is more sensitive to
+the clock's coupling than release 1.1, and its margins do not cover half
+the bound either. The full bound (0 / 2) was not run on this layout.
+
 Commands
 --------
 

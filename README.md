@@ -94,9 +94,9 @@ of `e2497cd`, path ECO of `d91ee5c`).
 - **Clock coupling is not analysed**: the trunk has no spacing rule, and no
   crosstalk analysis with timing windows was run. With the clock nets'
   coupling counted at 0.5 early and 1.5 late, release 1.1 would miss setup
-  at SS by 14.6 ps and hold at FF by 10.2 ps (runs/clock_coupling). The
-  head run was not measured, and its margins are smaller (+17.6 ps setup,
-  +10.3 ps hold).
+  at SS by 14.6 ps and hold at FF by 10.2 ps, and the head layout by
+  21.4 ps and 18.4 ps, with 400 hold endpoints failing at FF
+  (runs/clock_coupling, the head on the sign-off's SPEF at `6c02610`).
 - **Utilization**: the seven-entry store buffer fills the outline frozen
   at 53% to 55.0% by the floorplan check's count, which now reports that
   figure instead of judging it, since the die area is a locked limit.
