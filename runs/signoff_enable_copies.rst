@@ -166,8 +166,10 @@ Not run or not checked
 * The whole layout was not rebuilt in one run from a clean clone. Its
   stages up to the swaps after the last ECO stage are those of the run at
   ``e2497cd``.
-* The clock coupling bound of runs/clock_coupling was not measured on this
-  layout.
+* No crosstalk analysis was run. The coupling bound of runs/clock_coupling
+  (section The head layout), taken afterwards on this run's SPEF, fails at
+  half the Miller bound by 21.4 ps of setup at SS and 18.4 ps of hold at
+  FF.
 * ``ECO_PATHS_SKEW_PS`` (15 ps) is the delay that the clock delay's launch
   and hold tests assume. The buffer gave 30 ps at SS. ``ready_q`` kept
   28 ps of hold before the hold repair, which ran after the delay.
