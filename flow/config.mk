@@ -9,9 +9,10 @@ export REPORTS_DIR = $(FLOW_DIR)/reports
 export LOG_DIR = $(FLOW_DIR)/logs
 export LIB_DIR = $(FLOW_DIR)/lib
 # Thread counts are fixed, since the tools' results repeat only at a fixed
-# count. Routing takes most of the run and gets more.
+# count. Routing takes most of the run and gets more: 13, the count with
+# which the signed-off layout was routed.
 export THREADS = 4
-ROUTE_THREADS = 12
+ROUTE_THREADS = 13
 export MACROS = fakeram7_256x256 fakeram7_128x64 fakeregfile_64x64
 
 # views
