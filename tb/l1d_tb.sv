@@ -1332,11 +1332,14 @@ module l1d_tb;
   endtask
 
   // 256-bit store hits among the rows of up to four lines of set 9 (tags 1, 12, 13 and 14), and
-  // every row in turn for comparison. The rates are printed and not judged, because the drain
-  // stall holds most of these streams below one store a cycle. The data is judged.
+  // every row in turn for comparison; the last stream mixes 256-bit loads and stores, one or the
+  // other with equal chance, over the rows of the four lines. The rates are printed and not
+  // judged, because the drain stall holds most of these streams below one request a cycle. The
+  // data is judged.
   task automatic test_store_streams();
-    string stream_names[7] = '{"two_lines_by_line", "four_lines_random", "three_lines_half0_random",
-                               "two_lines_by_half", "two_lines_random", "two_lines_half0", "every_row"};
+    string stream_names[8] = '{"two_lines_by_line", "four_lines_random", "three_lines_half0_random",
+                               "two_lines_by_half", "two_lines_random", "two_lines_half0", "every_row",
+                               "four_lines_mixed_random"};
     int tags[4] = '{1, 12, 13, 14};
     bit touched [logic [39:0]];
     logic [31:0] misses_before, misses_after;
@@ -1352,7 +1355,7 @@ module l1d_tb;
       warm(tags[t], 9, 1);
     apb_read(REG_STORE_MISSES, misses_before);
 
-    for (int stream = 0; stream < 7; stream++) begin
+    for (int stream = 0; stream < 8; stream++) begin
       touched.delete();
       refused_before = refused_cycles;
       open_window();
@@ -1364,10 +1367,15 @@ module l1d_tb;
           3: row = line_addr(tags[i % 2], 9) + 40'(32 * ((i / 2) % 2));
           4: row = line_addr(tags[rnd_range(0, 1)], 9) + 40'(32 * (rnd() % 2));
           5: row = line_addr(tags[i % 2], 9);
-          default: row = line_addr(1, (i / 2) % 64) + 40'(32 * (i % 2));
+          6: row = line_addr(1, (i / 2) % 64) + 40'(32 * (i % 2));
+          default: row = line_addr(tags[rnd_range(0, 3)], 9) + 40'(32 * (rnd() % 2));
         endcase
-        store(row, 5, 0, 1'b1);
-        touched[row] = 1'b1;
+        if (stream == 7 && rnd() % 2 == 0)
+          load(row, 5, 0, 1'b1);
+        else begin
+          store(row, 5, 0, 1'b1);
+          touched[row] = 1'b1;
+        end
       end
       close_window(gbps, unused);
       cycles = window_last_response - window_first;
