@@ -41,11 +41,12 @@ named as in "Protocol models".
        half. The buffer has seven entries, the fewest that keep every
        256-bit store pattern of the workload run at one request a cycle.
        Stores that move among three or more rows of one set keep their
-       entries waiting and run slower, down to 21.06 GB/s, which misses the
-       27.0 GB/s target (open, see the specification's section
-       Throughput).
+       entries waiting and run slower, down to 20.85 GB/s alone and 25.99
+       GB/s in a random 1:1 mix with loads, which misses the 27.0 GB/s
+       target (open, see the specification's section Throughput).
      - Bench runs store_buffer and protocol, model run ``window_0``; rates
-       of the slower stores in bench run store_streams at ``ba81bc8``
+       of the slower stores in bench run store_streams at ``0737c50``,
+       seeds 1 to 100
    * - R2
      - serious
      - A store to the chosen dirty victim, already in S2, still hits and

@@ -60,8 +60,9 @@ profile. They only tighten the ASAP7 kit, so its decks still apply.
    * - Hit throughput
      - at least 27.0 GB/s on 256-bit hits: loads alone, stores alone and any
        mix of them. The block misses it for 256-bit stores that move among
-       three or more rows of one set, down to 21.06 GB/s in the testbench
-       run store_streams at ``ba81bc8`` (see `Throughput`_)
+       three or more rows of one set, alone or mixed with loads: at least
+       20.4 GB/s alone and 25.9 GB/s in a random 1:1 mix (see
+       `Throughput`_)
 
 Address and storage
 ===================
@@ -365,50 +366,56 @@ slot of its own. Partial stores are therefore slower, and their rates are
 given in "Blantyre-L1D interface", section Transfers.
 
 The block misses the target for 256-bit stores that hit and move among three
-or more rows of one set, which belong to two or more lines. A drain waits
+or more rows of one set, which belong to two or more lines, alone or mixed
+with loads. A drain waits
 while a store of its set and half is in S2 or S3, whatever its line, so in
 such a stream the entries of every row in use stay valid, and admission runs
 out of entries for the stores in flight (see `Sizing`_). ``req_ready`` then
 falls until the stores have left S3 and the entries drain. The testbench run
-store_streams measures seven streams of 1,000 such stores with the workload's
-window. In the table, A, B, C and D are four lines of set 9, and A0 and A1 are
-the two halves of A. The figures are those of ``ba81bc8`` at seed 1
-(runs/store_streams).
+store_streams measures eight streams of 1,000 256-bit requests with the
+workload's window, seven of stores alone and one of loads and stores with
+equal chance. In the table, A, B, C and D are four lines of set 9, and A0 and
+A1 are the two halves of A. The figures are those of ``0737c50`` over seeds 1
+to 100, from ``scripts/store_stream_seeds.sh`` (runs/store_streams). Every
+stream of this kind that was run keeps at least 0.75 requests a cycle (20.4
+GB/s) alone and 0.95 (25.9 GB/s) in the mix.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16
 
-   * - Stores alone, 256-bit hits
+   * - 256-bit hits
      - Cycles
      - GB/s
-   * - A0 A1 B0 B1 in turn
+   * - Stores to A0 A1 B0 B1 in turn
      - 1,288
      - **21.13**
-   * - Random rows of A, B, C and D
-     - 1,292
-     - **21.06**
-   * - Random lines of A, B and C, half 0 only
-     - 1,252
-     - **21.73**
-   * - A0 B0 A1 B1 in turn
+   * - Stores to random rows of A, B, C and D
+     - 1,253 to 1,305
+     - **20.85** to **21.72**
+   * - Stores to random lines of A, B and C, half 0 only
+     - 1,251 to 1,253
+     - **21.72** to **21.75**
+   * - Stores to A0 B0 A1 B1 in turn
      - 1,128
      - **24.12**
-   * - Random rows of A and B
-     - 1,099
-     - **24.76**
-   * - A0 B0 in turn, the workload's two lines of one set
+   * - Stores to random rows of A and B
+     - 1,097 to 1,134
+     - **24.00** to **24.80**
+   * - Loads and stores with equal chance, random rows of A, B, C and D
+     - 1,015 to 1,047
+     - **25.99** to **26.81**
+   * - Stores to A0 B0 in turn, the workload's two lines of one set
      - 1,004
      - 27.10
-   * - Every row of 64 sets in turn
+   * - Stores to every row of 64 sets in turn
      - 1,004
      - 27.10
 
 In the first stream the block settles into a cycle of nine edges. Seven stores
 are taken at consecutive edges with the entries of A0, A1, B0 and B1 held,
 ``req_ready`` is low at the next two, and three entries drain once the last
-stores have left S3. Other seeds (2 to 8) move the random streams by up to 30
-cycles. The A0 B0 stream does not drain at all while it runs, but its stores
+stores have left S3. The A0 B0 stream does not drain at all while it runs, but its stores
 merge into two entries, which leaves enough free. This is why the workload
 run, whose two-line pattern it is, does not see the miss. The run checks the
 data of every row it stored to and prints the rates without judging them.
@@ -568,10 +575,11 @@ in GB/s. They were measured by ``scripts/store_buffer_sweep.sh`` at
 The requirements accept 4 to 8 entries after trial synthesis. Seven is the
 smallest size at which every pattern of the workload run runs at one store a
 cycle, so we take seven. Eight entries would not mend the streams of
-`Throughput`_ either. In a bench build on a copy of the RTL with eight
-entries, the three lines in half 0 and A0 B0 A1 B1 in turn reach 1,004 cycles,
-but A0 A1 B0 B1 in turn still takes 1,170, random rows of four lines 1,183 and
-random rows of A and B 1,028 (runs/store_streams). Each entry costs about 330
+`Throughput`_ either. In bench builds on a copy of the RTL with eight
+entries, over seeds 1 to 100, the three lines in half 0 and A0 B0 A1 B1 in
+turn reach 1,004 cycles, but A0 A1 B0 B1 in turn still takes 1,170, random
+rows of four lines 1,157 to 1,194, random rows of A and B 1,020 to 1,041 and
+the 1:1 mix with loads 1,004 to 1,018 (runs/store_streams). Each entry costs about 330
 flops plus its forwarding compares and merge, about 1,800 cells: the flow's
 synthesis has 69,459 cells with seven entries, against 65,831 with five.
 

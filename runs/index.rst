@@ -366,10 +366,11 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - trunk pass 0 markers; detailed route not run
      - not taken
    * - :doc:`store_streams`
-     - ``588dd09``, bench of ``ba81bc8``
+     - ``588dd09``, bench of ``ba81bc8`` and ``0737c50``
      - testbench only: 256-bit store hits that move among three or more
-       rows of one set run at 21.06 to 24.76 GB/s (A0 A1 B0 B1 in turn
-       21.13) against the 27.0 GB/s target; A0 B0 in turn 27.10
+       rows of one set run at 20.85 to 24.80 GB/s over seeds 1 to 100 (A0
+       A1 B0 B1 in turn 21.13), and 25.99 to 26.81 GB/s in a random 1:1
+       mix with loads, against the 27.0 GB/s target; A0 B0 in turn 27.10
      - not timed
      - not timed
      - not timed

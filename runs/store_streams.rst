@@ -128,11 +128,61 @@ The RTL is left as it is, since a change needs a new layout. The target
 stays at 27.0 GB/s, and the miss is listed in ``signoff/pending`` and in the
 specification's sections Targets, Throughput and Sizing.
 
+Seeds 1 to 100, and a mix with loads
+------------------------------------
+
+The first table is of seed 1. To give rates that every stream of this kind
+meets, ``0737c50`` adds an eighth stream to the run,
+``four_lines_mixed_random``: 1,000 256-bit requests over the random rows of
+A, B, C and D, each a load or a store with equal chance, and
+``scripts/store_stream_seeds.sh``, which builds the bench as
+``scripts/store_buffer_sweep.sh`` does, runs ``+test=store_streams`` at
+seeds 1 to 100, and gives each stream's lowest and highest cycle count. It
+fails if a run lacks ``BENCH PASS`` or a stream's figure. With
+``STREAM_TEST=bogus`` it exited 1 on both seeds. Command, at
+``0737c50``::
+
+    SB_SIZES="7 8" SEEDS=100 JOBS=4 scripts/store_stream_seeds.sh build/store_stream_seeds
+
+Every one of the 200 runs ended in ``BENCH PASS``. From its output, seven
+entries::
+
+    two_lines_by_line           1288 to  1288 cycles, 0.776 to 0.776 requests a cycle, 21.13 to 21.13 GB/s
+    four_lines_random           1253 to  1305 cycles, 0.766 to 0.798 requests a cycle, 20.85 to 21.72 GB/s
+    three_lines_half0_random    1251 to  1253 cycles, 0.798 to 0.799 requests a cycle, 21.72 to 21.75 GB/s
+    two_lines_by_half           1128 to  1128 cycles, 0.887 to 0.887 requests a cycle, 24.12 to 24.12 GB/s
+    two_lines_random            1097 to  1134 cycles, 0.882 to 0.912 requests a cycle, 24.00 to 24.80 GB/s
+    two_lines_half0             1004 to  1004 cycles, 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+    every_row                   1004 to  1004 cycles, 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+    four_lines_mixed_random     1015 to  1047 cycles, 0.955 to 0.985 requests a cycle, 25.99 to 26.81 GB/s
+
+and eight::
+
+    two_lines_by_line           1170 to  1170 cycles, 0.855 to 0.855 requests a cycle, 23.26 to 23.26 GB/s
+    four_lines_random           1157 to  1194 cycles, 0.838 to 0.864 requests a cycle, 22.79 to 23.52 GB/s
+    three_lines_half0_random    1004 to  1004 cycles, 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+    two_lines_by_half           1004 to  1004 cycles, 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+    two_lines_random            1020 to  1041 cycles, 0.961 to 0.980 requests a cycle, 26.14 to 26.68 GB/s
+    two_lines_half0             1004 to  1004 cycles, 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+    every_row                   1004 to  1004 cycles, 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+    four_lines_mixed_random     1004 to  1018 cycles, 0.982 to 0.996 requests a cycle, 26.73 to 27.10 GB/s
+
+The seven earlier streams keep their seed-1 figures, since the new stream
+comes last. Over these seeds, stores alone among three or more rows of one
+set ran at 0.766 to 0.912 requests a cycle, and the mix at 0.955 to 0.985.
+The interface and the specification therefore give 0.75 to 0.92 alone and
+0.95 to 0.99 in the mix (20.4 and 25.9 GB/s at the lowest), which leaves a
+little room for seeds outside these hundred. The mix is slower than one a
+cycle for the same reason: its stores keep the rows' entries waiting, and
+with half as many stores admission runs short less often.
+
 Not run
 -------
 
 ``store_streams`` is not one of the bench runs in ``design.json``, which are
 at the sign-off's limit of twelve, so CI, ``gatesim``, ``mutants`` and
-``coverage`` do not run it. It was run on the RTL only. The 8-entry and
+``coverage`` do not run it. It was run on the RTL only, and no seed
+beyond 100 was run, so the stated floors are those of these seeds with a
+small allowance, not a bound. The 8-entry and
 no-stall builds and the monitor copy were not synthesized, and only the
 first and the A0 B0 streams were traced.

@@ -41,7 +41,7 @@ of `e2497cd`, path ECO of `d91ee5c`).
 | --- | --- | --- | --- | --- |
 | Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | `setup_slack_func_*_ns` |
 | Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | `hold_slack_func_*_ns` |
-| Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **21.06** GB/s at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `ba81bc8` | `bench`, `goals`; `store_streams` run (runs/store_streams) |
+| Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **20.85** GB/s alone and **25.99** GB/s in a random 1:1 mix with loads at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `0737c50` over seeds 1 to 100 | `bench`, `goals`; `store_streams` run (runs/store_streams) |
 | Load-hit latency | <= 5 cycles | 5 | 5 | `bench` |
 | Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | 0.145 | `goals` |
 | Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | `goals` |
@@ -77,16 +77,19 @@ of `e2497cd`, path ECO of `d91ee5c`).
   M5 to M7, and it is one of the 33 nets that fail there.
 - **Store hit throughput** (runs/store_streams, signoff/pending): the
   requirement is 27 GB/s on hits, one 256-bit store a cycle. Stores that hit
-  and move among three or more rows of one set run slower. In the testbench
-  run `store_streams` at `ba81bc8`, 1,000 stores take 1,288 cycles (21.13
-  GB/s) in the order A0 A1 B0 B1 (A and B two lines of one set, 0 and 1 their
-  halves) and 1,292 cycles (21.06 GB/s) over random rows of four lines, while
-  the workload's six store patterns keep 27.10 GB/s. A drain waits while any
+  and move among three or more rows of one set run slower, alone or mixed
+  with loads. In the testbench run `store_streams` at `0737c50` over seeds
+  1 to 100, 1,000 stores take 1,288 cycles (21.13 GB/s) in the order A0 A1
+  B0 B1 (A and B two lines of one set, 0 and 1 their halves) and 1,253 to
+  1,305 cycles (20.85 to 21.72 GB/s) over random rows of four lines, and
+  1,000 loads and stores with equal chance over those rows take 1,015 to
+  1,047 cycles (25.99 to 26.81 GB/s), while the workload's six store
+  patterns keep 27.10 GB/s. A drain waits while any
   store of its set and half is in S2 or S3, whatever its line. In these
   streams that holds in almost every cycle, so each row in use keeps a valid
   entry, and admission, which keeps five entries free for the stores in
   flight, runs short of the seven and holds `req_ready` low. A trial with
-  eight entries still took 1,170 and 1,183 cycles. The RTL is not changed for
+  eight entries still took 1,170 and up to 1,194 cycles. The RTL is not changed for
   it, because a change needs a new layout.
 - **Clock trunk share**: 229 of 245 non-leaf clock nets hold 95% of their
   wire on M5 to M7 in release 1.1, and 240 of 273 in the head run
