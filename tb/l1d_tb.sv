@@ -166,8 +166,10 @@ module l1d_tb;
   end
 
   // pclk is left unrelated to clk by an odd start offset
+  localparam real PCLK_START = 3.337;
+
   initial begin
-    #3.337;
+    #PCLK_START;
     forever begin
       pclk = 1'b1;
       #5.0;
@@ -2690,17 +2692,24 @@ module l1d_tb;
   // waits for that way. Every way is then enabled. As the last beat of A fails, loads of four new
   // lines C1 to C4 of the set and a second load of A arrive. B may use only way 0 and lines of a set
   // are filled in miss order, so a C that claims way 0 ahead of B hangs the set. The first of the
-  // loads is taken from seven edges to one edge before the failing beat.
+  // loads is taken from seven edges to one edge before the failing beat, and the others follow
+  // after spacing idle cycles each.
+  //
+  // The C misses claim their ways one probe at a time, in the S1 slots that requests leave free, so
+  // whether a probe is in flight as A leaves way 0 depends on the spacing as much as on the offset.
   //
   // With reset_periods above 0 a presetn pulse of that many pclk periods enables the ways in place
-  // of the write. It is asserted reset_lead cycles before the loads are presented, so with a short
-  // lead presetn is still asserted as they are taken, which the request port must not notice.
-  task automatic claim_order_case(int set, int offset, int reset_periods = 0, int reset_lead = 0);
+  // of the write. It is asserted reset_phase ns after a rising pclk edge, and from reset_lead cycles
+  // to reset_lead cycles and one pclk period before the loads are presented, so with a short lead
+  // presetn is still asserted as they are taken, which the request port must not notice.
+  task automatic claim_order_case(int set, int offset, int reset_periods = 0, int reset_lead = 0,
+                                  int spacing = 0, real reset_phase = 0.0);
     logic [39:0] old_line, a, b, line;
     logic [33:0] later [$];
     logic [31:0] rdata;
     longint release_cycle;
-    int overtaken, waits;
+    real target, early;
+    int overtaken, waits, pclk_cycles;
     bit answered, slverr, reached;
 
     apb_write(REG_WAY_DISABLE, 32'hE);
@@ -2728,8 +2737,9 @@ module l1d_tb;
       @(negedge clk);
       reached = cycle + 10 <= release_cycle + longint'(offset);
     end else begin
-      reached = cycle + reset_lead + 10 <= release_cycle + longint'(offset);
-      while (cycle < release_cycle + longint'(offset - reset_lead))
+      pclk_cycles = int'($ceil(10.0 / period_ns));
+      reached = cycle + reset_lead + pclk_cycles + 10 <= release_cycle + longint'(offset);
+      while (cycle < release_cycle + longint'(offset - reset_lead - pclk_cycles))
         @(negedge clk);
     end
     if (!reached || !last_beat_cycle.exists(b[39:6])) begin
@@ -2737,9 +2747,13 @@ module l1d_tb;
       return;
     end
 
-    // presetn asserted just after a falling clk edge, at no fixed phase of pclk
+    // presetn asserted at the last instant of pclk phase reset_phase that is at least reset_lead
+    // cycles ahead of the loads, which is up to one pclk period earlier
     if (reset_periods > 0) begin
-      #0.2;
+      target = $realtime + pclk_cycles * period_ns;
+      early = target - PCLK_START - reset_phase;
+      early = early - 10.0 * $floor(early / 10.0);
+      #(target - early - $realtime);
       presetn = 1'b0;
       fork
         begin
@@ -2757,10 +2771,10 @@ module l1d_tb;
     for (int k = 0; k < 4; k++) begin
       line = line_addr(next_tag + k, set);
       later.push_back(line[39:6]);
-      load(line, 3);
+      load(line, 3, k == 0 ? 0 : spacing);
     end
     next_tag += 4;
-    load(a + 40'd16, 3);
+    load(a + 40'd16, 3, spacing);
 
     // first APB access after the release, which may wait for the APB side to leave reset
     if (reset_periods > 0) begin
@@ -2773,8 +2787,10 @@ module l1d_tb;
     end
 
     // B waits for the 150 cycles of A and then for its own claim and fill
-    expect_answered($sformatf("set %0d with every way enabled again%s", set,
-                              reset_periods > 0 ? $sformatf(" by a presetn of %0d pclk periods", reset_periods) : ""),
+    expect_answered($sformatf("set %0d with every way enabled again%s%s", set,
+                              reset_periods > 0 ? $sformatf(" by a presetn of %0d pclk periods at phase %.2f ns",
+                                                            reset_periods, reset_phase) : "",
+                              spacing > 0 ? $sformatf(", loads %0d cycles apart", spacing + 1) : ""),
                     400, answered);
     wait_quiet(5);
     if (answered) begin
@@ -2801,17 +2817,26 @@ module l1d_tb;
 
   task automatic claim_order_after_enable();
     logic [39:0] line;
+    logic [39:0] lines [8];
     logic [31:0] mask;
     bit answered, toggling;
     int reset_leads [7] = '{6, 40, 12, 60, 8, 24, 30};
+    int first_sets [3] = '{107, 115, 75};
+    int round;
 
     fabric_fast();
     for (int offset = -5; offset <= 1; offset++)
       claim_order_case(104 + offset, offset);
 
-    // the same with presetn in place of the write, at pulses of one to three pclk periods
-    for (int offset = -5; offset <= 1; offset++)
-      claim_order_case(112 + offset, offset, 1 + (offset + 5) % 3, reset_leads[offset + 5]);
+    // the same with presetn in place of the write, at pulses of one to three pclk periods, with the
+    // loads back to back, one every third cycle and one every fifth cycle, and presetn asserted at
+    // 21 phases of pclk
+    for (int series = 0; series < 3; series++)
+      for (int offset = -5; offset <= 1; offset++) begin
+        round = 7 * series + offset + 5;
+        claim_order_case(first_sets[series] + offset + 5, offset, 1 + round % 3,
+                         reset_leads[(round + 2 * series) % 7], 2 * series, 0.1 + 10.0 * round / 21.0);
+      end
 
     // random loads and stores to eight lines of one set while WAY_DISABLE alternates
     fabric_fast();
@@ -2819,20 +2844,31 @@ module l1d_tb;
     read_latency_max = 40;
     write_latency_min = 0;
     write_latency_max = 40;
-    for (int i = 0; i < 1000; i++) begin
-      line = line_addr(next_tag + rnd_range(0, 7), 90);
+
+    // Two of the lines fail their refill after 100 cycles. Such a miss holds its way that long and
+    // leaves it invalid, and an invalid way is taken ahead of a valid one, so a claim made as the
+    // miss retires takes that way.
+    for (int k = 0; k < 8; k++)
+      lines[k] = line_addr(k < 2 ? read_error_tag(60 + k) : next_tag + k, 90);
+    next_tag += 8;
+    line_latency[lines[0][39:6]] = 100;
+    line_latency[lines[1][39:6]] = 100;
+    for (int i = 0; i < 2000; i++) begin
+      line = lines[rnd_range(0, 7)];
       if (rnd_range(0, 99) < 30)
         store(line + 40'(8 * rnd_range(0, 7)), 3);
       else
         load(line + 40'(32 * rnd_range(0, 1)), 5);
     end
-    next_tag += 8;
+
+    // Each write that enables way 1 again finds misses that may use only way 0 still waiting, and
+    // short dwells make that happen often.
     mask = 32'hC;
     toggling = 1'b1;
     fork
       begin
         while (toggling) begin
-          settle(rnd_range(20, 300));
+          settle(rnd_range(5, 100));
           if (toggling) begin
             apb_write(REG_WAY_DISABLE, mask);
             mask = mask ^ 32'h2;
@@ -2841,12 +2877,15 @@ module l1d_tb;
       end
       begin
         // A request can queue behind the seven other miss entries, each waiting for a refill and a
-        // write-back of up to 40 cycles, so the bound is wide but still ahead of the watchdog.
+        // write-back of up to 40 cycles or a failing refill of 100, so the bound is wide but still
+        // ahead of the watchdog.
         expect_answered("one set with WAY_DISABLE alternating", 1000, answered);
         toggling = 1'b0;
       end
     join
 
+    line_latency.delete(lines[0][39:6]);
+    line_latency.delete(lines[1][39:6]);
     fabric_fast();
     apb_write(REG_WAY_DISABLE, 32'h0);
     wait_walk_done();
