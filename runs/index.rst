@@ -387,6 +387,18 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - 0
      - sign-off ``drc``, ``lvs`` and ``routing`` pass, 0 markers
      - 25,486 um2 (66%)
+   * - :doc:`bench_way_disable`
+     - ``a9431bb`` and ``588dd09``, bench of ``f670f57``
+     - testbench only: ``+test=way_disable`` fails on the RTL before the
+       mends at seeds 1 to 64, its random phase included, and its
+       ``presetn`` case hangs the set at all seven offsets at 63 of 64
+       seeds. The head passes in 68,519 cycles at seed 1 (was 48,834)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
 
 Flow
 ----
@@ -575,3 +587,4 @@ Records
    signoff_clock_gates
    store_streams
    signoff_enable_copies
+   bench_way_disable

@@ -100,13 +100,16 @@ of `e2497cd`, path ECO of `d91ee5c`).
 - **Utilization**: the seven-entry store buffer fills the outline frozen
   at 53% to 55.0% by the floorplan check's count, which now reports that
   figure instead of judging it, since the die area is a locked limit.
-- **Bench**: the checks of the RTL mends have the weaknesses listed in
-  runs/signoff_rtl_mends and runs/signoff_clock_gates (allocation order,
-  sweep windows, the random phase of `way_disable`, which catches the old
-  hang at 29 of 32 seeds and not at seed 1 that the sign-off runs, and
-  input C reaching the hang at three of seven offsets). Mutants 3, 102 and
-  107 survive and are held equivalent (runs/bench_first, there numbered 3,
-  100 and 105).
+- **Bench**: the checks of the RTL mends keep the weaknesses listed in
+  runs/signoff_rtl_mends and runs/bench_way_disable. The `errors` checks
+  rely on the lowest free miss entry being taken and sweep a window of a
+  few cycles. The `way_disable` cases reach the old hang only in the cycle
+  in which a later miss's claim is in flight, so a schedule change can move
+  them off it. Since `f670f57` the random phase of `way_disable` catches
+  the old hang at seeds 1 to 64, seed 1 included, and the `presetn` case
+  reaches it at all seven offsets at 63 of 64 seeds, while the WAY_DISABLE
+  write reaches it at three. Mutants 3, 102 and 107 survive and are held
+  equivalent (runs/bench_first, there numbered 3, 100 and 105).
 - The detailed router loses the access point of a few pins in the last ECO
   stage (DRT-1231). The stage routes those nets again, and the cause is not
   known.
