@@ -252,10 +252,6 @@ module l1d_core
   logic [ROW_W-1:0]        sb_read_image;
   logic [ROW_BYTES-1:0]    sb_read_mask;
   logic                    sb_read_open;
-  logic                    sb_s1_store;
-  logic [6:0]              sb_s1_set;
-  logic                    sb_s1_half;
-  logic                    sb_s2_store;
   logic [6:0]              sb_s3_set;
   logic                    sb_s3_half;
   logic                    sb_commit_valid;
@@ -412,10 +408,6 @@ module l1d_core
     .sb_read_image(sb_read_image),
     .sb_read_mask(sb_read_mask),
     .sb_read_open(sb_read_open),
-    .sb_s1_store(sb_s1_store),
-    .sb_s1_set(sb_s1_set),
-    .sb_s1_half(sb_s1_half),
-    .sb_s2_store(sb_s2_store),
     .sb_s3_set(sb_s3_set),
     .sb_s3_half(sb_s3_half),
     .sb_commit_valid(sb_commit_valid),
@@ -542,10 +534,6 @@ module l1d_core
     .read_image(sb_read_image),
     .read_mask(sb_read_mask),
     .read_open(sb_read_open),
-    .s1_store(sb_s1_store),
-    .s1_set(sb_s1_set),
-    .s1_half(sb_s1_half),
-    .s2_store(sb_s2_store),
     .s3_set(sb_s3_set),
     .s3_half(sb_s3_half),
     .commit_valid(sb_commit_valid),

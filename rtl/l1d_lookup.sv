@@ -60,10 +60,6 @@ module l1d_lookup
   input  logic [ROW_W-1:0]        sb_read_image,
   input  logic [ROW_BYTES-1:0]    sb_read_mask,
   input  logic                    sb_read_open,
-  output logic                    sb_s1_store,
-  output logic [INDEX_W-1:0]      sb_s1_set,
-  output logic                    sb_s1_half,
-  output logic                    sb_s2_store,
   output logic [INDEX_W-1:0]      sb_s3_set,
   output logic                    sb_s3_half,
   output logic                    sb_commit_valid,
@@ -476,10 +472,6 @@ module l1d_lookup
   assign sb_s2_half = s2.addr[5];
   assign sb_s2_replay = s2.kind == OP_REPLAY;
   assign sb_s2_older = s2.older;
-  assign sb_s1_store = head_valid && head.write && !head_error;
-  assign sb_s1_set = head_set;
-  assign sb_s1_half = head.addr[5];
-  assign sb_s2_store = s2_may_store;
 
   // S2 rows compared with the request ahead, for the store buffer bypass at S3
   logic same_row_ahead;

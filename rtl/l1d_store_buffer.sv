@@ -2,7 +2,8 @@
 // Each entry holds one 256-bit row with its byte mask, the row address and the way. A store that hits
 // merges into the youngest open entry of its row or opens a new one from the row it read, a store that
 // misses keeps only its bytes until the fill row is merged under its mask. An entry drains in one
-// write and stays visible to forwarding for two cycles after it, then it is freed.
+// write and stays visible to forwarding for two cycles after it, then it is freed. The entry chosen
+// for a drain takes no merge in that cycle, so a store that meets it opens a new entry from its row.
 module l1d_store_buffer
   import l1d_pkg::*;
   import l1d_core_pkg::*;
@@ -30,11 +31,7 @@ module l1d_store_buffer
   output logic [ROW_BYTES-1:0]    read_mask,
   output logic                    read_open,
 
-  // stores in S2 and S3 block drains of their row, seen one stage ahead
-  input  logic                    s1_store,
-  input  logic [6:0]              s1_set,
-  input  logic                    s1_half,
-  input  logic                    s2_store,
+  // row of the request in S3
   input  logic [6:0]              s3_set,
   input  logic                    s3_half,
 
@@ -191,6 +188,10 @@ module l1d_store_buffer
     end
   end
 
+  // The entry that drains in this cycle reads as closed, so a store at S3 opens a new entry from its
+  // row instead of merging bytes that the drain would not write.
+  logic [SB_ENTRIES-1:0] draining;
+
   // entry read at S3
   always_comb begin
     logic pending_read;
@@ -201,7 +202,7 @@ module l1d_store_buffer
     for (int e = 0; e < SB_ENTRIES; e++) begin
       read_image = read_image | (read_select[e] && settled[e] ? image[e] : '0);
       read_mask = read_mask | (read_select[e] && settled[e] ? mask[e] : '0);
-      read_open = read_open | (read_select[e] && open[e]);
+      read_open = read_open | (read_select[e] && open[e] && !draining[e]);
     end
   end
 
@@ -247,19 +248,20 @@ module l1d_store_buffer
   logic [SB_ENTRIES-1:0] ready;
   logic [SB_ENTRIES-1:0] oldest;
 
-  // The drain choice starts from flops. Row equality between entries, and a store of an entry's row
-  // in S2 or S3, are compared a cycle early against the row and way each entry will hold.
+  // The drain choice starts from flops, so row equality between entries is compared a cycle early
+  // against the row and way each entry will hold. A free entry compares as if the commit took it,
+  // which keeps the late commit_new out of these compares, and its result is not read until a
+  // commit does take it.
   logic [6:0]            next_set [SB_ENTRIES];
   logic [SB_ENTRIES-1:0] next_half;
   logic [1:0]            next_way [SB_ENTRIES];
   logic [SB_ENTRIES-1:0] row_equal [SB_ENTRIES];
-  logic [SB_ENTRIES-1:0] store_conflict;
 
   always_comb begin
     for (int e = 0; e < SB_ENTRIES; e++) begin
       logic allocated;
       logic taken;
-      allocated = commit_valid && commit_new && alloc_select[e];
+      allocated = commit_valid && alloc_select[e] && !valid[e];
       taken = take_valid && valid[e] && !full[e] && miss[e] == take_miss && half[e] == take_half;
       next_set[e] = allocated ? s3_set : set[e];
       next_half[e] = allocated ? s3_half : half[e];
@@ -273,16 +275,6 @@ module l1d_store_buffer
         row_equal[e][j] <= next_set[e] == next_set[j] && next_half[e] == next_half[j] && next_way[e] == next_way[j];
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      store_conflict <= '0;
-    end else begin
-      for (int e = 0; e < SB_ENTRIES; e++)
-        store_conflict[e] <= (s1_store && next_set[e] == s1_set && next_half[e] == s1_half)
-                          || (s2_store && next_set[e] == s2_set && next_half[e] == s2_half);
-    end
-  end
-
   always_comb begin
     for (int e = 0; e < SB_ENTRIES; e++)
       for (int j = 0; j < SB_ENTRIES; j++)
@@ -293,7 +285,7 @@ module l1d_store_buffer
     for (int e = 0; e < SB_ENTRIES; e++) begin
       logic older_pending;
       older_pending = |(same_row[e] & older_than[e]);
-      ready[e] = valid[e] && full[e] && drained[e] == 2'd0 && !hold[e] && !store_conflict[e] && !older_pending;
+      ready[e] = valid[e] && full[e] && drained[e] == 2'd0 && !hold[e] && !older_pending;
     end
   end
 
@@ -317,6 +309,7 @@ module l1d_store_buffer
   end
 
   assign drain_valid = |ready;
+  assign draining = drain_grant ? oldest : '0;
 
   // rows still to be written for a line about to be read out or replaced
   always_comb begin
