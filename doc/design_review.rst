@@ -37,16 +37,14 @@ named as in "Protocol models".
        old row and later overwrites the first store.
      - A drained entry stays visible to forwarding for two cycles after its
        write. Admission counts an entry in six decisions, and in one more
-       for every cycle that its drain waits behind a store to its set and
-       half. The buffer has seven entries, the fewest that keep every
-       256-bit store pattern of the workload run at one request a cycle.
-       Stores that move among three or more rows of one set keep their
-       entries waiting and run slower, down to 20.85 GB/s alone and 25.99
-       GB/s in a random 1:1 mix with loads, which misses the 27.0 GB/s
-       target (open, see the specification's section Throughput).
+       for every cycle that its drain waits. The buffer has seven entries,
+       the fewest that keep every 256-bit store pattern of the workload run
+       at one request a cycle. Stores that move among three or more rows of
+       one set ran at 20.85 GB/s at the lowest while a drain waited for
+       every store of its set and half in S2 or S3 (M2). With the rule of M2
+       as the models have it, they run at 27.10 GB/s.
      - Bench runs store_buffer and protocol, model run ``window_0``; rates
-       of the slower stores in bench run store_streams at ``0737c50``,
-       seeds 1 to 100
+       of the store streams in bench run store_streams, seeds 1 to 100
    * - R2
      - serious
      - A store to the chosen dirty victim, already in S2, still hits and
@@ -275,8 +273,12 @@ named as in "Protocol models".
      - Two partial stores to one byte on consecutive cycles. The first
        store's entry is chosen for a drain in the cycle that the second store
        merges into it, so the macro gets the older value.
-     - A drain is not selected while a store to its row is in S2 or S3.
-     - Bench runs protocol and store_buffer, model run
+     - The entry chosen for a drain takes no merge in that cycle, and the
+       store opens a new entry from the drained row. The first RTL held
+       every drain while a store of its set and half was in S2 or S3
+       instead, which slowed stores among three or more rows of one set
+       (R1).
+     - Bench runs protocol, store_buffer and workload, model run
        ``merge_while_draining``
    * - M3
      - serious

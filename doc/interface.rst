@@ -387,12 +387,9 @@ that hit, presented in every cycle, therefore runs at these rates:
      - Requests a cycle
    * - At most four miss entries busy
      - 1 for 256-bit loads and stores in any order, also when every request
-       hits one row, one line or the same half of two lines of a set in
-       turn. The exception is 256-bit stores that move among three or more
-       rows of one set. They run at 0.75 to 0.92 alone, and at 0.95 to 0.99
-       in a random 1:1 mix with 256-bit loads to the same rows (see below).
-       Loads alternating with partial stores run at about two in three
-       cycles (see below)
+       hits one row, one line or the rows of several lines of one set (see
+       below). Loads alternating with partial stores run at about two in
+       three cycles (see below)
    * - Five miss entries busy
      - 0.75
    * - Six miss entries busy
@@ -417,17 +414,12 @@ stores have merged or been dropped, and its victim has been written out or
 found clean, and after that until the B response of its write-back. A
 way-disable walk takes a miss entry for each line that it removes.
 
-256-bit stores that move among three or more rows of one set are slower
-because of the store buffer. An entry does not drain while a store to its set
-and half is in S2 or S3, whatever its line, so such a stream keeps one entry
-for each row it uses. ``req_ready`` also keeps an entry free for every
-store in flight and the next one, and it falls when these run short. Take A
-and B as two lines of one set and 0 and 1 as their halves. Stores to A0 A1 B0
-B1 in turn settle into a cycle of nine edges, seven stores taken at
-consecutive edges and ``req_ready`` low at the next two. Over 1,000
-requests, from the first acceptance to the last response, the testbench run
-store_streams at ``0737c50`` gives these rates over seeds 1 to 100
-(``scripts/store_stream_seeds.sh``, runs/store_streams):
+256-bit stores that move among the rows of several lines of one set keep
+one request a cycle, alone or mixed with loads. Take A, B, C and D as four
+lines of one set and 0 and 1 as their halves. Over 1,000 requests, from the
+first acceptance to the last response, the testbench run store_streams gives
+these rates at every seed from 1 to 100 (``scripts/store_stream_seeds.sh``,
+runs/store_streams):
 
 .. list-table::
    :header-rows: 1
@@ -436,18 +428,17 @@ store_streams at ``0737c50`` gives these rates over seeds 1 to 100
    * - 256-bit requests that hit
      - Requests a cycle
    * - Stores to A0 A1 B0 B1 in turn
-     - 0.776 (1,288 cycles)
-   * - Stores to random rows of four lines of the set of A and B
-     - 0.766 to 0.798 (1,253 to 1,305 cycles)
-   * - Stores to half 0 of three lines of one set, in random order
-     - 0.798 to 0.799 (1,251 to 1,253 cycles)
+     - 1 (1,004 cycles)
+   * - Stores to random rows of A, B, C and D
+     - 1 (1,004 cycles)
+   * - Stores to half 0 of A, B and C, in random order
+     - 1 (1,004 cycles)
    * - Stores to A0 B0 A1 B1 in turn
-     - 0.887 (1,128 cycles)
+     - 1 (1,004 cycles)
    * - Stores to random rows of A and B
-     - 0.882 to 0.912 (1,097 to 1,134 cycles)
-   * - Loads and stores with equal chance, random rows of four lines of the
-       set of A and B
-     - 0.955 to 0.985 (1,015 to 1,047 cycles)
+     - 1 (1,004 cycles)
+   * - Loads and stores with equal chance, random rows of A, B, C and D
+     - 1 (1,004 cycles)
    * - Stores to A0 B0 in turn
      - 1 (1,004 cycles)
 

@@ -12,7 +12,8 @@ sits behind clock gates and sleeps between misses under a policy set over
 APB4. The block is one flat level on ASAP7 at 850 MHz (``clk``, 1.176 ns),
 with eight SRAM macros. It was planned at about 48,000 standard cells. The
 synthesis of the RTL as it is now, with the seven store buffer entries that
-the design uses, has 69,459 cells (see `Sizing`_ and `Area and outline`_).
+the design uses, has 71,222 cells (see `Sizing`_, `Area and outline`_ and
+`Changes after RTL freeze`_).
 
 The core has no snoop port, so coherence with the other cores is left to
 software. What the block shows at its ports and registers, cycle by cycle, is
@@ -59,10 +60,7 @@ profile. They only tighten the ASAP7 kit, so its decks still apply.
      - at most 5 cycles from the west pins to the east pins
    * - Hit throughput
      - at least 27.0 GB/s on 256-bit hits: loads alone, stores alone and any
-       mix of them. The block misses it for 256-bit stores that move among
-       three or more rows of one set, alone or mixed with loads: at least
-       20.4 GB/s alone and 25.9 GB/s in a random 1:1 mix (see
-       `Throughput`_)
+       mix of them (see `Throughput`_)
 
 Address and storage
 ===================
@@ -365,46 +363,41 @@ store of fewer than 32 bytes reads its row for the merge and so takes a data
 slot of its own. Partial stores are therefore slower, and their rates are
 given in "Blantyre-L1D interface", section Transfers.
 
-The block misses the target for 256-bit stores that hit and move among three
-or more rows of one set, which belong to two or more lines, alone or mixed
-with loads. A drain waits
-while a store of its set and half is in S2 or S3, whatever its line, so in
-such a stream the entries of every row in use stay valid, and admission runs
-out of entries for the stores in flight (see `Sizing`_). ``req_ready`` then
-falls until the stores have left S3 and the entries drain. The testbench run
-store_streams measures eight streams of 1,000 256-bit requests with the
-workload's window, seven of stores alone and one of loads and stores with
-equal chance. In the table, A, B, C and D are four lines of set 9, and A0 and
-A1 are the two halves of A. The figures are those of ``0737c50`` over seeds 1
-to 100, from ``scripts/store_stream_seeds.sh`` (runs/store_streams). Every
-stream of this kind that was run keeps at least 0.75 requests a cycle (20.4
-GB/s) alone and 0.95 (25.9 GB/s) in the mix.
+Stores that hit and move among the rows of several lines of one set are a
+harder case, because every row in use holds an entry of its own. The
+testbench run store_streams measures eight streams of 1,000 256-bit requests
+with the workload's window, seven of stores alone and one of loads and stores
+with equal chance. In the table, A, B, C and D are four lines of set 9, and
+A0 and A1 are the two halves of A. Each stream takes 1,004 cycles (27.10
+GB/s) at every seed from 1 to 100 (``scripts/store_stream_seeds.sh``,
+runs/store_streams). The run checks the data of every row it stored to and
+prints the rates without judging them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16
+   :widths: 70 15 15
 
    * - 256-bit hits
      - Cycles
      - GB/s
    * - Stores to A0 A1 B0 B1 in turn
-     - 1,288
-     - **21.13**
+     - 1,004
+     - 27.10
    * - Stores to random rows of A, B, C and D
-     - 1,253 to 1,305
-     - **20.85** to **21.72**
+     - 1,004
+     - 27.10
    * - Stores to random lines of A, B and C, half 0 only
-     - 1,251 to 1,253
-     - **21.72** to **21.75**
+     - 1,004
+     - 27.10
    * - Stores to A0 B0 A1 B1 in turn
-     - 1,128
-     - **24.12**
+     - 1,004
+     - 27.10
    * - Stores to random rows of A and B
-     - 1,097 to 1,134
-     - **24.00** to **24.80**
+     - 1,004
+     - 27.10
    * - Loads and stores with equal chance, random rows of A, B, C and D
-     - 1,015 to 1,047
-     - **25.99** to **26.81**
+     - 1,004
+     - 27.10
    * - Stores to A0 B0 in turn, the workload's two lines of one set
      - 1,004
      - 27.10
@@ -412,13 +405,10 @@ GB/s) alone and 0.95 (25.9 GB/s) in the mix.
      - 1,004
      - 27.10
 
-In the first stream the block settles into a cycle of nine edges. Seven stores
-are taken at consecutive edges with the entries of A0, A1, B0 and B1 held,
-``req_ready`` is low at the next two, and three entries drain once the last
-stores have left S3. The A0 B0 stream does not drain at all while it runs, but its stores
-merge into two entries, which leaves enough free. This is why the workload
-run, whose two-line pattern it is, does not see the miss. The run checks the
-data of every row it stored to and prints the rates without judging them.
+Until the change described in `Changes after RTL freeze`_, a drain waited
+while a store of its set and half was in S2 or S3, whatever its line. Over
+the same seeds the first five streams then ran at 0.766 to 0.912 requests a
+cycle and the mix at 0.955 to 0.985.
 
 Store buffer
 ============
@@ -450,19 +440,28 @@ instead of the macro's.
 Drains take the oldest ready entry and keep age order only among full entries
 of the same line and half, so one store waiting on a miss does not hold up the
 others. Waiting entries do not drain and are not ordered against full entries.
-They become full when they take the fill row. An entry is not ready while a
-store to its set and half, in any way, is in S2 or S3, so a store never merges
-into an entry in the cycle that entry drains. Drains use the data macros in
+They become full when they take the fill row. Drains use the data macros in
 any cycle that no fill row write, lookup read or eviction row read needs
 them. A full buffer stops admission, which empties S1, and a drain that the
 miss path waits for drops ``req_ready`` once it has waited a cycle (see
 `Admission`_).
 
+An entry chosen for a drain in a cycle takes no merge in that cycle. The
+store at S3 that would have merged into it opens a new entry instead, built
+from the row that the drain writes, and the new entry drains after it in age
+order. Without this rule the store's bytes would reach the entry after the
+drain had read it, and they would be lost when the entry is freed. For
+example, with 256-bit stores to A0 on consecutive edges, the entry of A0 may
+drain in the cycle that the second store is at S3. The second store then
+takes a new entry, which the next drain writes over the first.
+
 The merged row and mask of a store are written into the entry one edge after
 the entry's state, and readers take the pending row in that cycle. Row
-equality between entries and the check for stores in S2 and S3 are
-registered a cycle early against the row that each entry will hold, so the
-drain choice starts from flops.
+equality between entries is registered a cycle early against the row that
+each entry will hold, so the drain choice starts from flops. A free entry is
+compared as if the store at S3 took it, which keeps the late decision to
+open an entry out of these compares. The drain grant closes its entry to the
+S3 merge within the cycle, through the open flag that the merge reads.
 
 Stores that miss
 ----------------
@@ -511,16 +510,16 @@ although it stays visible to forwarding until *n*\+6, because a store admitted
 on that count is accepted at *n*\+6 at the earliest and reaches S3 at *n*\+9.
 The entry is therefore counted in six admission decisions (edges *n*\-1 to
 *n*\+4), so one store a cycle needs six entries when every entry drains in the
-cycle after it is filled. A drain waits, however, while a store to the same
-set and half is in S2 or S3, whatever its line, and its entry is counted in
-one more decision for every cycle that it waits. In a stream whose stores all
-fall in the set and halves of the waiting entries, that stall lasts as long
-as the stream. Each row of the stream then keeps one valid entry, which its
-stores merge into, and admission still keeps an entry for every store that
-may open one: the stores in S1, S2 and S3, the one taken at the edge and the
-next, five at one store a cycle. Seven entries thus hold one store a cycle
-with two rows in use, such as one line or A0 B0 in turn, but not with three or
-more rows of one set, such as A0 A1 B0 B1 in turn (see `Throughput`_).
+cycle after it is filled. An entry is counted in one more decision for every
+cycle that its drain waits. A drain waits only for the data macros, for older
+entries that are ready (one entry drains a cycle), and for loads of its line
+that have still to replay. A 256-bit store leaves the data macros free in its
+S1 cycle, so in a stream of 256-bit store hits an entry drains in the cycle
+after it is filled unless an older one is ready. Admission keeps an entry for
+every store that may still open one: the stores in S1, S2 and S3, the one
+taken at the edge and the next, five at one store a cycle. That leaves two of
+the seven for entries whose drain waits, which is enough for every store
+stream that was run, whatever the number of rows in use (see `Throughput`_).
 
 The workload run gives these rates for 256-bit stores alone with each size,
 in GB/s. They were measured by ``scripts/store_buffer_sweep.sh`` at
@@ -574,12 +573,12 @@ in GB/s. They were measured by ``scripts/store_buffer_sweep.sh`` at
 
 The requirements accept 4 to 8 entries after trial synthesis. Seven is the
 smallest size at which every pattern of the workload run runs at one store a
-cycle, so we take seven. Eight entries would not mend the streams of
-`Throughput`_ either. In bench builds on a copy of the RTL with eight
-entries, over seeds 1 to 100, the three lines in half 0 and A0 B0 A1 B1 in
-turn reach 1,004 cycles, but A0 A1 B0 B1 in turn still takes 1,170, random
-rows of four lines 1,157 to 1,194, random rows of A and B 1,020 to 1,041 and
-the 1:1 mix with loads 1,004 to 1,018 (runs/store_streams). Each entry costs about 330
+cycle, so we take seven. The table was measured while a drain still waited
+for every store of its set and half in S2 or S3. Without that wait, bench
+builds on a copy of the RTL with six entries keep every pattern of the
+workload run and every stream of store_streams at one store a cycle (seeds 1
+to 20), and five entries do not (22.62 GB/s). We keep seven, which leaves one
+entry for drains that wait. Each entry costs about 330
 flops plus its forwarding compares and merge, about 1,800 cells: the flow's
 synthesis has 69,459 cells with seven entries, against 65,831 with five.
 
@@ -1133,11 +1132,11 @@ site. The macro sizes come from their LEF views.
      - 240.57 x 160.38
      -
      - 38,583
-   * - Standard cells and taps, synthesis of the RTL as it is now (69,459
-       cells, seven store buffer entries), 54.4% of the fixed core
+   * - Standard cells and taps, synthesis of the RTL as it is now (71,222
+       cells, seven store buffer entries), 54.8% of the fixed core
      -
      -
-     - 8,641
+     - 8,767
 
 Each 1,000 um2 of cells more or less moves the outline by about 6 um in width
 and 4 um in height. The synthesis at RTL freeze came out about 60% above the
@@ -1145,7 +1144,9 @@ cell estimate, so the outline is 240.57 x 160.38 um (die 242.73 x 162.54 um)
 rather than 222 x 148 um. It stays fixed from here on: later netlists are
 placed in it, and their utilization is reported against 53% (the request
 capture change of `Lookup pipeline`_ gave 63,451 cells and 8,080 um2, 53.0%,
-and the RTL as it is now 69,459 cells and 8,641 um2, 54.4%).
+the RTL of the fourth change in `Changes after RTL freeze`_ 69,459 cells and
+8,641 um2, 54.4%, and the RTL as it is now 71,222 cells and 8,767 um2,
+54.8%).
 The band below
 the macro row is 76.4 um tall.
 
@@ -1584,7 +1585,7 @@ table names the model run that fails without the rule.
      - WAY_DISABLE written with a request in flight
      - not modelled
 
-The models were written before the RTL, and the RTL settles four of these
+The models were written before the RTL, and the RTL settles three of these
 points differently. The models still hold the earlier choices and were not
 changed with the RTL, so for these points the bench runs are the check.
 
@@ -1596,8 +1597,6 @@ changed with the RTL, so for these points the bench runs are the check.
   reserves what the request may need, so the case of ``request_before_replay``
   cannot arise. Replays take S1 in cycles without a new request, and
   ``req_ready`` falls once a replay has waited a cycle.
-* A drain is not selected while a store to its row is in S2 or S3, instead of
-  closing the entry to the store's merge in the cycle of the drain.
 * Admission does not count free ways. A miss that finds none takes a way-pending
   miss entry and claims a way later through a claim probe (see `Victim
   selection`_). With two miss entries and two ways the models cannot reach
@@ -1663,3 +1662,25 @@ two ``pclk`` cycles returned the count from before the reset. Each has a bench
 check that fails on the earlier RTL. ``SB_ENTRIES`` went from 5 to 7 (see
 `Sizing`_). Synthesis gives 69,459 cells (21,003 um2, 54.4% of the fixed
 core).
+
+The fifth change (``c2f134e``) brings 256-bit stores that move among three or
+more rows of one set to one request a cycle. A drain used to wait while a
+store of its set and half was in S2 or S3, whatever its line. In such streams
+every row in use then kept a valid entry, and admission ran short of the seven
+entries: the testbench run store_streams took up to 1,305 cycles for 1,000
+stores (20.85 GB/s) and up to 1,047 cycles in a 1:1 mix with loads, against
+the target of 27.0 GB/s (runs/store_streams). Now the entry chosen for a drain
+takes no merge in that cycle, and the store opens a new entry from its row
+(see `Store buffer`_). This is the rule that the lookup pipeline model was
+checked with, so the RTL no longer differs from the models on this point.
+Every stream takes 1,004 cycles (27.10 GB/s) at seeds 1 to 100. Stores no
+longer gather in stalled entries, so seed 1 of the workload run writes 9,964
+rows by drains against 6,190. The flow's synthesis gives 71,222 cells
+(21,128 um2, 54.8% of the fixed core) against 69,459 (21,003 um2) for the
+RTL before. The store buffer alone maps to 190 fewer cells, and seven flops
+are removed, so the increase comes from the mapping of the rest of the flat
+netlist. In that netlist at SS with the derates, ideal clocks and no wires,
+the new path from the drain choice through the merge decision at S3 keeps at
+least 178 ps of setup slack (at the replay record in the miss unit), against
+45 ps for the worst path of the block (``ready_q``). This RTL has no layout
+yet.
