@@ -366,17 +366,21 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - trunk pass 0 markers; detailed route not run
      - not taken
    * - :doc:`store_streams`
-     - ``588dd09``, bench of ``ba81bc8`` and ``0737c50``
+     - ``588dd09``, bench of ``ba81bc8`` and ``0737c50``; RTL of
+       ``c2f134e``
      - testbench only: 256-bit store hits that move among three or more
        rows of one set run at 20.85 to 24.80 GB/s over seeds 1 to 100 (A0
        A1 B0 B1 in turn 21.13), and 25.99 to 26.81 GB/s in a random 1:1
-       mix with loads, against the 27.0 GB/s target; A0 B0 in turn 27.10
-     - not timed
+       mix with loads, against the 27.0 GB/s target; A0 B0 in turn 27.10.
+       At ``c2f134e``, where a drain closes its entry to the merge instead
+       of waiting for stores, every stream runs at 27.10 GB/s; synthesis
+       only, no layout
+     - not timed (+44.9 on the synthesized netlist without wires)
      - not timed
      - not timed
      - not run
      - not run
-     - not measured
+     - 21,128 um2 after synthesis at ``c2f134e``
    * - :doc:`signoff_enable_copies`
      - ``588dd09``, ``d91ee5c`` (signed off at ``6c02610``)
      - path ECO on the routed database of the run at ``e2497cd``: the

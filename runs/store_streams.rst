@@ -3,7 +3,9 @@ Store hit streams among the lines of one set
 
 The workload run keeps its six 256-bit store patterns at 27.10 GB/s with
 seven store buffer entries. Stores that move among three or more rows of one
-set were not among them, and at the ports they run well below one a cycle. We added ``+test=store_streams`` to the testbench
+set were not among them, and at the ports they ran well below one a cycle
+until the drain rule changed (see `Drain closes its entry to the merge`_).
+We added ``+test=store_streams`` to the testbench
 (``ba81bc8``) to measure them. A, B, C and D are tags 1, 12, 13 and 14 of
 set 9, and A0 and A1 are the two halves of A. Every stream is 1,000 256-bit
 stores that hit, presented in every cycle with every ready high, timed with
@@ -124,9 +126,9 @@ With the stall removed every stream runs at 1,004 cycles, but the check
 after the random two-line stream read old data for A1 and B0, which is the
 merge race that the stall prevents.
 
-The RTL is left as it is, since a change needs a new layout. The target
-stays at 27.0 GB/s, and the miss is listed in ``signoff/pending`` and in the
-specification's sections Targets, Throughput and Sizing.
+The RTL was first left as it was, since a change needs a new layout. The
+target stayed at 27.0 GB/s, and the miss was listed in ``signoff/pending``
+and in the specification's sections Targets, Throughput and Sizing.
 
 Seeds 1 to 100, and a mix with loads
 ------------------------------------
@@ -186,3 +188,192 @@ beyond 100 was run, so the stated floors are those of these seeds with a
 small allowance, not a bound. The 8-entry and
 no-stall builds and the monitor copy were not synthesized, and only the
 first and the A0 B0 streams were traced.
+
+Drain closes its entry to the merge
+-----------------------------------
+
+The stall guards one race. A drain in cycle *c* writes the image that its
+entry holds in *c*, and at the end of *c* the entry is marked drained and
+closed. A store at S3 in *c* decides to merge from the entry's open flag as
+it stands in *c*, and its bytes reach the entry at the next edge, after the
+drain has taken the image. The macro keeps the row without them, and the
+entry that has them is freed at the end of *c*\+2 without a second write.
+Only the store's S3 cycle matters. A drain in its S2 cycle closes the entry
+before S3, and the store then opens a new entry from the drained row, which
+is still visible. ``store_conflict`` compared set and half only because the
+store's way is known only from the hit at S3, and the S1 term covered the S2
+cycle as margin.
+
+We checked this on the copy with ``store_conflict`` tied to 0, with a display
+wherever a commit merges into the entry granted a drain in the same cycle.
+Seed 1 of store_streams gave 595 such merges. The last two of the random
+two-line stream, on B0 and A1, fell just before its check, which then read
+the old rows::
+
+    RACE 7028000 merge into draining entry 0001000 set 9 half 0
+    RACE 7031000 merge into draining entry 0000001 set 9 half 1
+    ERROR cycle 5989 (7042476):  load size 5 at 0000002260 (id 34) data a46da11e..., expected 1f60df4c...
+    ERROR cycle 5990 (7043652):  load size 5 at 0000018240 (id 35) data 748a0b74..., expected e61b9b0c...
+
+The same copy fails 16 of the 36 runs of the twelve sign-off runs and
+store_streams at seeds 1 to 3, among them every workload, store_buffer and
+protocol run.
+
+``c2f134e`` takes the rule that the lookup pipeline model was checked with
+(run ``merge_while_draining``). The entry granted a drain reads as closed to
+the store at S3 in that cycle (``draining`` masks ``read_open``), so the
+store opens a new entry from the row that the drain writes, and that entry
+drains after it in age order. Drains no longer wait for stores, and
+``store_conflict`` and the S1 and S2 store ports are removed. Since the drain
+grant now reaches ``commit_new``, row equality between entries no longer
+waits for it: a free entry is compared as if the commit took it, and its
+result is not read until a commit does.
+
+Commands, at ``c2f134e``::
+
+    SEEDS=20 JOBS=2 SB_SIZES=7 scripts/store_stream_seeds.sh build/seeds_after
+    SEEDS=100 JOBS=2 SB_SIZES=7 scripts/store_stream_seeds.sh build/store_stream_seeds
+    SEEDS=20 JOBS=2 SB_SIZES="5 6" scripts/store_stream_seeds.sh build/store_stream_sizes
+
+and the first at ``c88e777`` for the column before. Every run ended in
+``BENCH PASS``. Cycles for 1,000 requests, seeds 1 to 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - ``c88e777``
+     - ``c2f134e``
+   * - ``two_lines_by_line``
+     - 1,288
+     - 1,004
+   * - ``four_lines_random``
+     - 1,253 to 1,293
+     - 1,004
+   * - ``three_lines_half0_random``
+     - 1,251 to 1,253
+     - 1,004
+   * - ``two_lines_by_half``
+     - 1,128
+     - 1,004
+   * - ``two_lines_random``
+     - 1,099 to 1,123
+     - 1,004
+   * - ``two_lines_half0``
+     - 1,004
+     - 1,004
+   * - ``every_row``
+     - 1,004
+     - 1,004
+   * - ``four_lines_mixed_random``
+     - 1,015 to 1,045
+     - 1,004
+
+Over seeds 1 to 100 every stream takes 1,004 cycles (27.10 GB/s)::
+
+    two_lines_by_line           1004 to  1004 cycles (seeds 1 and 99), 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+    four_lines_random           1004 to  1004 cycles (seeds 1 and 99), 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+    ...
+    four_lines_mixed_random     1004 to  1004 cycles (seeds 1 and 99), 0.996 to 0.996 requests a cycle, 27.10 to 27.10 GB/s
+
+A copy of the RTL with a display of the buffer's state at every edge, built
+like the others and not committed, shows the first stream in a cycle of four
+edges. Every store opens an entry, since its row's entry drained three edges
+before, and the entry drains at the next edge, so three entries are valid and
+one waits::
+
+    P 1416 rdy=1 acc=1 valid=0000111 open=0000100 drained=0000012 ready=0000100 grant=1 new=1
+    P 1417 rdy=1 acc=1 valid=0001110 open=0001000 drained=0000120 ready=0001000 grant=1 new=1
+    P 1418 rdy=1 acc=1 valid=0001101 open=0000001 drained=0001200 ready=0000001 grant=1 new=1
+    P 1419 rdy=1 acc=1 valid=0001011 open=0000010 drained=0002001 ready=0000010 grant=1 new=1
+
+The price is more drains. Stores that merged into a stalled entry now take
+entries of their own, and seed 1 of the workload run drains 9,964 rows
+against 6,190 at ``c88e777`` (store_streams 7,496 against 3,519, random
+1,615 against 1,611). Each is a write of one data macro row, so the data
+macros' share of the workload's power rises. The partial-store rates of the
+workload run stay within the spread of the seeds (0.672 to 0.680 and 0.505
+to 0.511 requests a cycle over seeds 1 to 20, against 0.673 to 0.680 and
+0.506 to 0.513).
+
+With this rule the buffer needs fewer entries. On copies with six entries
+every stream takes 1,004 cycles at seeds 1 to 20 and the workload run passes
+at seed 1 with every store pattern at 27.10 GB/s. With five, every store
+stream takes 1,203 cycles and the workload run fails (22.62 GB/s). We keep
+seven.
+
+The bench and coverage of the sign-off at ``c2f134e``::
+
+    signoff run signoff/l1d.toml -j 2 --only design,bench,coverage --out build/signoff_h41
+
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        16 of 16 items passed, 293 s
+    PASS  coverage     3 of 3 items passed, 294 s
+    SIGNOFF PARTIAL l1d (not signed off): 3 passed; not run: lock, mutants, gatesim, size, ...
+
+Coverage is 99.914% of lines (1,163 of 1,164) and 98.894% of branches (447
+of 452), as before. The twelve sign-off runs and store_streams also pass at
+seeds 1 to 20 on bench builds of both RTLs. The Murphi models give ``MODELS
+PASS``, with ``lookup_pipeline`` ``specified`` at 590,495 states and
+``merge_while_draining`` failing as expected, and the reference model's 91
+tests pass.
+
+The flow's synthesis (``make synth``) gives 71,222 cells and 21,128 um2,
+against 69,459 cells and 21,003 um2 for the RTL of ``c88e777``. The store
+buffer synthesized alone goes from 15,487 to 15,297 cells, and the flops of
+the block from 10,402 to 10,395, so the rest of the difference is in how ABC
+maps the flat netlist. We timed both netlists at SS with the derates, ideal
+clocks and no wires (OpenSTA with ``constraints/l1d_func.sdc``). The new
+path runs from the drain choice through ``read_open`` and ``commit_new`` into
+the entry state. Setup slack in ps at the worst endpoint of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - ``c88e777``
+     - ``c2f134e``
+   * - ``ready_q``, the worst of the block
+     - 49.1
+     - 44.9
+   * - ``replay_older`` of the miss unit (through ``sb_alloc_valid``)
+     - 189.1
+     - 178.4
+   * - data macro inputs
+     - 284.6
+     - 254.0
+   * - store buffer ``row_equal``
+     - 135.3
+     - 276.4
+   * - store buffer ``older``
+     - 234.5
+     - 284.2
+   * - store buffer ``pending_select``
+     - 392.6
+     - 323.7
+   * - store buffer ``open``
+     - 391.1
+     - 333.0
+   * - lookup ``last_commit_select``
+     - 392.6
+     - 322.9
+   * - store buffer ``store_conflict`` (removed)
+     - 131.7
+     -
+
+The store buffer and lookup endpoints behind ``commit_new`` lose 58 to 70
+ps and keep more than 320 ps. The miss unit's replay record, also behind it,
+loses 11 ps and keeps 178 ps. The data macro inputs, whose logic did not
+change, lose 31 ps to the new mapping, and ``row_equal`` gains 141 ps because
+it no longer waits for ``commit_new``.
+
+Not run
+~~~~~~~
+
+This RTL has no layout, so its timing rests on the synthesized netlist
+without wires above. The sign-off's mutants, gatesim, equivalence, timing
+and power checks were not run on it, so the power that the added drains cost
+is not measured. The Murphi models were run by ``model/murphi/run_models.py``
+with two threads, and they were not changed, since they already held this
+rule. store_streams is still not a sign-off run, and it prints its rates
+without judging them. The copies with displays were not synthesized.
