@@ -23,8 +23,10 @@ copy of the last four gates of their enable beside them, and clocks
 +10.3 ps at FF. That layout was built in steps on the build folder of the
 run at `e2497cd`, whose stages up to its last swaps it keeps, and not in one
 run from a clean clone, and no release has been cut from it. The clock
-trunk share fails by the own check, and 256-bit stores among three or more
-rows of one set run below the hit throughput target (runs/store_streams).
+trunk share fails by the own check. In the head layout's RTL, 256-bit stores
+among three or more rows of one set run below the hit throughput target. The
+RTL of `c2f134e` mends this in the bench, and it has no layout yet
+(runs/store_streams).
 Release 1.1 (`9228cec`), with the RTL before the mends, is the last release,
 and the table gives its figures beside the head run's.
 
@@ -35,30 +37,33 @@ release 1.1 column is its release run: one uninterrupted `make signoff
 SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
 (runs/signoff_release_1_1). The head column is the sign-off at `6c02610`
 of the layout of runs/signoff_enable_copies (RTL of `588dd09`, clock tree
-of `e2497cd`, path ECO of `d91ee5c`).
+of `e2497cd`, path ECO of `d91ee5c`). The last column is the RTL of
+`c2f134e`, with the drain rule of runs/store_streams, measured by the bench,
+the coverage and the flow's synthesis only. This RTL has no layout yet, so
+the layout rows are empty there.
 
-| Target | Specification | Release 1.1 (`9228cec`) | Head run (`6c02610`) | Source |
-| --- | --- | --- | --- | --- |
-| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | `setup_slack_func_*_ns` |
-| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | `hold_slack_func_*_ns` |
-| Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **20.85** GB/s alone and **25.99** GB/s in a random 1:1 mix with loads at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `0737c50` over seeds 1 to 100 | `bench`, `goals`; `store_streams` run (runs/store_streams) |
-| Load-hit latency | <= 5 cycles | 5 | 5 | `bench` |
-| Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | 0.145 | `goals` |
-| Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | `goals` |
-| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | `clk` 45.9 ps (at most 58.8), `pclk` 3.6 ps at SS, no register over | `clocks` |
-| Clock transition | <= 45 ps | 39.2 ps | 39.1 ps at TT (own check at SS: 45.0 ps, passes) | `clocks`, own check `make do-check-port-skew` |
-| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | 0 pins over, worst 69.6 ps at SS | `electrical` |
-| Fanout | <= 24 | 0 pins over | 0 pins over | `electrical` |
-| Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | 1.11% VSS, 0.73% VDD | `ir` |
-| DRC, LVS, routing | clean | pass, 0 router markers | pass, 0 router markers | `drc`, `lvs`, `routing` |
-| Mutants caught | 85% of all, 70% of control | 96.7%, 90.0% | 96.7%, 90.0% | `mutants` |
-| RTL coverage | 90% lines and branches | 99.9%, 98.9% | 99.9%, 98.9% | `coverage` |
-| Netlist against RTL | equal | pass | pass | `rtl`, `equiv`, `gatesim` |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 240 of 273 nets | own check `make do-check-trunk` |
-| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.7% of 103,255 cells | own check `make do-check-vt-share` |
-| Scan | 16 chains shift | 16 of 16 | 16 of 16 (10,402 scan flops) | own check `make do-scan-shift-sim` |
-| Power | (budgeted) | 63.1 mW at TT on the workload | 62.1 mW at TT on the workload | `power` |
-| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 103,255 final | `size`, `placement` |
+| Target | Specification | Release 1.1 (`9228cec`) | Head run (`6c02610`) | RTL of `c2f134e` (no layout) | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | no layout (+44.9 ps on the synthesized netlist without wires) | `setup_slack_func_*_ns` |
+| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | no layout | `hold_slack_func_*_ns` |
+| Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **20.85** GB/s alone and **25.99** GB/s in a random 1:1 mix with loads at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `0737c50` over seeds 1 to 100 | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; every `store_streams` stream 27.10 GB/s over seeds 1 to 100 | `bench`, `goals`; `store_streams` run (runs/store_streams) |
+| Load-hit latency | <= 5 cycles | 5 | 5 | 5 | `bench` |
+| Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | 0.145 | 0.145 | `goals` |
+| Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | no layout | `goals` |
+| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | `clk` 45.9 ps (at most 58.8), `pclk` 3.6 ps at SS, no register over | no layout | `clocks` |
+| Clock transition | <= 45 ps | 39.2 ps | 39.1 ps at TT (own check at SS: 45.0 ps, passes) | no layout | `clocks`, own check `make do-check-port-skew` |
+| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | 0 pins over, worst 69.6 ps at SS | no layout | `electrical` |
+| Fanout | <= 24 | 0 pins over | 0 pins over | no layout | `electrical` |
+| Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | 1.11% VSS, 0.73% VDD | no layout | `ir` |
+| DRC, LVS, routing | clean | pass, 0 router markers | pass, 0 router markers | no layout | `drc`, `lvs`, `routing` |
+| Mutants caught | 85% of all, 70% of control | 96.7%, 90.0% | 96.7%, 90.0% | not run | `mutants` |
+| RTL coverage | 90% lines and branches | 99.9%, 98.9% | 99.9%, 98.9% | 99.9%, 98.9% | `coverage` |
+| Netlist against RTL | equal | pass | pass | not run | `rtl`, `equiv`, `gatesim` |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 240 of 273 nets | no layout | own check `make do-check-trunk` |
+| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.7% of 103,255 cells | no layout | own check `make do-check-vt-share` |
+| Scan | 16 chains shift | 16 of 16 | 16 of 16 (10,402 scan flops) | no layout | own check `make do-scan-shift-sim` |
+| Power | (budgeted) | 63.1 mW at TT on the workload | 62.1 mW at TT on the workload | not measured (seed 1 of the workload drains 9,964 rows against 6,190) | `power` |
+| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 103,255 final | 71,222 after synthesis | `size`, `placement` |
 
 ## Open items
 
@@ -70,27 +75,27 @@ of `e2497cd`, path ECO of `d91ee5c`).
   has not been run (about five hours). It also brings in the sign-off's
   equivalence and bench checks on the head's files, which differ from the
   run's only by a comment in `rtl/l1d_apb_slave.sv` and the testbench's
-  `store_streams` run.
+  `store_streams` run. The store buffer change of `c2f134e` makes the RTL
+  differ from that layout's, so it needs a layout of its own.
 - **Useful skew on `ready_q`**: the path ECO clocks `ready_q` 30 ps later
   through a `BUFx4` on its clock pin. Its leaf net then drives a buffer, so
   the trunk check counts that 48.6 um leaf net as a non-leaf net at 0% on
   M5 to M7, and it is one of the 33 nets that fail there.
-- **Store hit throughput** (runs/store_streams, signoff/pending): the
-  requirement is 27 GB/s on hits, one 256-bit store a cycle. Stores that hit
-  and move among three or more rows of one set run slower, alone or mixed
-  with loads. In the testbench run `store_streams` at `0737c50` over seeds
-  1 to 100, 1,000 stores take 1,288 cycles (21.13 GB/s) in the order A0 A1
-  B0 B1 (A and B two lines of one set, 0 and 1 their halves) and 1,253 to
-  1,305 cycles (20.85 to 21.72 GB/s) over random rows of four lines, and
-  1,000 loads and stores with equal chance over those rows take 1,015 to
-  1,047 cycles (25.99 to 26.81 GB/s), while the workload's six store
-  patterns keep 27.10 GB/s. A drain waits while any
-  store of its set and half is in S2 or S3, whatever its line. In these
-  streams that holds in almost every cycle, so each row in use keeps a valid
-  entry, and admission, which keeps five entries free for the stores in
-  flight, runs short of the seven and holds `req_ready` low. A trial with
-  eight entries still took 1,170 and up to 1,194 cycles. The RTL is not changed for
-  it, because a change needs a new layout.
+- **Store hit throughput needs a new layout** (runs/store_streams): the
+  requirement is 27 GB/s on hits, one 256-bit store a cycle. In the head
+  layout's RTL a drain waits while any store of its set and half is in S2 or
+  S3, so stores that hit and move among three or more rows of one set run
+  slower: in the testbench run `store_streams` over seeds 1 to 100, 1,000
+  stores take up to 1,305 cycles (20.85 GB/s), and 1,000 loads and stores
+  with equal chance up to 1,047 cycles (25.99 GB/s). In the RTL of
+  `c2f134e` the entry chosen for a drain takes no merge in that cycle and
+  the store opens a new entry instead, so drains no longer wait for stores,
+  and every stream takes 1,004 cycles (27.10 GB/s) over seeds 1 to 100.
+  The row is gone from signoff/pending, since every stream now meets the
+  target. This RTL has no layout yet. Its synthesis has 71,222 cells
+  against 69,459, its new path keeps at least 178 ps of setup slack on the
+  synthesized netlist without wires, and seed 1 of the workload drains
+  9,964 rows against 6,190, whose power is not measured.
 - **Clock trunk share**: 229 of 245 non-leaf clock nets hold 95% of their
   wire on M5 to M7 in release 1.1, and 240 of 273 in the head run
   (runs/trunk_share, signoff/pending).
