@@ -316,7 +316,8 @@ of 452), as before. The twelve sign-off runs and store_streams also pass at
 seeds 1 to 20 on bench builds of both RTLs. The Murphi models give ``MODELS
 PASS``, with ``lookup_pipeline`` ``specified`` at 590,495 states and
 ``merge_while_draining`` failing as expected, and the reference model's 91
-tests pass.
+tests pass. The four-state simulation (``make do-xprop-sim``) gives ``XPROP
+PASS: 187 samples of 9 control outputs``.
 
 The flow's synthesis (``make synth``) gives 71,222 cells and 21,128 um2,
 against 69,459 cells and 21,003 um2 for the RTL of ``c88e777``. The store
