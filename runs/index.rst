@@ -404,6 +404,19 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - not run
      - not run
      - not measured
+   * - :doc:`signoff_release_1_2`
+     - ``588dd09``, ``4f735c1`` (flow of ``d91ee5c``, routing at 13
+       threads)
+     - release run of 1.2: ``make signoff`` from a clean clone to the GDS,
+       then the views and ``signoff run --release`` side by side; every
+       database equal to runs/signoff_enable_copies; SIGNOFF PASS (29
+       checks, record equal); own trunk check fails (240 of 273)
+     - +17.6 (sign-off, SS)
+     - 0.0
+     - +10.3 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - not taken
 
 Flow
 ----
@@ -587,6 +600,7 @@ Records
    signoff_trunk_spacing
    signoff_eco_retry
    signoff_release_1_1
+   signoff_release_1_2
    trunk_structure
    signoff_rtl_mends
    signoff_clock_gates

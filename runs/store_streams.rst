@@ -378,3 +378,43 @@ is not measured. The Murphi models were run by ``model/murphi/run_models.py``
 with two threads, and they were not changed, since they already held this
 rule. store_streams is still not a sign-off run, and it prints its rates
 without judging them. The copies with displays were not synthesized.
+
+First placement of this RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cts`` of ``57b48cd`` (the drain rule merged into the head, flow of
+``4f735c1``) from an empty build folder, 07:47 to 08:24, four threads,
+beside the release run of runs/signoff_release_1_2. Setup at SS from the
+stage reports, against that release run of the RTL before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2 RTL, ps
+     - Drain rule RTL, ps
+   * - Synthesis, cells
+     - 69,459
+     - 71,222
+   * - After detailed placement (``3_place_timing.txt``)
+     - 0.0
+     - **-83.0** (TNS -148.7)
+   * - After the tree's setup repair (``cts_setup`` log)
+     - 0.0
+     - **-35.2** (TNS -206.0)
+
+The worst paths after placement run from ``u_core.miss_valid[3]`` and
+``u_core.u_miss_unit.need_evict[4]`` to ``u_core.u_lookup.ready_q``,
+``fill_state`` and ``fill_field`` in the miss unit, and one to the store
+buffer's ``pending_image``. The worst, into ``ready_q``, passes 17 buffers
+of placement repair and arrives at 1,201.8 ps::
+
+   66.2  u_core.miss_valid[3]$_SDFF_PN0_/QN  (SDFHx1_ASAP7_75t_L)
+   ...
+   999.9 _083528_/Y  (AND5x2_ASAP7_75t_SL)
+  1201.8 u_core.u_lookup.ready_q$_SDFF_PN0_/D   -83.0 ps
+
+We have not traced whether the drain rule made these paths longer in logic
+or whether only the placement of the new netlist moved them. No stage after the tree has been run on this RTL, so
+the drain rule is not signed off. The build folder of this run was kept
+outside the repository and is not a record.

@@ -9,42 +9,49 @@ Policy, way disable and event counters sit behind an APB4 slave on its own
 clock. The block is one flat level on ASAP7 at 850 MHz, with eight SRAM
 macros.
 
-<img src="runs/l1d_routed_enable_copies.png" width="480" alt="Routed l1d of the head run: the four data ways along the north edge, the tags between ways 1 and 2, the line buffer in the south centre, clock trunks in red">
+<img src="runs/l1d_routed_enable_copies.png" width="480" alt="Routed l1d of release 1.2: the four data ways along the north edge, the tags between ways 1 and 2, the line buffer in the south centre, clock trunks in red">
 
 ## Status
 
-The head carries three RTL mends and seven store buffer entries (`588dd09`,
-see the specification's section Changes after RTL freeze), with their bench
-checks, the clock tree of `e2497cd`, and a path ECO on the routed database
-(`d91ee5c`). The ECO gives the miss-path, AXI and line-buffer clock gates a
-copy of the last four gates of their enable beside them, and clocks
-`ready_q` 30 ps later. Its layout (runs/signoff_enable_copies) gives
-**`SIGNOFF PASS`** with 28 checks passing: setup +17.6 ps at SS and hold
-+10.3 ps at FF. That layout was built in steps on the build folder of the
-run at `e2497cd`, whose stages up to its last swaps it keeps, and not in one
-run from a clean clone, and no release has been cut from it. The clock
-trunk share fails by the own check. In the head layout's RTL, 256-bit stores
-among three or more rows of one set run below the hit throughput target. The
-RTL of `c2f134e` mends this in the bench, and it has no layout yet
-(runs/store_streams).
-Release 1.1 (`9228cec`), with the RTL before the mends, is the last release,
-and the table gives its figures beside the head run's.
+Release 1.2 (`4f735c1`) is the signed-off layout. It carries three RTL
+mends and seven store buffer entries (`588dd09`, see the specification's
+section Changes after RTL freeze), the clock tree of `e2497cd`, and a path
+ECO on the routed database (`d91ee5c`) that gives the miss-path, AXI and
+line-buffer clock gates a copy of the last four gates of their enable
+beside them and clocks `ready_q` 30 ps later. One `make signoff` from a
+clean clone rebuilt it with every database byte-equal to the layout of
+runs/signoff_enable_copies, and its release sign-off gives **`SIGNOFF
+PASS`** with 29 checks passing: setup +17.6 ps at SS and hold +10.3 ps at
+FF (runs/signoff_release_1_2). The clock trunk share fails by the own
+check, and in this RTL 256-bit stores among three or more rows of one set
+run below the hit throughput target.
+
+The head's RTL (`c2f134e`) mends the store streams: the entry chosen for a
+drain takes no merge in that cycle, and every stream of the testbench run
+`store_streams` takes one request a cycle (runs/store_streams). It has no
+layout yet. Its first placement in the fixed outline misses setup at SS by
+83.0 ps after detailed placement and by 35.2 ps after the clock tree's
+repair, on miss-unit paths into `ready_q` and the fill state, where the
+release's placement met it (`make cts` at `57b48cd`).
 
 ## Targets and results
 
 Every figure is the sign-off command's unless a row says otherwise. The
 release 1.1 column is its release run: one uninterrupted `make signoff
 SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
-(runs/signoff_release_1_1). The head column is the sign-off at `6c02610`
-of the layout of runs/signoff_enable_copies (RTL of `588dd09`, clock tree
-of `e2497cd`, path ECO of `d91ee5c`). The last column is the RTL of
-`c2f134e`, with the drain rule of runs/store_streams, measured by the bench,
-the coverage and the flow's synthesis only. This RTL has no layout yet, so
-the layout rows are empty there.
+(runs/signoff_release_1_1). The release 1.2 column is its release run, one
+`make signoff` of `4f735c1` from a clean clone to the GDS, then the views
+and `signoff run --release` on its build (runs/signoff_release_1_2), whose
+figures equal those of the
+sign-off at `6c02610` of the same layout (runs/signoff_enable_copies). The
+last column is the head's RTL of `c2f134e`, with the drain rule of
+runs/store_streams, measured by the bench, the coverage and the flow's
+synthesis only. This RTL has no layout yet, so the layout rows are empty
+there.
 
-| Target | Specification | Release 1.1 (`9228cec`) | Head run (`6c02610`) | RTL of `c2f134e` (no layout) | Source |
+| Target | Specification | Release 1.1 (`9228cec`) | Release 1.2 (`4f735c1`) | Head RTL (`c2f134e`, no layout) | Source |
 | --- | --- | --- | --- | --- | --- |
-| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | no layout (+44.9 ps on the synthesized netlist without wires) | `setup_slack_func_*_ns` |
+| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | no layout: +44.9 ps on the synthesized netlist without wires, **-83.0** ps after detailed placement and **-35.2** ps after the tree's repair at SS (`make cts` at `57b48cd`) | `setup_slack_func_*_ns` |
 | Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | no layout | `hold_slack_func_*_ns` |
 | Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **20.85** GB/s alone and **25.99** GB/s in a random 1:1 mix with loads at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `0737c50` over seeds 1 to 100 | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; every `store_streams` stream 27.10 GB/s over seeds 1 to 100 | `bench`, `goals`; `store_streams` run (runs/store_streams) |
 | Load-hit latency | <= 5 cycles | 5 | 5 | 5 | `bench` |
@@ -67,23 +74,22 @@ the layout rows are empty there.
 
 ## Open items
 
-- **Head layout, built in steps** (runs/signoff_enable_copies): the
-  signed-off layout took every stage up to the last threshold-voltage swaps
-  from the build folder of the run at `e2497cd` and added the path ECO of
-  `d91ee5c`, which ran in several tries before the one that passed. A
-  single `make signoff` from a clean clone of the head, as for a release,
-  has not been run (about five hours). It also brings in the sign-off's
-  equivalence and bench checks on the head's files, which differ from the
-  run's only by a comment in `rtl/l1d_apb_slave.sv` and the testbench's
-  `store_streams` run. The store buffer change of `c2f134e` makes the RTL
-  differ from that layout's, so it needs a layout of its own.
+- **Head RTL without a layout**: the store buffer change of `c2f134e`
+  makes the head's RTL differ from release 1.2's, so the head is not
+  signed off. A first `make cts` of the head at `57b48cd` (synthesis
+  71,222 cells, against 69,459) misses setup at SS by 83.0 ps after
+  detailed placement and by 35.2 ps after the tree's repair, on paths from
+  `miss_valid[3]` and `need_evict[4]` into `ready_q`, `fill_state` and
+  `fill_field`, with 17 buffers on the worst one, where release
+  1.2's placement met it (0.0 ps after each). Its cause has not been found,
+  and no stage after the tree has been run on this RTL.
 - **Useful skew on `ready_q`**: the path ECO clocks `ready_q` 30 ps later
   through a `BUFx4` on its clock pin. Its leaf net then drives a buffer, so
   the trunk check counts that 48.6 um leaf net as a non-leaf net at 0% on
   M5 to M7, and it is one of the 33 nets that fail there.
 - **Store hit throughput needs a new layout** (runs/store_streams): the
-  requirement is 27 GB/s on hits, one 256-bit store a cycle. In the head
-  layout's RTL a drain waits while any store of its set and half is in S2 or
+  requirement is 27 GB/s on hits, one 256-bit store a cycle. In release
+  1.2's RTL a drain waits while any store of its set and half is in S2 or
   S3, so stores that hit and move among three or more rows of one set run
   slower: in the testbench run `store_streams` over seeds 1 to 100, 1,000
   stores take up to 1,305 cycles (20.85 GB/s), and 1,000 loads and stores
@@ -97,14 +103,15 @@ the layout rows are empty there.
   synthesized netlist without wires, and seed 1 of the workload drains
   9,964 rows against 6,190, whose power is not measured.
 - **Clock trunk share**: 229 of 245 non-leaf clock nets hold 95% of their
-  wire on M5 to M7 in release 1.1, and 240 of 273 in the head run
-  (runs/trunk_share, signoff/pending).
+  wire on M5 to M7 in release 1.1, and 240 of 273 in release 1.2
+  (runs/trunk_share, runs/signoff_release_1_2, signoff/pending).
 - **Clock coupling is not analysed**: the trunk has no spacing rule, and no
   crosstalk analysis with timing windows was run. With the clock nets'
   coupling counted at 0.5 early and 1.5 late, release 1.1 would miss setup
-  at SS by 14.6 ps and hold at FF by 10.2 ps, and the head layout by
+  at SS by 14.6 ps and hold at FF by 10.2 ps, and release 1.2 by
   21.4 ps and 18.4 ps, with 400 hold endpoints failing at FF
-  (runs/clock_coupling, the head on the sign-off's SPEF at `6c02610`).
+  (runs/clock_coupling, on the SPEF of the sign-off at `6c02610` of the
+  same layout).
 - **Utilization**: the seven-entry store buffer fills the outline frozen
   at 53% to 55.0% by the floorplan check's count, which now reports that
   figure instead of judging it, since the die area is a locked limit.
@@ -117,7 +124,9 @@ the layout rows are empty there.
   the old hang at seeds 1 to 64, seed 1 included, and the `presetn` case
   reaches it at all seven offsets at 63 of 64 seeds, while the WAY_DISABLE
   write reaches it at three. Mutants 3, 102 and 107 survive and are held
-  equivalent (runs/bench_first, there numbered 3, 100 and 105).
+  equivalent (runs/bench_first, there numbered 3, 100 and 105). In the
+  draw of the head's RTL the same three mutants are numbered 3, 103 and
+  108.
 - The detailed router loses the access point of a few pins in the last ECO
   stage (DRT-1231). The stage routes those nets again, and the cause is not
   known.
@@ -126,21 +135,24 @@ the layout rows are empty there.
 
 ## Release
 
-Release 1.1 is commit `9228cec`: the RTL and flow of `fa4cdaf` with the
-documents of that commit. It contains the RTL, the testbench, the
-reference and Murphi models, the constraints of modes `func` and `shift`,
-the flow from synthesis to the hand-off views (`make views`, listed in
-doc/integration.rst), the sign-off configuration with the specification's
-locked limits, and the integration notes. No view is committed. Its
-release run gives `SIGNOFF PASS`, and `signoff run --release` on the same
-build gives `SIGNOFF PASS` too (29 checks, its figures equal to
-`runs/signoff.csv`), since the trunk share is not one of its checks
-(runs/signoff_release_1_1). Its store-only hit rate (22.53 GB/s) is below
-the 27.0 GB/s that the specification now asks of stores alone, and it has
-the three RTL faults that the head mends, so it is not signed off as a
-whole. No release contains the mends yet. Release 1.0 (`fa750af`) and the
-run history are in runs/index.rst, and the RTL changes after the freeze in
-the specification's section Changes after RTL freeze.
+Release 1.2 is commit `4f735c1`: the RTL of `588dd09`, the flow of
+`d91ee5c` with routing at 13 threads, and the documents of that commit. It
+contains the RTL, the testbench, the reference and Murphi models, the
+constraints of modes `func` and `shift`, the flow from synthesis to the
+hand-off views (`make views`, listed in doc/integration.rst), the sign-off
+configuration with the specification's locked limits, and the integration
+notes. No view is committed. One `make signoff` from a clean clone of it
+rebuilt the layout of runs/signoff_enable_copies with every database
+byte-equal, and `signoff run --release` on that build gives `SIGNOFF PASS`
+(29 checks, its figures equal to `runs/signoff.csv`), since neither pending
+row names one of its checks (runs/signoff_release_1_2). Its 256-bit stores
+among three or more rows of one set run below 27.0 GB/s and its clock
+trunk share fails by the own check, so it is not signed off as a whole.
+
+Release 1.1 (`9228cec`) has the RTL before the mends
+(runs/signoff_release_1_1). Release 1.0 (`fa750af`) and the run history
+are in runs/index.rst, and the RTL changes after the freeze in the
+specification's section Changes after RTL freeze.
 
 The flow of a later release, with group buffers that stand back from
 their leaves and the trunk's spacing rule, is on the branch
