@@ -388,8 +388,11 @@ that hit, presented in every cycle, therefore runs at these rates:
    * - At most four miss entries busy
      - 1 for 256-bit loads and stores in any order, also when every request
        hits one row, one line or the rows of several lines of one set (see
-       below). Loads alternating with partial stores run at about two in
-       three cycles (see below)
+       below). In release 1.2, whose RTL is older, 256-bit stores that move
+       among three or more rows of one set run at 0.75 to 0.92 alone and at
+       0.95 to 0.99 in a random 1:1 mix with 256-bit loads to the same rows.
+       Loads alternating with partial stores run at about two in three
+       cycles (see below)
    * - Five miss entries busy
      - 0.75
    * - Six miss entries busy
@@ -443,6 +446,15 @@ runs/store_streams):
      - 1 (1,004 cycles)
 
 The values of the stored bytes follow the ordering rules whatever the rate.
+
+Release 1.2 has the RTL of ``588dd09``, in which a drain waits while a store
+of its set and half is in S2 or S3, whatever its line. There the same runs
+(``0737c50``, seeds 1 to 100) give 0.776 for A0 A1 B0 B1 in turn, 0.766 to
+0.798 for random rows of A, B, C and D, 0.798 to 0.799 for half 0 of A, B
+and C, 0.887 for A0 B0 A1 B1 in turn, 0.882 to 0.912 for random rows of A
+and B, 0.955 to 0.985 for the 1:1 mix with loads, and 1 for A0 B0 in turn.
+So every such stream of stores alone keeps at least 0.75 requests a cycle
+(20.4 GB/s), and the mix at least 0.95 (25.9 GB/s).
 
 A store that writes fewer than 32 bytes reads its row for the merge, so it
 takes a macro slot of its own. Loads alternating with 8-byte stores to random

@@ -148,6 +148,11 @@ byte-equal, and `signoff run --release` on that build gives `SIGNOFF PASS`
 row names one of its checks (runs/signoff_release_1_2). Its 256-bit stores
 among three or more rows of one set run below 27.0 GB/s and its clock
 trunk share fails by the own check, so it is not signed off as a whole.
+The interface document of that commit gives 0.77 to 0.91 requests a cycle
+for those stores, a floor that not every stream meets, and no rate for
+them mixed with loads. The rates that hold for its RTL, 0.75 to 0.92 alone
+and 0.95 to 0.99 in a random 1:1 mix with loads, are in the head's
+interface document (section Transfers) and runs/store_streams.
 
 Release 1.1 (`9228cec`) has the RTL before the mends
 (runs/signoff_release_1_1). Release 1.0 (`fa750af`) and the run history
