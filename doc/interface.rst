@@ -967,7 +967,9 @@ each may be asserted alone.
      - Unaffected.
    * - Requests in flight
      - A response already presented when ``rst_n`` asserts may be sampled at
-       the next edge. No response follows until the release.
+       the next edge. Every other request in flight is abandoned and never
+       answered, so after the release ``rsp_valid`` rises only for requests
+       taken after it.
      - Complete normally.
    * - Cache contents
      - All lines invalid. Dirty data is lost.
@@ -997,6 +999,15 @@ The testbench waits for ``req_ready`` after ``rst_n`` is released and for the
 first completed access after ``presetn`` is released. A request presented in
 the first cycle after either release is taken at the first edge with
 ``req_ready`` = 1 and then behaves as in any other cycle.
+
+The testbench run core_reset also cuts a load hit and a store hit with
+``rst_n`` at each offset from 0 to 7 cycles after the hit is taken at edge
+*n*, so that the first reset edge falls on each edge from *n*\+1 to *n*\+8.
+At *n*\+4 the output flops would take the response, and at *n*\+5 it is
+already presented. A hit whose first reset edge comes before *n*\+5 must get
+no response, one whose first reset edge comes after must have been answered,
+and ``rsp_valid`` must stay 0 for 12 cycles after the release while nothing is
+requested. The line is then loaded again and must return memory's value.
 
 Where requests meet
 ===================

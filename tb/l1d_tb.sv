@@ -318,6 +318,7 @@ module l1d_tb;
   int reset_edges = 0;
 
   longint accepted_total = 0;
+  longint answered_total = 0;
   longint refused_cycles = 0;
   longint last_accept_cycle = 0;
   int last_load_latency = 0;
@@ -455,6 +456,7 @@ module l1d_tb;
     end
     pending[rsp_id].busy = 1'b0;
     outstanding--;
+    answered_total++;
     progress_cycle = cycle;
     if (window_open) begin
       window_bytes += longint'(1) << entry.size;
@@ -1094,8 +1096,8 @@ module l1d_tb;
   endtask
 
   // asserted and released away from the clock edge
-  task automatic core_reset_assert();
-    @(posedge clk);
+  task automatic core_reset_assert(int edges = 1);
+    repeat (edges) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     shadow_from_memory();
@@ -3106,6 +3108,53 @@ module l1d_tb;
     end
     if (late_cuts < 4)
       error($sformatf("only %0d counter reads met rst_n in their last two pclk cycles", late_cuts));
+    check_counters();
+
+    // hits cut by rst_n at each stage
+    // The first reset edge is edge n + offset + 1 of a hit taken at edge n. At offset 3 the output
+    // flops would take the response from S4 at that edge, at 4 it is already presented and may be
+    // sampled, and from 5 on it has been answered.
+    load(line_addr(40, 90), 5);
+    wait_quiet(5);
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        string what;
+        logic [39:0] addr;
+        longint answered_before;
+        longint answered;
+
+        what = $sformatf("%s hit cut %0d cycles after it was taken", kind == 0 ? "load" : "store", offset);
+        addr = line_addr(40, 90) + 40'(8 * ((2 * offset + kind) % 8));
+        accepted_before = accepted_total;
+        answered_before = answered_total;
+        if (kind == 0)
+          load(addr, 3, 0, 1'b1);
+        else
+          store(addr, 3, 0, 1'b1);
+        wait (accepted_total != accepted_before);
+        core_reset_assert(offset);
+        repeat (4) @(posedge clk);
+        core_reset_release();
+
+        // nothing is requested, so nothing may be answered
+        for (int edge_count = 1; edge_count <= 12; edge_count++) begin
+          @(negedge clk);
+          if (rsp_valid !== 1'b0)
+            error($sformatf("%s: rsp_valid %b before edge %0d after the release, with nothing requested",
+                            what, rsp_valid, edge_count));
+        end
+        answered = answered_total - answered_before;
+        if (offset < 4 && answered != 0)
+          error($sformatf("%s: answered although the reset cut it", what));
+        if (offset > 4 && answered != 1)
+          error($sformatf("%s: answered %0d times, expected once before the reset", what, answered));
+
+        // the line was lost with the reset, so this load misses and sees memory
+        load(addr, 3);
+        load(line_addr(40, 90), 5);
+        wait_quiet(5);
+      end
+    end
     check_counters();
   endtask
 
