@@ -73,7 +73,7 @@ proc slow_drivers {report} {
     }
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
+      dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $net
     }
   }
   close $file
@@ -307,6 +307,12 @@ if {$::env(ECO_SLEW_SWAPS)} {
   dict for {name net} [slow_drivers $::env(RESULTS_DIR)/${eco_name}_slew_left.txt] {
     set inst [$block findInst $name]
     set master [$inst getMaster]
+    # A clock gate stays where it is, since a move would lengthen its
+    # enable path.
+    if {[is_clock_cell $inst] && [string match ICG* [$master getName]]} {
+      puts "ECO: clock gate $name drives a slow clock net and keeps its place"
+      continue
+    }
     set below [[output_iterm $inst] getNet]
     set lower [net_points $below $name]
     if {[is_clock_cell $inst]} {
