@@ -12,7 +12,7 @@ sits behind clock gates and sleeps between misses under a policy set over
 APB4. The block is one flat level on ASAP7 at 850 MHz (``clk``, 1.176 ns),
 with eight SRAM macros. It was planned at about 48,000 standard cells. The
 synthesis of the RTL as it is now, with the seven store buffer entries that
-the design uses, has 71,222 cells (see `Sizing`_, `Area and outline`_ and
+the design uses, has 71,673 cells (see `Sizing`_, `Area and outline`_ and
 `Changes after RTL freeze`_).
 
 The core has no snoop port, so coherence with the other cores is left to
@@ -757,7 +757,10 @@ into the fill half of the buffer by ID and beat. A miss is taken at edge
 *n*\+3 and its AR is registered onto the AXI pins at *n*\+4.
 
 One fill engine writes each complete line, one line at a time, once the victim
-has been sent or found clean and its store buffer entries have drained. Among
+has been sent or found clean and its store buffer entries have drained. The
+store buffer compares the set and way of every miss entry against its full
+rows that wait for a drain, and the engine only selects the result of its
+own entry, or of the next one during its last write. Among
 complete lines the oldest goes first, and lines of one set are filled in the
 order in which they missed, so a line whose data came early waits for an older
 line of its set. Since misses that wait for a way also claim in that order,
@@ -1132,11 +1135,11 @@ site. The macro sizes come from their LEF views.
      - 240.57 x 160.38
      -
      - 38,583
-   * - Standard cells and taps, synthesis of the RTL as it is now (71,222
-       cells, seven store buffer entries), 54.8% of the fixed core
+   * - Standard cells and taps, synthesis of the RTL as it is now (71,673
+       cells, seven store buffer entries), 54.9% of the fixed core
      -
      -
-     - 8,767
+     - 8,821
 
 Each 1,000 um2 of cells more or less moves the outline by about 6 um in width
 and 4 um in height. The synthesis at RTL freeze came out about 60% above the
@@ -1145,8 +1148,8 @@ rather than 222 x 148 um. It stays fixed from here on: later netlists are
 placed in it, and their utilization is reported against 53% (the request
 capture change of `Lookup pipeline`_ gave 63,451 cells and 8,080 um2, 53.0%,
 the RTL of the fourth change in `Changes after RTL freeze`_ 69,459 cells and
-8,641 um2, 54.4%, and the RTL as it is now 71,222 cells and 8,767 um2,
-54.8%).
+8,641 um2, 54.4%, that of the fifth 71,222 cells and 8,767 um2, 54.8%, and
+the RTL as it is now 71,673 cells and 8,821 um2, 54.9%).
 The band below
 the macro row is 76.4 um tall.
 
@@ -1682,5 +1685,21 @@ are removed, so the increase comes from the mapping of the rest of the flat
 netlist. In that netlist at SS with the derates, ideal clocks and no wires,
 the new path from the drain choice through the merge decision at S3 keeps at
 least 178 ps of setup slack (at the replay record in the miss unit), against
-45 ps for the worst path of the block (``ready_q``). This RTL has no layout
-yet.
+45 ps for the worst path of the block (``ready_q``).
+
+The sixth change takes the fill engine's choice of line out of the
+path to ``req_ready``. The first placement of the fifth change missed setup
+at SS by 83.0 ps (``make cts`` at ``57b48cd``), from ``miss_valid``,
+``need_evict`` and the fill entry into ``ready_q`` and the fill state. There
+the pick of the next fill selected a line's set and way, the store buffer
+compared them against its seven entries, and a pending row both held off the
+fill and raised the starvation term of ``req_ready``. Now the store buffer
+compares all eight miss entries at once and the engine selects one result,
+so neither the pick nor the fill entry's multiplexer is in series with the
+compares. The outputs are unchanged, which scripts/rtl_equiv.sh proves
+against the RTL before: with the registers paired by name, the next state
+of every register and every output are equal functions over the flattened
+RTL. On the synthesized netlist without wires, ``ready_q`` keeps
+119.9 ps of setup slack against 44.9 ps, and the fill state 298 ps. Synthesis
+gives 71,673 cells (21,183 um2, 54.9% of the fixed core), 451 more than
+the RTL before, for the compares of all eight miss entries.

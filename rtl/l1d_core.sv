@@ -275,9 +275,10 @@ module l1d_core
   logic [SB_ENTRIES-1:0]   sb_entry_valid;
   logic [3:0]              sb_free_count;
   logic [3:0]              sb_free_soon_count;
-  logic [6:0]              query_set [2];
-  logic [1:0]              query_way [2];
-  logic [1:0]              query_pending;
+  logic [6:0]              query_set;
+  logic [1:0]              query_way;
+  logic                    query_pending;
+  logic [MISS_ENTRIES-1:0] miss_rows_pending;
   logic                    take_valid;
   logic [MISS_W-1:0]       take_miss;
   logic                    take_half;
@@ -568,6 +569,7 @@ module l1d_core
     .query_set(query_set),
     .query_way(query_way),
     .query_pending(query_pending),
+    .miss_rows_pending(miss_rows_pending),
     .entry_valid(sb_entry_valid),
     .free_count(sb_free_count),
     .free_soon_count(sb_free_soon_count),
@@ -648,6 +650,7 @@ module l1d_core
     .query_set(query_set),
     .query_way(query_way),
     .query_pending(query_pending),
+    .miss_rows_pending(miss_rows_pending),
     .take_valid(take_valid),
     .take_miss(take_miss),
     .take_half(take_half),

@@ -57,9 +57,10 @@ module l1d_miss_unit
   // store buffer
   input  logic                    sb_alloc_valid,
   input  logic [SB_INDEX_W-1:0]   sb_alloc_index,
-  output logic [6:0]              query_set [2],
-  output logic [1:0]              query_way [2],
-  input  logic [1:0]              query_pending,
+  output logic [6:0]              query_set,
+  output logic [1:0]              query_way,
+  input  logic                    query_pending,
+  input  logic [MISS_ENTRIES-1:0] miss_rows_pending,
   output logic                    take_valid,
   output logic [MISS_W-1:0]       take_miss,
   output logic                    take_half,
@@ -371,14 +372,14 @@ module l1d_miss_unit
   logic              evict_direct;
   logic              evict_to_buffer;
 
-  assign query_set[0] = check_set;
-  assign query_way[0] = check_way;
+  assign query_set = check_set;
+  assign query_way = check_way;
   assign state_set = check_set;
   assign state_way = check_way;
 
   // a dirty victim moves on once the read stage is empty, and its dirty bit is cleared then
-  assign evict_finish_clean = check_valid && !query_pending[0] && !state_dirty;
-  assign check_pass = check_valid && !query_pending[0] && state_dirty && !read_valid;
+  assign evict_finish_clean = check_valid && !query_pending && !state_dirty;
+  assign check_pass = check_valid && !query_pending && state_dirty && !read_valid;
   assign check_next = !check_valid || evict_finish_clean || check_pass;
   assign evict_clean = check_pass;
 
@@ -520,9 +521,6 @@ module l1d_miss_unit
     end
   end
 
-  // during the last write of a line the query looks at the next one
-  assign query_set[1] = fill_last ? line[fill_candidate][6:0] : line[fill_entry][6:0];
-  assign query_way[1] = fill_last ? way[fill_candidate] : way[fill_entry];
   assign fill_fail = fill_state == FILL_CHECK && read_failed[fill_entry];
 
   assign fill_request = fill_state == FILL_CHECK && !read_failed[fill_entry];
@@ -547,8 +545,8 @@ module l1d_miss_unit
   assign drop_valid = fill_fail;
   assign drop_miss = fill_entry;
 
-  assign drain_wanted = (check_valid && query_pending[0])
-                     || (fill_request && query_pending[1]);
+  assign drain_wanted = (check_valid && query_pending)
+                     || (fill_request && miss_rows_pending[fill_entry]);
 
   // Under a stream of misses, back-to-back fills hold req_ready low, and the next misses would send
   // their ARs only after the last fill. So when a request waits that cannot join a line in refill and
@@ -585,7 +583,7 @@ module l1d_miss_unit
           fill_step <= '0;
           if (read_failed[fill_entry])
             fill_state <= FILL_IDLE;
-          else if (!query_pending[1] && fill_engage)
+          else if (!miss_rows_pending[fill_entry] && fill_engage)
             fill_state <= FILL_OWN;
         end
         FILL_OWN: begin
@@ -598,7 +596,8 @@ module l1d_miss_unit
             fill_step <= '0;
             if (yield_start)
               fill_state <= FILL_IDLE;
-            else if (fill_pick && !read_failed[fill_candidate] && !query_pending[1] && fill_quiet)
+            // during the last write of a line the fill looks at the next one
+            else if (fill_pick && !read_failed[fill_candidate] && !miss_rows_pending[fill_candidate] && fill_quiet)
               fill_state <= FILL_OWN;
             else if (fill_pick)
               fill_state <= FILL_CHECK;

@@ -75,9 +75,10 @@ module l1d_store_buffer
   input  logic                    drain_grant,
 
   // rows of a line still to be written before it is read out or replaced
-  input  logic [6:0]              query_set [2],
-  input  logic [1:0]              query_way [2],
-  output logic [1:0]              query_pending,
+  input  logic [6:0]              query_set,
+  input  logic [1:0]              query_way,
+  output logic                    query_pending,
+  output logic [MISS_ENTRIES-1:0] miss_rows_pending,
 
   // occupancy
   output logic [SB_ENTRIES-1:0]   entry_valid,
@@ -311,13 +312,19 @@ module l1d_store_buffer
   assign drain_valid = |ready;
   assign draining = drain_grant ? oldest : '0;
 
-  // rows still to be written for a line about to be read out or replaced
+  // Rows still to be written for a line about to be read out, and for the line of each miss entry
+  // about to be replaced. The fill engine only selects among the entries' results, so its choice of
+  // the next line is not in series with these compares on the way to req_ready.
   always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      query_pending[q] = 1'b0;
+    query_pending = 1'b0;
+    for (int e = 0; e < SB_ENTRIES; e++)
+      if (valid[e] && full[e] && drained[e] == 2'd0 && set[e] == query_set && way[e] == query_way)
+        query_pending = 1'b1;
+    for (int m = 0; m < MISS_ENTRIES; m++) begin
+      miss_rows_pending[m] = 1'b0;
       for (int e = 0; e < SB_ENTRIES; e++)
-        if (valid[e] && full[e] && drained[e] == 2'd0 && set[e] == query_set[q] && way[e] == query_way[q])
-          query_pending[q] = 1'b1;
+        if (valid[e] && full[e] && drained[e] == 2'd0 && set[e] == miss_set[m] && way[e] == miss_way[m])
+          miss_rows_pending[m] = 1'b1;
     end
   end
 
