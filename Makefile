@@ -258,7 +258,8 @@ define eco_paths_stage
 	    ECO_NAME=5_7_eco_paths_vt STAGE_INPUT=$(RESULTS)/5_7_eco_paths_unrouted.odb $(OPENROAD_PYTHON) flow/eco_apply.py && \
 	    STAGE_INPUT=$(RESULTS)/5_7_eco_paths_vt.odb flow/eco_reroute_route.sh $(OPENROAD)'
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_8_eco_paths2 STAGE_INPUT=$(RESULTS)/5_7_eco_paths.odb \
-	  ECO_PATHS_MARKERS=$(REPORTS_DIR)/5_7_eco_paths_reroute_drc.rpt $(STAGE) eco_paths2 \
+	  ECO_PATHS_MARKERS=$(REPORTS_DIR)/5_7_eco_paths_reroute_drc.rpt ECO_PATHS_SKEW_BELOW_PS=$(ECO_PATHS2_SKEW_BELOW_PS) \
+	  HOLD_MARGIN_PS=$(ECO_PATHS2_HOLD_MARGIN_PS) $(STAGE) eco_paths2 \
 	  --inputs flow/eco_paths.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_7_eco_paths.odb $(REPORTS_DIR)/5_7_eco_paths_reroute_drc.rpt \
 	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_MAX_NETS ECO_PATHS_SETUP_MARGIN_PS ECO_PATHS_SLEW_MARGIN_PCT \
 	    ECO_GATE_CONE_RADIUS_UM ECO_GATE_CONE_DEPTH ECO_PATHS_MARKERS ECO_PATHS_SKEW_BELOW_PS ECO_PATHS_SKEW_PS ECO_PATHS_SKEW_LIMIT \

@@ -178,6 +178,14 @@ export ECO_GATE_CONE_DEPTH = 8
 export ECO_PATHS_SKEW_BELOW_PS = 10
 export ECO_PATHS_SKEW_PS = 15
 export ECO_PATHS_SKEW_LIMIT = 8
+# The second pass delays the clock of every register that its repair
+# leaves under the repair's margin, and takes 5 ps of hold margin, so that
+# a register with 20 ps of hold can take the buffer's 15 ps. On the run at
+# 251cd84 ready_q came to +18.1 ps after the first pass's repair and -17.0
+# ps once routed, and to +18.2 ps and -5.2 ps in the second pass, with
+# 20.4 ps of hold, so neither pass delayed its clock.
+export ECO_PATHS2_SKEW_BELOW_PS = 20
+export ECO_PATHS2_HOLD_MARGIN_PS = 5
 # nets that the last ECO stage's route takes again when one of their pins
 # has lost its access point (flow/eco_reroute_route.sh); one did in the run
 # at aa55982
