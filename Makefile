@@ -274,18 +274,18 @@ define eco_paths_stage
 	    STAGE_INPUT=$(RESULTS)/5_8_eco_paths2_vt.odb flow/eco_reroute_route.sh $(OPENROAD)'
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_9_eco_paths_final ECO_SLEW_SWAPS=1 STAGE_INPUT=$(RESULTS)/5_8_eco_paths2.odb \
 	  $(STAGE) eco_paths_final \
-	  --inputs flow/eco.tcl flow/eco_apply.py flow/eco_reroute.tcl flow/eco_reroute_route.sh flow/eco_reroute_route.tcl \
+	  --inputs flow/eco_last.tcl flow/eco.tcl flow/eco_apply.py flow/eco_reroute.tcl flow/eco_reroute_route.sh flow/eco_reroute_route.tcl \
 	    flow/eco_rip_pin.tcl flow/repair.tcl flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_8_eco_paths2.odb \
 	  --settings $(ECO_SETTINGS) MACRO_HALO ECO_RIP_LIMIT --outputs $(RESULTS)/5_9_eco_paths_final.odb -- \
-	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py && \
+	  bash -c '$(OPENROAD) flow/eco_last.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py && \
 	    STAGE_INPUT=$(RESULTS)/5_9_eco_paths_final.odb $(OPENROAD) flow/eco_reroute.tcl && \
 	    if [ -f $(RESULTS)/5_9_eco_paths_final_unrouted.odb ]; then \
 	      STAGE_INPUT=$(RESULTS)/5_9_eco_paths_final_unrouted.odb flow/eco_reroute_route.sh $(OPENROAD); fi'
 	@THREADS=$(ROUTE_THREADS) ECO_NAME=5_10_eco_paths_swaps ECO_SLEW_SWAPS=0 SETUP_MARGIN_PS=$(ECO_SWAP_MARGIN_PS) \
 	  STAGE_INPUT=$(RESULTS)/5_9_eco_paths_final.odb $(STAGE) eco_paths_swaps \
-	  --inputs flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_9_eco_paths_final.odb \
+	  --inputs flow/eco_last.tcl flow/eco.tcl flow/eco_apply.py flow/extract.tcl $(LOAD) $(SDC) $(RESULTS)/5_9_eco_paths_final.odb \
 	  --settings $(ECO_SETTINGS) ECO_SWAP_MARGIN_PS --outputs $(RESULTS)/5_10_eco_paths_swaps.odb -- \
-	  bash -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
+	  bash -c '$(OPENROAD) flow/eco_last.tcl && $(OPENROAD_PYTHON) flow/eco_apply.py'
 endef
 
 # The final stage takes the ECO's database with ECO=1, or the routed one.
