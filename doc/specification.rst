@@ -1702,4 +1702,7 @@ of every register and every output are equal functions over the flattened
 RTL. On the synthesized netlist without wires, ``ready_q`` keeps
 119.9 ps of setup slack against 44.9 ps, and the fill state 298 ps. Synthesis
 gives 71,673 cells (21,183 um2, 54.9% of the fixed core), 451 more than
-the RTL before, for the compares of all eight miss entries.
+the RTL before, for the compares of all eight miss entries. Its first
+layout meets setup at SS by 13.5 ps and misses the port skew of ``clk`` and
+the clock transition at one leaf of the AXI clock gate's tree
+(runs/signoff_ready_path).

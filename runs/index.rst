@@ -418,6 +418,20 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - not taken
 
+   * - :doc:`signoff_ready_path`
+     - ``251cd84`` (the fill's store buffer query off the path to
+       ``req_ready``), flow of ``ef11d17``
+     - full sign-off of the head: SIGNOFF FAIL on ``clocks`` alone (port
+       skew of ``clk`` 64.5 ps, clock transition 48.4 ps at TT), listed in
+       signoff/pending; the layout of ``da84c1b`` before it also failed
+       setup (-5.2) and one slew; own trunk check 248 of 267
+     - +13.5 (sign-off, SS)
+     - 0.0
+     - +5.4 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - 13,257 um2 of cells (66.8% with the macros)
+
 Flow
 ----
 
@@ -607,3 +621,4 @@ Records
    store_streams
    signoff_enable_copies
    bench_way_disable
+   signoff_ready_path

@@ -26,13 +26,18 @@ FF (runs/signoff_release_1_2). The clock trunk share fails by the own
 check, and in this RTL 256-bit stores among three or more rows of one set
 run below the hit throughput target.
 
-The head's RTL (`c2f134e`) mends the store streams: the entry chosen for a
-drain takes no merge in that cycle, and every stream of the testbench run
-`store_streams` takes one request a cycle (runs/store_streams). It has no
-layout yet. Its first placement in the fixed outline misses setup at SS by
-83.0 ps after detailed placement and by 35.2 ps after the clock tree's
-repair, on miss-unit paths into `ready_q` and the fill state, where the
-release's placement met it (`make cts` at `57b48cd`).
+The head has a layout of its own (RTL of `251cd84`, flow of `ef11d17`),
+with the drain rule of
+`c2f134e`, under which every stream of the testbench run `store_streams`
+takes one request a cycle (runs/store_streams), and the RTL change of
+`251cd84`, which takes the fill's store buffer query off the path to
+`req_ready` (proved equal to the RTL before by `scripts/rtl_equiv.sh`).
+Its sign-off gives **`SIGNOFF FAIL`** on one check, `clocks`: the port
+skew of `clk` is 64.5 ps at SS (at most 58.8), and five clock pins of one
+AXI leaf see 48.4 ps at TT (at most 45). The 27 other checks pass, with
+setup +13.5 ps at SS and hold +5.4 ps at FF (runs/signoff_ready_path).
+Both misses are now listed in signoff/pending, with their figures; no
+sign-off has run with those rows, and neither miss has a fix yet.
 
 ## Targets and results
 
@@ -44,67 +49,64 @@ SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
 and `signoff run --release` on its build (runs/signoff_release_1_2), whose
 figures equal those of the
 sign-off at `6c02610` of the same layout (runs/signoff_enable_copies). The
-last column is the head's RTL of `c2f134e`, with the drain rule of
-runs/store_streams, measured by the bench, the coverage and the flow's
-synthesis only. This RTL has no layout yet, so the layout rows are empty
-there.
+last column is the head's layout, one `make gds` of `251cd84` with the
+second path ECO pass and the last stages run again under the flow of
+`ef11d17`, and its `signoff run --record` (runs/signoff_ready_path).
 
-| Target | Specification | Release 1.1 (`9228cec`) | Release 1.2 (`4f735c1`) | Head RTL (`c2f134e`, no layout) | Source |
+| Target | Specification | Release 1.1 (`9228cec`) | Release 1.2 (`4f735c1`) | Head (flow of `ef11d17`) | Source |
 | --- | --- | --- | --- | --- | --- |
-| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | no layout: +44.9 ps on the synthesized netlist without wires, **-83.0** ps after detailed placement and **-35.2** ps after the tree's repair at SS (`make cts` at `57b48cd`) | `setup_slack_func_*_ns` |
-| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | no layout | `hold_slack_func_*_ns` |
+| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | +13.5 ps at SS, +157.9 at TT, +226.9 at FF | `setup_slack_func_*_ns` |
+| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | +28.0 ps at SS, +12.2 at TT, +5.4 at FF | `hold_slack_func_*_ns` |
 | Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **20.85** GB/s alone and **25.99** GB/s in a random 1:1 mix with loads at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `0737c50` over seeds 1 to 100 | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; every `store_streams` stream 27.10 GB/s over seeds 1 to 100 | `bench`, `goals`; `store_streams` run (runs/store_streams) |
 | Load-hit latency | <= 5 cycles | 5 | 5 | 5 | `bench` |
 | Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | 0.145 | 0.145 | `goals` |
-| Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | no layout | `goals` |
-| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | `clk` 45.9 ps (at most 58.8), `pclk` 3.6 ps at SS, no register over | no layout | `clocks` |
-| Clock transition | <= 45 ps | 39.2 ps | 39.1 ps at TT (own check at SS: 45.0 ps, passes) | no layout | `clocks`, own check `make do-check-port-skew` |
-| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | 0 pins over, worst 69.6 ps at SS | no layout | `electrical` |
-| Fanout | <= 24 | 0 pins over | 0 pins over | no layout | `electrical` |
-| Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | 1.11% VSS, 0.73% VDD | no layout | `ir` |
-| DRC, LVS, routing | clean | pass, 0 router markers | pass, 0 router markers | no layout | `drc`, `lvs`, `routing` |
-| Mutants caught | 85% of all, 70% of control | 96.7%, 90.0% | 96.7%, 90.0% | not run | `mutants` |
+| Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | 39,453 um2 | `goals` |
+| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | `clk` 45.9 ps (at most 58.8), `pclk` 3.6 ps at SS, no register over | **fail**: `clk` 64.5 ps at SS (at most 58.8, 74 of 1,259 registers over; 54.9 at TT, 49.7 at FF), `pclk` 3.8 ps | `clocks` |
+| Clock transition | <= 45 ps | 39.2 ps | 39.1 ps at TT (own check at SS: 45.0 ps, passes) | **fail**: 48.4 ps at TT, 5 of 10,401 pins over (own check at SS: 53.1 ps) | `clocks`, own check `make do-check-port-skew` |
+| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | 0 pins over, worst 69.6 ps at SS | 0 pins over, worst 69.9 ps at SS | `electrical` |
+| Fanout | <= 24 | 0 pins over | 0 pins over | 0 pins over | `electrical` |
+| Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | 1.11% VSS, 0.73% VDD | 1.21% VSS, 0.73% VDD | `ir` |
+| DRC, LVS, routing | clean | pass, 0 router markers | pass, 0 router markers | pass, 0 router markers | `drc`, `lvs`, `routing` |
+| Mutants caught | 85% of all, 70% of control | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 85.0% | `mutants` |
 | RTL coverage | 90% lines and branches | 99.9%, 98.9% | 99.9%, 98.9% | 99.9%, 98.9% | `coverage` |
-| Netlist against RTL | equal | pass | pass | not run | `rtl`, `equiv`, `gatesim` |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 240 of 273 nets | no layout | own check `make do-check-trunk` |
-| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.7% of 103,255 cells | no layout | own check `make do-check-vt-share` |
-| Scan | 16 chains shift | 16 of 16 | 16 of 16 (10,402 scan flops) | no layout | own check `make do-scan-shift-sim` |
-| Power | (budgeted) | 63.1 mW at TT on the workload | 62.1 mW at TT on the workload | not measured (seed 1 of the workload drains 9,964 rows against 6,190) | `power` |
-| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 103,255 final | 71,222 after synthesis | `size`, `placement` |
+| Netlist against RTL | equal | pass | pass | pass | `rtl`, `equiv`, `gatesim` |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 240 of 273 nets | **fail**: 248 of 267 nets | own check `make do-check-trunk` |
+| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.7% of 103,255 cells | 3.5% of 105,169 cells | own check `make do-check-vt-share` |
+| Scan | 16 chains shift | 16 of 16 | 16 of 16 (10,402 scan flops) | 16 of 16 (10,395 scan flops) | own check `make do-scan-shift-sim` |
+| Power | (budgeted) | 63.1 mW at TT on the workload | 62.1 mW at TT on the workload | 62.9 mW at TT on the workload | `power` |
+| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 103,255 final | 71,665 after synthesis, 105,169 final | `size`, `placement` |
 
 ## Open items
 
-- **Head RTL without a layout**: the store buffer change of `c2f134e`
-  makes the head's RTL differ from release 1.2's, so the head is not
-  signed off. A first `make cts` of the head at `57b48cd` (synthesis
-  71,222 cells, against 69,459) misses setup at SS by 83.0 ps after
-  detailed placement and by 35.2 ps after the tree's repair, on paths from
-  `miss_valid[3]` and `need_evict[4]` into `ready_q`, `fill_state` and
-  `fill_field`, with 17 buffers on the worst one, where release
-  1.2's placement met it (0.0 ps after each). Its cause has not been found,
-  and no stage after the tree has been run on this RTL.
-- **Useful skew on `ready_q`**: the path ECO clocks `ready_q` 30 ps later
+- **Port skew and clock transition of the head's layout**
+  (runs/signoff_ready_path, signoff/pending): the registers under the AXI
+  clock gate came 48 ps after the register tree on average after the
+  detailed route (362.2 against 314.4 ps at SS), which puts 74 of 1,259
+  port registers outside the 58.8 ps window at SS (64.5 ps). One leaf of
+  that gate's tree drives two groups of flops 30 um apart, and its route
+  gave 125 ps at their pins; the last ECO stage moved the leaf beside one
+  group, and the other five pins stay at 48.4 ps at TT. The tree's gate
+  balance and a second driver for a split leaf are the next steps, and
+  neither has been tried.
+- **Hold margin of the head's layout**: the second path ECO pass repairs
+  hold to 5 ps rather than 10 ps, so that `ready_q` can take a delay
+  buffer on its clock (`da311df`), and the sign-off's hold at FF is
+  +5.4 ps, against +10.3 ps in release 1.2.
+- **ECO stage summaries count pin swaps**: the ECO stages apply
+  threshold-voltage swaps alone to the routed database, but their repairs
+  also make pin swaps, which are dropped. The last two stages now leave
+  pin swaps out (`ef11d17`); the stages before still report figures with
+  them (the `eco` stage of the head's run reported -3.9 ps where its
+  database held -31.9 ps), which misleads a reader of those summaries and
+  the slew choices that follow them.
+- **Useful skew on `ready_q`**: the path ECO clocks `ready_q` later
   through a `BUFx4` on its clock pin. Its leaf net then drives a buffer, so
-  the trunk check counts that 48.6 um leaf net as a non-leaf net at 0% on
-  M5 to M7, and it is one of the 33 nets that fail there.
-- **Store hit throughput needs a new layout** (runs/store_streams): the
-  requirement is 27 GB/s on hits, one 256-bit store a cycle. In release
-  1.2's RTL a drain waits while any store of its set and half is in S2 or
-  S3, so stores that hit and move among three or more rows of one set run
-  slower: in the testbench run `store_streams` over seeds 1 to 100, 1,000
-  stores take up to 1,305 cycles (20.85 GB/s), and 1,000 loads and stores
-  with equal chance up to 1,047 cycles (25.99 GB/s). In the RTL of
-  `c2f134e` the entry chosen for a drain takes no merge in that cycle and
-  the store opens a new entry instead, so drains no longer wait for stores,
-  and every stream takes 1,004 cycles (27.10 GB/s) over seeds 1 to 100.
-  The row is gone from signoff/pending, since every stream now meets the
-  target. This RTL has no layout yet. Its synthesis has 71,222 cells
-  against 69,459, its new path keeps at least 178 ps of setup slack on the
-  synthesized netlist without wires, and seed 1 of the workload drains
-  9,964 rows against 6,190, whose power is not measured.
+  the trunk check counts that leaf net as a non-leaf net at 0% on M5 to
+  M7, and it is among the nets that fail there.
 - **Clock trunk share**: 229 of 245 non-leaf clock nets hold 95% of their
-  wire on M5 to M7 in release 1.1, and 240 of 273 in release 1.2
-  (runs/trunk_share, runs/signoff_release_1_2, signoff/pending).
+  wire on M5 to M7 in release 1.1, 240 of 273 in release 1.2 and 248 of
+  267 in the head's layout (runs/trunk_share, runs/signoff_release_1_2,
+  runs/signoff_ready_path, signoff/pending).
 - **Clock coupling is not analysed**: the trunk has no spacing rule, and no
   crosstalk analysis with timing windows was run. With the clock nets'
   coupling counted at 0.5 early and 1.5 late, release 1.1 would miss setup
@@ -113,7 +115,7 @@ there.
   (runs/clock_coupling, on the SPEF of the sign-off at `6c02610` of the
   same layout).
 - **Utilization**: the seven-entry store buffer fills the outline frozen
-  at 53% to 55.0% by the floorplan check's count, which now reports that
+  at 53% to 55.5% by the floorplan check's count, which now reports that
   figure instead of judging it, since the die area is a locked limit.
 - **Bench**: the checks of the RTL mends keep the weaknesses listed in
   runs/signoff_rtl_mends and runs/bench_way_disable. The `errors` checks
@@ -124,14 +126,30 @@ there.
   the old hang at seeds 1 to 64, seed 1 included, and the `presetn` case
   reaches it at all seven offsets at 63 of 64 seeds, while the WAY_DISABLE
   write reaches it at three. Mutants 3, 102 and 107 survive and are held
-  equivalent (runs/bench_first, there numbered 3, 100 and 105). In the
-  draw of the head's RTL the same three mutants are numbered 3, 103 and
-  108.
+  equivalent (runs/bench_first, there numbered 3, 100 and 105). The draw
+  of the head's RTL has them as 3, 102 and 107 again, and one more
+  survivor, control mutant 98: `rst_n` stuck at 1 in the miss unit's
+  state reset, in the logic of `allocated_before`. We hold it equivalent by
+  reasoning, without a port-hash run: `allocated_before` has no reset, row
+  *m* is written in full when entry *m* is allocated, column *m* is
+  cleared in every row then, and only rows of valid entries are read, so
+  what the array holds through a reset never reaches a port. The control
+  score is 85.0% (17 of 20) against 90.0% before.
+- **`core_reset` and responses cut by a reset**: the bench now cuts a
+  load hit and a store hit with `rst_n` at each of eight offsets after the
+  hit is taken, and fails a copy of the RTL without the reset of
+  `s4_valid` (a response after the release with nothing requested). The
+  power-on half of that fault (an unknown `s4_valid`) cannot show in the
+  bench, whose flops start at 0 under Verilator, and is caught by the
+  four-state simulation `make xprop-sim`, which runs in `make signoff` and
+  not in CI.
 - The detailed router loses the access point of a few pins in the last ECO
   stage (DRT-1231). The stage routes those nets again, and the cause is not
   known.
-- The last ECO stage stops with an error if a clock gate drives a slow
-  clock net. No run has met this case.
+- A clock gate that drives a slow clock net keeps its place in the last
+  ECO stage (`da84c1b`), so such a net is only helped by a stronger driver
+  elsewhere; on the head's layout the path ECO made the line-buffer gates
+  ICGx4.
 
 ## Release
 
@@ -184,6 +202,9 @@ The test command is
 which `.ci/run` calls after installing what it needs (about 20 minutes). It
 runs the sign-off's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks, the reference model's tests, and the flow through global placement
-with its floorplan, constraint and supply checks. `make signoff` builds the
+with its floorplan, constraint and supply checks. `scripts/rtl_equiv.sh
+COMMIT` proves the RTL of the work tree equal to a commit's, register for
+register (about 90 minutes), for RTL changes that must not change
+behaviour; CI does not run it. `make signoff` builds the
 whole block (about 5.5 hours on 15 cores) and runs the sign-off and the own
 checks. The flow's stages are described in runs/index.rst.
