@@ -1,5 +1,5 @@
 Run at ef11d17: the fill's store buffer query off the path to req_ready
-======================================================================
+=======================================================================
 
 The first layout of the head's RTL, with the drain rule of
 runs/store_streams and the sixth change of the specification's section
@@ -246,7 +246,9 @@ Not run or open
 * Hold at FF is +5.4 ps, since the second path ECO pass now repairs hold
   to 5 ps.
 * No sign-off has run with the new pending rows, and this layout was not
-  rebuilt from a clean clone. CI (``.ci/run``) ran on ``ef11d17`` (CI_RESULT).
+  rebuilt from a clean clone. CI (``.ci/run`` in a clean clone with an empty HOME)
+  passed on ``ef11d17``, 11:25 to 11:41: bench 16 of 16, coverage,
+  mutants, pytest 91, early sign-off at placement, floorplan 161 of 161.
 * The ECO stages before the last two still count pin swaps that they do
   not apply in their summaries.
 * Mutant 98 (control) survives and is held equivalent by reasoning (see
