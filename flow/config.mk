@@ -106,6 +106,9 @@ export CTS_MAX_DELAY_BUFFERS = 0
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_LEAF_GROUP = 4
+# sink groups of one leaf net further apart than this get leaf buffers of
+# their own (flow/cts.tcl)
+export CTS_LEAF_GAP_UM = 25
 export CTS_MAX_WIRE_UM = 60
 # least distance from a tree cell to the driver of a net that it alone loads
 # (flow/cts.tcl), so that the net has wire on M5 to M7 between its via
@@ -135,6 +138,13 @@ export PORT_CHAIN_PADDING = 2
 # repair on the first global routes' parasitics, before the second global
 # route
 export GRT_SLEW_MARGIN_PCT = 20
+# A clock gate of registers whose registers come more than this after the
+# register tree on average at SS, on the first global routes, moves up one
+# tree cell (flow/global_route_repair.tcl). On those routes of the run in
+# runs/signoff_ready_path the AXI gate's registers came 34.5 ps late and
+# the miss-path gate's 22.5 ps; after detailed routing the AXI gate's were
+# 48 ps late and put 74 port registers outside the port skew window.
+export GRT_GATE_BALANCE_PS = 28
 # Setup is repaired to this margin, since the second global route gave
 # back 37 to 84 ps of what the repair had won (runs/signoff_turned)
 export GRT_SETUP_MARGIN_PS = 40

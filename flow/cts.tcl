@@ -382,8 +382,8 @@ dict for {name place} $leaf_nets {
 # buffer of their own beside them, a sibling of their old leaf buffer.
 set split_index 0
 set split_sinks 0
-dict for {key sinks} $stuck {
-  set name [lindex $key 0]
+proc new_leaf {name sinks} {
+  global block leaf_nets split_index split_sinks
   set leaf [[[$block findNet $name] getFirstOutput] getInst]
   set sx 0
   set sy 0
@@ -424,7 +424,90 @@ dict for {key sinks} $stuck {
   incr split_index
   incr split_sinks [llength $sinks]
 }
+dict for {key sinks} $stuck {
+  new_leaf [lindex $key 0] $sinks
+}
 puts "leaf nets across macros: $moved_sinks sinks moved to another leaf, $split_sinks to $split_index new leaf buffers"
+
+# The builder's clusters may still hold groups of sinks far apart, and a
+# leaf then drives the empty wire between them too. On the tree of the run
+# in runs/signoff_ready_path, five of 539 leaf nets held groups of sinks
+# more than 25 um apart (nearest sinks of two groups). One was
+# clknet_leaf_22_u_core.axi_clk (26.8 um): nine flops west of the line
+# buffer macros and eleven east of them, 125 ps of clock slew at SS on its
+# detailed route. Another, clknet_leaf_34_u_core.miss_clk (25.3 um), gave
+# 29.3 ps at TT after route, the highest of the other leaves. Where the sinks
+# of a leaf net fall into groups more than CTS_LEAF_GAP_UM apart (a
+# single-linkage cut of their Manhattan distances), the group nearest the
+# leaf buffer keeps it, and each other group gets a leaf buffer of its own
+# at its centre, hung as above.
+proc sink_groups {sinks gap} {
+  set groups {}
+  set left $sinks
+  while {[llength $left]} {
+    set group [list [lindex $left 0]]
+    set left [lrange $left 1 end]
+    for {set index 0} {$index < [llength $group]} {incr index} {
+      lassign [[lindex $group $index] getAvgXY] - x y
+      set keep {}
+      foreach sink $left {
+        lassign [$sink getAvgXY] - sx sy
+        if {abs($sx - $x) + abs($sy - $y) <= $gap} {
+          lappend group $sink
+        } else {
+          lappend keep $sink
+        }
+      }
+      set left $keep
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+find_clock_cells
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![dict exists $::clock_cells [$inst getName]]} continue
+  set below [output_net $inst]
+  if {$below ne "NULL" && ![drives_tree_cell $below]} {
+    lassign [$inst getLocation] x y
+    dict set leaf_nets [$below getName] [list $x $y [tree_source $inst]]
+  }
+}
+set gap [ord::microns_to_dbu $::env(CTS_LEAF_GAP_UM)]
+set gap_leaves 0
+set first_split $split_index
+set first_sinks $split_sinks
+dict for {name place} $leaf_nets {
+  lassign $place x y
+  set sinks {}
+  foreach sink [[$block findNet $name] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend sinks $sink
+    }
+  }
+  set groups [sink_groups $sinks $gap]
+  if {[llength $groups] < 2} continue
+  incr gap_leaves
+  set nearest ""
+  foreach group $groups {
+    foreach sink $group {
+      lassign [$sink getAvgXY] - sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $group
+        set nearest_distance $distance
+      }
+    }
+  }
+  foreach group $groups {
+    if {$group ne $nearest} {
+      new_leaf $name $group
+    }
+  }
+}
+puts "leaf nets with sink groups over $::env(CTS_LEAF_GAP_UM) um apart: $gap_leaves;\
+ [expr {$split_sinks - $first_sinks}] sinks to [expr {$split_index - $first_split}] new leaf buffers"
 
 # The builder puts the root buffer at the centre of the sinks, far from the
 # pin at the north edge, and the port's own net then breaks the clock slew
