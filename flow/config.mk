@@ -142,8 +142,8 @@ export GRT_SLEW_MARGIN_PCT = 20
 # register tree on average at SS, on the first global routes, moves up one
 # tree cell (flow/global_route_repair.tcl). On those routes of the run in
 # runs/signoff_ready_path the AXI gate's registers came 34.5 ps late and
-# the miss-path gate's 22.5 ps; after detailed routing the AXI gate's were
-# 48 ps late and put 74 port registers outside the port skew window.
+# the miss-path gate's 22.5 ps; in the routed database the AXI gate's were
+# 47.0 ps late and put 74 port registers outside the port skew window.
 export GRT_GATE_BALANCE_PS = 28
 # Setup is repaired to this margin, since the second global route gave
 # back 37 to 84 ps of what the repair had won (runs/signoff_turned)

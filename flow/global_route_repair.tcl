@@ -25,7 +25,7 @@ report_tree_arrivals $reports/5_1_clock_trees.txt
 # tree crosses the line buffer macros, and its trunk nets ran up to 2.7 times
 # their spans (runs/signoff_ready_path). On the first global routes of
 # that run its registers still came 34.5 ps after the register tree at
-# SS, 48 ps after detailed routing. A clock gate of registers whose
+# SS, and 47.0 ps in the routed database. A clock gate of registers whose
 # registers come more than GRT_GATE_BALANCE_PS after the register tree's
 # on average at SS on these routes moves its clock pin one tree cell up,
 # as in flow/cts.tcl, before any repair; the second global route below
