@@ -1276,7 +1276,10 @@ band on M5 to M7, with leaves on the lower layers. A leaf net is routed on M2
 to M4, which a macro blocks, so no leaf may serve flops on both sides of a
 macro: a flop that its leaf buffer reaches only round a macro is moved to a
 leaf of the same clock and gate that reaches it directly, or such flops get a
-leaf buffer of their own beside them. At least 95% of the length of every
+leaf buffer of their own beside them. Nor may a leaf serve groups of flops
+more than 25 um apart (the nearest flops of two groups): each group but the
+one nearest the leaf buffer gets a leaf buffer of its own at its centre,
+hung as a leaf split off at a macro is. At least 95% of the length of every
 non-leaf clock net stays on M5 to M7. The nets that drive the macro clock
 pins are routed on the trunk layers down to the via stack at the pin as well,
 so they meet the rule whether or not they count as leaves.
@@ -1346,8 +1349,12 @@ gates as ``ICGx1``, and the tree stage sizes the two register gates (miss path
 and AXI master) to ``ICGx4``, because each drives its own root buffer about
 10 um away. Once the tree is built, a register gate whose flops come more than
 32 ps after the register tree's on average at SS, on placement estimates, has
-its clock pin moved up by one tree cell. The enable of either gate is a
-critical path, so a gate is moved only when its tree is a whole stage late.
+its clock pin moved up by one tree cell. The estimates do not see a trunk
+net go round a macro, and the AXI gate's tree crosses the line buffer, so
+the rule is applied once more on the first global routes, before any
+repair, to a gate whose flops come more than 28 ps after the register
+tree's there. The enable of either gate is a critical path, so a gate is
+moved only when its tree is most of a stage late.
 
 The miss-path, AXI and line-buffer gates take their enable from
 ``status_awake``, which the status logic at the APB pins reads as well. The

@@ -38,6 +38,88 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt -verbose
 
+# The clock tree stage balances each register clock gate on placement
+# estimates, which do not see a trunk net go round a macro: the AXI gate's
+# tree crosses the line buffer macros, and its trunk nets ran up to 2.7
+# times their spans (runs/signoff_ready_path). On the first global routes
+# of that run its registers still came 34.5 ps after the register tree at
+# SS, and 47.0 ps in the routed database. A clock gate of registers whose
+# registers come more than GRT_GATE_BALANCE_PS after the register tree's
+# on average at SS on these routes moves its clock pin one tree cell up,
+# as in flow/cts.tcl, and the global router routes the changed nets again
+# incrementally.
+source flow/clock_report.tcl
+proc mean_slow_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set time [clock_report_arrival $iterm slow]
+    if {$time eq ""} {
+      error "no clk arrival at SS at [[$iterm getInst] getName]"
+    }
+    set sum [expr {$sum + $time}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+# register clock pins by the clock gate above them ("" for none)
+proc gate_registers {} {
+  set found [dict create "" {}]
+  foreach entry [clock_report_sinks [[ord::get_db_block] findNet clk] ""] {
+    lassign $entry iterm gate
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend found $gate $iterm
+    }
+  }
+  return $found
+}
+proc gate_gaps {registers} {
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+  set register_mean [mean_slow_arrival [dict get $registers ""]]
+  set gaps {}
+  dict for {gate iterms} $registers {
+    if {$gate ne ""} {
+      dict set gaps $gate [expr {[mean_slow_arrival $iterms] - $register_mean}]
+    }
+  }
+  return $gaps
+}
+set registers [gate_registers]
+set moved {}
+global_route -start_incremental
+dict for {gate gap} [gate_gaps $registers] {
+  puts [format "%s: %d registers %.1f ps after the register tree (SS, first global routes)" \
+    $gate [llength [dict get $registers $gate]] $gap]
+  if {$gap <= $::env(GRT_GATE_BALANCE_PS)} continue
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+    error "$gate: its clock net [$net getName] has no tree buffer above it to move past"
+  }
+  set driver [$driver getInst]
+  set upper [[$driver findITerm A] getNet]
+  $clock_pin connect $upper
+  set left 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      incr left
+    }
+  }
+  if {!$left} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  dict set moved $gate [$upper getName]
+}
+global_route -end_incremental -congestion_report_file $reports/5_congestion_incremental.rpt
+if {[dict size $moved]} {
+  set gaps [gate_gaps $registers]
+  dict for {gate upper} $moved {
+    puts [format "%s: clock pin moved up to %s, registers now %.1f ps after the register tree" \
+      $gate $upper [dict get $gaps $gate]]
+  }
+}
+
 # ASAP7's technology has no antenna rules, so this only confirms it.
 check_antennas -report_file $reports/5_antennas.txt
 

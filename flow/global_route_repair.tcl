@@ -20,69 +20,6 @@ timing_summary "first global routes"
 source flow/clock_report.tcl
 report_tree_arrivals $reports/5_1_clock_trees.txt
 
-# The clock tree stage balances each register clock gate on placement
-# estimates, which do not see the trunk's way round macros: the AXI gate's
-# tree crosses the line buffer macros, and its trunk nets ran up to 2.7 times
-# their spans (runs/signoff_ready_path). On the first global routes of
-# that run its registers still came 34.5 ps after the register tree at
-# SS, and 47.0 ps in the routed database. A clock gate of registers whose
-# registers come more than GRT_GATE_BALANCE_PS after the register tree's
-# on average at SS on these routes moves its clock pin one tree cell up,
-# as in flow/cts.tcl, before any repair; the second global route below
-# routes the changed nets.
-proc mean_slow_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set time [clock_report_arrival $iterm slow]
-    if {$time eq ""} {
-      error "no clk arrival at SS at [[$iterm getInst] getName]"
-    }
-    set sum [expr {$sum + $time}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-proc gate_registers {} {
-  set found [dict create "" {}]
-  foreach entry [clock_report_sinks [[ord::get_db_block] findNet clk] ""] {
-    lassign $entry iterm gate
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      dict lappend found $gate $iterm
-    }
-  }
-  return $found
-}
-sta::worst_slack_cmd max
-set registers [gate_registers]
-set register_mean [mean_slow_arrival [dict get $registers ""]]
-dict for {gate iterms} $registers {
-  if {$gate eq ""} continue
-  set gap [expr {[mean_slow_arrival $iterms] - $register_mean}]
-  puts [format "%s: %d registers %.1f ps after the register tree (SS, first global routes)" $gate [llength $iterms] $gap]
-  if {$gap <= $::env(GRT_GATE_BALANCE_PS)} continue
-  set clock_pin [[$block findInst $gate] findITerm CLK]
-  set net [$clock_pin getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-    error "$gate: its clock net [$net getName] has no tree buffer above it to move past"
-  }
-  set driver [$driver getInst]
-  set upper [[$driver findITerm A] getNet]
-  $clock_pin connect $upper
-  set left 0
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      incr left
-    }
-  }
-  if {!$left} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
-  sta::worst_slack_cmd max
-  puts [format "%s: clock pin moved up to %s, registers now %.1f ps after the register tree" $gate \
-    [$upper getName] [expr {[mean_slow_arrival $iterms] - [mean_slow_arrival [dict get $registers ""]]}]]
-}
-
 # port budgets from the reference register's arrival at SS, as after the tree
 set ::l1d_port_latency [l1d_port_latency_at slow]
 puts "port budgets from the reference register's late and early arrival at SS: $::l1d_port_latency ps"
