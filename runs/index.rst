@@ -438,9 +438,11 @@ Flow
 ``make place`` takes the block through detailed placement, and ``make cts``,
 ``make grt``, ``make route``, ``make final`` and ``make views`` continue to
 the clock tree, global routing, detailed routing, GDS and the hand-off views.
-Global routing runs twice: slew, setup and hold are repaired on the
-parasitics of the first routes, read back from SPEF, and the block is routed
-again. Each tree's insertion delay is reported on both routes
+Global routing runs twice. On the first routes a register clock gate whose
+registers come more than 28 ps after the register tree at SS moves one tree
+cell up, and its nets are routed again incrementally. Slew, setup and hold
+are then repaired on the parasitics of the first routes, read back from
+SPEF, and the block is routed again. Each tree's insertion delay is reported on both routes
 (``build/flow/reports/5_*_clock_trees.txt``).
 
 The detailed route takes the clock trunk nets first and alone, with M2 to M4

@@ -235,8 +235,10 @@ Not run or open
 
 * ``clocks`` fails, and both items are in signoff/pending with their
   figures. The AXI gate's registers came 48 ps after the register tree on
-  average after the detailed route (``5_2_clock_trees.txt``: 362.2 against
-  314.4 ps at SS); the tree's gate balance did not move that gate. The
+  average on the second global routes (``5_2_clock_trees.txt``: 362.2
+  against 314.4 ps at SS) and 47.0 ps in the final database (349.7 against
+  302.7 ps on the flow's extraction); the tree's gate balance did not move
+  that gate. The
   leaf ``clkbuf_leaf_22_u_core.axi_clk`` drives nine flops near (102 to
   109, 7 to 14) and eleven near (132 to 138, 2 to 14); its route gave 125 ps
   at their clock pins on the extraction of the ECO repair's database, and
