@@ -432,6 +432,21 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - 13,257 um2 of cells (66.8% with the macros)
 
+   * - :doc:`signoff_clock_mend`
+     - ``251cd84``, flow of ``2c54e52`` (split leaves, gate balance on the
+       first global routes)
+     - one ``make final`` from a clean clone, views and ``signoff run
+       --record`` on its build: SIGNOFF FAIL on ``electrical`` alone (one
+       clock buffer input at 80.4 ps at SS), listed in signoff/pending;
+       ``clocks`` passes (port skew of ``clk`` 39.5 ps, clock transition
+       29.4 ps at TT); own trunk check 243 of 267
+     - +11.1 (sign-off, SS)
+     - 0.0
+     - +5.9 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - 13,243 um2 of cells (66.7% with the macros)
+
 Flow
 ----
 
@@ -624,3 +639,4 @@ Records
    signoff_enable_copies
    bench_way_disable
    signoff_ready_path
+   signoff_clock_mend

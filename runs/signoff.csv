@@ -16,16 +16,16 @@ l1d,bench_store_hit_one_line_gbps,27.1
 l1d,bench_store_hit_one_row_gbps,27.1
 l1d,bench_store_hit_random_rows_gbps,27.1
 l1d,bench_store_hit_two_lines_gbps,27.1
-l1d,cell_area_um2,13257.3
+l1d,cell_area_um2,13243
 l1d,core_area_um2,38582.6
 l1d,die_area_um2,39453.3
 l1d,excepted_endpoints,444
 l1d,exceptions,21
-l1d,hold_slack_ns,0.005449
+l1d,hold_slack_ns,0.00594
 l1d,max_delays_ns,1.176
 l1d,period_ns,1.176
-l1d,power_mw,62.8523
-l1d,setup_slack_ns,0.013496
+l1d,power_mw,62.8275
+l1d,setup_slack_ns,0.011136
 l1d,synth_cells,71665
 l1d,timed_endpoints,45378
-l1d,wire_length_um,796187
+l1d,wire_length_um,794660

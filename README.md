@@ -26,18 +26,22 @@ FF (runs/signoff_release_1_2). The clock trunk share fails by the own
 check, and in this RTL 256-bit stores among three or more rows of one set
 run below the hit throughput target.
 
-The head has a layout of its own (RTL of `251cd84`, flow of `ef11d17`),
-with the drain rule of
+The head's layout (RTL of `251cd84`, flow of `2c54e52`) was built by one
+`make final` from a clean clone, with the views and `signoff run --record`
+on that build (runs/signoff_clock_mend). The RTL carries the drain rule of
 `c2f134e`, under which every stream of the testbench run `store_streams`
-takes one request a cycle (runs/store_streams), and the RTL change of
+takes one request a cycle (runs/store_streams), and the change of
 `251cd84`, which takes the fill's store buffer query off the path to
 `req_ready` (proved equal to the RTL before by `scripts/rtl_equiv.sh`).
-Its sign-off gives **`SIGNOFF FAIL`** on one check, `clocks`: the port
-skew of `clk` is 64.5 ps at SS (at most 58.8), and five clock pins of one
-AXI leaf see 48.4 ps at TT (at most 45). The 27 other checks pass, with
-setup +13.5 ps at SS and hold +5.4 ps at FF (runs/signoff_ready_path).
-Both misses are now listed in signoff/pending, with their figures; no
-sign-off has run with those rows, and neither miss has a fix yet.
+The clock tree splits leaves whose flops lie in groups over 25 um apart,
+and a register clock gate whose flops come over 28 ps late on the first
+global routes moves one tree cell up. Its sign-off gives **`SIGNOFF
+FAIL`** on one check, `electrical`: one clock buffer input, that of the
+line buffer's write gate's far macro buffer, sees 80.4 ps at SS (at most
+70). The 26 other checks that apply pass, `clocks` among them (port skew
+of `clk` 39.5 ps at SS, clock transition 29.4 ps at TT), with setup
++11.1 ps at SS and hold +5.9 ps at FF. The miss is listed in
+signoff/pending and has no fix yet.
 
 ## Targets and results
 
@@ -49,64 +53,64 @@ SIGNOFF_ARGS=--record` of `9228cec` from a clean clone
 and `signoff run --release` on its build (runs/signoff_release_1_2), whose
 figures equal those of the
 sign-off at `6c02610` of the same layout (runs/signoff_enable_copies). The
-last column is the head's layout, one `make gds` of `251cd84` with the
-second path ECO pass and the last stages run again under the flow of
-`ef11d17`, and its `signoff run --record` (runs/signoff_ready_path).
+last column is the head's layout, one `make final` of `2c54e52` from a
+clean clone, then the views and `signoff run --record` on its build
+(runs/signoff_clock_mend).
 
-| Target | Specification | Release 1.1 (`9228cec`) | Release 1.2 (`4f735c1`) | Head (flow of `ef11d17`) | Source |
+| Target | Specification | Release 1.1 (`9228cec`) | Release 1.2 (`4f735c1`) | Head (flow of `2c54e52`) | Source |
 | --- | --- | --- | --- | --- | --- |
-| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | +13.5 ps at SS, +157.9 at TT, +226.9 at FF | `setup_slack_func_*_ns` |
-| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | +28.0 ps at SS, +12.2 at TT, +5.4 at FF | `hold_slack_func_*_ns` |
+| Setup, `clk` 1.176 ns | WNS >= 0 at SS, 0.63 V, 100 C, derated | +3.4 ps at SS, +161.6 at TT, +215.6 at FF | +17.6 ps at SS, +144.5 at TT, +211.6 at FF | +11.1 ps at SS, +151.3 at TT, +221.5 at FF | `setup_slack_func_*_ns` |
+| Hold | >= 0 at every corner | +24.8 ps at SS, +14.2 at TT, +9.0 at FF | +25.7 ps at SS, +16.4 at TT, +10.3 at FF | +22.3 ps at SS, +12.3 at TT, +5.9 at FF | `hold_slack_func_*_ns` |
 | Hit throughput, 256-bit hits | >= 27.0 GB/s, loads alone, stores alone and any mix | 1:1 mix 27.18, loads 27.10, stores **22.53** GB/s | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; stores among three or more rows of one set **20.85** GB/s alone and **25.99** GB/s in a random 1:1 mix with loads at the lowest (A0 A1 B0 B1 in turn **21.13**), testbench run `store_streams` at `0737c50` over seeds 1 to 100 | 1:1 mix 27.18, loads 27.10, stores 27.10 (lowest of six patterns), random order 27.10 GB/s; every `store_streams` stream 27.10 GB/s over seeds 1 to 100 | `bench`, `goals`; `store_streams` run (runs/store_streams) |
 | Load-hit latency | <= 5 cycles | 5 | 5 | 5 | `bench` |
 | Miss rate, every victim dirty | >= 0.125 lines a cycle | 0.145 | 0.145 | 0.145 | `goals` |
 | Die area | 39,400 to 39,460 um2 | 39,453 um2 (242.73 x 162.54 um) | 39,453 um2 | 39,453 um2 | `goals` |
-| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | `clk` 45.9 ps (at most 58.8), `pclk` 3.6 ps at SS, no register over | **fail**: `clk` 64.5 ps at SS (at most 58.8, 74 of 1,259 registers over; 54.9 at TT, 49.7 at FF), `pclk` 3.8 ps | `clocks` |
-| Clock transition | <= 45 ps | 39.2 ps | 39.1 ps at TT (own check at SS: 45.0 ps, passes) | **fail**: 48.4 ps at TT, 5 of 10,401 pins over (own check at SS: 53.1 ps) | `clocks`, own check `make do-check-port-skew` |
-| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | 0 pins over, worst 69.6 ps at SS | 0 pins over, worst 69.9 ps at SS | `electrical` |
+| Port register skew | within the window around the mean arrival | `clk` 28.3 ps (at most 58.8), `pclk` 33.7 ps at SS | `clk` 45.9 ps (at most 58.8), `pclk` 3.6 ps at SS, no register over | `clk` 39.5 ps at SS (at most 58.8), `pclk` 3.3 ps at SS, no register over | `clocks` |
+| Clock transition | <= 45 ps | 39.2 ps | 39.1 ps at TT (own check at SS: 45.0 ps, passes) | 29.4 ps at TT (own check at SS: 34.3 ps) | `clocks`, own check `make do-check-port-skew` |
+| Data transition | <= 70 ps | 0 pins over, worst 68.3 ps at SS | 0 pins over, worst 69.6 ps at SS | **fail**: 1 pin over, `clkbuf_macro_5_0/A` 80.4 ps at SS | `electrical` |
 | Fanout | <= 24 | 0 pins over | 0 pins over | 0 pins over | `electrical` |
-| Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | 1.11% VSS, 0.73% VDD | 1.21% VSS, 0.73% VDD | `ir` |
+| Static IR drop | <= 3% per rail | 1.50% VSS, 0.98% VDD | 1.11% VSS, 0.73% VDD | 1.24% VSS, 0.73% VDD | `ir` |
 | DRC, LVS, routing | clean | pass, 0 router markers | pass, 0 router markers | pass, 0 router markers | `drc`, `lvs`, `routing` |
 | Mutants caught | 85% of all, 70% of control | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 85.0% | `mutants` |
 | RTL coverage | 90% lines and branches | 99.9%, 98.9% | 99.9%, 98.9% | 99.9%, 98.9% | `coverage` |
 | Netlist against RTL | equal | pass | pass | pass | `rtl`, `equiv`, `gatesim` |
-| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 240 of 273 nets | **fail**: 248 of 267 nets | own check `make do-check-trunk` |
-| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.7% of 103,255 cells | 3.5% of 105,169 cells | own check `make do-check-vt-share` |
+| Clock trunk on M5 to M7 | >= 95% of every non-leaf net | **fail**: 229 of 245 nets | **fail**: 240 of 273 nets | **fail**: 243 of 267 nets | own check `make do-check-trunk` |
+| SLVT share | <= 32% | 3.5% of 99,103 cells | 4.7% of 103,255 cells | 3.7% of 104,918 cells | own check `make do-check-vt-share` |
 | Scan | 16 chains shift | 16 of 16 | 16 of 16 (10,402 scan flops) | 16 of 16 (10,395 scan flops) | own check `make do-scan-shift-sim` |
-| Power | (budgeted) | 63.1 mW at TT on the workload | 62.1 mW at TT on the workload | 62.9 mW at TT on the workload | `power` |
-| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 103,255 final | 71,665 after synthesis, 105,169 final | `size`, `placement` |
+| Power | (budgeted) | 63.1 mW at TT on the workload | 62.1 mW at TT on the workload | 62.8 mW at TT on the workload | `power` |
+| Standard cells | about 48,000 planned | 65,831 after synthesis, 99,103 final | 69,451 after synthesis, 103,255 final | 71,665 after synthesis, 104,918 final | `size`, `placement` |
 
 ## Open items
 
-- **Port skew and clock transition of the head's layout**
-  (runs/signoff_ready_path, signoff/pending): the registers under the AXI
-  clock gate came 48 ps after the register tree on average after the
-  detailed route (362.2 against 314.4 ps at SS), which puts 74 of 1,259
-  port registers outside the 58.8 ps window at SS (64.5 ps). One leaf of
-  that gate's tree drives two groups of flops 30 um apart, and its route
-  gave 125 ps at their pins; the last ECO stage moved the leaf beside one
-  group, and the other five pins stay at 48.4 ps at TT. The tree's gate
-  balance and a second driver for a split leaf are the next steps, and
-  neither has been tried.
+- **Transition at the line buffer write gate's macro buffer**
+  (runs/signoff_clock_mend, signoff/pending): `clkbuf_macro_5_0/A` sees
+  80.4 ps at SS (at most 70). The gate balance on the first global routes
+  hung the AXI gate on `delaynet_1_clk`, which also clocks the line
+  buffer's gates from across the line buffer macros. That net's route ran
+  to 112 um, the last ECO stage moved its driver beside the AXI gate, and
+  the write gate's clock input went from 16.3 to 58.9 ps, which left its
+  76 um output net, at 68.9 ps before, over the limit. The ECO stages
+  leave a clock gate's place and master alone. No fix has been tried.
 - **Hold margin of the head's layout**: the second path ECO pass repairs
   hold to 5 ps rather than 10 ps, so that `ready_q` can take a delay
   buffer on its clock (`da311df`), and the sign-off's hold at FF is
-  +5.4 ps, against +10.3 ps in release 1.2.
+  +5.9 ps, against +10.3 ps in release 1.2.
 - **ECO stage summaries count pin swaps**: the ECO stages apply
   threshold-voltage swaps alone to the routed database, but their repairs
   also make pin swaps, which are dropped. The last two stages now leave
   pin swaps out (`ef11d17`); the stages before still report figures with
-  them (the `eco` stage of the head's run reported -3.9 ps where its
-  database held -31.9 ps), which misleads a reader of those summaries and
+  them (the `eco` stage of runs/signoff_ready_path reported -3.9 ps
+  where its database held -31.9 ps), which misleads a reader of those summaries and
   the slew choices that follow them.
 - **Useful skew on `ready_q`**: the path ECO clocks `ready_q` later
   through a `BUFx4` on its clock pin. Its leaf net then drives a buffer, so
   the trunk check counts that leaf net as a non-leaf net at 0% on M5 to
   M7, and it is among the nets that fail there.
 - **Clock trunk share**: 229 of 245 non-leaf clock nets hold 95% of their
-  wire on M5 to M7 in release 1.1, 240 of 273 in release 1.2 and 248 of
-  267 in the head's layout (runs/trunk_share, runs/signoff_release_1_2,
-  runs/signoff_ready_path, signoff/pending).
+  wire on M5 to M7 in release 1.1, 240 of 273 in release 1.2 and 243 of
+  267 in the head's layout, where the two delay buffer nets that the last
+  ECO stage routed again are among the failures (runs/trunk_share,
+  runs/signoff_release_1_2, runs/signoff_clock_mend, signoff/pending).
 - **Clock coupling is not analysed**: the trunk has no spacing rule, and no
   crosstalk analysis with timing windows was run. With the clock nets'
   coupling counted at 0.5 early and 1.5 late, release 1.1 would miss setup
@@ -146,10 +150,13 @@ second path ECO pass and the last stages run again under the flow of
 - The detailed router loses the access point of a few pins in the last ECO
   stage (DRT-1231). The stage routes those nets again, and the cause is not
   known.
-- A clock gate that drives a slow clock net keeps its place in the last
-  ECO stage (`da84c1b`), so such a net is only helped by a stronger driver
-  elsewhere; on the head's layout the path ECO made the line-buffer gates
-  ICGx4.
+- A clock gate that drives a slow clock net keeps its place and master in
+  the ECO stages (`da84c1b`), so such a net is only helped by a stronger
+  driver elsewhere; this is why the transition miss above stays.
+- The sign-off of the head's layout ran in a clone outside the folder of
+  the locked limits, so its `lock` check compared nothing and reported
+  itself not applicable; `signoff run --only lock,design` in the work tree
+  passes `lock`.
 
 ## Release
 
@@ -205,6 +212,7 @@ checks, the reference model's tests, and the flow through global placement
 with its floorplan, constraint and supply checks. `scripts/rtl_equiv.sh
 COMMIT` proves the RTL of the work tree equal to a commit's, register for
 register (about 90 minutes), for RTL changes that must not change
-behaviour; CI does not run it. `make signoff` builds the
-whole block (about 5.5 hours on 15 cores) and runs the sign-off and the own
-checks. The flow's stages are described in runs/index.rst.
+behaviour; CI does not run it. `make signoff` builds the whole block
+and then runs the views, the sign-off and the own checks. In
+runs/signoff_clock_mend the build took 3 h 7 min to the GDS on 15 cores,
+and the views and the sign-off, run side by side, 29 minutes more. The flow's stages are described in runs/index.rst.
