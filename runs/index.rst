@@ -432,15 +432,32 @@ tree the clocks are ideal and the parasitics are placement estimates.
      - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
      - 13,257 um2 of cells (66.8% with the macros)
 
+   * - :doc:`signoff_clock_mend`
+     - ``251cd84``, flow of ``2c54e52`` (split leaves, gate balance on the
+       first global routes)
+     - one ``make final`` from a clean clone, views and ``signoff run
+       --record`` on its build: SIGNOFF FAIL on ``electrical`` alone (one
+       clock buffer input at 80.4 ps at SS), listed in signoff/pending;
+       ``clocks`` passes (port skew of ``clk`` 39.5 ps, clock transition
+       29.4 ps at TT); own trunk check 243 of 267
+     - +11.1 (sign-off, SS)
+     - 0.0
+     - +5.9 (sign-off, FF)
+     - 0
+     - sign-off ``drc``, ``lvs`` and ``routing`` pass (0 markers)
+     - 13,243 um2 of cells (66.7% with the macros)
+
 Flow
 ----
 
 ``make place`` takes the block through detailed placement, and ``make cts``,
 ``make grt``, ``make route``, ``make final`` and ``make views`` continue to
 the clock tree, global routing, detailed routing, GDS and the hand-off views.
-Global routing runs twice: slew, setup and hold are repaired on the
-parasitics of the first routes, read back from SPEF, and the block is routed
-again. Each tree's insertion delay is reported on both routes
+Global routing runs twice. On the first routes a register clock gate whose
+registers come more than 28 ps after the register tree at SS moves one tree
+cell up, and its nets are routed again incrementally. Slew, setup and hold
+are then repaired on the parasitics of the first routes, read back from
+SPEF, and the block is routed again. Each tree's insertion delay is reported on both routes
 (``build/flow/reports/5_*_clock_trees.txt``).
 
 The detailed route takes the clock trunk nets first and alone, with M2 to M4
@@ -622,3 +639,4 @@ Records
    signoff_enable_copies
    bench_way_disable
    signoff_ready_path
+   signoff_clock_mend
