@@ -98,7 +98,21 @@ dict for {gate gap} [gate_gaps $registers] {
   }
   set driver [$driver getInst]
   set upper [[$driver findITerm A] getNet]
-  $clock_pin connect $upper
+  # The gate takes a driver of its own, a copy of the upper net's driver
+  # beside it, so that the upper net's other loads keep their wire.
+  set upper_driver [$upper getFirstOutput]
+  if {$upper_driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$upper_driver getInst] getMaster] getName]]} {
+    error "$gate: [$upper getName] has no tree buffer driving it"
+  }
+  set upper_driver [$upper_driver getInst]
+  set copy [odb::dbInst_create $block [$upper_driver getMaster] clkbuf_gate_[dict size $moved]]
+  set copy_net [odb::dbNet_create $block clknet_gate_[dict size $moved]]
+  $copy_net setSigType CLOCK
+  $copy setLocation {*}[$upper_driver getLocation]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$upper_driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  $clock_pin connect $copy_net
   set left 0
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
@@ -109,7 +123,10 @@ dict for {gate gap} [gate_gaps $registers] {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
-  dict set moved $gate [$upper getName]
+  dict set moved $gate [$copy getName]
+}
+if {[dict size $moved]} {
+  detailed_placement
 }
 global_route -end_incremental -congestion_report_file $reports/5_congestion_incremental.rpt
 if {[dict size $moved]} {
