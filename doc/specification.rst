@@ -1353,7 +1353,9 @@ its clock pin moved up by one tree cell. The estimates do not see a trunk
 net go round a macro, and the AXI gate's tree crosses the line buffer, so
 the rule is applied once more on the first global routes, before any
 repair, to a gate whose flops come more than 28 ps after the register
-tree's there. The enable of either gate is a critical path, so a gate is
+tree's there. In place of its old driver, that gate takes a copy of the
+buffer that drives the old driver, placed beside the original, so that the
+other loads of the original's net keep their wire. The enable of either gate is a critical path, so a gate is
 moved only when its tree is most of a stage late.
 
 The miss-path, AXI and line-buffer gates take their enable from

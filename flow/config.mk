@@ -140,7 +140,7 @@ export PORT_CHAIN_PADDING = 2
 export GRT_SLEW_MARGIN_PCT = 20
 # A clock gate of registers whose registers come more than this after the
 # register tree on average at SS, on the first global routes, moves up one
-# tree cell (flow/global_route.tcl). On those routes of the run in
+# tree cell, with a copy of the upper net's driver (flow/global_route.tcl). On those routes of the run in
 # runs/signoff_ready_path the AXI gate's registers came 34.5 ps late and
 # the miss-path gate's 22.5 ps; in the routed database the AXI gate's were
 # 47.0 ps late and put 74 port registers outside the port skew window.

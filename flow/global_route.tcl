@@ -46,8 +46,14 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_conges
 # SS, and 47.0 ps in the routed database. A clock gate of registers whose
 # registers come more than GRT_GATE_BALANCE_PS after the register tree's
 # on average at SS on these routes moves its clock pin one tree cell up,
-# as in flow/cts.tcl, and the global router routes the changed nets again
-# incrementally.
+# and the global router routes the changed nets again incrementally.
+# Unlike the move in flow/cts.tcl, the gate does not join the upper net:
+# it takes a copy of that net's driver, placed beside the driver. Joined
+# to delaynet_1_clk, the AXI gate drew that net across the line buffer
+# macros (112 um routed), and the line buffer gates on it then saw 58.9 ps
+# at their clock pins and their far macro buffer 80.4 ps at SS
+# (runs/signoff_clock_mend); with the copy they saw 15.9 ps and 53.0 ps
+# after detailed routing on a trial.
 source flow/clock_report.tcl
 proc mean_slow_arrival {iterms} {
   set sum 0.0

@@ -245,6 +245,43 @@ stages leave a clock gate's place and master alone (``da84c1b``), so
 nothing in them could repair the write gate's net. The miss is listed in
 signoff/pending. No fix has been run.
 
+Trial of a driver of its own for the moved gate
+-----------------------------------------------
+
+``3329af8`` gives a gate that the balance on the first global routes moves
+up a copy of the upper net's driver, placed beside that driver, in place
+of a branch of the upper net. ``make do-route ECO=0`` ran it from a copy
+of this build's tree (``4_cts.odb``) through the detailed route (16:34 to
+17:32), and the flow's extraction of ``5_2_route.odb`` then gave, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run, detailed route
+     - Trial, detailed route
+   * - AXI gate against the register tree, first global routes (ps)
+     - 17.7
+     - -12.3
+   * - AXI gate against the register tree, second global routes (ps)
+     - 34.4
+     - 7.3
+   * - AXI gate against the register tree, detailed route (ps)
+     - not measured
+     - 9.8 (319.8 against 310.0)
+   * - ``u_core.u_gate_buffer_write.u_icg/CLK`` (ps)
+     - not measured
+     - 15.9
+   * - ``clkbuf_macro_5_0/A`` (ps)
+     - 87.4 at the last ECO stage's start
+     - 53.0
+   * - ``u_core.u_gate_axi.u_icg/CLK`` (ps)
+     - 78.0 at the last ECO stage's start
+     - 36.3
+
+The ECO stages, the views and the sign-off were not run on the trial, and
+it is not a layout of its own.
+
 Own checks
 ----------
 
@@ -261,7 +298,8 @@ Not run or open
 ---------------
 
 * ``electrical`` fails on one clock buffer input (80.4 ps at SS), listed in
-  signoff/pending. The block is not signed off.
+  signoff/pending. The block is not signed off. The change of ``3329af8``
+  has been taken through the detailed route only (above).
 * The sign-off's ``lock`` check did not run in the clone's folder.
 * Hold at FF is +5.9 ps, since the second path ECO pass repairs hold to
   5 ps.

@@ -41,7 +41,10 @@ line buffer's write gate's far macro buffer, sees 80.4 ps at SS (at most
 70). The 26 other checks that apply pass, `clocks` among them (port skew
 of `clk` 39.5 ps at SS, clock transition 29.4 ps at TT), with setup
 +11.1 ps at SS and hold +5.9 ps at FF. The miss is listed in
-signoff/pending and has no fix yet.
+signoff/pending. The head's flow (`3329af8`) gives the moved gate a copy of
+the upper net's driver instead: on a trial from this build's tree through
+the detailed route, that pin came to 53.0 ps at SS. That flow has no
+layout or sign-off of its own yet.
 
 ## Targets and results
 
@@ -90,7 +93,9 @@ clean clone, then the views and `signoff run --record` on its build
   to 112 um, the last ECO stage moved its driver beside the AXI gate, and
   the write gate's clock input went from 16.3 to 58.9 ps, which left its
   76 um output net, at 68.9 ps before, over the limit. The ECO stages
-  leave a clock gate's place and master alone. No fix has been tried.
+  leave a clock gate's place and master alone. `3329af8` gives the moved
+  gate a copy of the upper net's driver; it was tried through the detailed
+  route only (53.0 ps at that pin, runs/signoff_clock_mend).
 - **Hold margin of the head's layout**: the second path ECO pass repairs
   hold to 5 ps rather than 10 ps, so that `ready_q` can take a delay
   buffer on its clock (`da311df`), and the sign-off's hold at FF is
